@@ -143,10 +143,10 @@ searched:
    * - match
      - load
      - store or upgrade
-   * - nothing, a free entry below the limit
+   * - nothing, an entry free and fewer entries in use than ``LIMIT``
      - allocate, ReadShared
      - allocate, ReadUnique (store) or MakeReadUnique (upgrade)
-   * - nothing, no free entry below the limit
+   * - nothing, no entry free or ``LIMIT`` entries in use
      - replay
      - replay
    * - an open entry (read or upgrade pending, first data not yet arrived)
@@ -171,10 +171,16 @@ sends the request again if it still misses.
 
 Requests to one line in consecutive cycles are handled as if they had come
 further apart: the second merges into the entry that the first allocated, and
-never allocates a second entry. An entry's merge window closes when its first
-data beat or dataless completion arrives from the fabric. A request that is
-accepted on ``l2_req_*`` in the same cycle as that beat, or one cycle earlier,
-may still merge. A request accepted two or more cycles later is replayed.
+never allocates a second entry.
+
+An entry's merge window closes when its first data beat (or the dataless Comp
+of an upgrade) is taken into the fill pipeline. Without contention that is
+the cycle after ``fab_rxdat_flitv`` (or ``fab_rxrsp_flitv``). A request
+accepted on ``l2_req_*`` two or more cycles before that flit merges, and one
+accepted later is replayed. When the flit waits in the block's input buffer
+(behind a bank conflict or earlier flits), the window closes later, and for a
+request accepted after the flit the order is free: it either merges or is
+replayed.
 
 Store data channel (L2 to block)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,7 +252,8 @@ Fill return channel (block to L2)
      - four sub-entries of 32 bits
 
 A line return is two transfers, one for each half, in the order in which the
-halves arrived from the fabric. Transfers of different lines may interleave.
+halves arrived from the fabric (half 0 first after a dataless Comp).
+Transfers of different lines may interleave.
 The first transfer of a line carries sub-entries 0 to 3, the last one
 sub-entries 4 to 7, in the order in which the requests were accepted (the
 allocating request is sub-entry 0).
@@ -260,6 +267,8 @@ UC or UD_PD after ReadUnique or MakeReadUnique). ``l2_fill_be`` is all ones
 when the fabric sent data. When an upgrade completes without data (Comp),
 ``l2_fill_be`` has only the bytes that stores wrote, and ``l2_fill_data``
 carries those bytes.
+
+A store with no byte enable set still counts as a written store.
 
 A replay answer is a single transfer with ``l2_fill_replay`` and
 ``l2_fill_last`` high, the request's own address, its sub-entry in
@@ -363,7 +372,7 @@ Snoop answer channel (L2 to block)
      - CHI Resp of the dataless answer (I 0, SC 1, UC 2)
 
 An answer with an id that is not outstanding is dropped and counted in
-``ERR_SNPRSP``.
+``ERR_SNPRSP``, once for each transfer.
 
 Fabric channels
 ---------------
@@ -570,9 +579,9 @@ it matches:
    * - match
      - outcome
    * - a victim whose line has not been invalidated by an earlier snoop
-     - answered from the victim buffer: SnpRespData with Resp I_PD after an
-       invalidating snoop, SC_PD after any other (SC, without PD, if an
-       earlier snoop has already taken the dirty data)
+     - answered from the victim buffer: SnpRespData with Resp I_PD for an
+       invalidating snoop and SC_PD for any other; if an earlier snoop has
+       already taken the dirty data, Resp I or SC without PD
    * - a victim invalidated by an earlier snoop
      - SnpResp I
    * - a miss entry whose first data beat or completion has arrived, and not
@@ -689,7 +698,8 @@ byte addresses, 32-bit aligned.
      - ``ERR_DAT``
      - RW
      - 0
-     - [15:0] unexpected RX DAT flits, saturating; any write clears it
+     - [15:0] unexpected RX DAT flits, saturating; any write clears it,
+       whatever ``apb_pstrb`` is
    * - 0x014
      - ``ERR_RSP``
      - RW
@@ -713,7 +723,8 @@ byte addresses, 32-bit aligned.
      - miss entry i (0 to 63): [2:0] state (0 free, 1 read pending, 2 upgrade
        pending, 3 fill received, 4 snoop deferred), [3] returned, [5:4] read
        sent (0 ReadShared, 1 ReadUnique, 2 MakeReadUnique), [9:6] sub-entries,
-       [13:10] pending stores, [14] a store has been written
+       [13:10] pending stores, [14] a store has been written; a returned
+       entry keeps state 3 with bit 3 set
    * - 0x404 + 16i
      - ``ENTRY_ADDR_LO[i]``
      - RO
@@ -730,7 +741,7 @@ byte addresses, 32-bit aligned.
      - 0
      - victim entry j (0 to 31): [1:0] state (0 free, 1 waiting for
        CompDBIDResp, 2 sending), [3:2] snoop effect (0 none, 1 shared,
-       2 invalidated), [5:4] halves written
+       2 invalidated), [4] half 0 written, [5] half 1 written
    * - 0x804 + 16j
      - ``VICTIM_ADDR_LO[j]``
      - RO

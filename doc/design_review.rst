@@ -1,0 +1,188 @@
+Voghera-MSHR design review
+==========================
+
+Before design work the plan was read against the requirements alone, and
+worked through concrete cases from three sides: ordinary operation, limits
+and errors and mode changes, and the budgets. Every finding below was shown
+with a failing case, and the plan was changed as given in the fix column.
+Bench runs are named by their ``+test`` argument. The message model and the
+pipeline model are the Murphi models run by ``make model``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Load B for line X searches in R1 while load A for X is in R2 and not
+       yet written, so B allocates a second entry and a second read leaves.
+       A merge in R2 likewise lets the next request read a stale sub-entry
+       count and overwrite a slot.
+     - serious
+     - R1 compares with R2 and takes its entry index and updated sub-entry
+       and store counts.
+     - ``same_line``, the pipeline model
+   * - 2
+     - A request that merges after F1 has read the sub-entries is never
+       answered, and a store merged then is counted after the return was
+       chosen and later lands in a reused entry.
+     - serious
+     - Merging ends when the first beat or Comp is in F0. An R2 write in that
+       cycle is bypassed into F1, and later hits are replayed.
+     - ``fill_race``, the pipeline model
+   * - 3
+     - The L2 holds X shared and sends an upgrade, an invalidating snoop is
+       forwarded and the L2 drops its copy, and the dataless completion then
+       grants the L2 a line that it no longer holds. The same happens when
+       the snoop wins the same-cycle race.
+     - serious
+     - Upgrades send MakeReadUnique with CompAck and accept either Comp or
+       CompData.
+     - ``upgrade_race``, the message model
+   * - 4
+     - The L2 evicts dirty line X while a snoop for X searches before V1
+       writes the CAM, or after the snoop was forwarded. The L2 answers
+       Resp I and the dirty data is lost.
+     - serious
+     - V1 compares with the table of forwarded snoops, S1 compares with V0
+       and V1, and a match is answered from the victim buffer. The L2
+       answers a forwarded snoop only after its earlier victim of that line
+       has been accepted.
+     - ``victim_snoop``, the message model
+   * - 5
+     - With every victim entry waiting for CompDBIDResp, a victim stalls
+       ``l2_vic`` and the snoop data answer behind it waits for the home,
+       which waits for the snoop. A reserved entry would also leave only 31
+       victims.
+     - serious
+     - Victims are credited (32 credits on ``l2_vic_credit``), snoop data
+       answers need no credit and pass a two-beat buffer to TX DAT, and all
+       32 entries serve victims.
+     - ``victim_deadlock``, the message model
+   * - 6
+     - After ``rst_n`` alone the block's TX credit counters restart at zero
+       while the mesh stop has none left to grant, the RX credits are
+       granted twice, and transactions taken before the reset are never
+       answered.
+     - serious
+     - ``rst_n`` also resets the L2 controller and the mesh stop's port of
+       this block, and the testbench's L2 and fabric models reset with it.
+     - ``resets``
+   * - 7
+     - With ``l2_fill_ready`` low, request Q2 waits behind a replay while the
+       entry for its line retires. Q2 then sends a second read for a line
+       that the L2 now holds, or merges into a freed entry.
+     - serious
+     - A returned entry stays in the CAM, marked returned, until every
+       request accepted before its last return transfer has passed R2. A
+       request searches again in every cycle that it is held.
+     - ``fill_stall``
+   * - 8
+     - At the stated rates, 500 CompAcks and 1,000 snoop responses every
+       1,000 cycles need 1.5 TX RSP flits a cycle. Write-backs also fill TX
+       DAT and ``l2_vic`` and leave no room for snoop data.
+     - serious
+     - TX RSP has two lanes. Write-backs and snoop data answers share the
+       victim path's rate, and snoop answers go first.
+     - ``workload`` figures
+   * - 9
+     - Fills to even entries keep bank 0 busy for up to 48 cycles, and a
+       store held at T1 is neither written before F1 nor bypassed, so the
+       returned beat lacks its bytes.
+     - serious
+     - A store held at T1 is bypassed into the merge, and the pending count
+       falls only when the store is written or bypassed. A store that has
+       waited two cycles takes the next slot, and a later store to the other
+       bank may pass.
+     - ``bank_conflict``, ``workload`` figures
+   * - 10
+     - A forwarded snoop answered with data took 9 of the block's cycles,
+       over the limit of 6, because the answer went through the victim
+       buffer.
+     - serious
+     - The limit counts the block's own cycles on both legs. Forwarding takes
+       3 and the L2's answer goes straight to the fabric in 2.
+     - ``latency`` (``snoop_latency_cycles`` over victim answer, deferral,
+       forward without and with data)
+   * - 11
+     - The core was sized from the area after clock tree synthesis, before
+       the hold buffers at about 2,000 macro inputs, so the routed block
+       would land at 53 to 56% utilization.
+     - minor
+     - Utilization is judged on the routed database, and the outline is
+       fixed from the routed area of the first full pass.
+     - floorplan target script (``scripts/check_floorplan.py``) on the
+       placed and routed database
+
+Later changes
+-------------
+
+The changes below came after the first review and were reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - A store for X merges into an entry that sent ReadShared, and the line
+       goes back to the L2 as UD_PD although the home granted a shared copy,
+       so another sharer keeps a stale line.
+     - serious
+     - The store is replayed. The L2 sends an upgrade after it has taken the
+       shared fill.
+     - ``same_line``, the pipeline model
+   * - 13
+     - A load for X arrives while X's dirty data is still in the victim
+       buffer, and its read passes the WriteBackFull at the home and brings
+       back stale data.
+     - serious
+     - A request that hits a victim, from the victim's first transfer until
+       the entry is freed, is replayed.
+     - ``victim_snoop``, the pipeline model
+   * - 14
+     - With every entry in use, a request held in R2 waits for a free entry
+       while the returned entries wait for that request to pass R2 before
+       they are freed, and the block deadlocks.
+     - serious
+     - A request that needs an entry when none is free, or when the limit is
+       reached, is replayed.
+     - ``fill_stall``, ``apb`` (lowered limit), the pipeline model
+   * - 15
+     - A snoop deferred on X is searched again after the return, when the L2
+       has already evicted X. A search of the miss entries alone forwards
+       it, the L2 answers Resp I, and the dirty data leaves later as a
+       write-back after the home was told that the line is invalid.
+     - serious
+     - The new search includes the victims, V0 and V1, and the returned
+       entry counts as no match.
+     - ``victim_snoop``, the pipeline model
+   * - 16
+     - A snoop matches a victim at V1 before V2 has written its half, and the
+       read returns the previous line of that victim entry.
+     - serious
+     - A snoop reads a half only after it has been written, and the answer
+       waits for it.
+     - ``victim_snoop``, the pipeline model
+   * - 17
+     - The L2 skips the data of a replayed store, or the block keeps it, so
+       the pairing by position slips and the next store's bytes land in the
+       wrong line.
+     - serious
+     - The L2 sends data for every store and upgrade request, and the block
+       drops a replayed request's data in order.
+     - ``same_line``, ``random``, the pipeline model
+
+The reference model's tests cover each of the six later changes as well as
+every row of the request and snoop outcome tables.

@@ -1,0 +1,148 @@
+Voghera-MSHR integration notes
+==============================
+
+``voghera_mshr`` is a flat hard block with 17 SRAM macros inside. It connects
+to the core's L2 controller on its west edge, to one port of the fabric's mesh
+stop on its east edge, and to APB, clocks, resets and scan on its south edge.
+The ports and protocols are specified in *Voghera-MSHR interface*. These notes
+list what the chip has to provide around the block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - what to provide
+   * - ``clk``
+     - 800 MHz (1.25 ns), the same clock as the L2 controller and the mesh
+       stop's port
+   * - ``pclk``
+     - 100 MHz (10 ns), asynchronous to ``clk``
+   * - ``rst_n``
+     - active low, may be asserted asynchronously, low for at least 40 ns
+   * - ``presetn``
+     - active low, may be asserted asynchronously, low for at least 40 ns
+
+Both clocks must run while the resets are low, because the block's flops
+reset synchronously. Each reset may be asserted alone, or both together, at
+any time.
+
+``rst_n`` must also reset the L2 controller and this block's port on the mesh
+stop, with the same assertion and release. The link credits, the victim
+credits, outstanding transactions and forwarded snoops live at both ends, and
+they are only consistent if both ends start from reset together. Transactions
+in flight at the reset are never answered, so the fabric must also drop its
+own state for this port.
+
+Link credits
+------------
+
+Every fabric channel is credited per flit. The mesh stop sends a flit on an RX
+channel only while it holds a credit, and each one-cycle pulse of
+``_lcrdv`` grants one. After reset the block grants its receive credits one
+per cycle, starting within eight cycles of the release of ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - credits
+   * - RX SNP, RX RSP
+     - 4 each, granted by the block
+   * - RX DAT
+     - 6, granted by the block
+   * - TX REQ, TX DAT, each TX RSP lane
+     - granted by the mesh stop, at most 15 each
+
+The mesh stop must grant the TX credits after reset. The block holds none
+until it does. TX RSP has two lanes with their own valid and credits: lane 0
+for CompAck and lane 1 for snoop responses.
+
+Victim credits
+--------------
+
+The L2 controller starts with 32 victim credits after ``rst_n``. It offers a
+victim only while it holds one, spends one on the victim's first transfer,
+and gets one back for each pulse on ``l2_vic_credit``. Snoop answers with data
+on the same channel need no credit. The L2 must answer a forwarded snoop only
+after every earlier victim of the same line has been accepted.
+
+Pins and power
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layers
+   * - ``l2_*``
+     - west, spread over the whole edge
+     - M4, M6
+   * - ``fab_*``
+     - east, spread over the whole edge
+     - M4, M6
+   * - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_*``
+     - south, near the middle
+     - M5
+
+Signals use M1 to M7 inside the block. ``VDD`` and ``VSS`` are pins on the
+block's M8 and M9 mesh, and the chip grid connects to them from above. The
+block meets a static IR drop of 2.5% per rail inside its own boundary with
+each macro at 2 mW. The chip grid's own drop adds to it, so the chip's budget
+must be shared out between the two levels.
+
+Scan
+----
+
+The block has 16 full-scan chains. Chain 0 (``scan_in[0]`` to
+``scan_out[0]``) holds the ``pclk`` flops and chains 1 to 15 the ``clk``
+flops. ``scan_en`` is the shift enable and the test enable of every clock
+gate. It must be 0 in functional operation. Shift runs with both clocks at
+10 ns. The chain order comes from the hand-off netlist.
+
+Timing views and modes
+----------------------
+
+``make views`` writes the hand-off views into the block's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the layout, macros included
+   * - LEF
+     - the abstract with pins, power pins and routing obstructions
+   * - Liberty
+     - the block's timing model
+   * - netlist
+     - the final Verilog netlist with scan chains stitched
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - one file for each mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - port budgets
+   * - ``func``
+     - ``clk`` 1.25 ns, ``pclk`` 10 ns
+     - 0
+     - 500 ps outside the block on ``l2_*``, 650 ps on ``fab_*``, 4 ns on
+       ``apb_*``
+   * - ``shift``
+     - both 10 ns
+     - 1
+     - scan ports against their own clock
+
+The two clocks have no timed paths between them. The crossings are bounded
+by maximum delays and have no hold check, and the resets are treated as
+asynchronous inputs in the same way.
