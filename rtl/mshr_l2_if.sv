@@ -1,0 +1,217 @@
+// West-edge port registers of the L2 channels.
+// Every inbound channel has its input register, whose content the core sees in
+// the next cycle, and a two-entry skid buffer behind it, so the port ready can
+// come from a flop. Every outbound channel ends in an output register with one
+// skid entry, which keeps one transfer per cycle while the L2 is ready.
+module mshr_l2_if (
+  input  logic         clk,
+  input  logic         rst,
+
+  // L2 request
+  input  logic         l2_req_valid,
+  output logic         l2_req_ready,
+  input  logic [41:0]  l2_req_addr,
+  input  logic [1:0]   l2_req_op,
+  input  logic [1:0]   l2_req_thread,
+  input  logic [7:0]   l2_req_id,
+  input  logic [5:0]   l2_req_offset,
+
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [41:0]  req_addr,
+  output logic [1:0]   req_op,
+  output logic [1:0]   req_thread,
+  output logic [7:0]   req_id,
+  output logic [5:0]   req_offset,
+
+  // L2 store data
+  input  logic         l2_st_valid,
+  output logic         l2_st_ready,
+  input  logic         l2_st_beat,
+  input  logic [31:0]  l2_st_be,
+  input  logic [255:0] l2_st_data,
+
+  output logic         st_valid,
+  input  logic         st_ready,
+  output logic         st_beat,
+  output logic [31:0]  st_be,
+  output logic [255:0] st_data,
+
+  // L2 fill return
+  output logic         l2_fill_valid,
+  input  logic         l2_fill_ready,
+  output logic [41:0]  l2_fill_addr,
+  output logic         l2_fill_replay,
+  output logic         l2_fill_beat,
+  output logic         l2_fill_last,
+  output logic [2:0]   l2_fill_resp,
+  output logic [31:0]  l2_fill_be,
+  output logic [255:0] l2_fill_data,
+  output logic [3:0]   l2_fill_sub_valid,
+  output logic [127:0] l2_fill_sub,
+
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [41:0]  fill_addr,
+  input  logic         fill_replay,
+  input  logic         fill_beat,
+  input  logic         fill_last,
+  input  logic [2:0]   fill_resp,
+  input  logic [31:0]  fill_be,
+  input  logic [255:0] fill_data,
+  input  logic [3:0]   fill_sub_valid,
+  input  logic [127:0] fill_sub,
+
+  // L2 victims and snoop data answers
+  input  logic         l2_vic_valid,
+  output logic         l2_vic_ready,
+  input  logic [41:0]  l2_vic_addr,
+  input  logic         l2_vic_beat,
+  input  logic         l2_vic_snoop,
+  input  logic [3:0]   l2_vic_snp_id,
+  input  logic [2:0]   l2_vic_resp,
+  input  logic [255:0] l2_vic_data,
+  output logic         l2_vic_credit,
+
+  output logic         vic_valid,
+  input  logic         vic_ready,
+  output logic [41:0]  vic_addr,
+  output logic         vic_beat,
+  output logic         vic_snoop,
+  output logic [3:0]   vic_snp_id,
+  output logic [2:0]   vic_resp,
+  output logic [255:0] vic_data,
+  input  logic         vic_credit_return,
+
+  // snoops forwarded to the L2
+  output logic         l2_snp_valid,
+  input  logic         l2_snp_ready,
+  output logic [41:0]  l2_snp_addr,
+  output logic [4:0]   l2_snp_op,
+  output logic [3:0]   l2_snp_id,
+
+  input  logic         snp_valid,
+  output logic         snp_ready,
+  input  logic [41:0]  snp_addr,
+  input  logic [4:0]   snp_op,
+  input  logic [3:0]   snp_id,
+
+  // L2 dataless snoop answers
+  input  logic         l2_snprsp_valid,
+  output logic         l2_snprsp_ready,
+  input  logic [3:0]   l2_snprsp_id,
+  input  logic [2:0]   l2_snprsp_resp,
+
+  output logic         snprsp_valid,
+  input  logic         snprsp_ready,
+  output logic [3:0]   snprsp_id,
+  output logic [2:0]   snprsp_resp
+);
+
+  localparam int REQ_W = 42 + 2 + 2 + 8 + 6;
+  localparam int ST_W = 1 + 32 + 256;
+  localparam int VIC_W = 42 + 1 + 1 + 4 + 3 + 256;
+  localparam int SNPRSP_W = 4 + 3;
+  localparam int FILL_W = 42 + 1 + 1 + 1 + 3 + 32 + 256 + 4 + 128;
+  localparam int SNP_W = 42 + 5 + 4;
+
+  // request, R0
+  mshr_skid_buffer #(
+    .WIDTH (REQ_W)
+  ) u_req (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (l2_req_valid),
+    .in_ready  (l2_req_ready),
+    .in_data   ({l2_req_addr, l2_req_op, l2_req_thread, l2_req_id, l2_req_offset}),
+    .out_valid (req_valid),
+    .out_ready (req_ready),
+    .out_data  ({req_addr, req_op, req_thread, req_id, req_offset})
+  );
+
+  // store data, T0
+  mshr_skid_buffer #(
+    .WIDTH (ST_W)
+  ) u_st (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (l2_st_valid),
+    .in_ready  (l2_st_ready),
+    .in_data   ({l2_st_beat, l2_st_be, l2_st_data}),
+    .out_valid (st_valid),
+    .out_ready (st_ready),
+    .out_data  ({st_beat, st_be, st_data})
+  );
+
+  // victims and snoop data answers, V0
+  mshr_skid_buffer #(
+    .WIDTH (VIC_W)
+  ) u_vic (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (l2_vic_valid),
+    .in_ready  (l2_vic_ready),
+    .in_data   ({l2_vic_addr, l2_vic_beat, l2_vic_snoop, l2_vic_snp_id, l2_vic_resp, l2_vic_data}),
+    .out_valid (vic_valid),
+    .out_ready (vic_ready),
+    .out_data  ({vic_addr, vic_beat, vic_snoop, vic_snp_id, vic_resp, vic_data})
+  );
+
+  // dataless snoop answers
+  mshr_skid_buffer #(
+    .WIDTH (SNPRSP_W)
+  ) u_snprsp (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (l2_snprsp_valid),
+    .in_ready  (l2_snprsp_ready),
+    .in_data   ({l2_snprsp_id, l2_snprsp_resp}),
+    .out_valid (snprsp_valid),
+    .out_ready (snprsp_ready),
+    .out_data  ({snprsp_id, snprsp_resp})
+  );
+
+  // fill return, F4
+  mshr_output_buffer #(
+    .WIDTH (FILL_W)
+  ) u_fill (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (fill_valid),
+    .in_ready  (fill_ready),
+    .in_data   ({fill_addr, fill_replay, fill_beat, fill_last, fill_resp, fill_be, fill_data,
+                 fill_sub_valid, fill_sub}),
+    .out_valid (l2_fill_valid),
+    .out_ready (l2_fill_ready),
+    .out_data  ({l2_fill_addr, l2_fill_replay, l2_fill_beat, l2_fill_last, l2_fill_resp,
+                 l2_fill_be, l2_fill_data, l2_fill_sub_valid, l2_fill_sub})
+  );
+
+  // forwarded snoops, S3
+  mshr_output_buffer #(
+    .WIDTH (SNP_W)
+  ) u_snp (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (snp_valid),
+    .in_ready  (snp_ready),
+    .in_data   ({snp_addr, snp_op, snp_id}),
+    .out_valid (l2_snp_valid),
+    .out_ready (l2_snp_ready),
+    .out_data  ({l2_snp_addr, l2_snp_op, l2_snp_id})
+  );
+
+  // victim credits
+  logic vic_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vic_credit_q <= 1'b0;
+    end else begin
+      vic_credit_q <= vic_credit_return;
+    end
+  end
+
+  assign l2_vic_credit = vic_credit_q && !rst;
+
+endmodule

@@ -1,0 +1,561 @@
+// The snoop pipeline answers each fabric snoop from a victim, defers it in a
+// filled entry, or forwards it to the L2. When S2 cannot go ahead, its snoop
+// searches again in the next cycle, so a held snoop never acts on a stale
+// match. A victim accepted while a forwarded snoop of its line is unanswered
+// takes over that snoop's answer, and the L2's later answer is dropped.
+module mshr_snoop
+  import mshr_pkg::*;
+#(
+  parameter int MSHR_ENTRIES = 48
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
+
+  // S0, from the fabric interface
+  input  logic                                rxsnp_valid,
+  output logic                                rxsnp_ready,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [SNP_FLIT_W-1:0]               rxsnp_flit,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // east search
+  output logic [LINE_ADDR_W-1:0]              east_key,
+  input  logic [MSHR_ENTRIES-1:0]             east_entry_match,
+  input  logic [VICTIM_ENTRIES-1:0]           east_victim_match,
+
+  // victim taken from V0 in this cycle, and the first half of one in V1
+  input  logic                                v0_accept,
+  input  logic [LINE_ADDR_W-1:0]              vic_addr,
+  input  logic [VICTIM_ENTRIES-1:0]           next_victim,
+  input  logic                                v1_first,
+  input  logic [LINE_ADDR_W-1:0]              v1_addr,
+
+  // victim entries
+  input  logic [VICTIM_ENTRIES-1:0]           victim_valid,
+  input  logic [VICTIM_ENTRIES*2-1:0]         victim_effect,
+  input  logic                                answer_room,
+  output logic                                s2_answer,
+  output logic [VICTIM_ENTRIES-1:0]           s2_answer_select,
+  output logic [VICTIM_W-1:0]                 s2_answer_victim,
+  output logic [7:0]                          s2_answer_txnid,
+  output logic [2:0]                          s2_answer_resp,
+  output logic [1:0]                          s2_answer_effect,
+  output logic                                cross_answer,
+  output logic [7:0]                          cross_answer_txnid,
+  output logic [2:0]                          cross_answer_resp,
+  output logic [1:0]                          cross_answer_effect,
+
+  // miss entries
+  input  logic [MSHR_ENTRIES-1:0]             entry_filled,
+  input  logic [MSHR_ENTRIES-1:0]             entry_deferred,
+  input  logic [MSHR_ENTRIES-1:0]             entry_returned,
+  input  logic [MSHR_ENTRIES*5-1:0]           entry_defer_op,
+  input  logic [MSHR_ENTRIES*8-1:0]           entry_defer_txnid,
+  output logic [MSHR_ENTRIES-1:0]             defer,
+  output logic [4:0]                          defer_op,
+  output logic [7:0]                          defer_txnid,
+  output logic [MSHR_ENTRIES-1:0]             defer_taken,
+
+  // entry address read for a deferred snoop
+  output logic [MSHR_ENTRIES-1:0]             defer_read_select,
+  output logic                                read_port_busy,
+  input  logic [LINE_ADDR_W-1:0]              read_addr,
+
+  // snoops forwarded to the L2
+  output logic                                snp_valid,
+  input  logic                                snp_ready,
+  output logic [LINE_ADDR_W-1:0]              snp_addr,
+  output logic [4:0]                          snp_op,
+  output logic [FWD_ID_W-1:0]                 snp_id,
+
+  // L2 answers
+  input  logic                                snprsp_valid,
+  output logic                                snprsp_ready,
+  input  logic [FWD_ID_W-1:0]                 snprsp_id,
+  input  logic [2:0]                          snprsp_resp,
+  input  logic                                vic_valid,
+  input  logic                                vic_snoop,
+  input  logic                                vic_beat,
+  input  logic [FWD_ID_W-1:0]                 vic_snp_id,
+  input  logic [2:0]                          vic_resp,
+  input  logic [DATA_W-1:0]                   vic_data,
+  output logic                                vic_snoop_ready,
+  input  logic [2:0]                          victims_hidden,
+
+  // fabric responses
+  output logic                                txrsp_snp_valid,
+  input  logic                                txrsp_snp_ready,
+  output logic [RSP_FLIT_W-1:0]               txrsp_snp_flit,
+  output logic                                txdat_l2snp_valid,
+  input  logic                                txdat_l2snp_ready,
+  output logic [DAT_FLIT_W-1:0]               txdat_l2snp_flit,
+
+  // status
+  output logic [3:0]                          fwd_used,
+  output logic                                err_snprsp_inc
+);
+
+  localparam logic [1:0] EFFECT_SHARED = 2'd1;
+  localparam logic [1:0] EFFECT_INVALID = 2'd2;
+
+  // S1
+  logic                          select_retry;
+  logic [LINE_ADDR_W-1:0]        s1_addr;
+  logic [4:0]                    s1_op;
+  logic [7:0]                    s1_txnid;
+  logic                          take_snoop;
+  logic                          take_replay;
+  logic [VICTIM_ENTRIES-1:0]     s1_victim_match;
+
+  // S2
+  logic                          s2_valid;
+  logic                          s2_retry;
+  logic [LINE_ADDR_W-1:0]        s2_addr;
+  logic [4:0]                    s2_op;
+  logic [7:0]                    s2_txnid;
+  logic [MSHR_ENTRIES-1:0]       s2_entry_match;
+  logic [VICTIM_ENTRIES-1:0]     s2_victim_match;
+  logic                          s2_active;
+  logic                          s2_free;
+  logic                          s2_proceed;
+  logic [VICTIM_ENTRIES-1:0]     victim_live;
+  logic                          victim_hit;
+  logic [1:0]                    effect;
+  logic                          invalidating;
+  logic                          defer_hit;
+  logic                          wait_hit;
+  logic                          answer_dataless;
+  logic                          answer_data;
+  logic                          do_defer;
+  logic                          do_forward;
+  logic                          lane_free;
+  logic                          lane_free_for_s2;
+  logic                          snp_free;
+
+  // forwarded snoops
+  logic [FWD_SNOOPS-1:0]         fwd_valid;
+  logic [FWD_SNOOPS-1:0]         fwd_answered;
+  logic [LINE_ADDR_W-1:0]        fwd_addr [FWD_SNOOPS];
+  logic [7:0]                    fwd_txnid [FWD_SNOOPS];
+  logic [FWD_SNOOPS-1:0]         fwd_invalidating;
+  logic [FWD_SNOOPS-1:0]         fwd_grant;
+  logic [FWD_ID_W-1:0]           fwd_index;
+  logic                          fwd_free_any;
+  logic [FWD_SNOOPS-1:0]         fwd_alloc;
+  logic [FWD_SNOOPS-1:0]         fwd_release;
+
+  // crossings with a victim in V1
+  logic [FWD_SNOOPS-1:0]         table_cross;
+  logic [7:0]                    table_cross_txnid;
+  logic                          cross_invalidating;
+
+  // L2 answers
+  logic                          rsp_known;
+  logic                          rsp_answered;
+  logic [7:0]                    rsp_txnid;
+  logic                          rsp_take;
+  logic                          rsp_send;
+  logic                          dat_known;
+  logic                          dat_answered;
+  logic [7:0]                    dat_txnid;
+  logic                          dat_take;
+  logic                          dat_send;
+  logic                          lane_load;
+  logic [RSP_FLIT_W-1:0]         lane_flit;
+  logic [DAT_FLIT_W-1:0]         l2snp_flit;
+  logic                          s2_gclk;
+  logic                          snp_gclk;
+  logic                          lane_gclk;
+  logic                          l2snp_gclk;
+  logic                          replay_gclk;
+
+  // deferred snoops
+  logic                          replay_valid;
+  logic [LINE_ADDR_W-1:0]        replay_addr;
+  logic [4:0]                    replay_op;
+  logic [7:0]                    replay_txnid;
+  logic [MSHR_ENTRIES-1:0]       replay_candidates;
+  logic [MSHR_ENTRIES-1:0]       replay_grant;
+  logic                          replay_pick;
+  logic                          replay_select_valid;
+  logic [MSHR_ENTRIES-1:0]       replay_select;
+  logic [4:0]                    replay_pick_op;
+  logic [7:0]                    replay_pick_txnid;
+
+  function automatic logic is_invalidating(input logic [4:0] op);
+    return op == SNP_UNIQUE || op == SNP_CLEAN_INVALID || op == SNP_MAKE_INVALID;
+  endfunction
+
+  // S1 key, a held snoop first, then a deferred one, then the fabric's
+  assign select_retry = s2_valid && s2_retry;
+
+  always_comb begin
+    if (select_retry) begin
+      s1_addr = s2_addr;
+      s1_op = s2_op;
+      s1_txnid = s2_txnid;
+    end else if (replay_valid) begin
+      s1_addr = replay_addr;
+      s1_op = replay_op;
+      s1_txnid = replay_txnid;
+    end else begin
+      s1_addr = rxsnp_flit[SNP_ADDR_LSB +: LINE_ADDR_W];
+      s1_op = rxsnp_flit[SNP_OPCODE_LSB +: 5];
+      s1_txnid = rxsnp_flit[SNP_TXNID_LSB +: 8];
+    end
+  end
+
+  assign east_key = s1_addr;
+  assign s1_victim_match = east_victim_match | ((v0_accept && vic_addr == s1_addr) ? next_victim : '0);
+
+  assign rxsnp_ready = !select_retry && !replay_valid && s2_free;
+  assign take_snoop = rxsnp_valid && rxsnp_ready;
+  assign take_replay = replay_valid && !select_retry && s2_free;
+
+  // S2 register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+      s2_retry <= 1'b0;
+    end else if (select_retry) begin
+      s2_retry <= 1'b0;
+    end else if (s2_free) begin
+      s2_valid <= take_snoop || take_replay;
+      s2_retry <= 1'b0;
+    end else begin
+      s2_retry <= 1'b1;
+    end
+  end
+
+  mshr_clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (select_retry || take_snoop || take_replay),
+    .test_en (scan_en),
+    .gclk    (s2_gclk)
+  );
+
+  always_ff @(posedge s2_gclk) begin
+    s2_addr <= s1_addr;
+    s2_op <= s1_op;
+    s2_txnid <= s1_txnid;
+    s2_entry_match <= east_entry_match;
+    s2_victim_match <= s1_victim_match;
+  end
+
+  // S2 decision
+  assign s2_active = s2_valid && !s2_retry;
+  assign victim_live = s2_victim_match & victim_valid;
+  assign victim_hit = |victim_live;
+
+  always_comb begin
+    effect = '0;
+    for (int j = 0; j < VICTIM_ENTRIES; j++) begin
+      effect = effect | ({2{victim_live[j]}} & victim_effect[j*2 +: 2]);
+    end
+  end
+
+  assign invalidating = is_invalidating(s2_op);
+  assign defer_hit = |(s2_entry_match & entry_filled);
+  assign wait_hit = |(s2_entry_match & entry_deferred & ~entry_returned);
+
+  assign answer_dataless = victim_hit && effect == EFFECT_INVALID;
+  assign answer_data = victim_hit && effect != EFFECT_INVALID;
+  assign do_defer = !victim_hit && defer_hit;
+  assign do_forward = !victim_hit && !defer_hit && !wait_hit;
+
+  // An L2 answer waiting for lane 1 goes before a victim's dataless answer.
+  assign lane_free = !txrsp_snp_valid || txrsp_snp_ready;
+  assign lane_free_for_s2 = lane_free && !snprsp_valid;
+  assign snp_free = !snp_valid || snp_ready;
+
+  assign s2_proceed = s2_active && ((answer_dataless && lane_free_for_s2)
+                                 || (answer_data && answer_room)
+                                 || do_defer
+                                 || (do_forward && fwd_free_any && snp_free));
+  assign s2_free = !s2_valid || s2_proceed;
+
+  // answer from a victim
+  assign s2_answer = s2_proceed && answer_data;
+  assign s2_answer_select = victim_live;
+  assign s2_answer_txnid = s2_txnid;
+  assign s2_answer_resp = (effect == EFFECT_SHARED) ? (invalidating ? RESP_I : RESP_SC)
+                                                    : (invalidating ? RESP_I_PD : RESP_SC_PD);
+  assign s2_answer_effect = invalidating ? EFFECT_INVALID : EFFECT_SHARED;
+
+  mshr_encode #(
+    .WIDTH (VICTIM_ENTRIES)
+  ) u_victim_index (
+    .onehot (victim_live),
+    .index  (s2_answer_victim)
+  );
+
+  // defer in a filled entry
+  assign defer = (s2_proceed && do_defer) ? (s2_entry_match & entry_filled) : '0;
+  assign defer_op = s2_op;
+  assign defer_txnid = s2_txnid;
+
+  // forward to the L2
+  mshr_pick #(
+    .WIDTH (FWD_SNOOPS)
+  ) u_fwd_pick (
+    .request (~fwd_valid),
+    .grant   (fwd_grant)
+  );
+
+  mshr_encode #(
+    .WIDTH (FWD_SNOOPS)
+  ) u_fwd_index (
+    .onehot (fwd_grant),
+    .index  (fwd_index)
+  );
+
+  assign fwd_free_any = !(&fwd_valid);
+  assign fwd_alloc = (s2_proceed && do_forward) ? fwd_grant : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snp_valid <= 1'b0;
+    end else if (|fwd_alloc) begin
+      snp_valid <= 1'b1;
+    end else if (snp_ready) begin
+      snp_valid <= 1'b0;
+    end
+  end
+
+  mshr_clock_gate u_snp_gate (
+    .clk     (clk),
+    .en      (|fwd_alloc),
+    .test_en (scan_en),
+    .gclk    (snp_gclk)
+  );
+
+  always_ff @(posedge snp_gclk) begin
+    snp_addr <= s2_addr;
+    snp_op <= s2_op;
+    snp_id <= fwd_index;
+  end
+
+  // A snoop searched up to the victim's V0 cycle saw it in V0 or in the CAM,
+  // and one forwarded before then is in the table by V1.
+  for (genvar i = 0; i < FWD_SNOOPS; i++) begin : g_cross
+    assign table_cross[i] = v1_first && fwd_valid[i] && !fwd_answered[i] && fwd_addr[i] == v1_addr;
+  end
+
+  always_comb begin
+    table_cross_txnid = '0;
+    for (int i = 0; i < FWD_SNOOPS; i++) begin
+      table_cross_txnid = table_cross_txnid | ({8{table_cross[i]}} & fwd_txnid[i]);
+    end
+  end
+
+  assign cross_answer = |table_cross;
+  assign cross_answer_txnid = table_cross_txnid;
+  assign cross_invalidating = |(table_cross & fwd_invalidating);
+  assign cross_answer_resp = cross_invalidating ? RESP_I_PD : RESP_SC_PD;
+  assign cross_answer_effect = cross_invalidating ? EFFECT_INVALID : EFFECT_SHARED;
+
+  // forwarded-snoop table
+  for (genvar i = 0; i < FWD_SNOOPS; i++) begin : g_fwd
+    logic                   gclk;
+    logic [LINE_ADDR_W-1:0] addr;
+    logic [7:0]             txnid;
+    logic                   invalidate;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fwd_valid[i] <= 1'b0;
+        fwd_answered[i] <= 1'b0;
+      end else if (fwd_alloc[i]) begin
+        fwd_valid[i] <= 1'b1;
+        fwd_answered[i] <= 1'b0;
+      end else if (fwd_release[i]) begin
+        fwd_valid[i] <= 1'b0;
+        fwd_answered[i] <= 1'b0;
+      end else if (table_cross[i]) begin
+        fwd_answered[i] <= 1'b1;
+      end
+    end
+
+    mshr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (fwd_alloc[i]),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      addr <= s2_addr;
+      txnid <= s2_txnid;
+      invalidate <= invalidating;
+    end
+
+    assign fwd_addr[i] = addr;
+    assign fwd_txnid[i] = txnid;
+    assign fwd_invalidating[i] = invalidate;
+  end
+
+  always_comb begin
+    fwd_used = '0;
+    for (int i = 0; i < FWD_SNOOPS; i++) begin
+      fwd_used = fwd_used + 4'(fwd_valid[i]);
+    end
+  end
+
+  // dataless L2 answers, after every victim accepted at the port has passed V1
+  assign rsp_known = snprsp_id != 4'(FWD_SNOOPS) && fwd_valid[snprsp_id];
+  assign rsp_answered = fwd_answered[snprsp_id];
+  assign rsp_txnid = fwd_txnid[snprsp_id];
+  assign snprsp_ready = lane_free && victims_hidden == '0 && !v1_first;
+  assign rsp_take = snprsp_valid && snprsp_ready;
+  assign rsp_send = rsp_take && rsp_known && !rsp_answered;
+
+  // data answers, two beats
+  assign dat_known = vic_snp_id != 4'(FWD_SNOOPS) && fwd_valid[vic_snp_id];
+  assign dat_answered = fwd_answered[vic_snp_id];
+  assign dat_txnid = fwd_txnid[vic_snp_id];
+  assign vic_snoop_ready = !txdat_l2snp_valid || txdat_l2snp_ready;
+  assign dat_take = vic_valid && vic_snoop && vic_snoop_ready;
+  assign dat_send = dat_take && dat_known && !dat_answered;
+
+  for (genvar i = 0; i < FWD_SNOOPS; i++) begin : g_release
+    assign fwd_release[i] = (rsp_take && rsp_known && snprsp_id == 4'(i))
+                         || (dat_take && dat_known && vic_beat && vic_snp_id == 4'(i));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_snprsp_inc <= 1'b0;
+    end else begin
+      err_snprsp_inc <= (rsp_take && !rsp_known) || (dat_take && !dat_known && !vic_beat);
+    end
+  end
+
+  // TX RSP lane 1 register
+  assign lane_load = rsp_send || (s2_proceed && answer_dataless);
+
+  always_comb begin
+    lane_flit = '0;
+    lane_flit[RSP_OPCODE_LSB +: 5] = RSP_SNP_RESP;
+    lane_flit[RSP_TXNID_LSB +: 8] = rsp_send ? rsp_txnid : s2_txnid;
+    lane_flit[RSP_RESP_LSB +: 3] = rsp_send ? snprsp_resp : RESP_I;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      txrsp_snp_valid <= 1'b0;
+    end else if (lane_load) begin
+      txrsp_snp_valid <= 1'b1;
+    end else if (txrsp_snp_ready) begin
+      txrsp_snp_valid <= 1'b0;
+    end
+  end
+
+  mshr_clock_gate u_lane_gate (
+    .clk     (clk),
+    .en      (lane_load),
+    .test_en (scan_en),
+    .gclk    (lane_gclk)
+  );
+
+  always_ff @(posedge lane_gclk) begin
+    txrsp_snp_flit <= lane_flit;
+  end
+
+  // snoop data answer register
+  always_comb begin
+    l2snp_flit = '0;
+    l2snp_flit[DAT_OPCODE_LSB +: 4] = DAT_SNP_RESP_DATA;
+    l2snp_flit[DAT_TXNID_LSB +: 8] = dat_txnid;
+    l2snp_flit[DAT_RESP_LSB +: 3] = vic_resp;
+    l2snp_flit[DAT_DATAID_BIT] = vic_beat;
+    l2snp_flit[DAT_BE_LSB +: BE_W] = '1;
+    l2snp_flit[DAT_DATA_LSB +: DATA_W] = vic_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      txdat_l2snp_valid <= 1'b0;
+    end else if (dat_send) begin
+      txdat_l2snp_valid <= 1'b1;
+    end else if (txdat_l2snp_ready) begin
+      txdat_l2snp_valid <= 1'b0;
+    end
+  end
+
+  mshr_clock_gate u_l2snp_gate (
+    .clk     (clk),
+    .en      (dat_send),
+    .test_en (scan_en),
+    .gclk    (l2snp_gclk)
+  );
+
+  always_ff @(posedge l2snp_gclk) begin
+    txdat_l2snp_flit <= l2snp_flit;
+  end
+
+  // deferred snoops of returned lines
+  assign replay_candidates = entry_deferred & entry_returned;
+
+  mshr_pick #(
+    .WIDTH (MSHR_ENTRIES)
+  ) u_replay_pick (
+    .request (replay_candidates),
+    .grant   (replay_grant)
+  );
+
+  // The pick is registered before the entry's address is read, so the shared
+  // read port is claimed from a flop. The entry leaves SD when it is picked,
+  // and its address and deferred snoop stay put until it is allocated again.
+  assign replay_pick = !replay_select_valid && !replay_valid && (|replay_candidates);
+  assign defer_taken = replay_pick ? replay_grant : '0;
+  assign defer_read_select = replay_select_valid ? replay_select : '0;
+  assign read_port_busy = replay_select_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_select_valid <= 1'b0;
+    end else begin
+      replay_select_valid <= replay_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_pick) begin
+      replay_select <= replay_grant;
+    end
+  end
+
+  always_comb begin
+    replay_pick_op = '0;
+    replay_pick_txnid = '0;
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      replay_pick_op = replay_pick_op | ({5{replay_select[i]}} & entry_defer_op[i*5 +: 5]);
+      replay_pick_txnid = replay_pick_txnid | ({8{replay_select[i]}} & entry_defer_txnid[i*8 +: 8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_valid <= 1'b0;
+    end else if (replay_select_valid) begin
+      replay_valid <= 1'b1;
+    end else if (take_replay) begin
+      replay_valid <= 1'b0;
+    end
+  end
+
+  mshr_clock_gate u_replay_gate (
+    .clk     (clk),
+    .en      (replay_select_valid),
+    .test_en (scan_en),
+    .gclk    (replay_gclk)
+  );
+
+  always_ff @(posedge replay_gclk) begin
+    replay_addr <= read_addr;
+    replay_op <= replay_pick_op;
+    replay_txnid <= replay_pick_txnid;
+  end
+
+endmodule

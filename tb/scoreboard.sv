@@ -1,0 +1,1380 @@
+// Port-level checker of the block against its interface specification
+package scoreboard_pkg;
+  import bench_pkg::*;
+
+  // Cycles after which a returned and acknowledged entry, or a written-back victim,
+  // is taken as freed. The ports show no freeing cycle, so outcomes inside these
+  // windows may go either way.
+  localparam int ENTRY_SLACK  = 16;
+  localparam int VICTIM_SLACK = 32;
+
+  typedef enum int { ALLOC, ALLOC_MAYBE, JOIN, CLOSED, VICTIM, FULL, FUZZY } req_kind_e;
+  typedef enum int { MUST_MERGE, MUST_REPLAY, EITHER } verdict_e;
+
+  typedef class Entry;
+
+  class Request;
+    line_t        addr;
+    logic [1:0]   op;
+    logic [1:0]   thread;
+    logic [7:0]   id;
+    logic [5:0]   offset;
+    longint       t;
+    req_kind_e    kind;
+    bit           victim_maybe;
+    Entry         entry;
+    Entry         prior;
+    bit           store;
+    bit           st_seen;
+    longint       st_t;
+    logic         st_beat;
+    logic [31:0]  st_be;
+    logic [255:0] st_data;
+  endclass
+
+  class Entry;
+    line_t        addr;
+    bit           sure;
+    Request       alloc;
+    Request       candidates[$];
+    Request       joiners[$];
+    bit           dead;
+    bit           read_seen;
+    logic [6:0]   opcode;
+    int           txnid;
+    longint       t_read;
+    longint       t_first;
+    bit           comp;
+    logic [7:0]   dbid;
+    logic [2:0]   fabric_resp;
+    line_data_t   fabric_data;
+    int           halves;
+    int           order[2];
+    longint       t_half[2];
+    int           transfers;
+    logic         f_beat;
+    logic [2:0]   f_resp;
+    logic [31:0]  f_be;
+    logic [255:0] f_data;
+    logic [3:0]   f_sub_valid;
+    logic [127:0] f_sub;
+    longint       f_t;
+    longint       t_returned;
+    longint       t_ack;
+    bit           deferred;
+    longint       t_clear;
+    bit           late;
+
+    function new(line_t addr);
+      this.addr = addr;
+      t_read = NEVER;
+      t_first = NEVER;
+      t_returned = NEVER;
+      t_ack = NEVER;
+      txnid = -1;
+      halves = 0;
+      transfers = 0;
+      t_clear = NEVER;
+    endfunction
+
+    function longint t_retire();
+      if (t_returned == NEVER || t_ack == NEVER) return NEVER;
+      return (t_returned > t_ack) ? t_returned : t_ack;
+    endfunction
+
+    // A returned entry stays until the requests taken before its last return transfer have
+    // left the request pipeline, which a replay waiting for l2_fill can hold up.
+    function bit gone(longint now);
+      if (dead) return 1;
+      if (t_retire() == NEVER || t_clear == NEVER) return 0;
+      return now > t_retire() + ENTRY_SLACK && now > t_clear + ENTRY_SLACK;
+    endfunction
+
+    // A returned entry may be freed as soon as its CompAck leaves, which can be a cycle
+    // before the flit shows at the port.
+    function bit in_use_sure(longint now);
+      return !dead && (sure || read_seen) && t_returned == NEVER;
+    endfunction
+
+    function bit in_use_maybe(longint now);
+      return !dead && !gone(now) && !in_use_sure(now);
+    endfunction
+  endclass
+
+  class Victim;
+    line_t       addr;
+    line_data_t  data;
+    longint      t0;
+    longint      t1;
+    int          index;
+    longint      t_wb;
+    bit          dbid_seen;
+    logic [7:0]  dbid;
+    int          beats;
+    longint      t_done;
+    longint      t_freed;
+    int          effect;
+
+    function new(line_t addr, longint t0);
+      this.addr = addr;
+      this.t0 = t0;
+      t1 = NEVER;
+      index = -1;
+      t_wb = NEVER;
+      t_done = NEVER;
+      t_freed = NEVER;
+      effect = 0;
+    endfunction
+
+    function bit gone(longint now);
+      return (t_freed != NEVER && t_freed <= now) || (t_done != NEVER && now > t_done + VICTIM_SLACK);
+    endfunction
+  endclass
+
+  class Snoop;
+    logic [7:0]  txnid;
+    line_t       addr;
+    logic [4:0]  op;
+    longint      t;
+    bit          must_victim;
+    Entry        defer_entry;
+    bit          forwarded;
+    int          fwd_id;
+    longint      t_fwd;
+    bit          fwd_taken;
+    bit          l2_answered;
+    longint      t_l2;
+    bit          l2_data;
+    logic [2:0]  l2_resp;
+    line_data_t  l2_line;
+    int          beats;
+    longint      t_resp;
+    longint      t_half[2];
+    logic [2:0]  resp;
+    line_data_t  data;
+    logic [63:0] be;
+  endclass
+
+  class Scoreboard;
+    World        w;
+
+    Request      reqs[int];
+    Request      stores[$];
+    Entry        live[$];
+    Entry        current[line_t];
+    Entry        by_txnid[int];
+    Entry        by_dbid[int];
+    Victim       victims[$];
+    Victim       vic_line[line_t];
+    Victim       vic_index[int];
+    Victim       vic_dbid[int];
+    Victim       vic_open;
+    Snoop        snoop_answer_open;
+    Snoop        snoops[int];
+    Snoop        fwd[int];
+    int          victims_done;
+    int          credits_back;
+    longint      last_return;
+
+    // previous edge, for the valid/ready rules
+    l2_drive_t   last_d;
+    l2_sense_t   last_s;
+    bit          last_ok;
+
+    // reset
+    bit          was_reset;
+    bit          ever_reset;
+    longint      t_fall;
+    longint      t_rise;
+    bit          credit_seen;
+
+    // counts
+    int          unexpected_dat;
+    int          unexpected_rsp;
+    int          unexpected_snprsp;
+    longint      requests;
+    longint      snoop_flits;
+    longint      fill_lines;
+    longint      victim_lines;
+    longint      answer_lines;
+    longint      replays;
+    longint      merges;
+    longint      deferrals;
+    longint      victim_answers;
+    longint      comp_fills;
+    longint      window_start;
+    longint      base[6];
+
+    // latencies of the uncontended run
+    int          worst_fill;
+    int          worst_snoop;
+    int          worst_read;
+    int          samples[string];
+    int          kinds[string];
+    int          replayed_kinds[string];
+
+    function new(World w);
+      this.w = w;
+      last_ok = 0;
+      was_reset = 0;
+      ever_reset = 0;
+      worst_fill = 0;
+      worst_snoop = 0;
+      worst_read = 0;
+      clear();
+    endfunction
+
+    function void clear();
+      reqs.delete();
+      stores.delete();
+      live.delete();
+      current.delete();
+      by_txnid.delete();
+      by_dbid.delete();
+      victims.delete();
+      vic_line.delete();
+      vic_index.delete();
+      vic_dbid.delete();
+      vic_open = null;
+      snoop_answer_open = null;
+      snoops.delete();
+      fwd.delete();
+      victims_done = 0;
+      credits_back = 0;
+      unexpected_dat = 0;
+      unexpected_rsp = 0;
+      unexpected_snprsp = 0;
+    endfunction
+
+    function string key_text(Request r);
+      return $sformatf("request thread %0d id %0d line %h op %0d (accepted %0d)", r.thread, r.id, r.addr,
+                       r.op, r.t);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // request outcomes
+
+    function void count_in_use(longint now, output int sure, output int maybe);
+      sure = 0;
+      maybe = 0;
+      foreach (live[i]) begin
+        if (live[i].in_use_sure(now)) sure++;
+        else if (live[i].in_use_maybe(now)) maybe++;
+      end
+    endfunction
+
+    function void prune();
+      for (int i = 0; i < live.size(); i++) begin
+        if (live[i].gone(w.cycle)) begin
+          Entry e;
+          e = live[i];
+          if (current.exists(e.addr) && current[e.addr] == e) current.delete(e.addr);
+          if (e.txnid >= 0 && by_txnid.exists(e.txnid) && by_txnid[e.txnid] == e) by_txnid.delete(e.txnid);
+          live.delete(i);
+          i--;
+        end
+      end
+      for (int i = 0; i < victims.size(); i++) begin
+        if (victims[i].gone(w.cycle)) begin
+          Victim v;
+          v = victims[i];
+          if (vic_line.exists(v.addr) && vic_line[v.addr] == v) vic_line.delete(v.addr);
+          if (v.index >= 0 && vic_index.exists(v.index) && vic_index[v.index] == v) vic_index.delete(v.index);
+          victims.delete(i);
+          i--;
+        end
+      end
+    endfunction
+
+    function Entry new_entry(Request r, bit sure);
+      Entry e;
+      e = new(r.addr);
+      e.sure = sure;
+      if (sure) e.alloc = r;
+      else e.candidates.push_back(r);
+      live.push_back(e);
+      current[r.addr] = e;
+      r.entry = e;
+      return e;
+    endfunction
+
+    function void classify(Request r);
+      Victim v;
+      Entry e;
+      int used_sure, used_maybe;
+      longint now;
+      now = r.t;
+      r.victim_maybe = 0;
+
+      if (vic_line.exists(r.addr)) begin
+        // Once CompDBIDResp is in, the victim may be freed as its data leaves.
+        v = vic_line[r.addr];
+        if (!v.dbid_seen) begin
+          r.kind = VICTIM;
+          return;
+        end
+        if (!v.gone(now)) r.victim_maybe = 1;
+      end
+
+      e = null;
+      if (current.exists(r.addr)) e = current[r.addr];
+      if (e != null) begin
+        if (e.gone(now)) e = null;
+      end
+
+      // an earlier request of the line that met its victim or a full table may still allocate
+      if (none_or_returned(e)) begin
+        Entry t;
+        t = null;
+        foreach (reqs[k]) begin
+          if (reqs[k] != r && reqs[k].addr == r.addr && reqs[k].entry == null &&
+              (reqs[k].kind == VICTIM || reqs[k].kind == FULL)) begin
+            if (t == null) begin
+              t = new(r.addr);
+              t.sure = 0;
+              live.push_back(t);
+              current[r.addr] = t;
+            end
+            t.candidates.push_back(reqs[k]);
+            reqs[k].entry = t;
+          end
+        end
+        if (t != null) begin
+          r.kind = FUZZY;
+          r.entry = t;
+          t.candidates.push_back(r);
+          return;
+        end
+      end
+
+      if (none_or_returned(e)) begin
+        r.prior = e;
+        count_in_use(now, used_sure, used_maybe);
+        if (used_sure >= w.limit && !w.limit_unsure) begin
+          r.kind = FULL;
+        end else if (used_sure + used_maybe < w.limit && !w.limit_unsure && !r.victim_maybe && e == null) begin
+          r.kind = ALLOC;
+          void'(new_entry(r, 1));
+        end else begin
+          r.kind = ALLOC_MAYBE;
+          void'(new_entry(r, 0));
+        end
+        return;
+      end
+
+      r.entry = e;
+      if (!e.sure && !e.read_seen) begin
+        r.kind = FUZZY;
+        e.candidates.push_back(r);
+      end else if (e.t_first != NEVER && now >= e.t_first + 1) begin
+        r.kind = CLOSED;
+      end else begin
+        r.kind = JOIN;
+        e.joiners.push_back(r);
+      end
+    endfunction
+
+    function bit none_or_returned(Entry e);
+      if (e == null) return 1;
+      return e.t_returned != NEVER;
+    endfunction
+
+    // a request that may be waiting in the request pipeline for its replay to go out
+    function bit may_be_held(Request r);
+      if (r.kind == ALLOC) return 0;
+      if (r.kind == JOIN) return join_verdict(r) != MUST_MERGE;
+      return 1;
+    endfunction
+
+    function bit store_op(logic [1:0] op);
+      return op == OP_STORE || op == OP_UPGRADE;
+    endfunction
+
+    function logic [6:0] entry_opcode(Entry e);
+      if (e.read_seen) return e.opcode;
+      if (e.sure) return read_opcode(e.alloc.op);
+      return 0;
+    endfunction
+
+    function verdict_e join_verdict(Request r);
+      Entry e;
+      int sure_before, maybe_before;
+      e = r.entry;
+      if (!e.sure) return EITHER;
+      if (store_op(r.op) && entry_opcode(e) == READ_SHARED) return MUST_REPLAY;
+      if (e.t_first != NEVER && r.t >= e.t_first + 1) return MUST_REPLAY;
+      sure_before = 1;
+      maybe_before = 0;
+      foreach (e.joiners[i]) begin
+        verdict_e v;
+        if (e.joiners[i] == r) break;
+        v = join_verdict(e.joiners[i]);
+        if (v == MUST_MERGE) sure_before++;
+        else if (v == EITHER) maybe_before++;
+      end
+      if (sure_before >= SUBS) return MUST_REPLAY;
+      if (e.t_first != NEVER && r.t >= e.t_first - 1) return EITHER;
+      if (sure_before + maybe_before < SUBS) return MUST_MERGE;
+      return EITHER;
+    endfunction
+
+    function void forget(ref Request q[$], input Request r);
+      foreach (q[i]) begin
+        if (q[i] == r) begin
+          q.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    function void replay_answered(Request r);
+      Entry e;
+      e = r.entry;
+      case (r.kind)
+        ALLOC: if (!r.victim_maybe) w.fail($sformatf("%s was replayed, expected a new entry", key_text(r)));
+        JOIN: begin
+          if (join_verdict(r) == MUST_MERGE && !r.victim_maybe)
+            w.fail($sformatf("%s was replayed, expected a merge into the open entry", key_text(r)));
+        end
+        default: ;
+      endcase
+      if (e != null) begin
+        forget(e.candidates, r);
+        forget(e.joiners, r);
+        if (!e.sure && !e.read_seen && e.candidates.size() == 0) e.dead = 1;
+        if (e.sure && e.alloc == r) e.dead = 1;
+      end
+      replays++;
+      w.replays_seen++;
+      if (!replayed_kinds.exists(r.kind.name())) replayed_kinds[r.kind.name()] = 0;
+      replayed_kinds[r.kind.name()]++;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // fill returns
+
+    function Request sub_request(logic [31:0] sub, line_t addr, string where);
+      int key;
+      Request r;
+      key = {sub[9:8], sub[7:0]};
+      if (sub[31:18] != 0) w.fail($sformatf("%s: sub-entry %h has bits 31:18 set", where, sub));
+      if (!reqs.exists(key)) begin
+        w.fail($sformatf("%s: sub-entry %h names no request in flight", where, sub));
+        return null;
+      end
+      r = reqs[key];
+      if (sub != sub_entry(r.id, r.thread, r.op, r.offset))
+        w.fail($sformatf("%s: sub-entry %h, expected %h", where, sub,
+                         sub_entry(r.id, r.thread, r.op, r.offset)));
+      if (r.addr != addr) w.fail($sformatf("%s: %s returned for line %h", where, key_text(r), addr));
+      return r;
+    endfunction
+
+    function bit contiguous(logic [3:0] v);
+      return v == 4'b0000 || v == 4'b0001 || v == 4'b0011 || v == 4'b0111 || v == 4'b1111;
+    endfunction
+
+    function void check_replay(l2_sense_t s);
+      Request r;
+      string where;
+      where = $sformatf("replay of line %h", s.fill_addr);
+      if (!s.fill_last) w.fail($sformatf("%s: l2_fill_last low", where));
+      if (s.fill_sub_valid != 4'b0001) w.fail($sformatf("%s: l2_fill_sub_valid %b", where, s.fill_sub_valid));
+      if (s.fill_be != 0 || s.fill_data != 0 || s.fill_resp != 0)
+        w.fail($sformatf("%s: l2_fill_be, l2_fill_data or l2_fill_resp not zero", where));
+      r = sub_request(s.fill_sub[31:0], s.fill_addr, where);
+      if (r == null) return;
+      reqs.delete({r.thread, r.id});
+      replay_answered(r);
+    endfunction
+
+    function Entry returning(line_t addr);
+      foreach (live[i]) begin
+        if (live[i].addr == addr && live[i].t_first != NEVER && live[i].t_returned == NEVER && !live[i].dead)
+          return live[i];
+      end
+      return null;
+    endfunction
+
+    function void check_line(Entry e, l2_sense_t s);
+      Request subs[$];
+      Request r;
+      line_data_t expect_data;
+      logic [63:0] expect_be;
+      logic [2:0] expect_resp;
+      bit any_store;
+      string where;
+      where = $sformatf("return of line %h (entry %0d)", e.addr, e.txnid);
+
+      for (int k = 0; k < 4; k++) begin
+        if (e.f_sub_valid[k]) begin
+          r = sub_request(e.f_sub[32*k +: 32], e.addr, where);
+          if (r != null) subs.push_back(r);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (s.fill_sub_valid[k]) begin
+          r = sub_request(s.fill_sub[32*k +: 32], e.addr, where);
+          if (r != null) subs.push_back(r);
+        end
+      end
+      if (!contiguous(e.f_sub_valid) || !contiguous(s.fill_sub_valid) ||
+          (s.fill_sub_valid != 0 && e.f_sub_valid != 4'b1111))
+        w.fail($sformatf("%s: sub-entry valids %b then %b", where, e.f_sub_valid, s.fill_sub_valid));
+      if (subs.size() == 0) begin
+        w.fail($sformatf("%s: no sub-entries", where));
+        return;
+      end
+
+      // the allocating request first, then the merges in acceptance order
+      if (e.sure && subs[0] != e.alloc)
+        w.fail($sformatf("%s: sub-entry 0 is %s, expected %s", where, key_text(subs[0]), key_text(e.alloc)));
+      if (!e.sure) begin
+        bit found;
+        found = 0;
+        foreach (e.candidates[i]) if (e.candidates[i] == subs[0]) found = 1;
+        if (!found) w.fail($sformatf("%s: sub-entry 0 is %s, which could not allocate", where, key_text(subs[0])));
+      end
+      if (read_opcode(subs[0].op) != e.opcode)
+        w.fail($sformatf("%s: read opcode %h does not suit %s", where, e.opcode, key_text(subs[0])));
+      for (int k = 1; k < subs.size(); k++) begin
+        bit member;
+        if (subs[k].t <= subs[k-1].t) w.fail($sformatf("%s: sub-entries out of acceptance order", where));
+        member = 0;
+        foreach (e.joiners[i]) if (e.joiners[i] == subs[k]) member = 1;
+        foreach (e.candidates[i]) if (e.candidates[i] == subs[k]) member = 1;
+        if (e.late && (subs[k].kind == VICTIM || subs[k].kind == FULL) && subs[k].t < e.t_read) member = 1;
+        if (!member) w.fail($sformatf("%s: %s merged, expected a replay (%s)", where, key_text(subs[k]),
+                                      subs[k].kind.name()));
+        else if (subs[k].kind == JOIN && join_verdict(subs[k]) == MUST_REPLAY)
+          w.fail($sformatf("%s: %s merged, expected a replay", where, key_text(subs[k])));
+      end
+      foreach (e.joiners[i]) begin
+        bit found;
+        found = 0;
+        foreach (subs[k]) if (subs[k] == e.joiners[i]) found = 1;
+        if (!found && join_verdict(e.joiners[i]) == MUST_MERGE)
+          w.fail($sformatf("%s: %s is missing, expected a merge", where, key_text(e.joiners[i])));
+      end
+
+      // data: stores in sub-entry order over the fabric's line
+      expect_data = e.comp ? '0 : e.fabric_data;
+      expect_be = e.comp ? '0 : '1;
+      any_store = 0;
+      foreach (subs[k]) begin
+        r = subs[k];
+        if (!store_op(r.op)) continue;
+        any_store = 1;
+        if (!r.st_seen || r.st_t >= e.f_t) begin
+          w.fail($sformatf("%s: returned before the data of %s was written", where, key_text(r)));
+          continue;
+        end
+        for (int b = 0; b < 32; b++) begin
+          if (r.st_be[b]) begin
+            expect_data[256*r.st_beat + 8*b +: 8] = r.st_data[8*b +: 8];
+            expect_be[32*r.st_beat + b] = 1;
+          end
+        end
+      end
+      expect_resp = any_store ? RESP_UD_PD : e.fabric_resp;
+      if (e.comp && !any_store) w.fail($sformatf("%s: dataless completion without a store", where));
+
+      if (e.f_resp != expect_resp || s.fill_resp != expect_resp)
+        w.fail($sformatf("%s: l2_fill_resp %0d and %0d, expected %0d", where, e.f_resp, s.fill_resp, expect_resp));
+      if (e.f_be != expect_be[32*e.f_beat +: 32] || s.fill_be != expect_be[32*s.fill_beat +: 32])
+        w.fail($sformatf("%s: l2_fill_be %h and %h, expected %h and %h", where, e.f_be, s.fill_be,
+                         expect_be[32*e.f_beat +: 32], expect_be[32*s.fill_beat +: 32]));
+      for (int b = 0; b < 32; b++) begin
+        if (expect_be[32*e.f_beat + b] && e.f_data[8*b +: 8] != expect_data[256*e.f_beat + 8*b +: 8]) begin
+          w.fail($sformatf("%s: half %0d byte %0d is %h, expected %h", where, e.f_beat, b, e.f_data[8*b +: 8],
+                           expect_data[256*e.f_beat + 8*b +: 8]));
+          break;
+        end
+      end
+      for (int b = 0; b < 32; b++) begin
+        if (expect_be[32*s.fill_beat + b] && s.fill_data[8*b +: 8] != expect_data[256*s.fill_beat + 8*b +: 8]) begin
+          w.fail($sformatf("%s: half %0d byte %0d is %h, expected %h", where, s.fill_beat, b,
+                           s.fill_data[8*b +: 8], expect_data[256*s.fill_beat + 8*b +: 8]));
+          break;
+        end
+      end
+
+      foreach (subs[k]) reqs.delete({subs[k].thread, subs[k].id});
+      merges += subs.size() - 1;
+      fill_lines++;
+      if (e.comp) comp_fills++;
+    endfunction
+
+    function void fill_taken(l2_sense_t s);
+      Entry e;
+      int half;
+      string where;
+      if (s.fill_replay) begin
+        check_replay(s);
+        return;
+      end
+      e = returning(s.fill_addr);
+      where = $sformatf("return of line %h", s.fill_addr);
+      if (e == null) begin
+        w.fail($sformatf("%s: no entry of the line has data or a completion", where));
+        for (int k = 0; k < 4; k++) if (s.fill_sub_valid[k]) reqs.delete({s.fill_sub[32*k + 8 +: 2], s.fill_sub[32*k +: 8]});
+        return;
+      end
+      half = e.comp ? e.transfers : e.order[e.transfers];
+      if (e.transfers == 1 && !e.comp && e.halves != 3) begin
+        w.fail($sformatf("%s: second half returned before it arrived from the fabric", where));
+        half = 1 - e.order[0];
+      end
+      if (s.fill_beat != half[0])
+        w.fail($sformatf("%s: transfer %0d carries half %0d, expected half %0d", where, e.transfers, s.fill_beat, half));
+      if (s.fill_last != (e.transfers == 1))
+        w.fail($sformatf("%s: transfer %0d has l2_fill_last %0d", where, e.transfers, s.fill_last));
+      if (e.transfers == 0) begin
+        e.f_beat = s.fill_beat;
+        e.f_resp = s.fill_resp;
+        e.f_be = s.fill_be;
+        e.f_data = s.fill_data;
+        e.f_sub_valid = s.fill_sub_valid;
+        e.f_sub = s.fill_sub;
+        e.f_t = w.cycle;
+        e.transfers = 1;
+        return;
+      end
+      e.transfers = 2;
+      e.t_returned = w.cycle;
+      last_return = w.cycle;
+      check_line(e, s);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // fabric flits that the bench sends
+
+    function void rx_dat(logic [319:0] f);
+      Entry e;
+      int txnid, half;
+      txnid = f[11:4];
+      half = f[23];
+      e = null;
+      if (f[3:0] == COMP_DATA && by_txnid.exists(txnid)) e = by_txnid[txnid];
+      if (e != null) begin
+        if (!e.read_seen || e.comp || e.t_returned != NEVER || e.halves[half] || e.gone(w.cycle)) e = null;
+      end
+      if (e == null) begin
+        unexpected_dat++;
+        return;
+      end
+      if (e.halves == 0) begin
+        e.t_first = w.cycle;
+        e.order[0] = half;
+        e.order[1] = 1 - half;
+        e.dbid = f[19:12];
+        e.fabric_resp = f[22:20];
+        by_dbid[e.dbid] = e;
+      end
+      e.halves |= 1 << half;
+      e.t_half[half] = w.cycle;
+      e.fabric_data[256*half +: 256] = f[319:64];
+    endfunction
+
+    function void rx_rsp(logic [31:0] f);
+      int txnid;
+      txnid = f[12:5];
+      if (f[4:0] == COMP && by_txnid.exists(txnid)) begin
+        Entry e;
+        e = by_txnid[txnid];
+        if (e.read_seen && e.opcode == MAKE_READ_UNIQUE && e.t_first == NEVER && !e.gone(w.cycle)) begin
+          e.t_first = w.cycle;
+          e.comp = 1;
+          e.dbid = f[20:13];
+          e.fabric_resp = f[23:21];
+          by_dbid[e.dbid] = e;
+          return;
+        end
+      end
+      if (f[4:0] == COMP_DBID_RESP && txnid >= 8'h80 && vic_index.exists(txnid - 8'h80)) begin
+        Victim v;
+        v = vic_index[txnid - 8'h80];
+        if (v.t_wb != NEVER && !v.dbid_seen) begin
+          v.dbid_seen = 1;
+          v.dbid = f[20:13];
+          vic_dbid[v.dbid] = v;
+          return;
+        end
+      end
+      unexpected_rsp++;
+    endfunction
+
+    function void rx_snp(logic [63:0] f);
+      Snoop s;
+      Victim v;
+      Entry e;
+      s = new();
+      s.txnid = f[12:5];
+      s.op = f[4:0];
+      s.addr = f[54:13];
+      s.t = w.cycle;
+      s.fwd_id = -1;
+      s.beats = 0;
+      s.be = '0;
+      snoop_flits++;
+      if (snoops.exists(s.txnid)) w.fail($sformatf("bench reused snoop TxnID %0d", s.txnid));
+      snoops[s.txnid] = s;
+      if (vic_line.exists(s.addr)) begin
+        v = vic_line[s.addr];
+        s.must_victim = v.t0 <= s.t - 2 && v.t_done == NEVER;
+      end
+      e = returning(s.addr);
+      if (e != null) begin
+        if (e.t_first <= s.t - 2) begin
+          s.defer_entry = e;
+          e.deferred = 1;
+          deferrals++;
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // block's fabric flits
+
+    function void tx_req(logic [63:0] f);
+      logic [6:0] opcode;
+      logic [7:0] txnid;
+      line_t a;
+      opcode = f[6:0];
+      txnid = f[14:7];
+      a = f[56:15];
+      if (f[63:58] != 0) w.fail($sformatf("TX REQ flit %h has reserved bits set", f));
+      if (opcode == WRITE_BACK_FULL) begin
+        Victim v;
+        if (f[57]) w.fail("WriteBackFull asks for CompAck");
+        if (!txnid[7] || txnid[6:0] >= VICTIMS) begin
+          w.fail($sformatf("WriteBackFull of line %h has TxnID %h", a, txnid));
+          return;
+        end
+        v = null;
+        if (vic_line.exists(a)) v = vic_line[a];
+        if (v != null) begin
+          if (v.t_wb != NEVER) v = null;
+        end
+        if (v == null) begin
+          w.fail($sformatf("WriteBackFull of line %h, which has no victim waiting", a));
+          return;
+        end
+        if (v.t1 == NEVER || v.t1 >= w.cycle)
+          w.fail($sformatf("WriteBackFull of line %h before both halves were taken", a));
+        if (vic_index.exists(txnid[6:0]) && !vic_index[txnid[6:0]].gone(w.cycle) && vic_index[txnid[6:0]] != v)
+          w.fail($sformatf("WriteBackFull of line %h reuses victim index %0d", a, txnid[6:0]));
+        v.index = txnid[6:0];
+        v.t_wb = w.cycle;
+        vic_index[v.index] = v;
+        return;
+      end
+      if (opcode != READ_SHARED && opcode != READ_UNIQUE && opcode != MAKE_READ_UNIQUE) begin
+        w.fail($sformatf("TX REQ flit with opcode %h", opcode));
+        return;
+      end
+      if (!f[57]) w.fail($sformatf("read of line %h without ExpCompAck", a));
+      begin
+        Entry e;
+        bit suits;
+        e = null;
+        if (current.exists(a)) e = current[a];
+        if (e != null) begin
+          if (e.read_seen || e.dead) e = null;
+        end
+        if (e == null) e = late_entry(a);
+        if (e == null) begin
+          w.fail($sformatf("read %h of line %h, where no request was to allocate an entry", opcode, a));
+          return;
+        end
+        suits = 0;
+        if (e.sure) suits = read_opcode(e.alloc.op) == opcode;
+        else foreach (e.candidates[i]) if (read_opcode(e.candidates[i].op) == opcode) suits = 1;
+        if (!suits) w.fail($sformatf("read opcode %h for line %h does not suit the allocating request", opcode, a));
+        if (!e.sure) begin
+          bit freed;
+          freed = 0;
+          foreach (e.candidates[i]) begin
+            Entry p;
+            p = e.candidates[i].prior;
+            if (p == null) freed = 1;
+            else if (p.t_ack != NEVER && p.t_ack <= e.candidates[i].t + 3) freed = 1;
+          end
+          if (!freed) w.fail($sformatf("second read of line %h while the earlier entry had not sent its CompAck", a));
+          if (!may_allocate(e)) w.fail($sformatf("read of line %h while its victim is in the buffer or every entry is in use", a));
+        end
+        if (txnid >= ENTRIES) w.fail($sformatf("read of line %h uses entry %0d", a, txnid));
+        if (by_txnid.exists(txnid) && by_txnid[txnid] != e && !by_txnid[txnid].gone(w.cycle) &&
+            by_txnid[txnid].t_retire() == NEVER)
+          w.fail($sformatf("read of line %h uses entry %0d, which line %h still holds", a, txnid,
+                           by_txnid[txnid].addr));
+        e.read_seen = 1;
+        e.opcode = opcode;
+        e.txnid = txnid;
+        e.t_read = w.cycle;
+        by_txnid[txnid] = e;
+        if (e.sure && w.latency_run) latency("request to read", w.cycle - e.alloc.t - 1, 4);
+      end
+    endfunction
+
+    // A request that the block holds is searched again while it waits, so one that met a
+    // victim or a full table when it was taken may allocate once the victim or an entry has gone.
+    function Entry late_entry(line_t a);
+      Entry e;
+      e = null;
+      foreach (reqs[k]) begin
+        Request r;
+        bit may;
+        r = reqs[k];
+        may = 0;
+        if (r.addr == a && r.entry == null) begin
+          if (r.kind == VICTIM && vic_line.exists(a)) may = vic_line[a].t_done != NEVER;
+          if (r.kind == FULL) may = last_return > r.t;
+        end
+        if (may) begin
+          if (e == null) begin
+            e = new(a);
+            e.sure = 0;
+            e.late = 1;
+            live.push_back(e);
+            current[a] = e;
+          end
+          e.candidates.push_back(r);
+          r.entry = e;
+        end
+      end
+      return e;
+    endfunction
+
+    function bit may_allocate(Entry e);
+      foreach (e.candidates[i]) begin
+        Request c;
+        c = e.candidates[i];
+        if (c.kind == VICTIM) begin
+          if (vic_line.exists(c.addr) && vic_line[c.addr].t_done != NEVER) return 1;
+        end else if (c.kind == FULL) begin
+          if (last_return > c.t) return 1;
+        end else begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void comp_ack(logic [31:0] f);
+      Entry e;
+      if (f[4:0] != COMP_ACK) begin
+        w.fail($sformatf("TX RSP lane 0 carries opcode %h", f[4:0]));
+        return;
+      end
+      if (f[31:24] != 0) w.fail("CompAck has reserved bits set");
+      if (!by_dbid.exists(f[12:5])) begin
+        w.fail($sformatf("CompAck with TxnID %h matches no grant", f[12:5]));
+        return;
+      end
+      e = by_dbid[f[12:5]];
+      by_dbid.delete(f[12:5]);
+      if (e.t_returned == NEVER || e.t_returned >= w.cycle)
+        w.fail($sformatf("CompAck of line %h before the line was returned", e.addr));
+      e.t_ack = w.cycle;
+    endfunction
+
+    function void snoop_resp(logic [31:0] f);
+      Snoop s;
+      if (f[4:0] != SNP_RESP) begin
+        w.fail($sformatf("TX RSP lane 1 carries opcode %h", f[4:0]));
+        return;
+      end
+      if (f[31:24] != 0) w.fail("SnpResp has reserved bits set");
+      if (!snoops.exists(f[12:5]) || snoops[f[12:5]].beats != 0) begin
+        w.fail($sformatf("SnpResp with TxnID %h matches no snoop", f[12:5]));
+        return;
+      end
+      s = snoops[f[12:5]];
+      s.t_resp = w.cycle;
+      s.resp = f[23:21];
+      answered(s, 0);
+    endfunction
+
+    function void tx_dat(logic [319:0] f);
+      logic [7:0] txnid;
+      logic half;
+      txnid = f[11:4];
+      half = f[23];
+      if (f[31:24] != 0) w.fail("TX DAT flit has reserved bits set");
+      if (f[3:0] == SNP_RESP_DATA) begin
+        Snoop s;
+        if (!snoops.exists(txnid)) begin
+          w.fail($sformatf("SnpRespData with TxnID %h matches no snoop", txnid));
+          return;
+        end
+        s = snoops[txnid];
+        if (half != s.beats[0]) w.fail($sformatf("SnpRespData of snoop %0d sends half %0d as beat %0d",
+                                                 txnid, half, s.beats));
+        if (s.beats == 0) begin
+          s.t_resp = w.cycle;
+          s.resp = f[22:20];
+        end else if (f[22:20] != s.resp) begin
+          w.fail($sformatf("SnpRespData of snoop %0d changes Resp between beats", txnid));
+        end
+        s.data[256*half +: 256] = f[319:64];
+        s.be[32*half +: 32] = f[63:32];
+        s.t_half[half] = w.cycle;
+        s.beats++;
+        if (s.beats == 2) answered(s, 1);
+      end else if (f[3:0] == COPY_BACK_WR_DATA) begin
+        Victim v;
+        logic [2:0] want_resp;
+        logic [31:0] want_be;
+        if (!vic_dbid.exists(txnid)) begin
+          w.fail($sformatf("CopyBackWrData with TxnID %h matches no CompDBIDResp", txnid));
+          return;
+        end
+        v = vic_dbid[txnid];
+        if (half != v.beats[0]) w.fail($sformatf("CopyBackWrData of line %h sends half %0d as beat %0d",
+                                                 v.addr, half, v.beats));
+        want_resp = v.effect == 0 ? RESP_UD_PD : v.effect == 1 ? RESP_SC : RESP_I;
+        want_be = v.effect == 2 ? '0 : '1;
+        if (f[22:20] != want_resp || f[63:32] != want_be)
+          w.fail($sformatf("CopyBackWrData of line %h has Resp %0d BE %h, expected Resp %0d BE %h", v.addr,
+                           f[22:20], f[63:32], want_resp, want_be));
+        if (v.effect != 2 && f[319:64] != v.data[256*half +: 256])
+          w.fail($sformatf("CopyBackWrData of line %h half %0d differs from the victim data", v.addr, half));
+        v.beats++;
+        if (v.beats == 2) begin
+          v.t_done = w.cycle;
+          vic_dbid.delete(txnid);
+          victims_done++;
+        end
+      end else begin
+        w.fail($sformatf("TX DAT flit with opcode %h", f[3:0]));
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // snoop answers
+
+    function void answered(Snoop s, bit has_data);
+      Victim v;
+      bit victim_ok, relay_ok, forbidden, v_late;
+      logic [2:0] want;
+      string why;
+      why = "";
+      v_late = 0;
+      v = null;
+      if (vic_line.exists(s.addr)) v = vic_line[s.addr];
+      if (v != null) begin
+        if (v.gone(s.t - 2)) v = null;
+      end
+
+      if (s.defer_entry != null) begin
+        if (s.defer_entry.t_returned == NEVER || s.defer_entry.t_returned >= s.t_resp)
+          w.fail($sformatf("deferred snoop %0d of line %h answered before the line was returned", s.txnid, s.addr));
+      end
+
+      victim_ok = 0;
+      if (v != null) begin
+        if (v.t0 >= s.t_resp || (s.l2_answered && v.t0 >= s.t_l2)) v_late = 1;
+      end
+      if (v != null && !v_late) begin
+        if (v.effect == 2) begin
+          victim_ok = !has_data && s.resp == RESP_I;
+          why = "SnpResp I";
+        end else begin
+          want = invalidating(s.op) ? (v.effect == 0 ? RESP_I_PD : RESP_I) : (v.effect == 0 ? RESP_SC_PD : RESP_SC);
+          why = $sformatf("SnpRespData Resp %0d from the victim", want);
+          victim_ok = has_data && s.resp == want && s.be == '1 && v.t1 != NEVER && v.t0 < s.t_half[0]
+                   && v.t1 < s.t_half[1] && s.data == v.data;
+        end
+      end
+
+      relay_ok = 0;
+      forbidden = 0;
+      if (v != null) forbidden = s.l2_answered && v.t0 < s.t_l2 && (v.t_done == NEVER || v.t_done >= s.t);
+      if (s.l2_answered && !forbidden) begin
+        if (s.l2_data) relay_ok = has_data && s.resp == s.l2_resp && s.be == '1 && s.data == s.l2_line;
+        else relay_ok = !has_data && s.resp == s.l2_resp;
+        why = {why, why != "" ? " or " : "", $sformatf("the L2's answer (Resp %0d%s)", s.l2_resp,
+                                                        s.l2_data ? " with data" : "")};
+      end
+
+      if (!victim_ok && !relay_ok) begin
+        string detail;
+        detail = "";
+        if (v != null) begin
+          if (has_data && (v.t1 == NEVER || v.t1 >= s.t_half[1]))
+            detail = $sformatf(", half 1 sent at %0d before the victim's half 1 was taken (%0d)", s.t_half[1], v.t1);
+          else if (has_data && s.data != v.data) detail = ", data differs from the victim";
+        end
+        if (s.l2_answered && s.l2_data && has_data && s.data != s.l2_line) detail = {detail, ", data differs from the L2's answer"};
+        w.fail($sformatf("snoop %0d (op %h, arrived %0d%s) of line %h answered with %s Resp %0d BE %h, expected %s%s",
+                         s.txnid, s.op, s.t, s.forwarded ? $sformatf(", forwarded %0d", s.t_fwd) : "", s.addr,
+                         has_data ? "SnpRespData" : "SnpResp", s.resp, s.be, why == "" ? "an answer after the L2's" : why,
+                         detail));
+      end else if (victim_ok && !relay_ok) begin
+        victim_answers++;
+        if (invalidating(s.op)) v.effect = 2;
+        else if (v.effect == 0) v.effect = 1;
+        if (w.latency_run && !s.forwarded) latency("snoop answered from a victim", s.t_resp - s.t - 1, 4);
+      end else if (relay_ok && w.latency_run && s.forwarded) begin
+        latency("forwarded snoop", (s.t_fwd - s.t - 1) + (s.t_resp - s.t_l2 - 1), 5);
+      end
+      snoops.delete(s.txnid);
+    endfunction
+
+    function void forward_offered(l2_sense_t s);
+      Snoop sn;
+      sn = null;
+      foreach (snoops[k]) begin
+        if (snoops[k].addr == s.snp_addr && !snoops[k].forwarded && snoops[k].beats == 0) begin
+          if (sn == null) sn = snoops[k];
+          else if (snoops[k].t < sn.t) sn = snoops[k];
+        end
+      end
+      if (sn == null) begin
+        w.fail($sformatf("l2_snp forwards line %h, which no open snoop names", s.snp_addr));
+        return;
+      end
+      if (s.snp_op != sn.op) w.fail($sformatf("snoop %0d forwarded with op %h, expected %h", sn.txnid, s.snp_op, sn.op));
+      if (s.snp_id >= FORWARD_IDS) w.fail($sformatf("snoop %0d forwarded with id %0d", sn.txnid, s.snp_id));
+      if (fwd.exists(s.snp_id))
+        w.fail($sformatf("snoop %0d forwarded with id %0d, which the L2 has not answered", sn.txnid, s.snp_id));
+      if (fwd.size() >= FORWARD_IDS) w.fail("more than 15 forwarded snoops outstanding");
+      if (sn.must_victim)
+        w.fail($sformatf("snoop %0d of line %h forwarded, expected an answer from the victim buffer",
+                         sn.txnid, sn.addr));
+      if (sn.defer_entry != null) begin
+        if (sn.defer_entry.t_returned == NEVER || sn.defer_entry.t_returned >= w.cycle)
+          w.fail($sformatf("deferred snoop %0d of line %h forwarded before the line was returned", sn.txnid, sn.addr));
+      end
+      sn.forwarded = 1;
+      sn.fwd_id = s.snp_id;
+      sn.t_fwd = w.cycle;
+      fwd[s.snp_id] = sn;
+    endfunction
+
+    function void l2_answer(logic [3:0] id, bit has_data, logic [2:0] resp, line_data_t d);
+      Snoop sn;
+      if (!fwd.exists(id) || !fwd[id].fwd_taken) begin
+        unexpected_snprsp++;
+        return;
+      end
+      sn = fwd[id];
+      fwd.delete(id);
+      sn.l2_answered = 1;
+      sn.t_l2 = w.cycle;
+      sn.l2_data = has_data;
+      sn.l2_resp = resp;
+      sn.l2_line = d;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // victims
+
+    function void vic_taken(l2_drive_t d);
+      if (d.vic_snoop) begin
+        if (!d.vic_beat) begin
+          if (!fwd.exists(d.vic_snp_id) || !fwd[d.vic_snp_id].fwd_taken) begin
+            w.fail($sformatf("L2 data answer with id %0d, which is not outstanding", d.vic_snp_id));
+            snoop_answer_open = null;
+            return;
+          end
+          snoop_answer_open = fwd[d.vic_snp_id];
+          snoop_answer_open.l2_line[255:0] = d.vic_data;
+          snoop_answer_open.t_l2 = w.cycle;
+        end else if (snoop_answer_open != null) begin
+          Snoop sn;
+          sn = snoop_answer_open;
+          sn.l2_line[511:256] = d.vic_data;
+          fwd.delete(sn.fwd_id);
+          sn.l2_answered = 1;
+          sn.l2_data = 1;
+          sn.l2_resp = d.vic_resp;
+          snoop_answer_open = null;
+          answer_lines++;
+        end
+        return;
+      end
+      if (!d.vic_beat) begin
+        Victim v;
+        if (vic_line.exists(d.vic_addr) && !vic_line[d.vic_addr].gone(w.cycle))
+          w.fail($sformatf("bench evicted line %h while its earlier victim is in the block", d.vic_addr));
+        v = new(d.vic_addr, w.cycle);
+        v.data[255:0] = d.vic_data;
+        vic_open = v;
+        victims.push_back(v);
+        vic_line[d.vic_addr] = v;
+      end else if (vic_open != null) begin
+        vic_open.data[511:256] = d.vic_data;
+        vic_open.t1 = w.cycle;
+        vic_open = null;
+        victim_lines++;
+      end
+    endfunction
+
+    function void credit_back();
+      credits_back++;
+      if (credits_back > victims_done)
+        w.fail($sformatf("l2_vic_credit returned %0d credits for %0d victims written back", credits_back, victims_done));
+      if (credits_back == victims_done)
+        foreach (victims[i]) if (victims[i].t_done != NEVER && victims[i].t_freed == NEVER) victims[i].t_freed = w.cycle;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // latencies
+
+    function void latency(string what, int cycles, int spec);
+      if (!samples.exists(what)) samples[what] = 0;
+      samples[what]++;
+      if (cycles > spec) w.fail($sformatf("%s took %0d cycles, specified %0d", what, cycles, spec));
+      if (cycles < spec && samples[what] == 1) $display("note: %s took %0d cycles, specified %0d", what, cycles, spec);
+      if (what == "forwarded snoop" || what == "snoop answered from a victim") begin
+        if (cycles > worst_snoop) worst_snoop = cycles;
+      end
+      if (what == "fill beat to return" && cycles > worst_fill) worst_fill = cycles;
+      if (what == "request to read" && cycles > worst_read) worst_read = cycles;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // per-edge checks
+
+    function void stable(string name, bit valid, bit ready, bit valid_now, logic [1023:0] was, logic [1023:0] now);
+      if (valid && !ready && (!valid_now || was != now))
+        w.fail($sformatf("%s changed or dropped before it was taken", name));
+    endfunction
+
+    function void quiet_outputs(l2_sense_t s, fab_sense_t fs, string when);
+      if (s.req_ready || s.st_ready || s.vic_ready || s.snp_valid || s.snprsp_ready || s.fill_valid ||
+          s.vic_credit)
+        w.fail($sformatf("L2 port handshake or credit high %s", when));
+      if (fs.txreq_flitv || fs.txrsp_flitv != 0 || fs.txdat_flitv || fs.rxsnp_lcrdv || fs.rxrsp_lcrdv ||
+          fs.rxdat_lcrdv)
+        w.fail($sformatf("fabric flit valid or credit high %s", when));
+    endfunction
+
+    function void known_outputs(l2_sense_t s, fab_sense_t fs);
+      if ($isunknown({s.req_ready, s.st_ready, s.fill_valid, s.vic_ready, s.vic_credit, s.snp_valid,
+                      s.snprsp_ready, fs.txreq_flitv, fs.rxsnp_lcrdv, fs.rxrsp_lcrdv, fs.txrsp_flitv,
+                      fs.rxdat_lcrdv, fs.txdat_flitv}))
+        w.fail("a control output is unknown after reset");
+    endfunction
+
+    function void observe(l2_drive_t d, l2_sense_t s, fab_drive_t fd, fab_sense_t fs, bit rst_n);
+      longint oldest;
+      if (!rst_n) begin
+        if (!was_reset) begin
+          was_reset = 1;
+          t_fall = w.cycle;
+          clear();
+        end
+        if (ever_reset && w.cycle > t_fall + 3) quiet_outputs(s, fs, "while rst_n is low");
+        ever_reset = 1;
+        last_ok = 0;
+        return;
+      end
+      if (!ever_reset) return;
+      if (was_reset) begin
+        was_reset = 0;
+        t_rise = w.cycle;
+        credit_seen = 0;
+      end
+      if (w.cycle <= t_rise + 4) quiet_outputs(s, fs, "in the four cycles after rst_n rises");
+      if (fs.rxsnp_lcrdv || fs.rxrsp_lcrdv || fs.rxdat_lcrdv) credit_seen = 1;
+      if (!credit_seen && w.cycle == t_rise + 10) w.fail("no receive credit granted within eight cycles of reset");
+      known_outputs(s, fs);
+
+      // valid/ready rules, both directions
+      if (last_ok) begin
+        stable("l2_fill", last_s.fill_valid, last_d.fill_ready, s.fill_valid,
+               {last_s.fill_addr, last_s.fill_replay, last_s.fill_beat, last_s.fill_last, last_s.fill_resp,
+                last_s.fill_be, last_s.fill_data, last_s.fill_sub_valid, last_s.fill_sub},
+               {s.fill_addr, s.fill_replay, s.fill_beat, s.fill_last, s.fill_resp, s.fill_be, s.fill_data,
+                s.fill_sub_valid, s.fill_sub});
+        stable("l2_snp", last_s.snp_valid, last_d.snp_ready, s.snp_valid,
+               {last_s.snp_addr, last_s.snp_op, last_s.snp_id}, {s.snp_addr, s.snp_op, s.snp_id});
+        stable("bench l2_req", last_d.req_valid, last_s.req_ready, d.req_valid,
+               {last_d.req_addr, last_d.req_op, last_d.req_thread, last_d.req_id, last_d.req_offset},
+               {d.req_addr, d.req_op, d.req_thread, d.req_id, d.req_offset});
+        stable("bench l2_st", last_d.st_valid, last_s.st_ready, d.st_valid,
+               {last_d.st_beat, last_d.st_be, last_d.st_data}, {d.st_beat, d.st_be, d.st_data});
+        stable("bench l2_vic", last_d.vic_valid, last_s.vic_ready, d.vic_valid,
+               {last_d.vic_addr, last_d.vic_beat, last_d.vic_snoop, last_d.vic_snp_id, last_d.vic_resp, last_d.vic_data},
+               {d.vic_addr, d.vic_beat, d.vic_snoop, d.vic_snp_id, d.vic_resp, d.vic_data});
+        stable("bench l2_snprsp", last_d.snprsp_valid, last_s.snprsp_ready, d.snprsp_valid,
+               {last_d.snprsp_id, last_d.snprsp_resp}, {d.snprsp_id, d.snprsp_resp});
+      end
+
+      if (w.verbose) trace(d, s, fd, fs);
+
+      // fabric flits into the block
+      if (fd.rxdat_flitv) rx_dat(fd.rxdat_flit);
+      if (fd.rxrsp_flitv) rx_rsp(fd.rxrsp_flit);
+
+      // L2 transfers
+      if (s.fill_valid && !(last_ok && last_s.fill_valid && !last_d.fill_ready) && !s.fill_replay && w.latency_run) begin
+        Entry e;
+        e = returning(s.fill_addr);
+        if (e != null) begin
+          if (!e.comp && e.halves[s.fill_beat] && e.transfers < 2)
+            latency("fill beat to return", w.cycle - e.t_half[s.fill_beat] - 1, 4);
+        end
+      end
+      if (s.fill_valid && d.fill_ready) fill_taken(s);
+      if (d.req_valid && s.req_ready) begin
+        Request r;
+        int key;
+        r = new();
+        r.addr = d.req_addr;
+        r.op = d.req_op;
+        r.thread = d.req_thread;
+        r.id = d.req_id;
+        r.offset = d.req_offset;
+        r.t = w.cycle;
+        r.store = store_op(d.req_op);
+        key = {d.req_thread, d.req_id};
+        if (reqs.exists(key)) w.fail($sformatf("bench reused L2 tag thread %0d id %0d", d.req_thread, d.req_id));
+        reqs[key] = r;
+        if (r.store) stores.push_back(r);
+        requests++;
+        classify(r);
+        if (!kinds.exists(r.kind.name())) kinds[r.kind.name()] = 0;
+        kinds[r.kind.name()]++;
+        if (w.verbose) $display("[%0d]   %s is %s%s", w.cycle, key_text(r), r.kind.name(), r.victim_maybe ? " (victim maybe)" : "");
+      end
+      if (d.st_valid && s.st_ready) begin
+        if (stores.size() == 0) begin
+          w.fail("bench sent store data without a store request");
+        end else begin
+          Request r;
+          r = stores.pop_front();
+          r.st_seen = 1;
+          r.st_t = w.cycle;
+          r.st_beat = d.st_beat;
+          r.st_be = d.st_be;
+          r.st_data = d.st_data;
+        end
+      end
+      if (d.vic_valid && s.vic_ready) vic_taken(d);
+      if (s.snp_valid && !(last_ok && last_s.snp_valid && !last_d.snp_ready)) forward_offered(s);
+      if (s.snp_valid && d.snp_ready && fwd.exists(s.snp_id)) fwd[s.snp_id].fwd_taken = 1;
+      if (d.snprsp_valid && s.snprsp_ready) l2_answer(d.snprsp_id, 0, d.snprsp_resp, '0);
+
+      // block's fabric flits
+      if (fs.txreq_flitv) tx_req(fs.txreq_flit);
+      if (fs.txrsp_flitv[0]) comp_ack(fs.txrsp_flit[31:0]);
+      if (fs.txrsp_flitv[1]) snoop_resp(fs.txrsp_flit[63:32]);
+      if (fs.txdat_flitv) tx_dat(fs.txdat_flit);
+      if (s.vic_credit) credit_back();
+
+      if (fd.rxsnp_flitv) rx_snp(fd.rxsnp_flit);
+
+      oldest = NEVER;
+      foreach (reqs[k]) begin
+        if (reqs[k].t < oldest && may_be_held(reqs[k])) oldest = reqs[k].t;
+      end
+      foreach (live[i]) begin
+        if (live[i].t_returned != NEVER && live[i].t_clear == NEVER && oldest > live[i].t_returned)
+          live[i].t_clear = w.cycle;
+      end
+      if (w.cycle % 64 == 0) prune();
+      last_d = d;
+      last_s = s;
+      last_ok = 1;
+    endfunction
+
+    function void trace(l2_drive_t d, l2_sense_t s, fab_drive_t fd, fab_sense_t fs);
+      string t;
+      t = "";
+      if (d.req_valid && s.req_ready) t = {t, $sformatf(" REQ %h op%0d t%0d id%0d", d.req_addr, d.req_op, d.req_thread, d.req_id)};
+      if (d.st_valid && s.st_ready) t = {t, $sformatf(" ST h%0d", d.st_beat)};
+      if (s.fill_valid && d.fill_ready)
+        t = {t, $sformatf(" FILL %h rp%0d h%0d l%0d r%0d sv%b", s.fill_addr, s.fill_replay, s.fill_beat, s.fill_last,
+                          s.fill_resp, s.fill_sub_valid)};
+      if (d.vic_valid)
+        t = {t, $sformatf(" VIC%s %h h%0d snoop%0d id%0d r%0d", s.vic_ready ? "" : "(held)", d.vic_addr, d.vic_beat,
+                          d.vic_snoop, d.vic_snp_id, d.vic_resp)};
+      if (d.req_valid && !s.req_ready) t = {t, " REQ(held)"};
+      if (d.st_valid && !s.st_ready) t = {t, " ST(held)"};
+      if (s.fill_valid && !d.fill_ready) t = {t, " FILL(held)"};
+      if (s.vic_credit) t = {t, " VCREDIT"};
+      if (s.snp_valid) t = {t, $sformatf(" L2SNP%s %h op%h id%0d", d.snp_ready ? "" : "(held)", s.snp_addr, s.snp_op, s.snp_id)};
+      if (d.snprsp_valid && s.snprsp_ready) t = {t, $sformatf(" L2RSP id%0d r%0d", d.snprsp_id, d.snprsp_resp)};
+      if (fd.rxsnp_flitv) t = {t, $sformatf(" RXSNP %h op%h txn%0d", fd.rxsnp_flit[54:13], fd.rxsnp_flit[4:0], fd.rxsnp_flit[12:5])};
+      if (fd.rxrsp_flitv) t = {t, $sformatf(" RXRSP op%h txn%0d dbid%0d", fd.rxrsp_flit[4:0], fd.rxrsp_flit[12:5], fd.rxrsp_flit[20:13])};
+      if (fd.rxdat_flitv) t = {t, $sformatf(" RXDAT op%h txn%0d h%0d", fd.rxdat_flit[3:0], fd.rxdat_flit[11:4], fd.rxdat_flit[23])};
+      if (fs.txreq_flitv) t = {t, $sformatf(" TXREQ %h op%h txn%0d", fs.txreq_flit[56:15], fs.txreq_flit[6:0], fs.txreq_flit[14:7])};
+      if (fs.txrsp_flitv[0]) t = {t, $sformatf(" ACK txn%0d", fs.txrsp_flit[12:5])};
+      if (fs.txrsp_flitv[1]) t = {t, $sformatf(" SNPRSP txn%0d r%0d", fs.txrsp_flit[44:37], fs.txrsp_flit[55:53])};
+      if (fs.txdat_flitv) t = {t, $sformatf(" TXDAT op%h txn%0d h%0d r%0d", fs.txdat_flit[3:0], fs.txdat_flit[11:4], fs.txdat_flit[23], fs.txdat_flit[22:20])};
+      if (t != "") $display("[%0d]%s", w.cycle, t);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // summaries
+
+    function void window_open();
+      window_start = w.cycle;
+      base[0] = requests;
+      base[1] = snoop_flits;
+      base[2] = fill_lines;
+      base[3] = victim_lines + answer_lines;
+    endfunction
+
+    function real per_kcycle(int which, longint count);
+      return 1000.0 * real'(count - base[which]) / real'(w.cycle - window_start);
+    endfunction
+
+    function int entries_in_use();
+      int sure, maybe;
+      count_in_use(w.cycle, sure, maybe);
+      return sure;
+    endfunction
+
+    function int victims_in_use();
+      int n;
+      n = 0;
+      foreach (victims[i]) if (victims[i].t_freed == NEVER && !victims[i].gone(w.cycle)) n++;
+      return n;
+    endfunction
+
+    function bit drained();
+      prune();
+      return reqs.size() == 0 && snoops.size() == 0 && fwd.size() == 0 && entries_in_use() == 0
+          && credits_back == victims_done && victims_in_use() == 0;
+    endfunction
+
+    function void dump();
+      $display("scoreboard: %0d requests open, %0d snoops open, %0d forwarded, %0d live entries, %0d victims",
+               reqs.size(), snoops.size(), fwd.size(), live.size(), victims.size());
+      foreach (reqs[k]) $display("  open %s kind %s", key_text(reqs[k]), reqs[k].kind.name());
+      foreach (live[i])
+        $display("  entry line %h txn %0d sure %0d read %0d dead %0d first %0d returned %0d ack %0d", live[i].addr,
+                 live[i].txnid, live[i].sure, live[i].read_seen, live[i].dead, live[i].t_first, live[i].t_returned,
+                 live[i].t_ack);
+      foreach (snoops[k]) $display("  snoop %0d line %h op %h fwd %0d", k, snoops[k].addr, snoops[k].op, snoops[k].forwarded);
+    endfunction
+
+    function string kind_text();
+      string t;
+      t = "";
+      foreach (kinds[k]) t = {t, $sformatf(" %s %0d/%0d", k, kinds[k], replayed_kinds.exists(k) ? replayed_kinds[k] : 0)};
+      return t;
+    endfunction
+
+    function void final_report();
+      foreach (reqs[k]) w.fail($sformatf("%s was never answered", key_text(reqs[k])));
+      foreach (snoops[k]) w.fail($sformatf("snoop %0d of line %h was never answered", k, snoops[k].addr));
+      foreach (live[i]) begin
+        if (!live[i].dead && live[i].read_seen && live[i].t_ack == NEVER)
+          w.fail($sformatf("line %h (entry %0d) never completed", live[i].addr, live[i].txnid));
+      end
+      foreach (victims[i]) begin
+        if (victims[i].t_done == NEVER)
+          w.fail($sformatf("victim of line %h was never written back", victims[i].addr));
+      end
+      if (credits_back != victims_done)
+        w.fail($sformatf("%0d victim credits returned for %0d victims", credits_back, victims_done));
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1289 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of voghera_mshr
+module voghera_mshr_tb;
+  import bench_pkg::*;
+  import l2_model_pkg::*;
+  import fabric_model_pkg::*;
+  import scoreboard_pkg::*;
+
+  // clocks and resets
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  real  clk_period;
+  real  pclk_phase;
+
+  // bench-driven values
+  l2_drive_t  l2_in;
+  fab_drive_t fab_in;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0]  apb_pstrb;
+
+  // block outputs
+  wire [15:0]  scan_out;
+  wire         l2_req_ready, l2_st_ready, l2_fill_valid, l2_fill_replay, l2_fill_beat, l2_fill_last;
+  wire [41:0]  l2_fill_addr;
+  wire [2:0]   l2_fill_resp;
+  wire [31:0]  l2_fill_be;
+  wire [255:0] l2_fill_data;
+  wire [3:0]   l2_fill_sub_valid;
+  wire [127:0] l2_fill_sub;
+  wire         l2_vic_ready, l2_vic_credit, l2_snp_valid, l2_snprsp_ready;
+  wire [41:0]  l2_snp_addr;
+  wire [4:0]   l2_snp_op;
+  wire [3:0]   l2_snp_id;
+  wire         fab_txreq_flitv, fab_rxsnp_lcrdv, fab_rxrsp_lcrdv, fab_rxdat_lcrdv, fab_txdat_flitv;
+  wire [63:0]  fab_txreq_flit;
+  wire [1:0]   fab_txrsp_flitv;
+  wire [63:0]  fab_txrsp_flit;
+  wire [319:0] fab_txdat_flit;
+  wire [31:0]  apb_prdata;
+  wire         apb_pready, apb_pslverr;
+
+  voghera_mshr dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .scan_en           (1'b0),
+    .scan_in           (16'd0),
+    .scan_out          (scan_out),
+    .l2_req_valid      (l2_in.req_valid),
+    .l2_req_ready      (l2_req_ready),
+    .l2_req_addr       (l2_in.req_addr),
+    .l2_req_op         (l2_in.req_op),
+    .l2_req_thread     (l2_in.req_thread),
+    .l2_req_id         (l2_in.req_id),
+    .l2_req_offset     (l2_in.req_offset),
+    .l2_st_valid       (l2_in.st_valid),
+    .l2_st_ready       (l2_st_ready),
+    .l2_st_beat        (l2_in.st_beat),
+    .l2_st_be          (l2_in.st_be),
+    .l2_st_data        (l2_in.st_data),
+    .l2_fill_valid     (l2_fill_valid),
+    .l2_fill_ready     (l2_in.fill_ready),
+    .l2_fill_addr      (l2_fill_addr),
+    .l2_fill_replay    (l2_fill_replay),
+    .l2_fill_beat      (l2_fill_beat),
+    .l2_fill_last      (l2_fill_last),
+    .l2_fill_resp      (l2_fill_resp),
+    .l2_fill_be        (l2_fill_be),
+    .l2_fill_data      (l2_fill_data),
+    .l2_fill_sub_valid (l2_fill_sub_valid),
+    .l2_fill_sub       (l2_fill_sub),
+    .l2_vic_valid      (l2_in.vic_valid),
+    .l2_vic_ready      (l2_vic_ready),
+    .l2_vic_addr       (l2_in.vic_addr),
+    .l2_vic_beat       (l2_in.vic_beat),
+    .l2_vic_snoop      (l2_in.vic_snoop),
+    .l2_vic_snp_id     (l2_in.vic_snp_id),
+    .l2_vic_resp       (l2_in.vic_resp),
+    .l2_vic_data       (l2_in.vic_data),
+    .l2_vic_credit     (l2_vic_credit),
+    .l2_snp_valid      (l2_snp_valid),
+    .l2_snp_ready      (l2_in.snp_ready),
+    .l2_snp_addr       (l2_snp_addr),
+    .l2_snp_op         (l2_snp_op),
+    .l2_snp_id         (l2_snp_id),
+    .l2_snprsp_valid   (l2_in.snprsp_valid),
+    .l2_snprsp_ready   (l2_snprsp_ready),
+    .l2_snprsp_id      (l2_in.snprsp_id),
+    .l2_snprsp_resp    (l2_in.snprsp_resp),
+    .fab_txreq_flitv   (fab_txreq_flitv),
+    .fab_txreq_flit    (fab_txreq_flit),
+    .fab_txreq_lcrdv   (fab_in.txreq_lcrdv),
+    .fab_rxsnp_flitv   (fab_in.rxsnp_flitv),
+    .fab_rxsnp_flit    (fab_in.rxsnp_flit),
+    .fab_rxsnp_lcrdv   (fab_rxsnp_lcrdv),
+    .fab_rxrsp_flitv   (fab_in.rxrsp_flitv),
+    .fab_rxrsp_flit    (fab_in.rxrsp_flit),
+    .fab_rxrsp_lcrdv   (fab_rxrsp_lcrdv),
+    .fab_txrsp_flitv   (fab_txrsp_flitv),
+    .fab_txrsp_flit    (fab_txrsp_flit),
+    .fab_txrsp_lcrdv   (fab_in.txrsp_lcrdv),
+    .fab_rxdat_flitv   (fab_in.rxdat_flitv),
+    .fab_rxdat_flit    (fab_in.rxdat_flit),
+    .fab_rxdat_lcrdv   (fab_rxdat_lcrdv),
+    .fab_txdat_flitv   (fab_txdat_flitv),
+    .fab_txdat_flit    (fab_txdat_flit),
+    .fab_txdat_lcrdv   (fab_in.txdat_lcrdv),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_pstrb         (apb_pstrb),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr)
+  );
+
+  World       w;
+  L2Model     l2;
+  FabricModel fabric;
+  Scoreboard  sb;
+  event       stepped;
+  bit         running;
+  bit         apb_busy;
+  line_t      next_line;
+  string      test;
+
+  // ------------------------------------------------------------------
+  // one clk edge: check, let the models react, then drive the next values
+
+  always @(posedge clk) begin
+    l2_sense_t  ls;
+    fab_sense_t fs;
+    if (running) begin
+      ls.req_ready = l2_req_ready;
+      ls.st_ready = l2_st_ready;
+      ls.fill_valid = l2_fill_valid;
+      ls.fill_addr = l2_fill_addr;
+      ls.fill_replay = l2_fill_replay;
+      ls.fill_beat = l2_fill_beat;
+      ls.fill_last = l2_fill_last;
+      ls.fill_resp = l2_fill_resp;
+      ls.fill_be = l2_fill_be;
+      ls.fill_data = l2_fill_data;
+      ls.fill_sub_valid = l2_fill_sub_valid;
+      ls.fill_sub = l2_fill_sub;
+      ls.vic_ready = l2_vic_ready;
+      ls.vic_credit = l2_vic_credit;
+      ls.snp_valid = l2_snp_valid;
+      ls.snp_addr = l2_snp_addr;
+      ls.snp_op = l2_snp_op;
+      ls.snp_id = l2_snp_id;
+      ls.snprsp_ready = l2_snprsp_ready;
+      fs.txreq_flitv = fab_txreq_flitv;
+      fs.txreq_flit = fab_txreq_flit;
+      fs.rxsnp_lcrdv = fab_rxsnp_lcrdv;
+      fs.rxrsp_lcrdv = fab_rxrsp_lcrdv;
+      fs.txrsp_flitv = fab_txrsp_flitv;
+      fs.txrsp_flit = fab_txrsp_flit;
+      fs.rxdat_lcrdv = fab_rxdat_lcrdv;
+      fs.txdat_flitv = fab_txdat_flitv;
+      fs.txdat_flit = fab_txdat_flit;
+
+      w.cycle++;
+      if (!rst_n && !sb.was_reset) w.core_reset();
+      sb.observe(l2_in, ls, fab_in, fs, rst_n);
+      l2.step(ls, !rst_n);
+      fabric.step(fs, !rst_n);
+
+      // Inputs change a fifth of a period after the edge, clear of every clock gate.
+      #(clk_period * 0.2);
+      l2_in = l2.drive;
+      fab_in = fabric.drive;
+      -> stepped;
+    end
+  end
+
+  task automatic cycles(int n);
+    repeat (n) @(stepped);
+  endtask
+
+  function automatic line_t fresh_line();
+    next_line += 42'd5;
+    return next_line;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // APB master
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input logic [3:0] strb, output logic [31:0] rdata, output bit err,
+                            output bit aborted, input bit now = 0);
+    int waited;
+    rdata = '0;
+    err = 0;
+    aborted = 0;
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1;
+    if (!now) begin
+      @(posedge pclk);
+      #0.5;
+    end
+    if (!presetn) begin
+      aborted = 1;
+      apb_busy = 0;
+      return;
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : 32'd0;
+    apb_pstrb = write ? strb : 4'd0;
+    @(posedge pclk or negedge presetn);
+    if (presetn) begin
+      #0.5;
+      apb_penable = 1;
+      waited = 0;
+      forever begin
+        @(posedge pclk or negedge presetn);
+        if (!presetn) begin
+          aborted = 1;
+          break;
+        end
+        if (apb_pready) begin
+          rdata = apb_prdata;
+          err = apb_pslverr;
+          break;
+        end
+        if (++waited > 200) begin
+          w.fail($sformatf("APB access to %h never completed", addr));
+          aborted = 1;
+          break;
+        end
+      end
+    end else begin
+      aborted = 1;
+    end
+    #0.5;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_busy = 0;
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data);
+    bit err, aborted;
+    apb_access(0, addr, 0, 0, data, err, aborted);
+    if (err || aborted) w.fail($sformatf("APB read of %h failed (pslverr %0d)", addr, err));
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+    logic [31:0] unused;
+    bit err, aborted;
+    if (addr == REG_LIMIT) w.limit_unsure = 1;
+    apb_access(1, addr, data, strb, unused, err, aborted);
+    if (err || aborted) w.fail($sformatf("APB write of %h failed (pslverr %0d)", addr, err));
+    if (addr == REG_LIMIT) begin
+      if (strb[0]) w.limit = data[6:0] > ENTRIES ? ENTRIES : int'(data[6:0]);
+      cycles(2);
+      w.limit_unsure = 0;
+    end
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] want, input string what,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] got;
+    read_reg(addr, got);
+    if ((got & mask) != (want & mask))
+      w.fail($sformatf("%s: register %h reads %h, expected %h", what, addr, got & mask, want & mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // common steps
+
+  task automatic settle(string what, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!(l2.quiet() && fabric.quiet() && fabric.credits_home() && sb.drained() && l2.credits == VICTIMS)) begin
+      cycles(1);
+      if (++waited > limit) begin
+        w.fail($sformatf("%s: the block did not drain within %0d cycles (L2 %0d, home %0d, credits %0d/%0d/%0d, scoreboard %0d, victim credits %0d)",
+                         what, limit, l2.quiet(), fabric.quiet(), fabric.rx_held[0], fabric.rx_held[1],
+                         fabric.rx_held[2], sb.drained(), l2.credits));
+        sb.dump();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_read(line_t a, string what);
+    int waited;
+    waited = 0;
+    while (!fabric.read_txnid.exists(a)) begin
+      cycles(1);
+      if (++waited > 300) begin
+        w.fail($sformatf("%s: no read of line %h", what, a));
+        break;
+      end
+    end
+  endtask
+
+  task automatic own(line_t a, l2_state_e want);
+    int saved, waited;
+    saved = fabric.unique_percent;
+    fabric.unique_percent = (want == L2_UC) ? 100 : 0;
+    void'(l2.access(a, want == L2_UD));
+    waited = 0;
+    while (l2.state_of(a) != want) begin
+      cycles(1);
+      if (++waited > 400) begin
+        w.fail($sformatf("line %h did not reach L2 state %s", a, want.name()));
+        break;
+      end
+    end
+    fabric.unique_percent = saved;
+    settle("filling a line");
+  endtask
+
+  task automatic quiet_stimulus();
+    l2.generate_on = 0;
+    fabric.snoops_on = 0;
+    fabric.defer_percent = 0;
+    l2.fill_ready_percent = 100;
+    l2.snp_ready_percent = 100;
+    l2.answer_delay_max = 1;
+    l2.st_delay_max = 1;
+    l2.vic_gap_max = 0;
+    l2.evict_percent = 0;
+    l2.capacity = 1000;
+    fabric.first_delay_max = 0;
+    fabric.beat_gap_max = 0;
+    fabric.wb_delay_max = 0;
+    for (int c = 0; c < 4; c++) fabric.tx_max[c] = TX_CREDITS_MAX;
+    fabric.tx_grant_percent = 100;
+  endtask
+
+  task automatic random_stimulus(int flavour);
+    l2.generate_on = 1;
+    l2.gen_percent = 40 + w.below(50);
+    l2.store_percent = 30 + w.below(50);
+    l2.merge_percent = 20 + w.below(40);
+    l2.reserved_percent = 3;
+    l2.work_base = 42'h1000;
+    l2.work_lines = flavour == 2 ? 12 : 40 + w.below(60);
+    l2.capacity = 8 + w.below(24);
+    l2.evict_percent = 3;
+    l2.fill_ready_percent = flavour == 0 ? 100 : 60 + w.below(40);
+    l2.snp_ready_percent = flavour == 0 ? 100 : 60 + w.below(40);
+    l2.answer_delay_max = w.below(6);
+    l2.st_delay_max = w.below(6);
+    l2.vic_gap_max = w.below(3);
+    l2.retry_delay_max = 4 + w.below(20);
+    fabric.snoops_on = 1;
+    fabric.snoop_percent = 10 + w.below(40);
+    fabric.snoop_base = 42'h1000 - 42'd8;
+    fabric.snoop_lines = l2.work_lines + 16;
+    fabric.inval_percent = 20 + w.below(50);
+    fabric.defer_percent = 10 + w.below(20);
+    fabric.first_delay_max = w.below(8);
+    fabric.beat_gap_max = w.below(4);
+    fabric.comp_percent = 50;
+    fabric.unique_percent = 40;
+    fabric.wb_delay_max = w.below(12);
+    if (flavour != 0) begin
+      for (int c = 0; c < 4; c++) fabric.tx_max[c] = 1 + w.below(TX_CREDITS_MAX);
+      fabric.tx_grant_percent = 40 + w.below(60);
+    end
+    w.note($sformatf("random stimulus %0d", flavour));
+  endtask
+
+  task automatic core_reset_pulse(real low_ns);
+    rst_n = 0;
+    #(low_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(real low_ns);
+    presetn = 0;
+    #(low_ns);
+    presetn = 1;
+  endtask
+
+  // a delay that keeps reset edges away from clock edges
+  function automatic real off_edge();
+    return clk_period * (0.3 + 0.4 * real'(w.below(1000)) / 1000.0);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // run: sustained workload
+
+  task automatic test_workload();
+    quiet_stimulus();
+    l2.generate_on = 1;
+    l2.gen_percent = 100;
+    l2.store_percent = 75;
+    l2.merge_percent = 45;
+    l2.reserved_percent = 1;
+    l2.fresh_lines = 1;
+    l2.next_fresh = 42'h4_0000;
+    l2.capacity = 24;
+    l2.answer_delay_max = 1;
+    l2.st_delay_max = 0;
+    l2.retry_delay_max = 6;
+    fabric.snoops_on = 1;
+    fabric.snoop_percent = 100;
+    fabric.snoop_lines = 256;
+    fabric.inval_percent = 30;
+    fabric.comp_percent = 50;
+    fabric.unique_percent = 30;
+    fork
+      while (running) begin
+        fabric.snoop_base = l2.next_fresh - 42'd240;
+        cycles(1);
+      end
+    join_none
+    cycles(1500);
+    sb.window_open();
+    cycles(7000);
+    $display("FIGURE req_per_kcycle %.1f", sb.per_kcycle(0, sb.requests));
+    $display("FIGURE snoop_per_kcycle %.1f", sb.per_kcycle(1, sb.snoop_flits));
+    $display("FIGURE fill_lines_per_kcycle %.1f", sb.per_kcycle(2, sb.fill_lines));
+    $display("FIGURE victim_lines_per_kcycle %.1f", sb.per_kcycle(3, sb.victim_lines + sb.answer_lines));
+    $display("workload: %0d requests, %0d merges, %0d replays, %0d fills, %0d victims, %0d snoop data answers, %0d snoops",
+             sb.requests, sb.merges, sb.replays, sb.fill_lines, sb.victim_lines, sb.answer_lines, sb.snoop_flits);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: latencies without contention
+
+  task automatic test_latency();
+    line_t a;
+    quiet_stimulus();
+    w.latency_run = 1;
+    l2.answer_delay_max = 0;
+    l2.st_delay_max = 0;
+
+    // fills and reads
+    for (int i = 0; i < 6; i++) begin
+      a = fresh_line();
+      void'(l2.access(a, i % 2));
+      settle("fill latency");
+    end
+
+    // answers from the victim buffer
+    for (int i = 0; i < 3; i++) begin
+      a = fresh_line();
+      own(a, L2_UD);
+      fabric.wb_hold = 1;
+      l2.evict(a);
+      cycles(20);
+      fabric.snoop_when_free(a, i == 0 ? SNP_UNIQUE : SNP_SHARED, 0);
+      cycles(20);
+      fabric.wb_hold = 0;
+      settle("victim answer latency");
+    end
+
+    // forwarded, answered without and with data
+    for (int i = 0; i < 4; i++) begin
+      a = fresh_line();
+      if (i >= 2) own(a, L2_UD);
+      else if (i == 1) own(a, L2_SC);
+      fabric.snoop_when_free(a, i == 3 ? SNP_UNIQUE : SNP_SHARED, 0);
+      settle("forwarded snoop latency");
+    end
+    if (!sb.samples.exists("fill beat to return") || !sb.samples.exists("forwarded snoop") ||
+        !sb.samples.exists("snoop answered from a victim"))
+      w.fail("latency run measured too few cases");
+    $display("FIGURE snoop_latency_cycles %0d", sb.worst_snoop);
+    $display("FIGURE fill_latency_cycles %0d", sb.worst_fill);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: merges, the merge window, store data and fill buffer banks
+
+  task automatic test_merge();
+    string patterns[8] = '{"LL", "LLSL", "SLSS", "SSSS", "LLLLLLLLLLL", "SLLLLLLLLSS", "LSLSLS", "RLR"};
+    line_t a, b;
+    longint at, first;
+    line_t group[$];
+    quiet_stimulus();
+
+    // back-to-back requests to one line
+    foreach (patterns[p]) begin
+      a = fresh_line();
+      at = w.cycle + 4;
+      for (int k = 0; k < patterns[p].len(); k++) begin
+        Want x;
+        x = l2.new_want(a, patterns[p][k] == "S");
+        x.reserved_op = patterns[p][k] == "R";
+        x.thread = 2'(k);
+        x.not_before = at + k;
+        void'(l2.lookup(x));
+      end
+      settle("back-to-back requests");
+    end
+    a = fresh_line();
+    own(a, L2_SC);
+    at = w.cycle + 4;
+    void'(l2.access(a, 1, at, 0, 0));
+    void'(l2.access(a, 1, at + 1, 0, 1));
+    void'(l2.access(a, 1, at + 2, 0, 2));
+    settle("back-to-back upgrades");
+
+    // requests and store data in every cycle around the first beat of a fill
+    for (int k = -3; k <= 5; k++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        bit alloc_store, join_store;
+        alloc_store = kind >= 2;
+        join_store = kind[0];
+        a = fresh_line();
+        first = w.cycle + 22;
+        void'(l2.access(a, alloc_store, w.cycle + 2, alloc_store ? first + k : 0, 0));
+        void'(l2.access(a, join_store, first + k, join_store ? first + k + 1 : 0, 1));
+        fabric.release_line(a, first, k & 1);
+        fabric.second_gap[a] = (k + 3) % 3;
+        cycles(40);
+      end
+      settle("merge window");
+    end
+
+    // a store that meets a ReadShared entry is replayed, and its data goes nowhere
+    for (int k = 0; k < 4; k++) begin
+      a = fresh_line();
+      b = fresh_line();
+      fabric.hold_line(a);
+      void'(l2.access(a, 0, w.cycle + 2));
+      void'(l2.access(a, 1, w.cycle + 4, k[0] ? w.cycle + 5 : w.cycle + 40));
+      void'(l2.access(b, 1, w.cycle + 6, k[0] ? w.cycle + 6 : w.cycle + 41));
+      void'(l2.access(b, 1, w.cycle + 7, k[0] ? w.cycle + 7 : w.cycle + 42, 2));
+      cycles(k[1] ? 60 : 20);
+      fabric.release_line(a, 0);
+      settle("store replayed by a ReadShared entry");
+    end
+
+    // fills and stores aimed at one bank of the fill buffer
+    fabric.hold_all = 1;
+    for (int i = 0; i < 20; i++) begin
+      a = fresh_line();
+      group.push_back(a);
+      void'(l2.access(a, 1, w.cycle + 2 + i, w.cycle + 3 + i));
+    end
+    foreach (group[i]) wait_read(group[i], "bank run");
+    fabric.hold_all = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      line_t fills[$], stores[$];
+      foreach (group[i]) begin
+        if (fabric.read_txnid[group[i]] % 2 == bank) begin
+          if (fills.size() <= stores.size()) fills.push_back(group[i]);
+          else stores.push_back(group[i]);
+        end
+      end
+      first = w.cycle + 12;
+      foreach (fills[j]) begin
+        fabric.second_gap[fills[j]] = 0;
+        fabric.release_line(fills[j], first + 2 * j, j % 2);
+      end
+      foreach (stores[j]) begin
+        void'(l2.access(stores[j], 1, first - 8 + j, first + j, j % 4));
+        void'(l2.access(stores[j], 1, first - 7 + j, first + j + 1, (j + 1) % 4));
+      end
+      cycles(60);
+      foreach (stores[j]) fabric.release_line(stores[j], 0);
+    end
+    settle("fills and stores in one bank");
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: snoop races
+
+  task automatic test_snoop();
+    line_t a;
+    longint at;
+    longint comp_before;
+    logic [4:0] sequences[4][3] = '{'{SNP_SHARED, SNP_UNIQUE, SNP_SHARED},
+                                   '{SNP_SHARED, SNP_CLEAN, 5'h00},
+                                   '{SNP_UNIQUE, SNP_ONCE, 5'h00},
+                                   '{SNP_CLEAN_SHARED, SNP_MAKE_INVALID, SNP_NOT_SHARED_DIRTY}};
+    logic [4:0] all_ops[8] = '{SNP_SHARED, SNP_CLEAN, SNP_ONCE, SNP_NOT_SHARED_DIRTY, SNP_UNIQUE,
+                               SNP_CLEAN_SHARED, SNP_CLEAN_INVALID, SNP_MAKE_INVALID};
+    l2_state_e states[4] = '{L2_UD, L2_UC, L2_SC, L2_I};
+    quiet_stimulus();
+
+    // an upgrade against SnpUnique in the same and nearby cycles, answered with Comp and with CompData
+    for (int mode = 0; mode < 2; mode++) begin
+      fabric.comp_percent = mode == 0 ? 100 : 0;
+      comp_before = sb.comp_fills;
+      for (int k = -4; k <= 9; k++) begin
+        a = fresh_line();
+        own(a, L2_SC);
+        at = w.cycle + 6;
+        void'(l2.access(a, 1, at));
+        fabric.snoop_when_free(a, SNP_UNIQUE, at + k);
+        cycles(30);
+      end
+      settle("upgrade against SnpUnique");
+      if (mode == 0 && sb.comp_fills == comp_before) w.fail("no upgrade in the race was answered with Comp");
+    end
+    fabric.comp_percent = 50;
+
+    // an eviction in each cycle around a snoop of the same line
+    for (int op = 0; op < 2; op++) begin
+      for (int k = -6; k <= 6; k++) begin
+        a = fresh_line();
+        own(a, L2_UD);
+        at = w.cycle + 12;
+        l2.snp_hold_until = at + 14;
+        fabric.snoop_when_free(a, op == 0 ? SNP_SHARED : SNP_UNIQUE, at);
+        l2.evict_at(a, at + k);
+        cycles(50);
+      end
+      settle("eviction around a snoop");
+    end
+
+    // a deferred snoop whose line the L2 evicts after taking the fill
+    for (int d = 0; d < 4; d++) begin
+      for (int op = 0; op < 3; op++) begin
+        a = fresh_line();
+        fabric.defer_next[a] = op == 0 ? SNP_SHARED : op == 1 ? SNP_UNIQUE : SNP_CLEAN_INVALID;
+        l2.evict_after_fill[a] = d;
+        void'(l2.access(a, 1, w.cycle + 2, w.cycle + 3));
+        l2.fill_hold_until = w.cycle + 24;
+        cycles(60);
+      end
+      settle("deferred snoop and eviction");
+    end
+
+    // a snoop that meets a victim whose second half is not yet written
+    for (int gap = 6; gap <= 12; gap += 6) begin
+      for (int k = 1; k <= 5; k += 2) begin
+        a = fresh_line();
+        own(a, L2_UD);
+        at = w.cycle + 8;
+        l2.vic_gap_once = gap;
+        l2.evict_at(a, at);
+        fabric.snoop_when_free(a, k == 3 ? SNP_UNIQUE : SNP_SHARED, at + k);
+        cycles(40);
+      end
+      settle("snoop against a half-written victim");
+    end
+
+    // several snoops against one victim held without CompDBIDResp
+    foreach (sequences[s]) begin
+      a = fresh_line();
+      own(a, L2_UD);
+      fabric.wb_hold = 1;
+      l2.evict(a);
+      cycles(20);
+      foreach (sequences[s][k]) begin
+        if (sequences[s][k] == 0) continue;
+        fabric.snoop_when_free(a, sequences[s][k], 0);
+        cycles(20);
+      end
+      fabric.wb_hold = 0;
+      settle("snoops against a held victim");
+    end
+
+    // every snoop opcode against every L2 state
+    foreach (all_ops[o]) begin
+      foreach (states[s]) begin
+        a = fresh_line();
+        if (states[s] != L2_I) own(a, states[s]);
+        fabric.snoop_when_free(a, all_ops[o], 0);
+        cycles(14);
+      end
+      settle("snoop opcodes");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: victims held without CompDBIDResp
+
+  task automatic test_victim();
+    line_t lines[$];
+    logic [31:0] status;
+    int waited;
+    quiet_stimulus();
+    for (int round = 0; round < 2; round++) begin
+      lines.delete();
+      for (int i = 0; i < 40; i++) begin
+        lines.push_back(fresh_line());
+        void'(l2.access(lines[i], 1, w.cycle + 2 + i));
+      end
+      waited = 0;
+      foreach (lines[i]) while (l2.state_of(lines[i]) != L2_UD && waited < 600) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 600) w.fail("victim run: lines were not filled");
+
+      // 36 victims: 32 enter the block, 4 wait in the L2 for credits
+      fabric.wb_hold = 1;
+      for (int i = 0; i < 36; i++) l2.evict(lines[i]);
+      waited = 0;
+      while (l2.credits != 0 && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(20);
+      if (l2.credits != 0 || sb.victims_in_use() != VICTIMS)
+        w.fail($sformatf("victim run: %0d victims in the block, L2 holds %0d credits", sb.victims_in_use(), l2.credits));
+
+      // requests for lines in the victim buffer are replayed until the victims leave
+      for (int i = 0; i < 6; i++) void'(l2.access(lines[2 * i], i % 2, w.cycle + 2 + i));
+
+      // snoops that need data answers: from the L2, from the victim buffer, from the L2's own queue
+      for (int i = 36; i < 40; i++) fabric.snoop_when_free(lines[i], i % 2 ? SNP_UNIQUE : SNP_SHARED, 0);
+      for (int i = 20; i < 24; i++) fabric.snoop_when_free(lines[i], i % 2 ? SNP_UNIQUE : SNP_SHARED, 0);
+      for (int i = 32; i < 34; i++) fabric.snoop_when_free(lines[i], SNP_SHARED, 0);
+      waited = 0;
+      while ((fabric.snoops.size() != 0 || fabric.later_line.size() != 0) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 400) w.fail("victim run: snoops not answered while 32 victims wait for CompDBIDResp");
+
+      read_reg(REG_STATUS, status);
+      if (status[13:8] != VICTIMS) w.fail($sformatf("STATUS shows %0d victims in use, expected 32", status[13:8]));
+      cycles(100);
+      fabric.wb_hold = 0;
+      settle("victims released", 6000);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: full miss table, entry limit, sub-entry limit, fill return held
+
+  task automatic release_all();
+    line_t held[$];
+    foreach (fabric.hold[a]) held.push_back(a);
+    foreach (held[i]) fabric.release_line(held[i], 0);
+  endtask
+
+  task automatic test_table();
+    line_t a;
+    longint at, first;
+    logic [31:0] status;
+    quiet_stimulus();
+
+    // every entry in use: further allocations are replayed and retried
+    fabric.hold_all = 1;
+    l2.retry_delay_max = 12;
+    at = w.cycle + 2;
+    for (int i = 0; i < 60; i++) void'(l2.access(fresh_line(), i % 3 == 0, at + i));
+    cycles(200);
+    read_reg(REG_STATUS, status);
+    if (status[6:0] != ENTRIES) w.fail($sformatf("STATUS shows %0d entries in use, expected %0d", status[6:0], ENTRIES));
+    fabric.hold_all = 0;
+    release_all();
+    settle("full table", 8000);
+
+    // a lower limit
+    write_reg(REG_LIMIT, 4);
+    expect_reg(REG_LIMIT, 4, "LIMIT");
+    l2.retry_enable = 0;
+    fabric.hold_all = 1;
+    at = w.cycle + 2;
+    for (int i = 0; i < 10; i++) void'(l2.access(fresh_line(), i % 2, at + i));
+    cycles(60);
+    read_reg(REG_STATUS, status);
+    if (status[6:0] != 4) w.fail($sformatf("STATUS shows %0d entries in use under LIMIT 4", status[6:0]));
+    write_reg(REG_LIMIT, 2);
+    at = w.cycle + 2;
+    for (int i = 0; i < 4; i++) void'(l2.access(fresh_line(), 0, at + i));
+    cycles(40);
+    fabric.hold_all = 0;
+    release_all();
+    settle("lower limit");
+    write_reg(REG_LIMIT, 100);
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT above the entry count");
+    l2.retry_enable = 1;
+
+    // sub-entry limit: loads, then stores into a ReadUnique entry
+    for (int kind = 0; kind < 2; kind++) begin
+      a = fresh_line();
+      fabric.hold_line(a);
+      at = w.cycle + 2;
+      for (int i = 0; i < 12; i++) begin
+        Want x;
+        x = l2.new_want(a, kind == 1);
+        x.thread = 2'(i);
+        x.not_before = at + i;
+        void'(l2.lookup(x));
+      end
+      cycles(40);
+      fabric.release_line(a, 0);
+      settle("sub-entry limit");
+    end
+
+    // requests to a returning line while l2_fill_ready is held low
+    for (int round = 0; round < 3; round++) begin
+      line_t other;
+      a = fresh_line();
+      other = fresh_line();
+      fabric.hold_line(a);
+      void'(l2.access(a, round != 1, w.cycle + 2, w.cycle + 3));
+      wait_read(a, "held return");
+      first = w.cycle + 10;
+      fabric.release_line(a, first);
+      l2.fill_hold_until = first + 40 + 20 * round;
+      for (int j = 0; j < 10; j++) void'(l2.access(a, j % 2, first - 3 + 2 * j, 0, j % 4));
+      void'(l2.access(other, 0, first + 4));
+      cycles(100 + 20 * round);
+      settle("held return");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: registers
+
+  task automatic test_registers();
+    logic [11:0] unmapped[8] = '{12'h020, 12'h03C, 12'h3FC, 12'h40C, 12'h80C, 12'hA00, 12'hC00, 12'hFFC};
+    logic [31:0] got;
+    line_t a, b, c, v;
+    int tx, ty, tz, j;
+    quiet_stimulus();
+
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_CONFIG, {18'd0, 6'd32, 1'b0, 7'(ENTRIES)}, "CONFIG");
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT after reset");
+    expect_reg(REG_STATUS, 0, "STATUS idle");
+    expect_reg(REG_ERR_DAT, 0, "ERR_DAT after reset");
+    expect_reg(REG_ERR_RSP, 0, "ERR_RSP after reset");
+    expect_reg(REG_ERR_SNPRSP, 0, "ERR_SNPRSP after reset");
+    expect_reg(REG_REPLAYS, 0, "REPLAYS after reset");
+
+    // LIMIT: clamping and byte lanes
+    write_reg(REG_LIMIT, 10);
+    expect_reg(REG_LIMIT, 10, "LIMIT");
+    write_reg(REG_LIMIT, 100);
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT above the entry count");
+    write_reg(REG_LIMIT, 5, 4'b0000);
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT written without byte lanes");
+    write_reg(REG_LIMIT, 32'h0505_0505, 4'b1110);
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT written without byte lane 0");
+    write_reg(REG_LIMIT, 32'hFFFF_FF21, 4'b0001);
+    expect_reg(REG_LIMIT, 33, "LIMIT written in byte lane 0");
+    write_reg(REG_LIMIT, 32'h7F);
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT 127");
+    write_reg(REG_LIMIT, 0);
+    expect_reg(REG_LIMIT, 0, "LIMIT 0");
+    a = fresh_line();
+    void'(l2.access(a, 0, w.cycle + 2));
+    cycles(30);
+    write_reg(REG_LIMIT, ENTRIES);
+    settle("LIMIT 0");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      write_reg(unmapped[i], 32'hFFFF_FFFF);
+      expect_reg(unmapped[i], 0, "unmapped address");
+    end
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT after writes elsewhere");
+    expect_reg(REG_ENTRY + 16 * ENTRIES, 0, "entry above MSHR_ENTRIES");
+    expect_reg(REG_ENTRY + 16 * 63 + 4, 0, "entry 63 address");
+
+    // entry readback: a ReadShared entry with merges, a ReadUnique entry waiting for store data,
+    // and a MakeReadUnique entry whose store is written
+    c = fresh_line();
+    own(c, L2_SC);
+    a = fresh_line();
+    b = fresh_line();
+    fabric.hold_line(a);
+    fabric.hold_line(b);
+    fabric.hold_line(c);
+    void'(l2.access(c, 1, w.cycle + 2, w.cycle + 3));
+    for (int i = 0; i < 4; i++) begin
+      Want x;
+      x = l2.new_want(a, 0);
+      x.thread = 2'(i);
+      x.not_before = w.cycle + 4 + i;
+      void'(l2.lookup(x));
+    end
+    void'(l2.access(b, 1, w.cycle + 9, w.cycle + 100000));
+    wait_read(a, "entry readback");
+    wait_read(b, "entry readback");
+    wait_read(c, "entry readback");
+    cycles(10);
+    tx = fabric.read_txnid[a];
+    ty = fabric.read_txnid[b];
+    tz = fabric.read_txnid[c];
+    expect_reg(REG_ENTRY + 16 * tx, {17'd0, 1'b0, 4'd0, 4'd4, 2'd0, 1'b0, 3'd1}, "ENTRY_STATE ReadShared");
+    expect_reg(REG_ENTRY + 16 * tx + 4, a[31:0], "ENTRY_ADDR_LO");
+    expect_reg(REG_ENTRY + 16 * tx + 8, {22'd0, a[41:32]}, "ENTRY_ADDR_HI");
+    expect_reg(REG_ENTRY + 16 * ty, {17'd0, 1'b0, 4'd1, 4'd1, 2'd1, 1'b0, 3'd1}, "ENTRY_STATE ReadUnique");
+    expect_reg(REG_ENTRY + 16 * tz, {17'd0, 1'b1, 4'd0, 4'd1, 2'd2, 1'b0, 3'd2}, "ENTRY_STATE MakeReadUnique");
+    expect_reg(REG_STATUS, 3, "STATUS with three entries", 32'h7F);
+    l2.st_q[0].not_before = 0;
+    cycles(10);
+    expect_reg(REG_ENTRY + 16 * ty, {17'd0, 1'b1, 4'd0, 4'd1, 2'd1, 1'b0, 3'd1}, "ENTRY_STATE after store data");
+
+    // first half in, then a snoop deferred behind it
+    fabric.second_gap[a] = 400;
+    fabric.release_line(a, w.cycle + 3, 0);
+    cycles(20);
+    expect_reg(REG_ENTRY + 16 * tx, {17'd0, 1'b0, 4'd0, 4'd4, 2'd0, 1'b0, 3'd3}, "ENTRY_STATE fill received");
+
+    // unexpected flits: other opcodes, no such entry, a half already in, Comp for a ReadShared entry
+    fabric.inject_dat(SNP_RESP_DATA, 8'(tx), 0);
+    fabric.inject_dat(COMP_DATA, 8'd60, 0);
+    fabric.inject_dat(COPY_BACK_WR_DATA, 8'd3, 1);
+    fabric.inject_dat(COMP_DATA, 8'(tx), 0);
+    fabric.inject_rsp(COMP, 8'd61);
+    fabric.inject_rsp(COMP, 8'(ty));
+    fabric.inject_rsp(COMP_DBID_RESP, 8'h87);
+    fabric.inject_rsp(COMP_ACK, 8'(tx));
+    fabric.inject_rsp(SNP_RESP, 8'd0);
+    l2.bad_answer(4'd3);
+    l2.bad_answer(4'd14);
+    w.err_snprsp_sent += 2;
+    cycles(30);
+
+    // the home ordered this snoop before the read, so it may arrive now
+    fabric.send_snoop(a, SNP_SHARED, 0, 1);
+    cycles(20);
+    expect_reg(REG_ENTRY + 16 * tx, {17'd0, 1'b0, 4'd0, 4'd4, 2'd0, 1'b0, 3'd4}, "ENTRY_STATE snoop deferred");
+    fabric.release_line(b, 0);
+    fabric.release_line(c, 0);
+    settle("deferred entry", 600);
+
+    expect_reg(REG_ERR_DAT, w.err_dat_sent, "ERR_DAT");
+    expect_reg(REG_ERR_RSP, w.err_rsp_sent, "ERR_RSP");
+    expect_reg(REG_ERR_SNPRSP, w.err_snprsp_sent, "ERR_SNPRSP");
+    if (sb.unexpected_dat != w.err_dat_sent || sb.unexpected_rsp != w.err_rsp_sent ||
+        sb.unexpected_snprsp != w.err_snprsp_sent)
+      w.fail("bench error: injected flits and unexpected flits differ");
+    write_reg(REG_ERR_DAT, 32'h1234);
+    write_reg(REG_ERR_RSP, 0);
+    write_reg(REG_ERR_SNPRSP, 32'hFFFF_FFFF);
+    w.err_dat_sent = 0;
+    w.err_rsp_sent = 0;
+    w.err_snprsp_sent = 0;
+    sb.unexpected_dat = 0;
+    sb.unexpected_rsp = 0;
+    sb.unexpected_snprsp = 0;
+    expect_reg(REG_ERR_DAT, 0, "ERR_DAT cleared");
+    expect_reg(REG_ERR_RSP, 0, "ERR_RSP cleared");
+    expect_reg(REG_ERR_SNPRSP, 0, "ERR_SNPRSP cleared");
+
+    // replay count
+    write_reg(REG_REPLAYS, 0);
+    w.replays_seen = 0;
+    for (int i = 0; i < 5; i++) begin
+      a = fresh_line();
+      fabric.hold_line(a);
+      void'(l2.access(a, 0, w.cycle + 2));
+      void'(l2.access(a, 1, w.cycle + 3));
+      cycles(12);
+      fabric.release_line(a, 0);
+    end
+    settle("replay count");
+    expect_reg(REG_REPLAYS, w.replays_seen, "REPLAYS");
+    if (w.replays_seen < 5) w.fail("register run: fewer replays than planned");
+
+    // victim readback
+    v = fresh_line();
+    own(v, L2_UD);
+    fabric.wb_hold = 1;
+    l2.evict(v);
+    cycles(24);
+    j = sb.vic_line.exists(v) ? sb.vic_line[v].index : -1;
+    if (j < 0) begin
+      w.fail("register run: victim not written back");
+    end else begin
+      expect_reg(REG_VICTIM + 16 * j, 32'h31, "VICTIM_STATE waiting");
+      expect_reg(REG_VICTIM + 16 * j + 4, v[31:0], "VICTIM_ADDR_LO");
+      expect_reg(REG_VICTIM + 16 * j + 8, {22'd0, v[41:32]}, "VICTIM_ADDR_HI");
+      expect_reg(REG_STATUS, 32'h100, "STATUS with one victim", 32'h3F7F);
+      fabric.snoop_when_free(v, SNP_SHARED, 0);
+      cycles(20);
+      expect_reg(REG_VICTIM + 16 * j, 32'h35, "VICTIM_STATE after SnpShared");
+      fabric.snoop_when_free(v, SNP_CLEAN_INVALID, 0);
+      cycles(20);
+      expect_reg(REG_VICTIM + 16 * j, 32'h39, "VICTIM_STATE after SnpCleanInvalid");
+    end
+    fabric.wb_hold = 0;
+    settle("victim readback");
+    if (j >= 0) expect_reg(REG_VICTIM + 16 * j, 0, "VICTIM_STATE freed");
+
+    // a line whose CompAck waits for a credit: the entry reads back as returned once the L2 has it
+    fabric.tx_max[1] = 0;
+    for (int i = 0; i < TX_CREDITS_MAX + 1; i++) void'(l2.access(fresh_line(), 0, w.cycle + 2 + 3 * i));
+    a = fresh_line();
+    cycles(120);
+    void'(l2.access(a, 0, w.cycle + 2));
+    wait_read(a, "CompAck credit");
+    cycles(30);
+    tx = fabric.read_txnid[a];
+    read_reg(REG_ENTRY + 16 * tx, got);
+    if (got[2:0] != 3'd3 || got[3] != (sb.current.exists(a) && sb.current[a].t_returned != NEVER) || got[9:6] != 1)
+      w.fail($sformatf("ENTRY_STATE %h for a line whose CompAck has no credit", got));
+    fabric.tx_max[1] = TX_CREDITS_MAX;
+    settle("CompAck credit");
+
+    // forwarded snoops outstanding
+    l2.answer_hold = 1;
+    for (int i = 0; i < 3; i++) fabric.snoop_when_free(fresh_line(), SNP_SHARED, 0);
+    cycles(20);
+    expect_reg(REG_STATUS, 3 << 14, "STATUS with three forwarded snoops", 32'h3_C000);
+    l2.answer_hold = 0;
+    settle("forwarded snoops");
+    expect_reg(REG_STATUS, 0, "STATUS idle at the end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: resets in mid-traffic
+
+  task automatic test_reset_core();
+    realtime rise;
+    logic [31:0] got;
+    bit err, aborted;
+    line_t a;
+    random_stimulus(1);
+    for (int round = 0; round < 6; round++) begin
+      int kind;
+      kind = round % 3;
+      write_reg(REG_LIMIT, 40 + round);
+      cycles(300 + w.below(200));
+
+      // resets at the minimum length, then a transfer in the first cycle after each
+      #(off_edge());
+      case (kind)
+        0: core_reset_pulse(40.0);
+        1: apb_reset_pulse(40.0);
+        default: fork
+          core_reset_pulse(40.0);
+          begin
+            #(clk_period * w.below(8));
+            apb_reset_pulse(40.0);
+          end
+        join
+      endcase
+      rise = $realtime;
+      if (kind != 1) begin
+        a = fresh_line();
+        void'(l2.access(a, round % 2));
+      end
+      if (kind != 0) begin
+        apb_access(0, REG_ID, 0, 0, got, err, aborted, 1);
+        if (err || aborted || got != ID_VALUE) w.fail("ID read in the first cycle after presetn rises failed");
+      end
+      apb_access(0, REG_STATUS, 0, 0, got, err, aborted, kind != 0 ? 0 : 1);
+      if (kind != 1 && $realtime < rise + 40.0 && (!err || got != 0))
+        w.fail($sformatf("STATUS read answered %0.1f ns after rst_n rose gave pslverr %0d data %h, expected an error",
+                         $realtime - rise, err, got));
+      if (err && got != 0) w.fail("an access answered with pslverr carries data");
+      if (kind == 1 && err) w.fail("STATUS read after presetn alone gave an error");
+      apb_access(0, REG_ID, 0, 0, got, err, aborted);
+      if (err || got != ID_VALUE) w.fail("ID read during core recovery failed");
+      cycles(60);
+      expect_reg(REG_LIMIT, kind == 1 ? 40 + round : ENTRIES, "LIMIT after reset");
+      if (kind != 1) w.limit = ENTRIES;
+      if (kind != 1) begin
+        expect_reg(REG_ERR_DAT, 0, "ERR_DAT after core reset");
+        expect_reg(REG_ERR_RSP, 0, "ERR_RSP after core reset");
+      end
+    end
+
+    // during a longer core reset the APB side answers ID and CONFIG, and refuses the rest
+    #(off_edge());
+    fork
+      core_reset_pulse(300.0);
+      begin
+        #(20.0);
+        apb_access(0, REG_ID, 0, 0, got, err, aborted);
+        if (err || got != ID_VALUE) w.fail("ID read during a core reset failed");
+        apb_access(0, REG_CONFIG, 0, 0, got, err, aborted);
+        if (err || got != {18'd0, 6'd32, 1'b0, 7'(ENTRIES)}) w.fail("CONFIG read during a core reset failed");
+        apb_access(0, REG_LIMIT, 0, 0, got, err, aborted);
+        if (!err || got != 0) w.fail("LIMIT read during a core reset was not refused");
+        apb_access(1, REG_LIMIT, 5, 4'hF, got, err, aborted);
+        if (!err) w.fail("LIMIT write during a core reset was not refused");
+      end
+    join
+    cycles(80);
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT after a write refused during core reset");
+    write_reg(REG_LIMIT, ENTRIES);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: resets in each cycle of an APB access crossing between the clocks
+
+  task automatic test_reset_cross();
+    realtime start, took;
+    logic [31:0] got;
+    bit err, aborted;
+    random_stimulus(0);
+    l2.gen_percent = 30;
+    fabric.snoop_percent = 15;
+    w.limit_unsure = 1;
+
+    start = $realtime;
+    write_reg(REG_LIMIT, 47);
+    took = $realtime - start;
+    w.limit_unsure = 1;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (real offset = 0.0; offset < took + 5.0; offset += 2.0 * clk_period) begin
+        logic [31:0] value;
+        bit write;
+        realtime began;
+        write = w.percent(50);
+        value = 40 + w.below(9);
+        cycles(8 + w.below(16));
+        fork
+          begin
+            logic [31:0] rd;
+            bit e, ab;
+            apb_access(write, write ? REG_LIMIT : REG_STATUS, value, 4'hF, rd, e, ab);
+            if (!ab && e && rd != 0) w.fail("an APB access answered with pslverr carries data");
+          end
+          begin
+            @(posedge pclk);
+            began = $realtime;
+            #(0.6 + offset);
+            case (kind)
+              0: core_reset_pulse(40.0);
+              1: apb_reset_pulse(40.0);
+              default: fork
+                core_reset_pulse(40.0);
+                apb_reset_pulse(40.0);
+              join
+            endcase
+            if (kind != 0) begin
+              apb_access(0, REG_ID, 0, 0, got, err, aborted, 1);
+              if (err || aborted || got != ID_VALUE) w.fail("ID read in the first cycle after presetn rises failed");
+            end else begin
+              realtime rise;
+              rise = $realtime;
+              apb_access(0, REG_STATUS, 0, 0, got, err, aborted, 1);
+              if ($realtime < rise + 40.0 && (!err || got != 0))
+                w.fail("core register read answered within 40 ns of rst_n rising was not refused");
+            end
+          end
+        join
+        #(6 * 10.0);
+        read_reg(REG_LIMIT, got);
+        if (kind != 1 && got != ENTRIES) w.fail($sformatf("LIMIT %0d after a core reset", got));
+        if (kind == 1 && !(got == 47 || (write && got == value)))
+          w.fail($sformatf("LIMIT %0d after an APB reset, expected 47 or %0d", got, value));
+        if (got != 47) begin
+          write_reg(REG_LIMIT, 47);
+          w.limit_unsure = 1;
+        end
+      end
+    end
+    write_reg(REG_LIMIT, ENTRIES);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: random traffic
+
+  task automatic test_random(int flavour);
+    random_stimulus(flavour);
+    if (flavour == 2) begin
+      write_reg(REG_LIMIT, 6);
+      l2.retry_delay_max = 30;
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      cycles(1500);
+      if (phase == 1) random_stimulus(flavour);
+      if (phase == 2 && flavour == 2) write_reg(REG_LIMIT, ENTRIES);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    real period;
+    longint limit_ns;
+    logic [31:0] got;
+
+    clk = 0;
+    pclk = 0;
+    rst_n = 0;
+    presetn = 0;
+    running = 0;
+    apb_busy = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    apb_pstrb = 0;
+    l2_in = '0;
+    fab_in = '0;
+    next_line = 42'h2_0000;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.25;
+    clk_period = period;
+    w = new(seed, test);
+    w.verbose = $test$plusargs("verbose");
+    l2 = new(w);
+    fabric = new(w);
+    sb = new(w);
+
+    // pclk at 10 ns with a phase that is no multiple of clk and changes with the seed
+    pclk_phase = 0.37 + 0.731 * real'(seed % 11);
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(pclk_phase);
+        forever #5.0 pclk = ~pclk;
+      end
+    join_none
+
+    case (test)
+      "workload":    limit_ns = 20_000;
+      "reset_cross": limit_ns = 60_000;
+      default:       limit_ns = 40_000;
+    endcase
+    fork
+      begin
+        #(limit_ns * 1.0);
+        $display("BENCH FAIL watchdog: run %s still going after %0d ns", test, limit_ns);
+        $finish;
+      end
+    join_none
+
+    // both resets from power-up, released apart
+    running = 1;
+    #(60.0 + off_edge());
+    presetn = 1;
+    #(7.0 + off_edge());
+    rst_n = 1;
+    cycles(20);
+
+    case (test)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "merge":       test_merge();
+      "snoop":       test_snoop();
+      "victim":      test_victim();
+      "table":       test_table();
+      "registers":   test_registers();
+      "reset_core":  test_reset_core();
+      "reset_cross": test_reset_cross();
+      "random":      test_random(seed % 3);
+      default:       w.fail($sformatf("unknown test %s", test));
+    endcase
+
+    // drain and close
+    l2.generate_on = 0;
+    l2.fresh_lines = 0;
+    fabric.snoops_on = 0;
+    fabric.defer_percent = 0;
+    fabric.wb_hold = 0;
+    fabric.hold_all = 0;
+    release_all();
+    l2.fill_ready_percent = 100;
+    l2.snp_ready_percent = 100;
+    l2.fill_hold_until = 0;
+    l2.snp_hold_until = 0;
+    l2.answer_delay_max = 1;
+    l2.answer_hold = 0;
+    for (int c = 0; c < 4; c++) fabric.tx_max[c] = TX_CREDITS_MAX;
+    fabric.tx_grant_percent = 100;
+    settle("end of run", 6000);
+    sb.final_report();
+    expect_reg(REG_STATUS, 0, "STATUS at the end of the run");
+    read_reg(REG_REPLAYS, got);
+    if (got != (w.replays_seen > 65535 ? 65535 : w.replays_seen))
+      w.fail($sformatf("REPLAYS reads %0d, %0d replays seen", got, w.replays_seen));
+    expect_reg(REG_ERR_DAT, w.err_dat_sent, "ERR_DAT at the end");
+    expect_reg(REG_ERR_RSP, w.err_rsp_sent, "ERR_RSP at the end");
+    expect_reg(REG_ERR_SNPRSP, w.err_snprsp_sent, "ERR_SNPRSP at the end");
+
+    $display("run %s: %0d cycles, %0d requests, %0d merges, %0d replays, %0d fills (%0d dataless), %0d victims, %0d snoops (%0d deferred, %0d from victims)",
+             test, w.cycle, sb.requests, sb.merges, sb.replays, sb.fill_lines, sb.comp_fills, sb.victim_lines,
+             sb.snoop_flits, sb.deferrals, sb.victim_answers);
+    $display("request outcomes (requests/replays):%s", sb.kind_text());
+    if (w.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", w.errors);
+    $finish;
+  end
+
+endmodule
