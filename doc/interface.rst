@@ -175,12 +175,21 @@ never allocates a second entry.
 
 An entry's merge window closes when its first data beat (or the dataless Comp
 of an upgrade) is taken into the fill pipeline. Without contention that is
-the cycle after ``fab_rxdat_flitv`` (or ``fab_rxrsp_flitv``). A request
-accepted on ``l2_req_*`` two or more cycles before that flit merges, and one
-accepted later is replayed. When the flit waits in the block's input buffer
-(behind a bank conflict or earlier flits), the window closes later, and for a
-request accepted after the flit the order is free: it either merges or is
-replayed.
+the cycle after ``fab_rxdat_flitv`` (or ``fab_rxrsp_flitv``), but the flit
+may wait in the block's input buffer behind a bank conflict or earlier flits.
+At the ports this gives three cases:
+
+- a request accepted on ``l2_req_*`` one or more cycles before that flit
+  merges;
+- a request accepted after the L2 has taken the first return transfer of the
+  line is replayed;
+- for a request accepted in between, the order is free: it either merges or
+  is replayed.
+
+A returned entry is released only after every request that was accepted, or
+was waiting with ``l2_req_valid`` high, when the L2 took the line's last
+return transfer has been searched. A request for the line that the L2 could
+not withdraw is therefore replayed and never allocates a second read.
 
 Store data channel (L2 to block)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,7 +381,9 @@ Snoop answer channel (L2 to block)
      - CHI Resp of the dataless answer (I 0, SC 1, UC 2)
 
 An answer with an id that is not outstanding is dropped and counted in
-``ERR_SNPRSP``, once for each transfer.
+``ERR_SNPRSP``, once for each transfer. The L2's answer to a snoop that the
+block has already answered from a crossing victim is dropped without being
+counted.
 
 Fabric channels
 ---------------
@@ -416,7 +427,9 @@ one credit. A transmitter never holds more than 15 credits.
      - the mesh stop, up to 15
 
 After reset the block grants its receive credits one per cycle, starting
-within eight cycles of the release of ``rst_n``. It grants a credit back in
+within eight cycles of the release of ``rst_n``. The mesh stop likewise grants
+its TX credits no earlier than eight cycles after the release of ``rst_n``,
+and the block counts every credit granted from then on. It grants a credit back in
 the cycle after it has taken a flit out of its input buffer. TX RSP has two
 lanes, each a 32-bit flit with its own valid and credits: lane 0 (bits 31:0)
 carries CompAck, lane 1 (bits 63:32) snoop responses.
@@ -554,7 +567,7 @@ Transactions
      - a snoop on RX SNP
      -
 
-CopyBackWrData carries Resp UD_PD and all byte enables set, unless a snoop
+SnpRespData always carries all byte enables set. CopyBackWrData carries Resp UD_PD and all byte enables set, unless a snoop
 has hit the victim. After a non-invalidating snoop it carries Resp SC with all
 byte enables set, and after an invalidating one (SnpUnique, SnpCleanInvalid,
 SnpMakeInvalid) Resp I with no byte enables.
@@ -729,7 +742,7 @@ byte addresses, 32-bit aligned.
      - ``ENTRY_ADDR_LO[i]``
      - RO
      - 0
-     - line address bits 31:0
+     - line address bits 31:0; kept after the entry is freed
    * - 0x408 + 16i
      - ``ENTRY_ADDR_HI[i]``
      - RO

@@ -215,8 +215,8 @@ package bench_pkg;
   // contents of a line that nothing has written yet
   function automatic line_data_t first_contents(line_t addr);
     line_data_t d;
-    for (int w = 0; w < 8; w++) begin
-      d[64*w +: 64] = mix64({19'd0, addr, w[2:0]} + 64'h9E37_79B9_7F4A_7C15);
+    for (int word = 0; word < 8; word++) begin
+      d[64*word +: 64] = mix64({19'd0, addr, word[2:0]} + 64'h9E37_79B9_7F4A_7C15);
     end
     return d;
   endfunction

@@ -36,7 +36,7 @@ package fabric_model_pkg;
   endclass
 
   class FabricModel;
-    World       w;
+    World       world;
     fab_drive_t drive;
 
     // credits the block holds on its transmitters (REQ, RSP lane 0, RSP lane 1, DAT)
@@ -90,8 +90,8 @@ package fabric_model_pkg;
     int         wb_delay_max;
     bit         wb_hold;
 
-    function new(World w);
-      this.w = w;
+    function new(World world);
+      this.world = world;
       rx_full[0] = RX_SNP_CREDITS;
       rx_full[1] = RX_RSP_CREDITS;
       rx_full[2] = RX_DAT_CREDITS;
@@ -171,7 +171,7 @@ package fabric_model_pkg;
           return d[7:0];
         end
       end
-      w.fail("home ran out of DBIDs");
+      world.fail("home ran out of DBIDs");
       return 0;
     endfunction
 
@@ -208,8 +208,8 @@ package fabric_model_pkg;
     function logic [4:0] pick_snoop_op(bit inval);
       logic [4:0] inval_ops[3] = '{SNP_UNIQUE, SNP_CLEAN_INVALID, SNP_MAKE_INVALID};
       logic [4:0] other_ops[5] = '{SNP_SHARED, SNP_CLEAN, SNP_ONCE, SNP_NOT_SHARED_DIRTY, SNP_CLEAN_SHARED};
-      if (inval) return inval_ops[w.below(3)];
-      return other_ops[w.below(5)];
+      if (inval) return inval_ops[world.below(3)];
+      return other_ops[world.below(5)];
     endfunction
 
     function void send_snoop(line_t a, logic [4:0] op, longint at = 0, bit before_read = 0);
@@ -242,31 +242,31 @@ package fabric_model_pkg;
       int half;
       a = r.addr;
       // a request the L2 offered before it took the line's fill may be taken afterwards
-      if (w.memory_line(a) != w.latest_line(a) && !w.superseded.exists(a))
-        w.fail($sformatf("home memory of line %h is stale when the block reads it", a));
+      if (world.memory_line(a) != world.latest_line(a) && !world.superseded.exists(a))
+        world.fail($sformatf("home memory of line %h is stale when the block reads it", a));
       r.dbid = take_dbid();
       reads[r.dbid] = r;
       bump(line_read, a, 1);
       reads_ordered++;
-      first = w.cycle + 1 + w.below(first_delay_max + 1);
+      first = world.cycle + 1 + world.below(first_delay_max + 1);
       if (release_at.exists(a)) begin
         first = release_at[a];
         release_at.delete(a);
       end
-      comp = r.opcode == MAKE_READ_UNIQUE && safe.exists(a) && w.percent(comp_percent);
+      comp = r.opcode == MAKE_READ_UNIQUE && safe.exists(a) && world.percent(comp_percent);
       if (comp) begin
         push(rsp_q, {288'd0, rsp_flit(COMP, r.txnid, r.dbid, RESP_UC)}, first);
       end else begin
         logic [2:0] resp;
         line_data_t d;
-        d = w.memory_line(a);
-        if (r.opcode == READ_SHARED) resp = w.percent(unique_percent) ? RESP_UC : RESP_SC;
-        else resp = w.percent(50) ? RESP_UC : RESP_UD_PD;
-        half = first_half.exists(a) ? first_half[a] : w.below(2);
+        d = world.memory_line(a);
+        if (r.opcode == READ_SHARED) resp = world.percent(unique_percent) ? RESP_UC : RESP_SC;
+        else resp = world.percent(50) ? RESP_UC : RESP_UD_PD;
+        half = first_half.exists(a) ? first_half[a] : world.below(2);
         first_half.delete(a);
         push(dat_q, dat_flit(COMP_DATA, r.txnid, r.dbid, resp, half[0], '1, d[256*half +: 256]), first);
         push(dat_q, dat_flit(COMP_DATA, r.txnid, r.dbid, resp, !half[0], '1, d[256*(1-half) +: 256]),
-             first + 1 + (second_gap.exists(a) ? second_gap[a] : w.below(beat_gap_max + 1)));
+             first + 1 + (second_gap.exists(a) ? second_gap[a] : world.below(beat_gap_max + 1)));
         second_gap.delete(a);
         safe[a] = 1;
         if (defer_next.exists(a)) begin
@@ -274,21 +274,21 @@ package fabric_model_pkg;
           defer_next.delete(a);
         end
         // a snoop ordered before this read but delivered after its data is deferred by the block
-        if (snoops_on && r.opcode != MAKE_READ_UNIQUE && w.percent(defer_percent) && count(line_snoop, a) == 0)
-          send_snoop(a, pick_snoop_op(w.percent(inval_percent)), first + 1 + w.below(3), 1);
+        if (snoops_on && r.opcode != MAKE_READ_UNIQUE && world.percent(defer_percent) && count(line_snoop, a) == 0)
+          send_snoop(a, pick_snoop_op(world.percent(inval_percent)), first + 1 + world.below(3), 1);
       end
     endfunction
 
     function void snoop_done(HomeSnoop s, bit has_data);
       line_t a;
       a = s.addr;
-      if (has_data && passes_dirty(s.resp)) w.memory[a] = s.data;
-      if (has_data && s.data != w.latest_line(a))
-        w.fail($sformatf("snoop %0d of line %h answered with data that is not the newest", s.txnid, a));
+      if (has_data && passes_dirty(s.resp)) world.memory[a] = s.data;
+      if (has_data && s.data != world.latest_line(a))
+        world.fail($sformatf("snoop %0d of line %h answered with data that is not the newest", s.txnid, a));
       // A snoop ordered ahead of a read may be answered from the state before the fill,
       // while the L2 is already writing the filled line.
-      else if (w.memory_line(a) != w.latest_line(a) && !(s.before_read && !has_data))
-        w.fail($sformatf("snoop %0d of line %h answered while dirty data stays behind (Resp %0d)",
+      else if (world.memory_line(a) != world.latest_line(a) && !(s.before_read && !has_data))
+        world.fail($sformatf("snoop %0d of line %h answered while dirty data stays behind (Resp %0d)",
                          s.txnid, a, s.resp));
       if (invalidating(s.op) || s.resp == RESP_I || s.resp == RESP_I_PD) safe.delete(a);
       bump(line_snoop, a, -1);
@@ -310,7 +310,7 @@ package fabric_model_pkg;
           wr.index = txnid[6:0];
           wr.addr = a;
           wr.answered = 0;
-          wr.answer_at = w.cycle + 1 + w.below(wb_delay_max + 1);
+          wr.answer_at = world.cycle + 1 + world.below(wb_delay_max + 1);
           wr.beats = 0;
           writes[wr.index] = wr;
         end else if (opcode == READ_SHARED || opcode == READ_UNIQUE || opcode == MAKE_READ_UNIQUE) begin
@@ -362,9 +362,9 @@ package fabric_model_pkg;
           wr.beats++;
           if (wr.beats == 2) begin
             if (wr.be == '1) begin
-              if (wr.data != w.latest_line(wr.addr))
-                w.fail($sformatf("write-back of line %h does not carry the newest data", wr.addr));
-              w.memory[wr.addr] = wr.data;
+              if (wr.data != world.latest_line(wr.addr))
+                world.fail($sformatf("write-back of line %h does not carry the newest data", wr.addr));
+              world.memory[wr.addr] = wr.data;
             end
             bump(line_write, wr.addr, -1);
             dbid_busy.delete(wr.dbid);
@@ -377,17 +377,17 @@ package fabric_model_pkg;
 
     function void count_credits(fab_sense_t s, fab_drive_t cur);
       if (s.txreq_flitv) begin
-        if (tx_held[0] == 0) w.fail("TX REQ flit sent without a credit");
+        if (tx_held[0] == 0) world.fail("TX REQ flit sent without a credit");
         else tx_held[0]--;
       end
       for (int lane = 0; lane < 2; lane++) begin
         if (s.txrsp_flitv[lane]) begin
-          if (tx_held[1 + lane] == 0) w.fail($sformatf("TX RSP lane %0d flit sent without a credit", lane));
+          if (tx_held[1 + lane] == 0) world.fail($sformatf("TX RSP lane %0d flit sent without a credit", lane));
           else tx_held[1 + lane]--;
         end
       end
       if (s.txdat_flitv) begin
-        if (tx_held[3] == 0) w.fail("TX DAT flit sent without a credit");
+        if (tx_held[3] == 0) world.fail("TX DAT flit sent without a credit");
         else tx_held[3]--;
       end
       if (cur.txreq_lcrdv) tx_held[0]++;
@@ -398,14 +398,14 @@ package fabric_model_pkg;
       if (s.rxsnp_lcrdv) rx_held[0]++;
       if (s.rxrsp_lcrdv) rx_held[1]++;
       if (s.rxdat_lcrdv) rx_held[2]++;
-      if (rx_held[0] > rx_full[0]) w.fail($sformatf("block granted %0d RX SNP credits", rx_held[0]));
-      if (rx_held[1] > rx_full[1]) w.fail($sformatf("block granted %0d RX RSP credits", rx_held[1]));
-      if (rx_held[2] > rx_full[2]) w.fail($sformatf("block granted %0d RX DAT credits", rx_held[2]));
+      if (rx_held[0] > rx_full[0]) world.fail($sformatf("block granted %0d RX SNP credits", rx_held[0]));
+      if (rx_held[1] > rx_full[1]) world.fail($sformatf("block granted %0d RX RSP credits", rx_held[1]));
+      if (rx_held[2] > rx_full[2]) world.fail($sformatf("block granted %0d RX DAT credits", rx_held[2]));
     endfunction
 
     function bit next_flit(ref Flit q[$], output logic [319:0] bits);
       foreach (q[i]) begin
-        if (q[i].not_before <= w.cycle + 1) begin
+        if (q[i].not_before <= world.cycle + 1) begin
           bits = q[i].bits;
           q.delete(i);
           return 1;
@@ -416,13 +416,13 @@ package fabric_model_pkg;
 
     // directed: flits that no transaction expects
     function void inject_dat(logic [3:0] opcode, logic [7:0] txnid, logic half);
-      push(dat_q, dat_flit(opcode, txnid, 8'h00, RESP_UC, half, '1, w.random_half()), 0);
-      w.err_dat_sent++;
+      push(dat_q, dat_flit(opcode, txnid, 8'h00, RESP_UC, half, '1, world.random_half()), 0);
+      world.err_dat_sent++;
     endfunction
 
     function void inject_rsp(logic [4:0] opcode, logic [7:0] txnid);
       push(rsp_q, {288'd0, rsp_flit(opcode, txnid, 8'h00, RESP_UC)}, 0);
-      w.err_rsp_sent++;
+      world.err_rsp_sent++;
     endfunction
 
     function void step(fab_sense_t s, bit in_reset);
@@ -454,7 +454,7 @@ package fabric_model_pkg;
       foreach (writes[v]) begin
         HomeWrite wr;
         wr = writes[v];
-        if (!wr.answered && !wb_hold && wr.answer_at <= w.cycle + 1 && count(line_snoop, wr.addr) == 0) begin
+        if (!wr.answered && !wb_hold && wr.answer_at <= world.cycle + 1 && count(line_snoop, wr.addr) == 0) begin
           wr.dbid = take_dbid();
           wr.answered = 1;
           write_by_dbid[wr.dbid] = wr;
@@ -465,7 +465,7 @@ package fabric_model_pkg;
 
       // directed snoops
       for (int i = 0; i < later_line.size(); i++) begin
-        if (later_time[i] <= w.cycle + 1 && line_free(later_line[i])) begin
+        if (later_time[i] <= world.cycle + 1 && line_free(later_line[i])) begin
           send_snoop(later_line[i], later_op[i], 0);
           later_line.delete(i);
           later_op.delete(i);
@@ -475,12 +475,12 @@ package fabric_model_pkg;
       end
 
       // snoops on behalf of other requesters
-      if (snoops_on && snp_q.size() < 2 && w.percent(snoop_percent)) begin
+      if (snoops_on && snp_q.size() < 2 && world.percent(snoop_percent)) begin
         for (int tries = 0; tries < 6; tries++) begin
           line_t a;
-          a = snoop_base + 42'(w.below(snoop_lines));
+          a = snoop_base + 42'(world.below(snoop_lines));
           if (line_free(a)) begin
-            send_snoop(a, pick_snoop_op(w.percent(inval_percent)));
+            send_snoop(a, pick_snoop_op(world.percent(inval_percent)));
             break;
           end
         end
@@ -503,10 +503,10 @@ package fabric_model_pkg;
         drive.rxdat_flit = bits;
         rx_held[2]--;
       end
-      drive.txreq_lcrdv = tx_held[0] < tx_max[0] && w.percent(tx_grant_percent);
-      drive.txrsp_lcrdv[0] = tx_held[1] < tx_max[1] && w.percent(tx_grant_percent);
-      drive.txrsp_lcrdv[1] = tx_held[2] < tx_max[2] && w.percent(tx_grant_percent);
-      drive.txdat_lcrdv = tx_held[3] < tx_max[3] && w.percent(tx_grant_percent);
+      drive.txreq_lcrdv = tx_held[0] < tx_max[0] && world.percent(tx_grant_percent);
+      drive.txrsp_lcrdv[0] = tx_held[1] < tx_max[1] && world.percent(tx_grant_percent);
+      drive.txrsp_lcrdv[1] = tx_held[2] < tx_max[2] && world.percent(tx_grant_percent);
+      drive.txdat_lcrdv = tx_held[3] < tx_max[3] && world.percent(tx_grant_percent);
     endfunction
   endclass
 

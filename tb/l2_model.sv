@@ -55,7 +55,7 @@ package l2_model_pkg;
   endclass
 
   class L2Model;
-    World        w;
+    World        world;
     l2_drive_t   drive;
 
     // cache contents
@@ -113,8 +113,8 @@ package l2_model_pkg;
     longint      evict_time[$];
     int          evict_after_fill[line_t];
 
-    function new(World w);
-      this.w = w;
+    function new(World world);
+      this.world = world;
       generate_on = 0;
       gen_percent = 50;
       store_percent = 50;
@@ -217,7 +217,7 @@ package l2_model_pkg;
       end
       data[x.addr] = d;
       state[x.addr] = L2_UD;
-      w.latest[x.addr] = d;
+      world.latest[x.addr] = d;
     endfunction
 
     // Look the access up in the tags; a miss is queued as a request.
@@ -226,7 +226,7 @@ package l2_model_pkg;
       s = state_of(x.addr);
       if (evicting.exists(x.addr) && evicting[x.addr] > 0) begin
         // no request for a line whose victim is still on its way out
-        x.not_before = w.cycle + 4;
+        x.not_before = world.cycle + 4;
         retry_q.push_back(x);
         return 0;
       end
@@ -241,11 +241,11 @@ package l2_model_pkg;
         x.op = (s == L2_SC) ? OP_UPGRADE : OP_STORE;
       end
       if (!take_id(x)) begin
-        x.not_before = w.cycle + 8;
+        x.not_before = world.cycle + 8;
         retry_q.push_back(x);
         return 0;
       end
-      if (x.not_before < w.cycle + 1) x.not_before = w.cycle + 1;
+      if (x.not_before < world.cycle + 1) x.not_before = world.cycle + 1;
       if (!pending.exists(x.addr)) pending[x.addr] = 0;
       pending[x.addr]++;
       req_q.push_back(x);
@@ -261,7 +261,7 @@ package l2_model_pkg;
       s = state_of(x.addr);
       if (evicting.exists(x.addr) && evicting[x.addr] > 0) begin
         release_id(x);
-        x.not_before = w.cycle + 4;
+        x.not_before = world.cycle + 4;
         retry_q.push_back(x);
         return 0;
       end
@@ -288,12 +288,12 @@ package l2_model_pkg;
       x = new();
       x.addr = a;
       x.store = store;
-      x.thread = 2'(w.below(4));
-      x.offset = 6'(w.below(64));
-      x.reserved_op = !store && w.percent(reserved_percent);
-      x.st_beat = 1'(w.below(2));
-      x.st_be = w.random_be();
-      x.st_data = w.random_half();
+      x.thread = 2'(world.below(4));
+      x.offset = 6'(world.below(64));
+      x.reserved_op = !store && world.percent(reserved_percent);
+      x.st_beat = 1'(world.below(2));
+      x.st_be = world.random_be();
+      x.st_data = world.random_half();
       x.not_before = 0;
       x.st_at = 0;
       x.attempts = 0;
@@ -312,21 +312,21 @@ package l2_model_pkg;
     endfunction
 
     function line_t pick_line(bit store);
-      if (recent.size() > 0 && w.percent(merge_percent)) return recent[w.below(recent.size())];
+      if (recent.size() > 0 && world.percent(merge_percent)) return recent[world.below(recent.size())];
       if (fresh_lines) begin
         next_fresh++;
-        w.note($sformatf("fresh line %h", next_fresh));
+        world.note($sformatf("fresh line %h", next_fresh));
         return next_fresh;
       end
-      return work_base + 42'(w.below(work_lines));
+      return work_base + 42'(world.below(work_lines));
     endfunction
 
     function void generate_access();
-      if (!generate_on || req_q.size() >= 2 || !w.percent(gen_percent)) return;
+      if (!generate_on || req_q.size() >= 2 || !world.percent(gen_percent)) return;
       for (int tries = 0; tries < 4; tries++) begin
         Want x;
         bit store;
-        store = w.percent(store_percent);
+        store = world.percent(store_percent);
         x = new_want(pick_line(store), store);
         if (lookup(x)) break;
       end
@@ -361,7 +361,7 @@ package l2_model_pkg;
 
     function void random_evict();
       if (held.size() == 0) return;
-      if (held.size() <= capacity && !w.percent(evict_percent)) return;
+      if (held.size() <= capacity && !world.percent(evict_percent)) return;
       for (int i = 0; i < held.size(); i++) begin
         if (evictable(held[i])) begin
           evict(held[i]);
@@ -381,7 +381,7 @@ package l2_model_pkg;
         si.beat = x.st_beat;
         si.be = x.st_be;
         si.data = x.st_data;
-        si.not_before = (x.st_at != 0) ? x.st_at : w.cycle + 1 + w.below(st_delay_max + 1);
+        si.not_before = (x.st_at != 0) ? x.st_at : world.cycle + 1 + world.below(st_delay_max + 1);
         st_q.push_back(si);
       end
     endfunction
@@ -398,7 +398,7 @@ package l2_model_pkg;
       if (superseding.exists(x.addr)) begin
         if (superseding[x.addr] == x) begin
           superseding.delete(x.addr);
-          w.superseded.delete(x.addr);
+          world.superseded.delete(x.addr);
         end
       end
       return x;
@@ -415,7 +415,7 @@ package l2_model_pkg;
         x = finish(s.fill_sub[31:0]);
         if (x != null && retry_enable) begin
           x.attempts++;
-          x.not_before = w.cycle + 1 + w.below(retry_delay_max + 1);
+          x.not_before = world.cycle + 1 + world.below(retry_delay_max + 1);
           retry_q.push_back(x);
         end
         return;
@@ -446,7 +446,7 @@ package l2_model_pkg;
       end
       if (held_request != null) begin
         if (held_request.addr == s.fill_addr) begin
-          w.superseded[s.fill_addr] = 1;
+          world.superseded[s.fill_addr] = 1;
           superseding[s.fill_addr] = held_request;
         end
       end
@@ -468,8 +468,8 @@ package l2_model_pkg;
         be = '1;
       end else if (be != '1) begin
         if (state_of(s.fill_addr) != L2_SC) begin
-          w.fail($sformatf("L2 granted line %h without data but no longer holds it", s.fill_addr));
-          old = w.latest_line(s.fill_addr);
+          world.fail($sformatf("L2 granted line %h without data but no longer holds it", s.fill_addr));
+          old = world.latest_line(s.fill_addr);
         end else begin
           old = data[s.fill_addr];
         end
@@ -477,12 +477,12 @@ package l2_model_pkg;
       end
       keep_line(s.fill_addr, ns, d);
       if (evict_after_fill.exists(s.fill_addr)) begin
-        evict_at(s.fill_addr, w.cycle + 1 + evict_after_fill[s.fill_addr]);
+        evict_at(s.fill_addr, world.cycle + 1 + evict_after_fill[s.fill_addr]);
         evict_after_fill.delete(s.fill_addr);
       end
-      if (ns == L2_UD) w.latest[s.fill_addr] = d;
-      else if (d != w.latest_line(s.fill_addr) && !w.superseded.exists(s.fill_addr))
-        w.fail($sformatf("clean fill of line %h differs from the newest data of the line", s.fill_addr));
+      if (ns == L2_UD) world.latest[s.fill_addr] = d;
+      else if (d != world.latest_line(s.fill_addr) && !world.superseded.exists(s.fill_addr))
+        world.fail($sformatf("clean fill of line %h differs from the newest data of the line", s.fill_addr));
     endfunction
 
     function void snoop_taken(l2_sense_t s);
@@ -497,7 +497,7 @@ package l2_model_pkg;
       ans.addr = a;
       ans.has_data = 0;
       ans.resp = RESP_I;
-      ans.not_before = w.cycle + 1 + w.below(answer_delay_max + 1);
+      ans.not_before = world.cycle + 1 + world.below(answer_delay_max + 1);
       fwd_seen++;
       queued = -1;
       foreach (vic_q[i]) if (vic_q[i].addr == a) queued = i;
@@ -534,7 +534,7 @@ package l2_model_pkg;
     endfunction
 
     function bit answer_free(Answer x);
-      return !answer_hold && x.not_before <= w.cycle + 1 && !(evicting.exists(x.addr) && evicting[x.addr] > 0);
+      return !answer_hold && x.not_before <= world.cycle + 1 && !(evicting.exists(x.addr) && evicting[x.addr] > 0);
     endfunction
 
     // directed: an answer with an id that is not outstanding
@@ -567,7 +567,7 @@ package l2_model_pkg;
         if (vic_taken == 0) begin
           vic_taken = 1;
           if (!vic_line.snoop) credits--;
-          vic_second_at = w.cycle + 1 + (vic_gap_once != 0 ? vic_gap_once : w.below(vic_gap_max + 1));
+          vic_second_at = world.cycle + 1 + (vic_gap_once != 0 ? vic_gap_once : world.below(vic_gap_max + 1));
           vic_gap_once = 0;
         end else begin
           if (!vic_line.snoop) evicting[vic_line.addr]--;
@@ -580,7 +580,7 @@ package l2_model_pkg;
 
       // retries and new accesses
       for (int i = 0; i < retry_q.size(); i++) begin
-        if (retry_q[i].not_before <= w.cycle) begin
+        if (retry_q[i].not_before <= world.cycle) begin
           Want x;
           x = retry_q[i];
           retry_q.delete(i);
@@ -591,7 +591,7 @@ package l2_model_pkg;
       generate_access();
       random_evict();
       for (int i = 0; i < evict_line.size(); i++) begin
-        if (evict_time[i] <= w.cycle + 1) begin
+        if (evict_time[i] <= world.cycle + 1) begin
           evict(evict_line[i]);
           evict_line.delete(i);
           evict_time.delete(i);
@@ -602,9 +602,9 @@ package l2_model_pkg;
       // next values
       drive = '0;
       if (!(cur.req_valid && !s.req_ready)) begin
-        while (req_q.size() > 0 && req_q[0].not_before <= w.cycle + 1 && !still_misses(req_q[0])) void'(req_q.pop_front());
+        while (req_q.size() > 0 && req_q[0].not_before <= world.cycle + 1 && !still_misses(req_q[0])) void'(req_q.pop_front());
       end
-      if (req_q.size() > 0 && req_q[0].not_before <= w.cycle + 1) begin
+      if (req_q.size() > 0 && req_q[0].not_before <= world.cycle + 1) begin
         drive.req_valid = 1;
         drive.req_addr = req_q[0].addr;
         drive.req_op = req_q[0].op;
@@ -612,7 +612,7 @@ package l2_model_pkg;
         drive.req_id = req_q[0].id;
         drive.req_offset = req_q[0].offset;
       end
-      if (cur.st_valid && !s.st_ready || st_q.size() > 0 && st_q[0].not_before <= w.cycle + 1) begin
+      if (cur.st_valid && !s.st_ready || st_q.size() > 0 && st_q[0].not_before <= world.cycle + 1) begin
         drive.st_valid = 1;
         drive.st_beat = st_q[0].beat;
         drive.st_be = st_q[0].be;
@@ -635,7 +635,7 @@ package l2_model_pkg;
         end
         if (vic_line == null && vic_q.size() > 0 && credits > 0) vic_line = vic_q.pop_front();
       end
-      if (vic_line != null && (vic_taken == 0 || vic_second_at <= w.cycle + 1 || vic_hold)) begin
+      if (vic_line != null && (vic_taken == 0 || vic_second_at <= world.cycle + 1 || vic_hold)) begin
         drive.vic_valid = 1;
         drive.vic_addr = vic_line.addr;
         drive.vic_beat = 1'(vic_taken);
@@ -660,8 +660,8 @@ package l2_model_pkg;
         drive.snprsp_resp = snprsp_item.resp;
       end
 
-      drive.fill_ready = (w.cycle + 1 >= fill_hold_until) && w.percent(fill_ready_percent);
-      drive.snp_ready = (w.cycle + 1 >= snp_hold_until) && w.percent(snp_ready_percent);
+      drive.fill_ready = (world.cycle + 1 >= fill_hold_until) && world.percent(fill_ready_percent);
+      drive.snp_ready = (world.cycle + 1 >= snp_hold_until) && world.percent(snp_ready_percent);
     endfunction
   endclass
 

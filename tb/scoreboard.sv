@@ -156,7 +156,7 @@ package scoreboard_pkg;
   endclass
 
   class Scoreboard;
-    World        w;
+    World        world;
 
     Request      reqs[int];
     Request      stores[$];
@@ -213,8 +213,8 @@ package scoreboard_pkg;
     int          kinds[string];
     int          replayed_kinds[string];
 
-    function new(World w);
-      this.w = w;
+    function new(World world);
+      this.world = world;
       last_ok = 0;
       was_reset = 0;
       ever_reset = 0;
@@ -265,7 +265,7 @@ package scoreboard_pkg;
 
     function void prune();
       for (int i = 0; i < live.size(); i++) begin
-        if (live[i].gone(w.cycle)) begin
+        if (live[i].gone(world.cycle)) begin
           Entry e;
           e = live[i];
           if (current.exists(e.addr) && current[e.addr] == e) current.delete(e.addr);
@@ -275,7 +275,7 @@ package scoreboard_pkg;
         end
       end
       for (int i = 0; i < victims.size(); i++) begin
-        if (victims[i].gone(w.cycle)) begin
+        if (victims[i].gone(world.cycle)) begin
           Victim v;
           v = victims[i];
           if (vic_line.exists(v.addr) && vic_line[v.addr] == v) vic_line.delete(v.addr);
@@ -316,11 +316,7 @@ package scoreboard_pkg;
         if (!v.gone(now)) r.victim_maybe = 1;
       end
 
-      e = null;
-      if (current.exists(r.addr)) e = current[r.addr];
-      if (e != null) begin
-        if (e.gone(now)) e = null;
-      end
+      e = line_entry(r.addr, now);
 
       // an earlier request of the line that met its victim or a full table may still allocate
       if (none_or_returned(e)) begin
@@ -350,9 +346,9 @@ package scoreboard_pkg;
       if (none_or_returned(e)) begin
         r.prior = e;
         count_in_use(now, used_sure, used_maybe);
-        if (used_sure >= w.limit && !w.limit_unsure) begin
+        if (used_sure >= world.limit && !world.limit_unsure) begin
           r.kind = FULL;
-        end else if (used_sure + used_maybe < w.limit && !w.limit_unsure && !r.victim_maybe && e == null) begin
+        end else if (used_sure + used_maybe < world.limit && !world.limit_unsure && !r.victim_maybe && e == null) begin
           r.kind = ALLOC;
           void'(new_entry(r, 1));
         end else begin
@@ -372,6 +368,21 @@ package scoreboard_pkg;
         r.kind = JOIN;
         e.joiners.push_back(r);
       end
+    endfunction
+
+    // the newest entry of a line that the block may still hold
+    function Entry line_entry(line_t a, longint now);
+      Entry e;
+      e = null;
+      if (current.exists(a)) e = current[a];
+      if (e != null) begin
+        if (!e.gone(now)) return e;
+      end
+      e = null;
+      foreach (live[i]) begin
+        if (live[i].addr == a && !live[i].gone(now)) e = live[i];
+      end
+      return e;
     endfunction
 
     function bit none_or_returned(Entry e);
@@ -431,10 +442,10 @@ package scoreboard_pkg;
       Entry e;
       e = r.entry;
       case (r.kind)
-        ALLOC: if (!r.victim_maybe) w.fail($sformatf("%s was replayed, expected a new entry", key_text(r)));
+        ALLOC: if (!r.victim_maybe) world.fail($sformatf("%s was replayed, expected a new entry", key_text(r)));
         JOIN: begin
           if (join_verdict(r) == MUST_MERGE && !r.victim_maybe)
-            w.fail($sformatf("%s was replayed, expected a merge into the open entry", key_text(r)));
+            world.fail($sformatf("%s was replayed, expected a merge into the open entry", key_text(r)));
         end
         default: ;
       endcase
@@ -445,7 +456,7 @@ package scoreboard_pkg;
         if (e.sure && e.alloc == r) e.dead = 1;
       end
       replays++;
-      w.replays_seen++;
+      world.replays_seen++;
       if (!replayed_kinds.exists(r.kind.name())) replayed_kinds[r.kind.name()] = 0;
       replayed_kinds[r.kind.name()]++;
     endfunction
@@ -457,16 +468,16 @@ package scoreboard_pkg;
       int key;
       Request r;
       key = {sub[9:8], sub[7:0]};
-      if (sub[31:18] != 0) w.fail($sformatf("%s: sub-entry %h has bits 31:18 set", where, sub));
+      if (sub[31:18] != 0) world.fail($sformatf("%s: sub-entry %h has bits 31:18 set", where, sub));
       if (!reqs.exists(key)) begin
-        w.fail($sformatf("%s: sub-entry %h names no request in flight", where, sub));
+        world.fail($sformatf("%s: sub-entry %h names no request in flight", where, sub));
         return null;
       end
       r = reqs[key];
       if (sub != sub_entry(r.id, r.thread, r.op, r.offset))
-        w.fail($sformatf("%s: sub-entry %h, expected %h", where, sub,
+        world.fail($sformatf("%s: sub-entry %h, expected %h", where, sub,
                          sub_entry(r.id, r.thread, r.op, r.offset)));
-      if (r.addr != addr) w.fail($sformatf("%s: %s returned for line %h", where, key_text(r), addr));
+      if (r.addr != addr) world.fail($sformatf("%s: %s returned for line %h", where, key_text(r), addr));
       return r;
     endfunction
 
@@ -478,10 +489,10 @@ package scoreboard_pkg;
       Request r;
       string where;
       where = $sformatf("replay of line %h", s.fill_addr);
-      if (!s.fill_last) w.fail($sformatf("%s: l2_fill_last low", where));
-      if (s.fill_sub_valid != 4'b0001) w.fail($sformatf("%s: l2_fill_sub_valid %b", where, s.fill_sub_valid));
+      if (!s.fill_last) world.fail($sformatf("%s: l2_fill_last low", where));
+      if (s.fill_sub_valid != 4'b0001) world.fail($sformatf("%s: l2_fill_sub_valid %b", where, s.fill_sub_valid));
       if (s.fill_be != 0 || s.fill_data != 0 || s.fill_resp != 0)
-        w.fail($sformatf("%s: l2_fill_be, l2_fill_data or l2_fill_resp not zero", where));
+        world.fail($sformatf("%s: l2_fill_be, l2_fill_data or l2_fill_resp not zero", where));
       r = sub_request(s.fill_sub[31:0], s.fill_addr, where);
       if (r == null) return;
       reqs.delete({r.thread, r.id});
@@ -520,41 +531,42 @@ package scoreboard_pkg;
       end
       if (!contiguous(e.f_sub_valid) || !contiguous(s.fill_sub_valid) ||
           (s.fill_sub_valid != 0 && e.f_sub_valid != 4'b1111))
-        w.fail($sformatf("%s: sub-entry valids %b then %b", where, e.f_sub_valid, s.fill_sub_valid));
+        world.fail($sformatf("%s: sub-entry valids %b then %b", where, e.f_sub_valid, s.fill_sub_valid));
       if (subs.size() == 0) begin
-        w.fail($sformatf("%s: no sub-entries", where));
+        world.fail($sformatf("%s: no sub-entries", where));
         return;
       end
 
       // the allocating request first, then the merges in acceptance order
       if (e.sure && subs[0] != e.alloc)
-        w.fail($sformatf("%s: sub-entry 0 is %s, expected %s", where, key_text(subs[0]), key_text(e.alloc)));
+        world.fail($sformatf("%s: sub-entry 0 is %s, expected %s", where, key_text(subs[0]), key_text(e.alloc)));
       if (!e.sure) begin
         bit found;
         found = 0;
         foreach (e.candidates[i]) if (e.candidates[i] == subs[0]) found = 1;
-        if (!found) w.fail($sformatf("%s: sub-entry 0 is %s, which could not allocate", where, key_text(subs[0])));
+        if (!found) world.fail($sformatf("%s: sub-entry 0 is %s, which could not allocate", where, key_text(subs[0])));
       end
       if (read_opcode(subs[0].op) != e.opcode)
-        w.fail($sformatf("%s: read opcode %h does not suit %s", where, e.opcode, key_text(subs[0])));
+        world.fail($sformatf("%s: read opcode %h does not suit %s", where, e.opcode, key_text(subs[0])));
       for (int k = 1; k < subs.size(); k++) begin
         bit member;
-        if (subs[k].t <= subs[k-1].t) w.fail($sformatf("%s: sub-entries out of acceptance order", where));
+        if (subs[k].t <= subs[k-1].t) world.fail($sformatf("%s: sub-entries out of acceptance order", where));
         member = 0;
         foreach (e.joiners[i]) if (e.joiners[i] == subs[k]) member = 1;
         foreach (e.candidates[i]) if (e.candidates[i] == subs[k]) member = 1;
         if (e.late && (subs[k].kind == VICTIM || subs[k].kind == FULL) && subs[k].t < e.t_read) member = 1;
-        if (!member) w.fail($sformatf("%s: %s merged, expected a replay (%s)", where, key_text(subs[k]),
-                                      subs[k].kind.name()));
+        if (!member) world.fail($sformatf("%s: %s merged, expected a replay (%s, first data at %0d)", where,
+                                      key_text(subs[k]), subs[k].kind.name(), e.t_first));
         else if (subs[k].kind == JOIN && join_verdict(subs[k]) == MUST_REPLAY)
-          w.fail($sformatf("%s: %s merged, expected a replay", where, key_text(subs[k])));
+          world.fail($sformatf("%s: %s merged, expected a replay", where, key_text(subs[k])));
       end
       foreach (e.joiners[i]) begin
         bit found;
         found = 0;
         foreach (subs[k]) if (subs[k] == e.joiners[i]) found = 1;
         if (!found && join_verdict(e.joiners[i]) == MUST_MERGE)
-          w.fail($sformatf("%s: %s is missing, expected a merge", where, key_text(e.joiners[i])));
+          world.fail($sformatf("%s: %s is missing, expected a merge (read at %0d, first data at %0d)", where,
+                           key_text(e.joiners[i]), e.t_read, e.t_first));
       end
 
       // data: stores in sub-entry order over the fabric's line
@@ -566,7 +578,7 @@ package scoreboard_pkg;
         if (!store_op(r.op)) continue;
         any_store = 1;
         if (!r.st_seen || r.st_t >= e.f_t) begin
-          w.fail($sformatf("%s: returned before the data of %s was written", where, key_text(r)));
+          world.fail($sformatf("%s: returned before the data of %s was written", where, key_text(r)));
           continue;
         end
         for (int b = 0; b < 32; b++) begin
@@ -577,23 +589,23 @@ package scoreboard_pkg;
         end
       end
       expect_resp = any_store ? RESP_UD_PD : e.fabric_resp;
-      if (e.comp && !any_store) w.fail($sformatf("%s: dataless completion without a store", where));
+      if (e.comp && !any_store) world.fail($sformatf("%s: dataless completion without a store", where));
 
       if (e.f_resp != expect_resp || s.fill_resp != expect_resp)
-        w.fail($sformatf("%s: l2_fill_resp %0d and %0d, expected %0d", where, e.f_resp, s.fill_resp, expect_resp));
+        world.fail($sformatf("%s: l2_fill_resp %0d and %0d, expected %0d", where, e.f_resp, s.fill_resp, expect_resp));
       if (e.f_be != expect_be[32*e.f_beat +: 32] || s.fill_be != expect_be[32*s.fill_beat +: 32])
-        w.fail($sformatf("%s: l2_fill_be %h and %h, expected %h and %h", where, e.f_be, s.fill_be,
+        world.fail($sformatf("%s: l2_fill_be %h and %h, expected %h and %h", where, e.f_be, s.fill_be,
                          expect_be[32*e.f_beat +: 32], expect_be[32*s.fill_beat +: 32]));
       for (int b = 0; b < 32; b++) begin
         if (expect_be[32*e.f_beat + b] && e.f_data[8*b +: 8] != expect_data[256*e.f_beat + 8*b +: 8]) begin
-          w.fail($sformatf("%s: half %0d byte %0d is %h, expected %h", where, e.f_beat, b, e.f_data[8*b +: 8],
+          world.fail($sformatf("%s: half %0d byte %0d is %h, expected %h", where, e.f_beat, b, e.f_data[8*b +: 8],
                            expect_data[256*e.f_beat + 8*b +: 8]));
           break;
         end
       end
       for (int b = 0; b < 32; b++) begin
         if (expect_be[32*s.fill_beat + b] && s.fill_data[8*b +: 8] != expect_data[256*s.fill_beat + 8*b +: 8]) begin
-          w.fail($sformatf("%s: half %0d byte %0d is %h, expected %h", where, s.fill_beat, b,
+          world.fail($sformatf("%s: half %0d byte %0d is %h, expected %h", where, s.fill_beat, b,
                            s.fill_data[8*b +: 8], expect_data[256*s.fill_beat + 8*b +: 8]));
           break;
         end
@@ -616,19 +628,19 @@ package scoreboard_pkg;
       e = returning(s.fill_addr);
       where = $sformatf("return of line %h", s.fill_addr);
       if (e == null) begin
-        w.fail($sformatf("%s: no entry of the line has data or a completion", where));
+        world.fail($sformatf("%s: no entry of the line has data or a completion", where));
         for (int k = 0; k < 4; k++) if (s.fill_sub_valid[k]) reqs.delete({s.fill_sub[32*k + 8 +: 2], s.fill_sub[32*k +: 8]});
         return;
       end
       half = e.comp ? e.transfers : e.order[e.transfers];
       if (e.transfers == 1 && !e.comp && e.halves != 3) begin
-        w.fail($sformatf("%s: second half returned before it arrived from the fabric", where));
+        world.fail($sformatf("%s: second half returned before it arrived from the fabric", where));
         half = 1 - e.order[0];
       end
       if (s.fill_beat != half[0])
-        w.fail($sformatf("%s: transfer %0d carries half %0d, expected half %0d", where, e.transfers, s.fill_beat, half));
+        world.fail($sformatf("%s: transfer %0d carries half %0d, expected half %0d", where, e.transfers, s.fill_beat, half));
       if (s.fill_last != (e.transfers == 1))
-        w.fail($sformatf("%s: transfer %0d has l2_fill_last %0d", where, e.transfers, s.fill_last));
+        world.fail($sformatf("%s: transfer %0d has l2_fill_last %0d", where, e.transfers, s.fill_last));
       if (e.transfers == 0) begin
         e.f_beat = s.fill_beat;
         e.f_resp = s.fill_resp;
@@ -636,13 +648,13 @@ package scoreboard_pkg;
         e.f_data = s.fill_data;
         e.f_sub_valid = s.fill_sub_valid;
         e.f_sub = s.fill_sub;
-        e.f_t = w.cycle;
+        e.f_t = world.cycle;
         e.transfers = 1;
         return;
       end
       e.transfers = 2;
-      e.t_returned = w.cycle;
-      last_return = w.cycle;
+      e.t_returned = world.cycle;
+      last_return = world.cycle;
       check_line(e, s);
     endfunction
 
@@ -657,14 +669,14 @@ package scoreboard_pkg;
       e = null;
       if (f[3:0] == COMP_DATA && by_txnid.exists(txnid)) e = by_txnid[txnid];
       if (e != null) begin
-        if (!e.read_seen || e.comp || e.t_returned != NEVER || e.halves[half] || e.gone(w.cycle)) e = null;
+        if (!e.read_seen || e.comp || e.t_returned != NEVER || e.halves[half] || e.gone(world.cycle)) e = null;
       end
       if (e == null) begin
         unexpected_dat++;
         return;
       end
       if (e.halves == 0) begin
-        e.t_first = w.cycle;
+        e.t_first = world.cycle;
         e.order[0] = half;
         e.order[1] = 1 - half;
         e.dbid = f[19:12];
@@ -672,7 +684,7 @@ package scoreboard_pkg;
         by_dbid[e.dbid] = e;
       end
       e.halves |= 1 << half;
-      e.t_half[half] = w.cycle;
+      e.t_half[half] = world.cycle;
       e.fabric_data[256*half +: 256] = f[319:64];
     endfunction
 
@@ -682,8 +694,8 @@ package scoreboard_pkg;
       if (f[4:0] == COMP && by_txnid.exists(txnid)) begin
         Entry e;
         e = by_txnid[txnid];
-        if (e.read_seen && e.opcode == MAKE_READ_UNIQUE && e.t_first == NEVER && !e.gone(w.cycle)) begin
-          e.t_first = w.cycle;
+        if (e.read_seen && e.opcode == MAKE_READ_UNIQUE && e.t_first == NEVER && !e.gone(world.cycle)) begin
+          e.t_first = world.cycle;
           e.comp = 1;
           e.dbid = f[20:13];
           e.fabric_resp = f[23:21];
@@ -712,12 +724,12 @@ package scoreboard_pkg;
       s.txnid = f[12:5];
       s.op = f[4:0];
       s.addr = f[54:13];
-      s.t = w.cycle;
+      s.t = world.cycle;
       s.fwd_id = -1;
       s.beats = 0;
       s.be = '0;
       snoop_flits++;
-      if (snoops.exists(s.txnid)) w.fail($sformatf("bench reused snoop TxnID %0d", s.txnid));
+      if (snoops.exists(s.txnid)) world.fail($sformatf("bench reused snoop TxnID %0d", s.txnid));
       snoops[s.txnid] = s;
       if (vic_line.exists(s.addr)) begin
         v = vic_line[s.addr];
@@ -743,12 +755,12 @@ package scoreboard_pkg;
       opcode = f[6:0];
       txnid = f[14:7];
       a = f[56:15];
-      if (f[63:58] != 0) w.fail($sformatf("TX REQ flit %h has reserved bits set", f));
+      if (f[63:58] != 0) world.fail($sformatf("TX REQ flit %h has reserved bits set", f));
       if (opcode == WRITE_BACK_FULL) begin
         Victim v;
-        if (f[57]) w.fail("WriteBackFull asks for CompAck");
+        if (f[57]) world.fail("WriteBackFull asks for CompAck");
         if (!txnid[7] || txnid[6:0] >= VICTIMS) begin
-          w.fail($sformatf("WriteBackFull of line %h has TxnID %h", a, txnid));
+          world.fail($sformatf("WriteBackFull of line %h has TxnID %h", a, txnid));
           return;
         end
         v = null;
@@ -757,23 +769,23 @@ package scoreboard_pkg;
           if (v.t_wb != NEVER) v = null;
         end
         if (v == null) begin
-          w.fail($sformatf("WriteBackFull of line %h, which has no victim waiting", a));
+          world.fail($sformatf("WriteBackFull of line %h, which has no victim waiting", a));
           return;
         end
-        if (v.t1 == NEVER || v.t1 >= w.cycle)
-          w.fail($sformatf("WriteBackFull of line %h before both halves were taken", a));
-        if (vic_index.exists(txnid[6:0]) && !vic_index[txnid[6:0]].gone(w.cycle) && vic_index[txnid[6:0]] != v)
-          w.fail($sformatf("WriteBackFull of line %h reuses victim index %0d", a, txnid[6:0]));
+        if (v.t1 == NEVER || v.t1 >= world.cycle)
+          world.fail($sformatf("WriteBackFull of line %h before both halves were taken", a));
+        if (vic_index.exists(txnid[6:0]) && !vic_index[txnid[6:0]].gone(world.cycle) && vic_index[txnid[6:0]] != v)
+          world.fail($sformatf("WriteBackFull of line %h reuses victim index %0d", a, txnid[6:0]));
         v.index = txnid[6:0];
-        v.t_wb = w.cycle;
+        v.t_wb = world.cycle;
         vic_index[v.index] = v;
         return;
       end
       if (opcode != READ_SHARED && opcode != READ_UNIQUE && opcode != MAKE_READ_UNIQUE) begin
-        w.fail($sformatf("TX REQ flit with opcode %h", opcode));
+        world.fail($sformatf("TX REQ flit with opcode %h", opcode));
         return;
       end
-      if (!f[57]) w.fail($sformatf("read of line %h without ExpCompAck", a));
+      if (!f[57]) world.fail($sformatf("read of line %h without ExpCompAck", a));
       begin
         Entry e;
         bit suits;
@@ -784,13 +796,13 @@ package scoreboard_pkg;
         end
         if (e == null) e = late_entry(a);
         if (e == null) begin
-          w.fail($sformatf("read %h of line %h, where no request was to allocate an entry", opcode, a));
+          world.fail($sformatf("read %h of line %h, where no request was to allocate an entry", opcode, a));
           return;
         end
         suits = 0;
         if (e.sure) suits = read_opcode(e.alloc.op) == opcode;
         else foreach (e.candidates[i]) if (read_opcode(e.candidates[i].op) == opcode) suits = 1;
-        if (!suits) w.fail($sformatf("read opcode %h for line %h does not suit the allocating request", opcode, a));
+        if (!suits) world.fail($sformatf("read opcode %h for line %h does not suit the allocating request", opcode, a));
         if (!e.sure) begin
           bit freed;
           freed = 0;
@@ -800,20 +812,20 @@ package scoreboard_pkg;
             if (p == null) freed = 1;
             else if (p.t_ack != NEVER && p.t_ack <= e.candidates[i].t + 3) freed = 1;
           end
-          if (!freed) w.fail($sformatf("second read of line %h while the earlier entry had not sent its CompAck", a));
-          if (!may_allocate(e)) w.fail($sformatf("read of line %h while its victim is in the buffer or every entry is in use", a));
+          if (!freed) world.fail($sformatf("second read of line %h while the earlier entry had not sent its CompAck", a));
+          if (!may_allocate(e)) world.fail($sformatf("read of line %h while its victim is in the buffer or every entry is in use", a));
         end
-        if (txnid >= ENTRIES) w.fail($sformatf("read of line %h uses entry %0d", a, txnid));
-        if (by_txnid.exists(txnid) && by_txnid[txnid] != e && !by_txnid[txnid].gone(w.cycle) &&
+        if (txnid >= ENTRIES) world.fail($sformatf("read of line %h uses entry %0d", a, txnid));
+        if (by_txnid.exists(txnid) && by_txnid[txnid] != e && !by_txnid[txnid].gone(world.cycle) &&
             by_txnid[txnid].t_retire() == NEVER)
-          w.fail($sformatf("read of line %h uses entry %0d, which line %h still holds", a, txnid,
+          world.fail($sformatf("read of line %h uses entry %0d, which line %h still holds", a, txnid,
                            by_txnid[txnid].addr));
         e.read_seen = 1;
         e.opcode = opcode;
         e.txnid = txnid;
-        e.t_read = w.cycle;
+        e.t_read = world.cycle;
         by_txnid[txnid] = e;
-        if (e.sure && w.latency_run) latency("request to read", w.cycle - e.alloc.t - 1, 4);
+        if (e.sure && world.latency_run) latency("request to read", world.cycle - e.alloc.t - 1, 4);
       end
     endfunction
 
@@ -864,34 +876,34 @@ package scoreboard_pkg;
     function void comp_ack(logic [31:0] f);
       Entry e;
       if (f[4:0] != COMP_ACK) begin
-        w.fail($sformatf("TX RSP lane 0 carries opcode %h", f[4:0]));
+        world.fail($sformatf("TX RSP lane 0 carries opcode %h", f[4:0]));
         return;
       end
-      if (f[31:24] != 0) w.fail("CompAck has reserved bits set");
+      if (f[31:24] != 0) world.fail("CompAck has reserved bits set");
       if (!by_dbid.exists(f[12:5])) begin
-        w.fail($sformatf("CompAck with TxnID %h matches no grant", f[12:5]));
+        world.fail($sformatf("CompAck with TxnID %h matches no grant", f[12:5]));
         return;
       end
       e = by_dbid[f[12:5]];
       by_dbid.delete(f[12:5]);
-      if (e.t_returned == NEVER || e.t_returned >= w.cycle)
-        w.fail($sformatf("CompAck of line %h before the line was returned", e.addr));
-      e.t_ack = w.cycle;
+      if (e.t_returned == NEVER || e.t_returned >= world.cycle)
+        world.fail($sformatf("CompAck of line %h before the line was returned", e.addr));
+      e.t_ack = world.cycle;
     endfunction
 
     function void snoop_resp(logic [31:0] f);
       Snoop s;
       if (f[4:0] != SNP_RESP) begin
-        w.fail($sformatf("TX RSP lane 1 carries opcode %h", f[4:0]));
+        world.fail($sformatf("TX RSP lane 1 carries opcode %h", f[4:0]));
         return;
       end
-      if (f[31:24] != 0) w.fail("SnpResp has reserved bits set");
+      if (f[31:24] != 0) world.fail("SnpResp has reserved bits set");
       if (!snoops.exists(f[12:5]) || snoops[f[12:5]].beats != 0) begin
-        w.fail($sformatf("SnpResp with TxnID %h matches no snoop", f[12:5]));
+        world.fail($sformatf("SnpResp with TxnID %h matches no snoop", f[12:5]));
         return;
       end
       s = snoops[f[12:5]];
-      s.t_resp = w.cycle;
+      s.t_resp = world.cycle;
       s.resp = f[23:21];
       answered(s, 0);
     endfunction
@@ -901,25 +913,25 @@ package scoreboard_pkg;
       logic half;
       txnid = f[11:4];
       half = f[23];
-      if (f[31:24] != 0) w.fail("TX DAT flit has reserved bits set");
+      if (f[31:24] != 0) world.fail("TX DAT flit has reserved bits set");
       if (f[3:0] == SNP_RESP_DATA) begin
         Snoop s;
         if (!snoops.exists(txnid)) begin
-          w.fail($sformatf("SnpRespData with TxnID %h matches no snoop", txnid));
+          world.fail($sformatf("SnpRespData with TxnID %h matches no snoop", txnid));
           return;
         end
         s = snoops[txnid];
-        if (half != s.beats[0]) w.fail($sformatf("SnpRespData of snoop %0d sends half %0d as beat %0d",
+        if (half != s.beats[0]) world.fail($sformatf("SnpRespData of snoop %0d sends half %0d as beat %0d",
                                                  txnid, half, s.beats));
         if (s.beats == 0) begin
-          s.t_resp = w.cycle;
+          s.t_resp = world.cycle;
           s.resp = f[22:20];
         end else if (f[22:20] != s.resp) begin
-          w.fail($sformatf("SnpRespData of snoop %0d changes Resp between beats", txnid));
+          world.fail($sformatf("SnpRespData of snoop %0d changes Resp between beats", txnid));
         end
         s.data[256*half +: 256] = f[319:64];
         s.be[32*half +: 32] = f[63:32];
-        s.t_half[half] = w.cycle;
+        s.t_half[half] = world.cycle;
         s.beats++;
         if (s.beats == 2) answered(s, 1);
       end else if (f[3:0] == COPY_BACK_WR_DATA) begin
@@ -927,27 +939,27 @@ package scoreboard_pkg;
         logic [2:0] want_resp;
         logic [31:0] want_be;
         if (!vic_dbid.exists(txnid)) begin
-          w.fail($sformatf("CopyBackWrData with TxnID %h matches no CompDBIDResp", txnid));
+          world.fail($sformatf("CopyBackWrData with TxnID %h matches no CompDBIDResp", txnid));
           return;
         end
         v = vic_dbid[txnid];
-        if (half != v.beats[0]) w.fail($sformatf("CopyBackWrData of line %h sends half %0d as beat %0d",
+        if (half != v.beats[0]) world.fail($sformatf("CopyBackWrData of line %h sends half %0d as beat %0d",
                                                  v.addr, half, v.beats));
         want_resp = v.effect == 0 ? RESP_UD_PD : v.effect == 1 ? RESP_SC : RESP_I;
         want_be = v.effect == 2 ? '0 : '1;
         if (f[22:20] != want_resp || f[63:32] != want_be)
-          w.fail($sformatf("CopyBackWrData of line %h has Resp %0d BE %h, expected Resp %0d BE %h", v.addr,
+          world.fail($sformatf("CopyBackWrData of line %h has Resp %0d BE %h, expected Resp %0d BE %h", v.addr,
                            f[22:20], f[63:32], want_resp, want_be));
         if (v.effect != 2 && f[319:64] != v.data[256*half +: 256])
-          w.fail($sformatf("CopyBackWrData of line %h half %0d differs from the victim data", v.addr, half));
+          world.fail($sformatf("CopyBackWrData of line %h half %0d differs from the victim data", v.addr, half));
         v.beats++;
         if (v.beats == 2) begin
-          v.t_done = w.cycle;
+          v.t_done = world.cycle;
           vic_dbid.delete(txnid);
           victims_done++;
         end
       end else begin
-        w.fail($sformatf("TX DAT flit with opcode %h", f[3:0]));
+        world.fail($sformatf("TX DAT flit with opcode %h", f[3:0]));
       end
     endfunction
 
@@ -969,7 +981,7 @@ package scoreboard_pkg;
 
       if (s.defer_entry != null) begin
         if (s.defer_entry.t_returned == NEVER || s.defer_entry.t_returned >= s.t_resp)
-          w.fail($sformatf("deferred snoop %0d of line %h answered before the line was returned", s.txnid, s.addr));
+          world.fail($sformatf("deferred snoop %0d of line %h answered before the line was returned", s.txnid, s.addr));
       end
 
       victim_ok = 0;
@@ -1007,7 +1019,7 @@ package scoreboard_pkg;
           else if (has_data && s.data != v.data) detail = ", data differs from the victim";
         end
         if (s.l2_answered && s.l2_data && has_data && s.data != s.l2_line) detail = {detail, ", data differs from the L2's answer"};
-        w.fail($sformatf("snoop %0d (op %h, arrived %0d%s) of line %h answered with %s Resp %0d BE %h, expected %s%s",
+        world.fail($sformatf("snoop %0d (op %h, arrived %0d%s) of line %h answered with %s Resp %0d BE %h, expected %s%s",
                          s.txnid, s.op, s.t, s.forwarded ? $sformatf(", forwarded %0d", s.t_fwd) : "", s.addr,
                          has_data ? "SnpRespData" : "SnpResp", s.resp, s.be, why == "" ? "an answer after the L2's" : why,
                          detail));
@@ -1015,8 +1027,8 @@ package scoreboard_pkg;
         victim_answers++;
         if (invalidating(s.op)) v.effect = 2;
         else if (v.effect == 0) v.effect = 1;
-        if (w.latency_run && !s.forwarded) latency("snoop answered from a victim", s.t_resp - s.t - 1, 4);
-      end else if (relay_ok && w.latency_run && s.forwarded) begin
+        if (world.latency_run && !s.forwarded) latency("snoop answered from a victim", s.t_resp - s.t - 1, 4);
+      end else if (relay_ok && world.latency_run && s.forwarded) begin
         latency("forwarded snoop", (s.t_fwd - s.t - 1) + (s.t_resp - s.t_l2 - 1), 5);
       end
       snoops.delete(s.txnid);
@@ -1032,24 +1044,24 @@ package scoreboard_pkg;
         end
       end
       if (sn == null) begin
-        w.fail($sformatf("l2_snp forwards line %h, which no open snoop names", s.snp_addr));
+        world.fail($sformatf("l2_snp forwards line %h, which no open snoop names", s.snp_addr));
         return;
       end
-      if (s.snp_op != sn.op) w.fail($sformatf("snoop %0d forwarded with op %h, expected %h", sn.txnid, s.snp_op, sn.op));
-      if (s.snp_id >= FORWARD_IDS) w.fail($sformatf("snoop %0d forwarded with id %0d", sn.txnid, s.snp_id));
+      if (s.snp_op != sn.op) world.fail($sformatf("snoop %0d forwarded with op %h, expected %h", sn.txnid, s.snp_op, sn.op));
+      if (s.snp_id >= FORWARD_IDS) world.fail($sformatf("snoop %0d forwarded with id %0d", sn.txnid, s.snp_id));
       if (fwd.exists(s.snp_id))
-        w.fail($sformatf("snoop %0d forwarded with id %0d, which the L2 has not answered", sn.txnid, s.snp_id));
-      if (fwd.size() >= FORWARD_IDS) w.fail("more than 15 forwarded snoops outstanding");
+        world.fail($sformatf("snoop %0d forwarded with id %0d, which the L2 has not answered", sn.txnid, s.snp_id));
+      if (fwd.size() >= FORWARD_IDS) world.fail("more than 15 forwarded snoops outstanding");
       if (sn.must_victim)
-        w.fail($sformatf("snoop %0d of line %h forwarded, expected an answer from the victim buffer",
+        world.fail($sformatf("snoop %0d of line %h forwarded, expected an answer from the victim buffer",
                          sn.txnid, sn.addr));
       if (sn.defer_entry != null) begin
-        if (sn.defer_entry.t_returned == NEVER || sn.defer_entry.t_returned >= w.cycle)
-          w.fail($sformatf("deferred snoop %0d of line %h forwarded before the line was returned", sn.txnid, sn.addr));
+        if (sn.defer_entry.t_returned == NEVER || sn.defer_entry.t_returned >= world.cycle)
+          world.fail($sformatf("deferred snoop %0d of line %h forwarded before the line was returned", sn.txnid, sn.addr));
       end
       sn.forwarded = 1;
       sn.fwd_id = s.snp_id;
-      sn.t_fwd = w.cycle;
+      sn.t_fwd = world.cycle;
       fwd[s.snp_id] = sn;
     endfunction
 
@@ -1062,7 +1074,7 @@ package scoreboard_pkg;
       sn = fwd[id];
       fwd.delete(id);
       sn.l2_answered = 1;
-      sn.t_l2 = w.cycle;
+      sn.t_l2 = world.cycle;
       sn.l2_data = has_data;
       sn.l2_resp = resp;
       sn.l2_line = d;
@@ -1075,13 +1087,13 @@ package scoreboard_pkg;
       if (d.vic_snoop) begin
         if (!d.vic_beat) begin
           if (!fwd.exists(d.vic_snp_id) || !fwd[d.vic_snp_id].fwd_taken) begin
-            w.fail($sformatf("L2 data answer with id %0d, which is not outstanding", d.vic_snp_id));
+            world.fail($sformatf("L2 data answer with id %0d, which is not outstanding", d.vic_snp_id));
             snoop_answer_open = null;
             return;
           end
           snoop_answer_open = fwd[d.vic_snp_id];
           snoop_answer_open.l2_line[255:0] = d.vic_data;
-          snoop_answer_open.t_l2 = w.cycle;
+          snoop_answer_open.t_l2 = world.cycle;
         end else if (snoop_answer_open != null) begin
           Snoop sn;
           sn = snoop_answer_open;
@@ -1097,16 +1109,16 @@ package scoreboard_pkg;
       end
       if (!d.vic_beat) begin
         Victim v;
-        if (vic_line.exists(d.vic_addr) && !vic_line[d.vic_addr].gone(w.cycle))
-          w.fail($sformatf("bench evicted line %h while its earlier victim is in the block", d.vic_addr));
-        v = new(d.vic_addr, w.cycle);
+        if (vic_line.exists(d.vic_addr) && !vic_line[d.vic_addr].gone(world.cycle))
+          world.fail($sformatf("bench evicted line %h while its earlier victim is in the block", d.vic_addr));
+        v = new(d.vic_addr, world.cycle);
         v.data[255:0] = d.vic_data;
         vic_open = v;
         victims.push_back(v);
         vic_line[d.vic_addr] = v;
       end else if (vic_open != null) begin
         vic_open.data[511:256] = d.vic_data;
-        vic_open.t1 = w.cycle;
+        vic_open.t1 = world.cycle;
         vic_open = null;
         victim_lines++;
       end
@@ -1115,9 +1127,9 @@ package scoreboard_pkg;
     function void credit_back();
       credits_back++;
       if (credits_back > victims_done)
-        w.fail($sformatf("l2_vic_credit returned %0d credits for %0d victims written back", credits_back, victims_done));
+        world.fail($sformatf("l2_vic_credit returned %0d credits for %0d victims written back", credits_back, victims_done));
       if (credits_back == victims_done)
-        foreach (victims[i]) if (victims[i].t_done != NEVER && victims[i].t_freed == NEVER) victims[i].t_freed = w.cycle;
+        foreach (victims[i]) if (victims[i].t_done != NEVER && victims[i].t_freed == NEVER) victims[i].t_freed = world.cycle;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1126,7 +1138,7 @@ package scoreboard_pkg;
     function void latency(string what, int cycles, int spec);
       if (!samples.exists(what)) samples[what] = 0;
       samples[what]++;
-      if (cycles > spec) w.fail($sformatf("%s took %0d cycles, specified %0d", what, cycles, spec));
+      if (cycles > spec) world.fail($sformatf("%s took %0d cycles, specified %0d", what, cycles, spec));
       if (cycles < spec && samples[what] == 1) $display("note: %s took %0d cycles, specified %0d", what, cycles, spec);
       if (what == "forwarded snoop" || what == "snoop answered from a victim") begin
         if (cycles > worst_snoop) worst_snoop = cycles;
@@ -1140,23 +1152,23 @@ package scoreboard_pkg;
 
     function void stable(string name, bit valid, bit ready, bit valid_now, logic [1023:0] was, logic [1023:0] now);
       if (valid && !ready && (!valid_now || was != now))
-        w.fail($sformatf("%s changed or dropped before it was taken", name));
+        world.fail($sformatf("%s changed or dropped before it was taken", name));
     endfunction
 
     function void quiet_outputs(l2_sense_t s, fab_sense_t fs, string when);
       if (s.req_ready || s.st_ready || s.vic_ready || s.snp_valid || s.snprsp_ready || s.fill_valid ||
           s.vic_credit)
-        w.fail($sformatf("L2 port handshake or credit high %s", when));
+        world.fail($sformatf("L2 port handshake or credit high %s", when));
       if (fs.txreq_flitv || fs.txrsp_flitv != 0 || fs.txdat_flitv || fs.rxsnp_lcrdv || fs.rxrsp_lcrdv ||
           fs.rxdat_lcrdv)
-        w.fail($sformatf("fabric flit valid or credit high %s", when));
+        world.fail($sformatf("fabric flit valid or credit high %s", when));
     endfunction
 
     function void known_outputs(l2_sense_t s, fab_sense_t fs);
       if ($isunknown({s.req_ready, s.st_ready, s.fill_valid, s.vic_ready, s.vic_credit, s.snp_valid,
                       s.snprsp_ready, fs.txreq_flitv, fs.rxsnp_lcrdv, fs.rxrsp_lcrdv, fs.txrsp_flitv,
                       fs.rxdat_lcrdv, fs.txdat_flitv}))
-        w.fail("a control output is unknown after reset");
+        world.fail("a control output is unknown after reset");
     endfunction
 
     function void observe(l2_drive_t d, l2_sense_t s, fab_drive_t fd, fab_sense_t fs, bit rst_n);
@@ -1164,10 +1176,10 @@ package scoreboard_pkg;
       if (!rst_n) begin
         if (!was_reset) begin
           was_reset = 1;
-          t_fall = w.cycle;
+          t_fall = world.cycle;
           clear();
         end
-        if (ever_reset && w.cycle > t_fall + 3) quiet_outputs(s, fs, "while rst_n is low");
+        if (ever_reset && world.cycle > t_fall + 3) quiet_outputs(s, fs, "while rst_n is low");
         ever_reset = 1;
         last_ok = 0;
         return;
@@ -1175,12 +1187,12 @@ package scoreboard_pkg;
       if (!ever_reset) return;
       if (was_reset) begin
         was_reset = 0;
-        t_rise = w.cycle;
+        t_rise = world.cycle;
         credit_seen = 0;
       end
-      if (w.cycle <= t_rise + 4) quiet_outputs(s, fs, "in the four cycles after rst_n rises");
+      if (world.cycle <= t_rise + 4) quiet_outputs(s, fs, "in the four cycles after rst_n rises");
       if (fs.rxsnp_lcrdv || fs.rxrsp_lcrdv || fs.rxdat_lcrdv) credit_seen = 1;
-      if (!credit_seen && w.cycle == t_rise + 10) w.fail("no receive credit granted within eight cycles of reset");
+      if (!credit_seen && world.cycle == t_rise + 10) world.fail("no receive credit granted within eight cycles of reset");
       known_outputs(s, fs);
 
       // valid/ready rules, both directions
@@ -1204,19 +1216,19 @@ package scoreboard_pkg;
                {last_d.snprsp_id, last_d.snprsp_resp}, {d.snprsp_id, d.snprsp_resp});
       end
 
-      if (w.verbose) trace(d, s, fd, fs);
+      if (world.verbose) trace(d, s, fd, fs);
 
       // fabric flits into the block
       if (fd.rxdat_flitv) rx_dat(fd.rxdat_flit);
       if (fd.rxrsp_flitv) rx_rsp(fd.rxrsp_flit);
 
       // L2 transfers
-      if (s.fill_valid && !(last_ok && last_s.fill_valid && !last_d.fill_ready) && !s.fill_replay && w.latency_run) begin
+      if (s.fill_valid && !(last_ok && last_s.fill_valid && !last_d.fill_ready) && !s.fill_replay && world.latency_run) begin
         Entry e;
         e = returning(s.fill_addr);
         if (e != null) begin
           if (!e.comp && e.halves[s.fill_beat] && e.transfers < 2)
-            latency("fill beat to return", w.cycle - e.t_half[s.fill_beat] - 1, 4);
+            latency("fill beat to return", world.cycle - e.t_half[s.fill_beat] - 1, 4);
         end
       end
       if (s.fill_valid && d.fill_ready) fill_taken(s);
@@ -1229,26 +1241,26 @@ package scoreboard_pkg;
         r.thread = d.req_thread;
         r.id = d.req_id;
         r.offset = d.req_offset;
-        r.t = w.cycle;
+        r.t = world.cycle;
         r.store = store_op(d.req_op);
         key = {d.req_thread, d.req_id};
-        if (reqs.exists(key)) w.fail($sformatf("bench reused L2 tag thread %0d id %0d", d.req_thread, d.req_id));
+        if (reqs.exists(key)) world.fail($sformatf("bench reused L2 tag thread %0d id %0d", d.req_thread, d.req_id));
         reqs[key] = r;
         if (r.store) stores.push_back(r);
         requests++;
         classify(r);
         if (!kinds.exists(r.kind.name())) kinds[r.kind.name()] = 0;
         kinds[r.kind.name()]++;
-        if (w.verbose) $display("[%0d]   %s is %s%s", w.cycle, key_text(r), r.kind.name(), r.victim_maybe ? " (victim maybe)" : "");
+        if (world.verbose) $display("[%0d]   %s is %s%s", world.cycle, key_text(r), r.kind.name(), r.victim_maybe ? " (victim maybe)" : "");
       end
       if (d.st_valid && s.st_ready) begin
         if (stores.size() == 0) begin
-          w.fail("bench sent store data without a store request");
+          world.fail("bench sent store data without a store request");
         end else begin
           Request r;
           r = stores.pop_front();
           r.st_seen = 1;
-          r.st_t = w.cycle;
+          r.st_t = world.cycle;
           r.st_beat = d.st_beat;
           r.st_be = d.st_be;
           r.st_data = d.st_data;
@@ -1274,9 +1286,9 @@ package scoreboard_pkg;
       end
       foreach (live[i]) begin
         if (live[i].t_returned != NEVER && live[i].t_clear == NEVER && oldest > live[i].t_returned)
-          live[i].t_clear = w.cycle;
+          live[i].t_clear = world.cycle;
       end
-      if (w.cycle % 64 == 0) prune();
+      if (world.cycle % 64 == 0) prune();
       last_d = d;
       last_s = s;
       last_ok = 1;
@@ -1306,14 +1318,14 @@ package scoreboard_pkg;
       if (fs.txrsp_flitv[0]) t = {t, $sformatf(" ACK txn%0d", fs.txrsp_flit[12:5])};
       if (fs.txrsp_flitv[1]) t = {t, $sformatf(" SNPRSP txn%0d r%0d", fs.txrsp_flit[44:37], fs.txrsp_flit[55:53])};
       if (fs.txdat_flitv) t = {t, $sformatf(" TXDAT op%h txn%0d h%0d r%0d", fs.txdat_flit[3:0], fs.txdat_flit[11:4], fs.txdat_flit[23], fs.txdat_flit[22:20])};
-      if (t != "") $display("[%0d]%s", w.cycle, t);
+      if (t != "") $display("[%0d]%s", world.cycle, t);
     endfunction
 
     // ------------------------------------------------------------------
     // summaries
 
     function void window_open();
-      window_start = w.cycle;
+      window_start = world.cycle;
       base[0] = requests;
       base[1] = snoop_flits;
       base[2] = fill_lines;
@@ -1321,19 +1333,19 @@ package scoreboard_pkg;
     endfunction
 
     function real per_kcycle(int which, longint count);
-      return 1000.0 * real'(count - base[which]) / real'(w.cycle - window_start);
+      return 1000.0 * real'(count - base[which]) / real'(world.cycle - window_start);
     endfunction
 
     function int entries_in_use();
       int sure, maybe;
-      count_in_use(w.cycle, sure, maybe);
+      count_in_use(world.cycle, sure, maybe);
       return sure;
     endfunction
 
     function int victims_in_use();
       int n;
       n = 0;
-      foreach (victims[i]) if (victims[i].t_freed == NEVER && !victims[i].gone(w.cycle)) n++;
+      foreach (victims[i]) if (victims[i].t_freed == NEVER && !victims[i].gone(world.cycle)) n++;
       return n;
     endfunction
 
@@ -1362,18 +1374,18 @@ package scoreboard_pkg;
     endfunction
 
     function void final_report();
-      foreach (reqs[k]) w.fail($sformatf("%s was never answered", key_text(reqs[k])));
-      foreach (snoops[k]) w.fail($sformatf("snoop %0d of line %h was never answered", k, snoops[k].addr));
+      foreach (reqs[k]) world.fail($sformatf("%s was never answered", key_text(reqs[k])));
+      foreach (snoops[k]) world.fail($sformatf("snoop %0d of line %h was never answered", k, snoops[k].addr));
       foreach (live[i]) begin
         if (!live[i].dead && live[i].read_seen && live[i].t_ack == NEVER)
-          w.fail($sformatf("line %h (entry %0d) never completed", live[i].addr, live[i].txnid));
+          world.fail($sformatf("line %h (entry %0d) never completed", live[i].addr, live[i].txnid));
       end
       foreach (victims[i]) begin
         if (victims[i].t_done == NEVER)
-          w.fail($sformatf("victim of line %h was never written back", victims[i].addr));
+          world.fail($sformatf("victim of line %h was never written back", victims[i].addr));
       end
       if (credits_back != victims_done)
-        w.fail($sformatf("%0d victim credits returned for %0d victims", credits_back, victims_done));
+        world.fail($sformatf("%0d victim credits returned for %0d victims", credits_back, victims_done));
     endfunction
   endclass
 

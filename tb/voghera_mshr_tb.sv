@@ -124,10 +124,10 @@ module voghera_mshr_tb;
     .apb_pslverr       (apb_pslverr)
   );
 
-  World       w;
+  World       world;
   L2Model     l2;
   FabricModel fabric;
-  Scoreboard  sb;
+  Scoreboard  board;
   event       stepped;
   bit         running;
   bit         apb_busy;
@@ -138,43 +138,43 @@ module voghera_mshr_tb;
   // one clk edge: check, let the models react, then drive the next values
 
   always @(posedge clk) begin
-    l2_sense_t  ls;
-    fab_sense_t fs;
+    l2_sense_t  l2_seen;
+    fab_sense_t fabric_seen;
     if (running) begin
-      ls.req_ready = l2_req_ready;
-      ls.st_ready = l2_st_ready;
-      ls.fill_valid = l2_fill_valid;
-      ls.fill_addr = l2_fill_addr;
-      ls.fill_replay = l2_fill_replay;
-      ls.fill_beat = l2_fill_beat;
-      ls.fill_last = l2_fill_last;
-      ls.fill_resp = l2_fill_resp;
-      ls.fill_be = l2_fill_be;
-      ls.fill_data = l2_fill_data;
-      ls.fill_sub_valid = l2_fill_sub_valid;
-      ls.fill_sub = l2_fill_sub;
-      ls.vic_ready = l2_vic_ready;
-      ls.vic_credit = l2_vic_credit;
-      ls.snp_valid = l2_snp_valid;
-      ls.snp_addr = l2_snp_addr;
-      ls.snp_op = l2_snp_op;
-      ls.snp_id = l2_snp_id;
-      ls.snprsp_ready = l2_snprsp_ready;
-      fs.txreq_flitv = fab_txreq_flitv;
-      fs.txreq_flit = fab_txreq_flit;
-      fs.rxsnp_lcrdv = fab_rxsnp_lcrdv;
-      fs.rxrsp_lcrdv = fab_rxrsp_lcrdv;
-      fs.txrsp_flitv = fab_txrsp_flitv;
-      fs.txrsp_flit = fab_txrsp_flit;
-      fs.rxdat_lcrdv = fab_rxdat_lcrdv;
-      fs.txdat_flitv = fab_txdat_flitv;
-      fs.txdat_flit = fab_txdat_flit;
+      l2_seen.req_ready = l2_req_ready;
+      l2_seen.st_ready = l2_st_ready;
+      l2_seen.fill_valid = l2_fill_valid;
+      l2_seen.fill_addr = l2_fill_addr;
+      l2_seen.fill_replay = l2_fill_replay;
+      l2_seen.fill_beat = l2_fill_beat;
+      l2_seen.fill_last = l2_fill_last;
+      l2_seen.fill_resp = l2_fill_resp;
+      l2_seen.fill_be = l2_fill_be;
+      l2_seen.fill_data = l2_fill_data;
+      l2_seen.fill_sub_valid = l2_fill_sub_valid;
+      l2_seen.fill_sub = l2_fill_sub;
+      l2_seen.vic_ready = l2_vic_ready;
+      l2_seen.vic_credit = l2_vic_credit;
+      l2_seen.snp_valid = l2_snp_valid;
+      l2_seen.snp_addr = l2_snp_addr;
+      l2_seen.snp_op = l2_snp_op;
+      l2_seen.snp_id = l2_snp_id;
+      l2_seen.snprsp_ready = l2_snprsp_ready;
+      fabric_seen.txreq_flitv = fab_txreq_flitv;
+      fabric_seen.txreq_flit = fab_txreq_flit;
+      fabric_seen.rxsnp_lcrdv = fab_rxsnp_lcrdv;
+      fabric_seen.rxrsp_lcrdv = fab_rxrsp_lcrdv;
+      fabric_seen.txrsp_flitv = fab_txrsp_flitv;
+      fabric_seen.txrsp_flit = fab_txrsp_flit;
+      fabric_seen.rxdat_lcrdv = fab_rxdat_lcrdv;
+      fabric_seen.txdat_flitv = fab_txdat_flitv;
+      fabric_seen.txdat_flit = fab_txdat_flit;
 
-      w.cycle++;
-      if (!rst_n && !sb.was_reset) w.core_reset();
-      sb.observe(l2_in, ls, fab_in, fs, rst_n);
-      l2.step(ls, !rst_n);
-      fabric.step(fs, !rst_n);
+      world.cycle++;
+      if (!rst_n && !board.was_reset) world.core_reset();
+      board.observe(l2_in, l2_seen, fab_in, fabric_seen, rst_n);
+      l2.step(l2_seen, !rst_n);
+      fabric.step(fabric_seen, !rst_n);
 
       // Inputs change a fifth of a period after the edge, clear of every clock gate.
       #(clk_period * 0.2);
@@ -237,7 +237,7 @@ module voghera_mshr_tb;
           break;
         end
         if (++waited > 200) begin
-          w.fail($sformatf("APB access to %h never completed", addr));
+          world.fail($sformatf("APB access to %h never completed", addr));
           aborted = 1;
           break;
         end
@@ -255,19 +255,19 @@ module voghera_mshr_tb;
   task automatic read_reg(input logic [11:0] addr, output logic [31:0] data);
     bit err, aborted;
     apb_access(0, addr, 0, 0, data, err, aborted);
-    if (err || aborted) w.fail($sformatf("APB read of %h failed (pslverr %0d)", addr, err));
+    if (err || aborted) world.fail($sformatf("APB read of %h failed (pslverr %0d)", addr, err));
   endtask
 
   task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
     logic [31:0] unused;
     bit err, aborted;
-    if (addr == REG_LIMIT) w.limit_unsure = 1;
+    if (addr == REG_LIMIT) world.limit_unsure = 1;
     apb_access(1, addr, data, strb, unused, err, aborted);
-    if (err || aborted) w.fail($sformatf("APB write of %h failed (pslverr %0d)", addr, err));
+    if (err || aborted) world.fail($sformatf("APB write of %h failed (pslverr %0d)", addr, err));
     if (addr == REG_LIMIT) begin
-      if (strb[0]) w.limit = data[6:0] > ENTRIES ? ENTRIES : int'(data[6:0]);
+      if (strb[0]) world.limit = data[6:0] > ENTRIES ? ENTRIES : int'(data[6:0]);
       cycles(2);
-      w.limit_unsure = 0;
+      world.limit_unsure = 0;
     end
   endtask
 
@@ -276,7 +276,7 @@ module voghera_mshr_tb;
     logic [31:0] got;
     read_reg(addr, got);
     if ((got & mask) != (want & mask))
-      w.fail($sformatf("%s: register %h reads %h, expected %h", what, addr, got & mask, want & mask));
+      world.fail($sformatf("%s: register %h reads %h, expected %h", what, addr, got & mask, want & mask));
   endtask
 
   // ------------------------------------------------------------------
@@ -285,13 +285,13 @@ module voghera_mshr_tb;
   task automatic settle(string what, int limit = 4000);
     int waited;
     waited = 0;
-    while (!(l2.quiet() && fabric.quiet() && fabric.credits_home() && sb.drained() && l2.credits == VICTIMS)) begin
+    while (!(l2.quiet() && fabric.quiet() && fabric.credits_home() && board.drained() && l2.credits == VICTIMS)) begin
       cycles(1);
       if (++waited > limit) begin
-        w.fail($sformatf("%s: the block did not drain within %0d cycles (L2 %0d, home %0d, credits %0d/%0d/%0d, scoreboard %0d, victim credits %0d)",
+        world.fail($sformatf("%s: the block did not drain within %0d cycles (L2 %0d, home %0d, credits %0d/%0d/%0d, scoreboard %0d, victim credits %0d)",
                          what, limit, l2.quiet(), fabric.quiet(), fabric.rx_held[0], fabric.rx_held[1],
-                         fabric.rx_held[2], sb.drained(), l2.credits));
-        sb.dump();
+                         fabric.rx_held[2], board.drained(), l2.credits));
+        board.dump();
         break;
       end
     end
@@ -303,7 +303,7 @@ module voghera_mshr_tb;
     while (!fabric.read_txnid.exists(a)) begin
       cycles(1);
       if (++waited > 300) begin
-        w.fail($sformatf("%s: no read of line %h", what, a));
+        world.fail($sformatf("%s: no read of line %h", what, a));
         break;
       end
     end
@@ -318,7 +318,7 @@ module voghera_mshr_tb;
     while (l2.state_of(a) != want) begin
       cycles(1);
       if (++waited > 400) begin
-        w.fail($sformatf("line %h did not reach L2 state %s", a, want.name()));
+        world.fail($sformatf("line %h did not reach L2 state %s", a, want.name()));
         break;
       end
     end
@@ -346,36 +346,36 @@ module voghera_mshr_tb;
 
   task automatic random_stimulus(int flavour);
     l2.generate_on = 1;
-    l2.gen_percent = 40 + w.below(50);
-    l2.store_percent = 30 + w.below(50);
-    l2.merge_percent = 20 + w.below(40);
+    l2.gen_percent = 40 + world.below(50);
+    l2.store_percent = 30 + world.below(50);
+    l2.merge_percent = 20 + world.below(40);
     l2.reserved_percent = 3;
     l2.work_base = 42'h1000;
-    l2.work_lines = flavour == 2 ? 12 : 40 + w.below(60);
-    l2.capacity = 8 + w.below(24);
+    l2.work_lines = flavour == 2 ? 12 : 40 + world.below(60);
+    l2.capacity = 8 + world.below(24);
     l2.evict_percent = 3;
-    l2.fill_ready_percent = flavour == 0 ? 100 : 60 + w.below(40);
-    l2.snp_ready_percent = flavour == 0 ? 100 : 60 + w.below(40);
-    l2.answer_delay_max = w.below(6);
-    l2.st_delay_max = w.below(6);
-    l2.vic_gap_max = w.below(3);
-    l2.retry_delay_max = 4 + w.below(20);
+    l2.fill_ready_percent = flavour == 0 ? 100 : 60 + world.below(40);
+    l2.snp_ready_percent = flavour == 0 ? 100 : 60 + world.below(40);
+    l2.answer_delay_max = world.below(6);
+    l2.st_delay_max = world.below(6);
+    l2.vic_gap_max = world.below(3);
+    l2.retry_delay_max = 4 + world.below(20);
     fabric.snoops_on = 1;
-    fabric.snoop_percent = 10 + w.below(40);
+    fabric.snoop_percent = 10 + world.below(40);
     fabric.snoop_base = 42'h1000 - 42'd8;
     fabric.snoop_lines = l2.work_lines + 16;
-    fabric.inval_percent = 20 + w.below(50);
-    fabric.defer_percent = 10 + w.below(20);
-    fabric.first_delay_max = w.below(8);
-    fabric.beat_gap_max = w.below(4);
+    fabric.inval_percent = 20 + world.below(50);
+    fabric.defer_percent = 10 + world.below(20);
+    fabric.first_delay_max = world.below(8);
+    fabric.beat_gap_max = world.below(4);
     fabric.comp_percent = 50;
     fabric.unique_percent = 40;
-    fabric.wb_delay_max = w.below(12);
+    fabric.wb_delay_max = world.below(12);
     if (flavour != 0) begin
-      for (int c = 0; c < 4; c++) fabric.tx_max[c] = 1 + w.below(TX_CREDITS_MAX);
-      fabric.tx_grant_percent = 40 + w.below(60);
+      for (int c = 0; c < 4; c++) fabric.tx_max[c] = 1 + world.below(TX_CREDITS_MAX);
+      fabric.tx_grant_percent = 40 + world.below(60);
     end
-    w.note($sformatf("random stimulus %0d", flavour));
+    world.note($sformatf("random stimulus %0d", flavour));
   endtask
 
   task automatic core_reset_pulse(real low_ns);
@@ -392,7 +392,7 @@ module voghera_mshr_tb;
 
   // a delay that keeps reset edges away from clock edges
   function automatic real off_edge();
-    return clk_period * (0.3 + 0.4 * real'(w.below(1000)) / 1000.0);
+    return clk_period * (0.3 + 0.4 * real'(world.below(1000)) / 1000.0);
   endfunction
 
   // ------------------------------------------------------------------
@@ -424,14 +424,14 @@ module voghera_mshr_tb;
       end
     join_none
     cycles(1500);
-    sb.window_open();
+    board.window_open();
     cycles(7000);
-    $display("FIGURE req_per_kcycle %.1f", sb.per_kcycle(0, sb.requests));
-    $display("FIGURE snoop_per_kcycle %.1f", sb.per_kcycle(1, sb.snoop_flits));
-    $display("FIGURE fill_lines_per_kcycle %.1f", sb.per_kcycle(2, sb.fill_lines));
-    $display("FIGURE victim_lines_per_kcycle %.1f", sb.per_kcycle(3, sb.victim_lines + sb.answer_lines));
+    $display("FIGURE req_per_kcycle %.1f", board.per_kcycle(0, board.requests));
+    $display("FIGURE snoop_per_kcycle %.1f", board.per_kcycle(1, board.snoop_flits));
+    $display("FIGURE fill_lines_per_kcycle %.1f", board.per_kcycle(2, board.fill_lines));
+    $display("FIGURE victim_lines_per_kcycle %.1f", board.per_kcycle(3, board.victim_lines + board.answer_lines));
     $display("workload: %0d requests, %0d merges, %0d replays, %0d fills, %0d victims, %0d snoop data answers, %0d snoops",
-             sb.requests, sb.merges, sb.replays, sb.fill_lines, sb.victim_lines, sb.answer_lines, sb.snoop_flits);
+             board.requests, board.merges, board.replays, board.fill_lines, board.victim_lines, board.answer_lines, board.snoop_flits);
   endtask
 
   // ------------------------------------------------------------------
@@ -440,7 +440,7 @@ module voghera_mshr_tb;
   task automatic test_latency();
     line_t a;
     quiet_stimulus();
-    w.latency_run = 1;
+    world.latency_run = 1;
     l2.answer_delay_max = 0;
     l2.st_delay_max = 0;
 
@@ -472,11 +472,11 @@ module voghera_mshr_tb;
       fabric.snoop_when_free(a, i == 3 ? SNP_UNIQUE : SNP_SHARED, 0);
       settle("forwarded snoop latency");
     end
-    if (!sb.samples.exists("fill beat to return") || !sb.samples.exists("forwarded snoop") ||
-        !sb.samples.exists("snoop answered from a victim"))
-      w.fail("latency run measured too few cases");
-    $display("FIGURE snoop_latency_cycles %0d", sb.worst_snoop);
-    $display("FIGURE fill_latency_cycles %0d", sb.worst_fill);
+    if (!board.samples.exists("fill beat to return") || !board.samples.exists("forwarded snoop") ||
+        !board.samples.exists("snoop answered from a victim"))
+      world.fail("latency run measured too few cases");
+    $display("FIGURE snoop_latency_cycles %0d", board.worst_snoop);
+    $display("FIGURE fill_latency_cycles %0d", board.worst_fill);
   endtask
 
   // ------------------------------------------------------------------
@@ -492,7 +492,7 @@ module voghera_mshr_tb;
     // back-to-back requests to one line
     foreach (patterns[p]) begin
       a = fresh_line();
-      at = w.cycle + 4;
+      at = world.cycle + 4;
       for (int k = 0; k < patterns[p].len(); k++) begin
         Want x;
         x = l2.new_want(a, patterns[p][k] == "S");
@@ -505,7 +505,7 @@ module voghera_mshr_tb;
     end
     a = fresh_line();
     own(a, L2_SC);
-    at = w.cycle + 4;
+    at = world.cycle + 4;
     void'(l2.access(a, 1, at, 0, 0));
     void'(l2.access(a, 1, at + 1, 0, 1));
     void'(l2.access(a, 1, at + 2, 0, 2));
@@ -518,8 +518,8 @@ module voghera_mshr_tb;
         alloc_store = kind >= 2;
         join_store = kind[0];
         a = fresh_line();
-        first = w.cycle + 22;
-        void'(l2.access(a, alloc_store, w.cycle + 2, alloc_store ? first + k : 0, 0));
+        first = world.cycle + 22;
+        void'(l2.access(a, alloc_store, world.cycle + 2, alloc_store ? first + k : 0, 0));
         void'(l2.access(a, join_store, first + k, join_store ? first + k + 1 : 0, 1));
         fabric.release_line(a, first, k & 1);
         fabric.second_gap[a] = (k + 3) % 3;
@@ -533,10 +533,10 @@ module voghera_mshr_tb;
       a = fresh_line();
       b = fresh_line();
       fabric.hold_line(a);
-      void'(l2.access(a, 0, w.cycle + 2));
-      void'(l2.access(a, 1, w.cycle + 4, k[0] ? w.cycle + 5 : w.cycle + 40));
-      void'(l2.access(b, 1, w.cycle + 6, k[0] ? w.cycle + 6 : w.cycle + 41));
-      void'(l2.access(b, 1, w.cycle + 7, k[0] ? w.cycle + 7 : w.cycle + 42, 2));
+      void'(l2.access(a, 0, world.cycle + 2));
+      void'(l2.access(a, 1, world.cycle + 4, k[0] ? world.cycle + 5 : world.cycle + 40));
+      void'(l2.access(b, 1, world.cycle + 6, k[0] ? world.cycle + 6 : world.cycle + 41));
+      void'(l2.access(b, 1, world.cycle + 7, k[0] ? world.cycle + 7 : world.cycle + 42, 2));
       cycles(k[1] ? 60 : 20);
       fabric.release_line(a, 0);
       settle("store replayed by a ReadShared entry");
@@ -547,7 +547,7 @@ module voghera_mshr_tb;
     for (int i = 0; i < 20; i++) begin
       a = fresh_line();
       group.push_back(a);
-      void'(l2.access(a, 1, w.cycle + 2 + i, w.cycle + 3 + i));
+      void'(l2.access(a, 1, world.cycle + 2 + i, world.cycle + 3 + i));
     end
     foreach (group[i]) wait_read(group[i], "bank run");
     fabric.hold_all = 0;
@@ -559,7 +559,7 @@ module voghera_mshr_tb;
           else stores.push_back(group[i]);
         end
       end
-      first = w.cycle + 12;
+      first = world.cycle + 12;
       foreach (fills[j]) begin
         fabric.second_gap[fills[j]] = 0;
         fabric.release_line(fills[j], first + 2 * j, j % 2);
@@ -593,17 +593,17 @@ module voghera_mshr_tb;
     // an upgrade against SnpUnique in the same and nearby cycles, answered with Comp and with CompData
     for (int mode = 0; mode < 2; mode++) begin
       fabric.comp_percent = mode == 0 ? 100 : 0;
-      comp_before = sb.comp_fills;
+      comp_before = board.comp_fills;
       for (int k = -4; k <= 9; k++) begin
         a = fresh_line();
         own(a, L2_SC);
-        at = w.cycle + 6;
+        at = world.cycle + 6;
         void'(l2.access(a, 1, at));
         fabric.snoop_when_free(a, SNP_UNIQUE, at + k);
         cycles(30);
       end
       settle("upgrade against SnpUnique");
-      if (mode == 0 && sb.comp_fills == comp_before) w.fail("no upgrade in the race was answered with Comp");
+      if (mode == 0 && board.comp_fills == comp_before) world.fail("no upgrade in the race was answered with Comp");
     end
     fabric.comp_percent = 50;
 
@@ -612,7 +612,7 @@ module voghera_mshr_tb;
       for (int k = -6; k <= 6; k++) begin
         a = fresh_line();
         own(a, L2_UD);
-        at = w.cycle + 12;
+        at = world.cycle + 12;
         l2.snp_hold_until = at + 14;
         fabric.snoop_when_free(a, op == 0 ? SNP_SHARED : SNP_UNIQUE, at);
         l2.evict_at(a, at + k);
@@ -627,8 +627,8 @@ module voghera_mshr_tb;
         a = fresh_line();
         fabric.defer_next[a] = op == 0 ? SNP_SHARED : op == 1 ? SNP_UNIQUE : SNP_CLEAN_INVALID;
         l2.evict_after_fill[a] = d;
-        void'(l2.access(a, 1, w.cycle + 2, w.cycle + 3));
-        l2.fill_hold_until = w.cycle + 24;
+        void'(l2.access(a, 1, world.cycle + 2, world.cycle + 3));
+        l2.fill_hold_until = world.cycle + 24;
         cycles(60);
       end
       settle("deferred snoop and eviction");
@@ -639,7 +639,7 @@ module voghera_mshr_tb;
       for (int k = 1; k <= 5; k += 2) begin
         a = fresh_line();
         own(a, L2_UD);
-        at = w.cycle + 8;
+        at = world.cycle + 8;
         l2.vic_gap_once = gap;
         l2.evict_at(a, at);
         fabric.snoop_when_free(a, k == 3 ? SNP_UNIQUE : SNP_SHARED, at + k);
@@ -688,14 +688,14 @@ module voghera_mshr_tb;
       lines.delete();
       for (int i = 0; i < 40; i++) begin
         lines.push_back(fresh_line());
-        void'(l2.access(lines[i], 1, w.cycle + 2 + i));
+        void'(l2.access(lines[i], 1, world.cycle + 2 + i));
       end
       waited = 0;
       foreach (lines[i]) while (l2.state_of(lines[i]) != L2_UD && waited < 600) begin
         cycles(1);
         waited++;
       end
-      if (waited >= 600) w.fail("victim run: lines were not filled");
+      if (waited >= 600) world.fail("victim run: lines were not filled");
 
       // 36 victims: 32 enter the block, 4 wait in the L2 for credits
       fabric.wb_hold = 1;
@@ -706,11 +706,11 @@ module voghera_mshr_tb;
         waited++;
       end
       cycles(20);
-      if (l2.credits != 0 || sb.victims_in_use() != VICTIMS)
-        w.fail($sformatf("victim run: %0d victims in the block, L2 holds %0d credits", sb.victims_in_use(), l2.credits));
+      if (l2.credits != 0 || board.victims_in_use() != VICTIMS)
+        world.fail($sformatf("victim run: %0d victims in the block, L2 holds %0d credits", board.victims_in_use(), l2.credits));
 
       // requests for lines in the victim buffer are replayed until the victims leave
-      for (int i = 0; i < 6; i++) void'(l2.access(lines[2 * i], i % 2, w.cycle + 2 + i));
+      for (int i = 0; i < 6; i++) void'(l2.access(lines[2 * i], i % 2, world.cycle + 2 + i));
 
       // snoops that need data answers: from the L2, from the victim buffer, from the L2's own queue
       for (int i = 36; i < 40; i++) fabric.snoop_when_free(lines[i], i % 2 ? SNP_UNIQUE : SNP_SHARED, 0);
@@ -721,10 +721,10 @@ module voghera_mshr_tb;
         cycles(1);
         waited++;
       end
-      if (waited >= 400) w.fail("victim run: snoops not answered while 32 victims wait for CompDBIDResp");
+      if (waited >= 400) world.fail("victim run: snoops not answered while 32 victims wait for CompDBIDResp");
 
       read_reg(REG_STATUS, status);
-      if (status[13:8] != VICTIMS) w.fail($sformatf("STATUS shows %0d victims in use, expected 32", status[13:8]));
+      if (status[13:8] != VICTIMS) world.fail($sformatf("STATUS shows %0d victims in use, expected 32", status[13:8]));
       cycles(100);
       fabric.wb_hold = 0;
       settle("victims released", 6000);
@@ -749,11 +749,11 @@ module voghera_mshr_tb;
     // every entry in use: further allocations are replayed and retried
     fabric.hold_all = 1;
     l2.retry_delay_max = 12;
-    at = w.cycle + 2;
+    at = world.cycle + 2;
     for (int i = 0; i < 60; i++) void'(l2.access(fresh_line(), i % 3 == 0, at + i));
     cycles(200);
     read_reg(REG_STATUS, status);
-    if (status[6:0] != ENTRIES) w.fail($sformatf("STATUS shows %0d entries in use, expected %0d", status[6:0], ENTRIES));
+    if (status[6:0] != ENTRIES) world.fail($sformatf("STATUS shows %0d entries in use, expected %0d", status[6:0], ENTRIES));
     fabric.hold_all = 0;
     release_all();
     settle("full table", 8000);
@@ -763,13 +763,13 @@ module voghera_mshr_tb;
     expect_reg(REG_LIMIT, 4, "LIMIT");
     l2.retry_enable = 0;
     fabric.hold_all = 1;
-    at = w.cycle + 2;
+    at = world.cycle + 2;
     for (int i = 0; i < 10; i++) void'(l2.access(fresh_line(), i % 2, at + i));
     cycles(60);
     read_reg(REG_STATUS, status);
-    if (status[6:0] != 4) w.fail($sformatf("STATUS shows %0d entries in use under LIMIT 4", status[6:0]));
+    if (status[6:0] != 4) world.fail($sformatf("STATUS shows %0d entries in use under LIMIT 4", status[6:0]));
     write_reg(REG_LIMIT, 2);
-    at = w.cycle + 2;
+    at = world.cycle + 2;
     for (int i = 0; i < 4; i++) void'(l2.access(fresh_line(), 0, at + i));
     cycles(40);
     fabric.hold_all = 0;
@@ -783,7 +783,7 @@ module voghera_mshr_tb;
     for (int kind = 0; kind < 2; kind++) begin
       a = fresh_line();
       fabric.hold_line(a);
-      at = w.cycle + 2;
+      at = world.cycle + 2;
       for (int i = 0; i < 12; i++) begin
         Want x;
         x = l2.new_want(a, kind == 1);
@@ -802,9 +802,9 @@ module voghera_mshr_tb;
       a = fresh_line();
       other = fresh_line();
       fabric.hold_line(a);
-      void'(l2.access(a, round != 1, w.cycle + 2, w.cycle + 3));
+      void'(l2.access(a, round != 1, world.cycle + 2, world.cycle + 3));
       wait_read(a, "held return");
-      first = w.cycle + 10;
+      first = world.cycle + 10;
       fabric.release_line(a, first);
       l2.fill_hold_until = first + 40 + 20 * round;
       for (int j = 0; j < 10; j++) void'(l2.access(a, j % 2, first - 3 + 2 * j, 0, j % 4));
@@ -849,7 +849,7 @@ module voghera_mshr_tb;
     write_reg(REG_LIMIT, 0);
     expect_reg(REG_LIMIT, 0, "LIMIT 0");
     a = fresh_line();
-    void'(l2.access(a, 0, w.cycle + 2));
+    void'(l2.access(a, 0, world.cycle + 2));
     cycles(30);
     write_reg(REG_LIMIT, ENTRIES);
     settle("LIMIT 0");
@@ -872,15 +872,15 @@ module voghera_mshr_tb;
     fabric.hold_line(a);
     fabric.hold_line(b);
     fabric.hold_line(c);
-    void'(l2.access(c, 1, w.cycle + 2, w.cycle + 3));
+    void'(l2.access(c, 1, world.cycle + 2, world.cycle + 3));
     for (int i = 0; i < 4; i++) begin
       Want x;
       x = l2.new_want(a, 0);
       x.thread = 2'(i);
-      x.not_before = w.cycle + 4 + i;
+      x.not_before = world.cycle + 4 + i;
       void'(l2.lookup(x));
     end
-    void'(l2.access(b, 1, w.cycle + 9, w.cycle + 100000));
+    void'(l2.access(b, 1, world.cycle + 9, world.cycle + 100000));
     wait_read(a, "entry readback");
     wait_read(b, "entry readback");
     wait_read(c, "entry readback");
@@ -900,7 +900,7 @@ module voghera_mshr_tb;
 
     // first half in, then a snoop deferred behind it
     fabric.second_gap[a] = 400;
-    fabric.release_line(a, w.cycle + 3, 0);
+    fabric.release_line(a, world.cycle + 3, 0);
     cycles(20);
     expect_reg(REG_ENTRY + 16 * tx, {17'd0, 1'b0, 4'd0, 4'd4, 2'd0, 1'b0, 3'd3}, "ENTRY_STATE fill received");
 
@@ -916,7 +916,7 @@ module voghera_mshr_tb;
     fabric.inject_rsp(SNP_RESP, 8'd0);
     l2.bad_answer(4'd3);
     l2.bad_answer(4'd14);
-    w.err_snprsp_sent += 2;
+    world.err_snprsp_sent += 2;
     cycles(30);
 
     // the home ordered this snoop before the read, so it may arrive now
@@ -927,39 +927,39 @@ module voghera_mshr_tb;
     fabric.release_line(c, 0);
     settle("deferred entry", 600);
 
-    expect_reg(REG_ERR_DAT, w.err_dat_sent, "ERR_DAT");
-    expect_reg(REG_ERR_RSP, w.err_rsp_sent, "ERR_RSP");
-    expect_reg(REG_ERR_SNPRSP, w.err_snprsp_sent, "ERR_SNPRSP");
-    if (sb.unexpected_dat != w.err_dat_sent || sb.unexpected_rsp != w.err_rsp_sent ||
-        sb.unexpected_snprsp != w.err_snprsp_sent)
-      w.fail("bench error: injected flits and unexpected flits differ");
+    expect_reg(REG_ERR_DAT, world.err_dat_sent, "ERR_DAT");
+    expect_reg(REG_ERR_RSP, world.err_rsp_sent, "ERR_RSP");
+    expect_reg(REG_ERR_SNPRSP, world.err_snprsp_sent, "ERR_SNPRSP");
+    if (board.unexpected_dat != world.err_dat_sent || board.unexpected_rsp != world.err_rsp_sent ||
+        board.unexpected_snprsp != world.err_snprsp_sent)
+      world.fail("bench error: injected flits and unexpected flits differ");
     write_reg(REG_ERR_DAT, 32'h1234);
     write_reg(REG_ERR_RSP, 0);
     write_reg(REG_ERR_SNPRSP, 32'hFFFF_FFFF);
-    w.err_dat_sent = 0;
-    w.err_rsp_sent = 0;
-    w.err_snprsp_sent = 0;
-    sb.unexpected_dat = 0;
-    sb.unexpected_rsp = 0;
-    sb.unexpected_snprsp = 0;
+    world.err_dat_sent = 0;
+    world.err_rsp_sent = 0;
+    world.err_snprsp_sent = 0;
+    board.unexpected_dat = 0;
+    board.unexpected_rsp = 0;
+    board.unexpected_snprsp = 0;
     expect_reg(REG_ERR_DAT, 0, "ERR_DAT cleared");
     expect_reg(REG_ERR_RSP, 0, "ERR_RSP cleared");
     expect_reg(REG_ERR_SNPRSP, 0, "ERR_SNPRSP cleared");
 
     // replay count
     write_reg(REG_REPLAYS, 0);
-    w.replays_seen = 0;
+    world.replays_seen = 0;
     for (int i = 0; i < 5; i++) begin
       a = fresh_line();
       fabric.hold_line(a);
-      void'(l2.access(a, 0, w.cycle + 2));
-      void'(l2.access(a, 1, w.cycle + 3));
+      void'(l2.access(a, 0, world.cycle + 2));
+      void'(l2.access(a, 1, world.cycle + 3));
       cycles(12);
       fabric.release_line(a, 0);
     end
     settle("replay count");
-    expect_reg(REG_REPLAYS, w.replays_seen, "REPLAYS");
-    if (w.replays_seen < 5) w.fail("register run: fewer replays than planned");
+    expect_reg(REG_REPLAYS, world.replays_seen, "REPLAYS");
+    if (world.replays_seen < 5) world.fail("register run: fewer replays than planned");
 
     // victim readback
     v = fresh_line();
@@ -967,9 +967,9 @@ module voghera_mshr_tb;
     fabric.wb_hold = 1;
     l2.evict(v);
     cycles(24);
-    j = sb.vic_line.exists(v) ? sb.vic_line[v].index : -1;
+    j = board.vic_line.exists(v) ? board.vic_line[v].index : -1;
     if (j < 0) begin
-      w.fail("register run: victim not written back");
+      world.fail("register run: victim not written back");
     end else begin
       expect_reg(REG_VICTIM + 16 * j, 32'h31, "VICTIM_STATE waiting");
       expect_reg(REG_VICTIM + 16 * j + 4, v[31:0], "VICTIM_ADDR_LO");
@@ -988,16 +988,16 @@ module voghera_mshr_tb;
 
     // a line whose CompAck waits for a credit: the entry reads back as returned once the L2 has it
     fabric.tx_max[1] = 0;
-    for (int i = 0; i < TX_CREDITS_MAX + 1; i++) void'(l2.access(fresh_line(), 0, w.cycle + 2 + 3 * i));
+    for (int i = 0; i < TX_CREDITS_MAX + 1; i++) void'(l2.access(fresh_line(), 0, world.cycle + 2 + 3 * i));
     a = fresh_line();
     cycles(120);
-    void'(l2.access(a, 0, w.cycle + 2));
+    void'(l2.access(a, 0, world.cycle + 2));
     wait_read(a, "CompAck credit");
     cycles(30);
     tx = fabric.read_txnid[a];
     read_reg(REG_ENTRY + 16 * tx, got);
-    if (got[2:0] != 3'd3 || got[3] != (sb.current.exists(a) && sb.current[a].t_returned != NEVER) || got[9:6] != 1)
-      w.fail($sformatf("ENTRY_STATE %h for a line whose CompAck has no credit", got));
+    if (got[2:0] != 3'd3 || got[3] != (board.current.exists(a) && board.current[a].t_returned != NEVER) || got[9:6] != 1)
+      world.fail($sformatf("ENTRY_STATE %h for a line whose CompAck has no credit", got));
     fabric.tx_max[1] = TX_CREDITS_MAX;
     settle("CompAck credit");
 
@@ -1024,7 +1024,7 @@ module voghera_mshr_tb;
       int kind;
       kind = round % 3;
       write_reg(REG_LIMIT, 40 + round);
-      cycles(300 + w.below(200));
+      cycles(300 + world.below(200));
 
       // resets at the minimum length, then a transfer in the first cycle after each
       #(off_edge());
@@ -1034,7 +1034,7 @@ module voghera_mshr_tb;
         default: fork
           core_reset_pulse(40.0);
           begin
-            #(clk_period * w.below(8));
+            #(clk_period * world.below(8));
             apb_reset_pulse(40.0);
           end
         join
@@ -1046,19 +1046,19 @@ module voghera_mshr_tb;
       end
       if (kind != 0) begin
         apb_access(0, REG_ID, 0, 0, got, err, aborted, 1);
-        if (err || aborted || got != ID_VALUE) w.fail("ID read in the first cycle after presetn rises failed");
+        if (err || aborted || got != ID_VALUE) world.fail("ID read in the first cycle after presetn rises failed");
       end
       apb_access(0, REG_STATUS, 0, 0, got, err, aborted, kind != 0 ? 0 : 1);
       if (kind != 1 && $realtime < rise + 40.0 && (!err || got != 0))
-        w.fail($sformatf("STATUS read answered %0.1f ns after rst_n rose gave pslverr %0d data %h, expected an error",
+        world.fail($sformatf("STATUS read answered %0.1f ns after rst_n rose gave pslverr %0d data %h, expected an error",
                          $realtime - rise, err, got));
-      if (err && got != 0) w.fail("an access answered with pslverr carries data");
-      if (kind == 1 && err) w.fail("STATUS read after presetn alone gave an error");
+      if (err && got != 0) world.fail("an access answered with pslverr carries data");
+      if (kind == 1 && err) world.fail("STATUS read after presetn alone gave an error");
       apb_access(0, REG_ID, 0, 0, got, err, aborted);
-      if (err || got != ID_VALUE) w.fail("ID read during core recovery failed");
+      if (err || got != ID_VALUE) world.fail("ID read during core recovery failed");
       cycles(60);
       expect_reg(REG_LIMIT, kind == 1 ? 40 + round : ENTRIES, "LIMIT after reset");
-      if (kind != 1) w.limit = ENTRIES;
+      if (kind != 1) world.limit = ENTRIES;
       if (kind != 1) begin
         expect_reg(REG_ERR_DAT, 0, "ERR_DAT after core reset");
         expect_reg(REG_ERR_RSP, 0, "ERR_RSP after core reset");
@@ -1072,13 +1072,13 @@ module voghera_mshr_tb;
       begin
         #(20.0);
         apb_access(0, REG_ID, 0, 0, got, err, aborted);
-        if (err || got != ID_VALUE) w.fail("ID read during a core reset failed");
+        if (err || got != ID_VALUE) world.fail("ID read during a core reset failed");
         apb_access(0, REG_CONFIG, 0, 0, got, err, aborted);
-        if (err || got != {18'd0, 6'd32, 1'b0, 7'(ENTRIES)}) w.fail("CONFIG read during a core reset failed");
+        if (err || got != {18'd0, 6'd32, 1'b0, 7'(ENTRIES)}) world.fail("CONFIG read during a core reset failed");
         apb_access(0, REG_LIMIT, 0, 0, got, err, aborted);
-        if (!err || got != 0) w.fail("LIMIT read during a core reset was not refused");
+        if (!err || got != 0) world.fail("LIMIT read during a core reset was not refused");
         apb_access(1, REG_LIMIT, 5, 4'hF, got, err, aborted);
-        if (!err) w.fail("LIMIT write during a core reset was not refused");
+        if (!err) world.fail("LIMIT write during a core reset was not refused");
       end
     join
     cycles(80);
@@ -1096,27 +1096,27 @@ module voghera_mshr_tb;
     random_stimulus(0);
     l2.gen_percent = 30;
     fabric.snoop_percent = 15;
-    w.limit_unsure = 1;
+    world.limit_unsure = 1;
 
     start = $realtime;
     write_reg(REG_LIMIT, 47);
     took = $realtime - start;
-    w.limit_unsure = 1;
+    world.limit_unsure = 1;
 
     for (int kind = 0; kind < 3; kind++) begin
       for (real offset = 0.0; offset < took + 5.0; offset += 2.0 * clk_period) begin
         logic [31:0] value;
         bit write;
         realtime began;
-        write = w.percent(50);
-        value = 40 + w.below(9);
-        cycles(8 + w.below(16));
+        write = world.percent(50);
+        value = 40 + world.below(9);
+        cycles(8 + world.below(16));
         fork
           begin
             logic [31:0] rd;
             bit e, ab;
             apb_access(write, write ? REG_LIMIT : REG_STATUS, value, 4'hF, rd, e, ab);
-            if (!ab && e && rd != 0) w.fail("an APB access answered with pslverr carries data");
+            if (!ab && e && rd != 0) world.fail("an APB access answered with pslverr carries data");
           end
           begin
             @(posedge pclk);
@@ -1132,24 +1132,24 @@ module voghera_mshr_tb;
             endcase
             if (kind != 0) begin
               apb_access(0, REG_ID, 0, 0, got, err, aborted, 1);
-              if (err || aborted || got != ID_VALUE) w.fail("ID read in the first cycle after presetn rises failed");
+              if (err || aborted || got != ID_VALUE) world.fail("ID read in the first cycle after presetn rises failed");
             end else begin
               realtime rise;
               rise = $realtime;
               apb_access(0, REG_STATUS, 0, 0, got, err, aborted, 1);
               if ($realtime < rise + 40.0 && (!err || got != 0))
-                w.fail("core register read answered within 40 ns of rst_n rising was not refused");
+                world.fail("core register read answered within 40 ns of rst_n rising was not refused");
             end
           end
         join
         #(6 * 10.0);
         read_reg(REG_LIMIT, got);
-        if (kind != 1 && got != ENTRIES) w.fail($sformatf("LIMIT %0d after a core reset", got));
+        if (kind != 1 && got != ENTRIES) world.fail($sformatf("LIMIT %0d after a core reset", got));
         if (kind == 1 && !(got == 47 || (write && got == value)))
-          w.fail($sformatf("LIMIT %0d after an APB reset, expected 47 or %0d", got, value));
+          world.fail($sformatf("LIMIT %0d after an APB reset, expected 47 or %0d", got, value));
         if (got != 47) begin
           write_reg(REG_LIMIT, 47);
-          w.limit_unsure = 1;
+          world.limit_unsure = 1;
         end
       end
     end
@@ -1200,11 +1200,11 @@ module voghera_mshr_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 1.25;
     clk_period = period;
-    w = new(seed, test);
-    w.verbose = $test$plusargs("verbose");
-    l2 = new(w);
-    fabric = new(w);
-    sb = new(w);
+    world = new(seed, test);
+    world.verbose = $test$plusargs("verbose");
+    l2 = new(world);
+    fabric = new(world);
+    board = new(world);
 
     // pclk at 10 ns with a phase that is no multiple of clk and changes with the seed
     pclk_phase = 0.37 + 0.731 * real'(seed % 11);
@@ -1248,7 +1248,7 @@ module voghera_mshr_tb;
       "reset_core":  test_reset_core();
       "reset_cross": test_reset_cross();
       "random":      test_random(seed % 3);
-      default:       w.fail($sformatf("unknown test %s", test));
+      default:       world.fail($sformatf("unknown test %s", test));
     endcase
 
     // drain and close
@@ -1268,21 +1268,21 @@ module voghera_mshr_tb;
     for (int c = 0; c < 4; c++) fabric.tx_max[c] = TX_CREDITS_MAX;
     fabric.tx_grant_percent = 100;
     settle("end of run", 6000);
-    sb.final_report();
+    board.final_report();
     expect_reg(REG_STATUS, 0, "STATUS at the end of the run");
     read_reg(REG_REPLAYS, got);
-    if (got != (w.replays_seen > 65535 ? 65535 : w.replays_seen))
-      w.fail($sformatf("REPLAYS reads %0d, %0d replays seen", got, w.replays_seen));
-    expect_reg(REG_ERR_DAT, w.err_dat_sent, "ERR_DAT at the end");
-    expect_reg(REG_ERR_RSP, w.err_rsp_sent, "ERR_RSP at the end");
-    expect_reg(REG_ERR_SNPRSP, w.err_snprsp_sent, "ERR_SNPRSP at the end");
+    if (got != (world.replays_seen > 65535 ? 65535 : world.replays_seen))
+      world.fail($sformatf("REPLAYS reads %0d, %0d replays seen", got, world.replays_seen));
+    expect_reg(REG_ERR_DAT, world.err_dat_sent, "ERR_DAT at the end");
+    expect_reg(REG_ERR_RSP, world.err_rsp_sent, "ERR_RSP at the end");
+    expect_reg(REG_ERR_SNPRSP, world.err_snprsp_sent, "ERR_SNPRSP at the end");
 
     $display("run %s: %0d cycles, %0d requests, %0d merges, %0d replays, %0d fills (%0d dataless), %0d victims, %0d snoops (%0d deferred, %0d from victims)",
-             test, w.cycle, sb.requests, sb.merges, sb.replays, sb.fill_lines, sb.comp_fills, sb.victim_lines,
-             sb.snoop_flits, sb.deferrals, sb.victim_answers);
-    $display("request outcomes (requests/replays):%s", sb.kind_text());
-    if (w.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", w.errors);
+             test, world.cycle, board.requests, board.merges, board.replays, board.fill_lines, board.comp_fills, board.victim_lines,
+             board.snoop_flits, board.deferrals, board.victim_answers);
+    $display("request outcomes (requests/replays):%s", board.kind_text());
+    if (world.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", world.errors);
     $finish;
   end
 
