@@ -28,7 +28,7 @@ Findings on the plan
      - serious
      - R1 compares with R2 and takes its entry index and updated sub-entry
        and store counts.
-     - ``same_line``, the pipeline model
+     - ``merge``, the pipeline model
    * - 2
      - A request that merges after F1 has read the sub-entries is never
        answered, and a store merged then is counted after the return was
@@ -36,7 +36,7 @@ Findings on the plan
      - serious
      - Merging ends when the first beat or Comp is in F0. An R2 write in that
        cycle is bypassed into F1, and later hits are replayed.
-     - ``fill_race``, the pipeline model
+     - ``merge``, the pipeline model
    * - 3
      - The L2 holds X shared and sends an upgrade, an invalidating snoop is
        forwarded and the L2 drops its copy, and the dataless completion then
@@ -45,7 +45,7 @@ Findings on the plan
      - serious
      - Upgrades send MakeReadUnique with CompAck and accept either Comp or
        CompData.
-     - ``upgrade_race``, the message model
+     - ``snoop``, the message model
    * - 4
      - The L2 evicts dirty line X while a snoop for X searches before V1
        writes the CAM, or after the snoop was forwarded. The L2 answers
@@ -55,7 +55,7 @@ Findings on the plan
        and V1, and a match is answered from the victim buffer. The L2
        answers a forwarded snoop only after its earlier victim of that line
        has been accepted.
-     - ``victim_snoop``, the message model
+     - ``snoop``, the message model
    * - 5
      - With every victim entry waiting for CompDBIDResp, a victim stalls
        ``l2_vic`` and the snoop data answer behind it waits for the home,
@@ -65,7 +65,7 @@ Findings on the plan
      - Victims are credited (32 credits on ``l2_vic_credit``), snoop data
        answers need no credit and pass a two-beat buffer to TX DAT, and all
        32 entries serve victims.
-     - ``victim_deadlock``, the message model
+     - ``victim``, the message model
    * - 6
      - After ``rst_n`` alone the block's TX credit counters restart at zero
        while the mesh stop has none left to grant, the RX credits are
@@ -74,7 +74,7 @@ Findings on the plan
      - serious
      - ``rst_n`` also resets the L2 controller and the mesh stop's port of
        this block, and the testbench's L2 and fabric models reset with it.
-     - ``resets``
+     - ``reset_core``, ``reset_cross``
    * - 7
      - With ``l2_fill_ready`` low, request Q2 waits behind a replay while the
        entry for its line retires. Q2 then sends a second read for a line
@@ -83,7 +83,7 @@ Findings on the plan
      - A returned entry stays in the CAM, marked returned, until every
        request accepted before its last return transfer has passed R2. A
        request searches again in every cycle that it is held.
-     - ``fill_stall``
+     - ``table``
    * - 8
      - At the stated rates, 500 CompAcks and 1,000 snoop responses every
        1,000 cycles need 1.5 TX RSP flits a cycle. Write-backs also fill TX
@@ -101,7 +101,7 @@ Findings on the plan
        falls only when the store is written or bypassed. A store that has
        waited two cycles takes the next slot, and a later store to the other
        bank may pass.
-     - ``bank_conflict``, ``workload`` figures
+     - ``merge``, ``workload`` figures
    * - 10
      - A forwarded snoop answered with data took 9 of the block's cycles,
        over the limit of 6, because the answer went through the victim
@@ -142,7 +142,7 @@ The changes below came after the first review and were reviewed the same way.
      - serious
      - The store is replayed. The L2 sends an upgrade after it has taken the
        shared fill.
-     - ``same_line``, the pipeline model
+     - ``merge``, the pipeline model
    * - 13
      - A load for X arrives while X's dirty data is still in the victim
        buffer, and its read passes the WriteBackFull at the home and brings
@@ -150,7 +150,7 @@ The changes below came after the first review and were reviewed the same way.
      - serious
      - A request that hits a victim, from the victim's first transfer until
        the entry is freed, is replayed.
-     - ``victim_snoop``, the pipeline model
+     - ``victim``, the pipeline model
    * - 14
      - With every entry in use, a request held in R2 waits for a free entry
        while the returned entries wait for that request to pass R2 before
@@ -158,7 +158,7 @@ The changes below came after the first review and were reviewed the same way.
      - serious
      - A request that needs an entry when none is free, or when the limit is
        reached, is replayed.
-     - ``fill_stall``, ``apb`` (lowered limit), the pipeline model
+     - ``table``, the pipeline model
    * - 15
      - A snoop deferred on X is searched again after the return, when the L2
        has already evicted X. A search of the miss entries alone forwards
@@ -167,14 +167,14 @@ The changes below came after the first review and were reviewed the same way.
      - serious
      - The new search includes the victims, V0 and V1, and the returned
        entry counts as no match.
-     - ``victim_snoop``, the pipeline model
+     - ``snoop``, the pipeline model
    * - 16
      - A snoop matches a victim at V1 before V2 has written its half, and the
        read returns the previous line of that victim entry.
      - serious
      - A snoop reads a half only after it has been written, and the answer
        waits for it.
-     - ``victim_snoop``, the pipeline model
+     - ``snoop``, the pipeline model
    * - 17
      - The L2 skips the data of a replayed store, or the block keeps it, so
        the pairing by position slips and the next store's bytes land in the
@@ -182,7 +182,7 @@ The changes below came after the first review and were reviewed the same way.
      - serious
      - The L2 sends data for every store and upgrade request, and the block
        drops a replayed request's data in order.
-     - ``same_line``, ``random``, the pipeline model
+     - ``merge``, ``random``, the pipeline model
 
 The reference model's tests cover each of the six later changes as well as
 every row of the request and snoop outcome tables.

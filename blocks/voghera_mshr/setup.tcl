@@ -1,0 +1,69 @@
+# voghera_mshr block settings
+
+set block(top) voghera_mshr
+set block(threads) [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set block(constraints) [file join [file dirname [info script]] constraints]
+set block(sdc) [file join $block(constraints) flow.sdc]
+
+# synthesis
+set block(clock_period_ps) 1250
+set block(input_drive_cell) BUFx2_ASAP7_75t_R
+set block(output_load_ff) 4
+
+# floorplan
+# The core holds the expected routed cell area plus the 17 macros, at 52%
+# utilisation and 1.6:1. The plan's 7,000 um2 of logic gave 190 x 119 um, but
+# the first placement of the RTL measured 14,000 um2 after repair, and 700 um2
+# of hold buffers in front of the macro inputs come on top.
+set block(cell_area_um2) 14700
+set block(macro_area_um2) [expr {17 * 8.36 * 28.0}]
+set block(utilisation) 0.52
+set block(aspect) 1.6
+set block(row_um) 0.270
+set block(site_um) 0.054
+set block(macro_height_um) 28.0
+# Macro corners sit on this grid (8 cell rows, 45 M4 tracks), so that every
+# macro pin lands on an M4 track.
+set block(macro_grid_um) 2.16
+set core_area [expr {($block(cell_area_um2) + $block(macro_area_um2)) / $block(utilisation)}]
+set block(core_height_um) [expr {round(sqrt($core_area / $block(aspect)) / $block(row_um)) * $block(row_um)}]
+set block(core_width_um) [expr {round($block(aspect) * $block(core_height_um) / $block(site_um)) * $block(site_um)}]
+set block(core_margin_um) 2.16
+set block(macro_halo_um) 1.0
+set block(channel_um) 10.0
+# Macro groups, west to east: instance pattern, count, macros per row
+set block(macro_groups) {
+  subentry    {u_subentry.*}                 4  {north 2 south 2}
+  fill_bank0  {u_fill_buffer.g_bank\[0\].*}  4  {north 4 south 0}
+  fill_bank1  {u_fill_buffer.g_bank\[1\].*}  4  {north 0 south 4}
+  byte_valid  {u_fill_buffer.u_valids.*}     1  {north 0 south 1}
+  victim      {u_victim.*}                   4  {north 2 south 2}
+}
+# Pins by edge and layer; the south group stays inside the centre gap
+set block(pin_sides) {
+  west   {l2_*}                                  {M4 M6}
+  east   {fab_*}                                 {M4 M6}
+  south  {apb_* clk pclk rst_n presetn scan_*}   {M5 M7}
+}
+# Short rows in the channels beside the macros get taps too; the tool's
+# default leaves rows under 14 um without any.
+set block(tap_row_min_um) 2.0
+
+# scan
+# Chains are cut in placement order along columns of this width.
+set block(scan_column_um) 6.0
+set block(scan_chain_clocks) {pclk clk}
+
+# placement
+# Setup margins by stage, each covering what that stage cannot see yet.
+# Placement (60 ps): no clock tree, so about 30 ps of register skew, plus
+# wire detour and legalisation, about 5% of a 600 ps logic path.
+# Post-clock (40 ps): detour and coupling of real routes, and via resistance.
+# Post-route (20 ps): the difference between the flow's extraction and the
+# sign-off extraction, which is expected to stay within about 25 ps.
+set block(place_density) 0.62
+set block(setup_margin_place_ps) 60
+set block(setup_margin_cts_ps) 40
+set block(setup_margin_route_ps) 20
+set block(hold_margin_ps) 10
+set block(max_utilisation) 0.70

@@ -1,0 +1,48 @@
+# Shared set-up for the OpenROAD stages
+
+source $::env(KIT_DIR)/kit.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+set_thread_count $block(threads)
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+
+suppress_message STA 1212
+
+proc read_libraries {} {
+  global kit
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat $kit(libs,$corner) $kit(macro_libs,$corner)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical {} {
+  global kit
+  read_lef $kit(tech_lef)
+  foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+    read_lef $lef
+  }
+}
+
+proc load_stage {name} {
+  global block kit build
+  read_libraries
+  read_db $build/$name.odb
+  read_sdc $block(sdc)
+  source $kit(layer_rc)
+  set_dont_use $kit(dont_use)
+  set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb.tmp
+  file rename -force $build/$name.odb.tmp $build/$name.odb
+}
+
+proc fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}

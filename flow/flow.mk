@@ -1,0 +1,109 @@
+# Stage rules of the flow. A stage runs again when the content of one of its
+# inputs changes: each stage depends on a stamp that holds the sha256 of its
+# inputs, and the stamp is rewritten only when a hash differs.
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+FLOW_DIR := flow
+BLOCK_DIR := blocks/$(BLOCK)
+BUILD := build/$(BLOCK)
+KIT := build/kit
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+STAMP := $(PYTHON) $(FLOW_DIR)/stamp.py
+
+export FLOW_DIR BLOCK_DIR DESIGN_JSON
+export KIT_DIR := $(KIT)
+export BUILD_DIR := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export TMPDIR := /tmp
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+CONSTRAINTS := $(wildcard $(BLOCK_DIR)/constraints/*.sdc)
+BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
+KIT_FILES := $(KIT)/kit.json $(KIT)/kit.tcl $(KIT)/layer_rc.tcl
+OPENROAD_COMMON := $(FLOW_DIR)/common.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(KIT_FILES)
+
+# One stage: the command, its log, its run time; the output goes on failure.
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
+	  grep -E "ERROR|Error|FLOW-ERROR" $(LOGS)/$(1).log | head -20; tail -5 $(LOGS)/$(1).log; \
+	  echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: FORCE kit synth floorplan scan global_place place ci-flow check-floorplan cts route eco final views
+FORCE:
+
+# Kit
+$(STAMPS)/kit.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/kit/generate_kit.py $(FLOW_DIR)/kit/layer_rc.csv $(FLOW_HOME)/platforms/asap7/config.mk --text "$(FLOW_HOME)"
+$(KIT)/kit.json: $(STAMPS)/kit.sha256
+	$(call run_stage,kit,$(PYTHON) $(FLOW_DIR)/kit/generate_kit.py --rc-table $(FLOW_DIR)/kit/layer_rc.csv --out $(KIT))
+$(KIT)/kit.tcl $(KIT)/layer_rc.tcl: $(KIT)/kit.json
+kit: $(KIT)/kit.json
+
+# Synthesis
+$(STAMPS)/synth.sha256: $(KIT_FILES) FORCE
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(BLOCK_SETUP) $(KIT_FILES)
+$(BUILD)/synth.v: $(STAMPS)/synth.sha256
+	$(call run_stage,synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+synth: $(BUILD)/synth.v
+
+# Floorplan: outline, rows, macros, pins, taps, power grid
+$(STAMPS)/floorplan.sha256: $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(BUILD)/synth.v $(FLOW_DIR)/floorplan.tcl $(OPENROAD_COMMON) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call run_stage,floorplan,$(OPENROAD_RUN) $(FLOW_DIR)/floorplan.tcl)
+floorplan: $(BUILD)/floorplan.odb
+
+# Scan twins
+$(STAMPS)/scan.sha256: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/floorplan.odb $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_common.tcl $(OPENROAD_COMMON)
+$(BUILD)/scan.odb: $(STAMPS)/scan.sha256
+	$(call run_stage,scan,$(OPENROAD_RUN) $(FLOW_DIR)/scan.tcl)
+scan: $(BUILD)/scan.odb
+
+# Global placement and chain stitching
+$(STAMPS)/global_place.sha256: $(BUILD)/scan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_common.tcl $(OPENROAD_COMMON)
+$(BUILD)/global_place.odb: $(STAMPS)/global_place.sha256
+	$(call run_stage,global_place,$(OPENROAD_RUN) $(FLOW_DIR)/global_place.tcl)
+global_place: $(BUILD)/global_place.odb
+
+# Repair and detailed placement, with reports and a picture
+$(STAMPS)/place.sha256: $(BUILD)/global_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/global_place.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/layout_picture.py $(FLOW_DIR)/defparse.py $(OPENROAD_COMMON)
+$(BUILD)/placed.odb: $(STAMPS)/place.sha256
+	$(call run_stage,place,$(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
+	$(call run_stage,place_picture,$(PYTHON) $(FLOW_DIR)/layout_picture.py --kit $(KIT)/kit.json $(BUILD)/placed.def $(BUILD)/reports/placed.png)
+place: $(BUILD)/placed.odb
+
+# CI: synthesis through global placement, then the flow's own checks in every mode
+check_mode = env CHECK_SDC=$(BLOCK_DIR)/constraints/$(1).sdc CHECK_STAGE=global_place $(OPENROAD_RUN) $(FLOW_DIR)/checks.tcl
+ci-flow: $(BUILD)/global_place.odb check-floorplan-bad
+	$(call run_stage,checks_flow,$(call check_mode,flow))
+	$(call run_stage,checks_func,$(call check_mode,func))
+	$(call run_stage,checks_shift,$(call check_mode,shift))
+	$(call run_stage,check_floorplan_global,$(PYTHON) scripts/check_floorplan.py --stage global_place $(BUILD))
+
+check-floorplan: $(BUILD)/placed.odb
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)
+
+# Later stages
+cts route eco final views:
+	$(call run_stage,$@,$(OPENROAD_RUN) $(FLOW_DIR)/$@.tcl)
