@@ -291,7 +291,7 @@ Request
      - work
    * - R0
      - west edge
-     - request input register, skid buffer of two behind it
+     - request input register, one skid entry behind it
    * - R1
      - centre
      - the key travels from the west. The CAM's west port compares the line

@@ -14,7 +14,8 @@ module mshr_alloc
   input  logic                             rst,
   input  logic                             scan_en,
 
-  // port-level acceptance, counted for entry retire
+  // port-level request handshake, counted for entry retire
+  input  logic                             l2_req_valid,
   input  logic                             l2_req_accept,
 
   // R0, from the L2 interface
@@ -86,12 +87,13 @@ module mshr_alloc
   input  logic                             txreq_rd_ready,
   output logic [REQ_FLIT_W-1:0]            txreq_rd_flit,
 
-  // requests that have passed R2
+  // requests that have passed R2, and those still to pass
   output logic                             request_pass,
-  output logic [2:0]                       inflight_next
+  output logic [2:0]                       drain_count,
+  output logic                             hold_close
 );
 
-  localparam int REPLAY_DEPTH = 4;
+  localparam int REPLAY_DEPTH = 8;
   localparam int REPLAY_W = LINE_ADDR_W + 18;
 
   logic                      take;
@@ -99,7 +101,7 @@ module mshr_alloc
   logic                      v0_victim_head;
   logic                      victim_block;
   logic                      replay_room;
-  logic [2:0]                replay_count;
+  logic [3:0]                replay_count;
 
   logic                      r2_valid;
   logic [1:0]                r2_op;
@@ -137,6 +139,8 @@ module mshr_alloc
   logic                      r2_gclk;
   logic                      read_gclk;
   logic [2:0]                inflight;
+  logic [2:0]                inflight_next;
+  logic [2:0]                waiting_next;
   logic [REPLAY_W-1:0]       replay_head;
 
   // R1 search
@@ -267,7 +271,7 @@ module mshr_alloc
   );
 
   // Room for the request in R2 and one more taken this cycle.
-  assign replay_room = replay_count <= 3'(REPLAY_DEPTH - 2);
+  assign replay_room = replay_count <= 4'(REPLAY_DEPTH - 2);
   assign replay_valid = replay_count != '0;
   assign replay_addr = replay_head[18 +: LINE_ADDR_W];
   assign replay_fields = replay_head[17:0];
@@ -340,11 +344,21 @@ module mshr_alloc
   assign request_pass = r2_valid;
   assign inflight_next = inflight + 3'(l2_req_accept) - 3'(r2_valid);
 
+  // A request that the L2 already offers counts as well, because it cannot
+  // be withdrawn and may reach R2 after the line has gone.
+  assign drain_count = inflight + 3'(l2_req_valid) - 3'(r2_valid);
+
+  // Requests accepted two or more cycles ago and still short of R2 hold off
+  // the close of a merge window, so that they still find their entry open.
+  assign waiting_next = inflight - 3'(r2_valid) - 3'(take);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       inflight <= '0;
+      hold_close <= 1'b0;
     end else begin
       inflight <= inflight_next;
+      hold_close <= waiting_next != '0;
     end
   end
 

@@ -24,7 +24,6 @@ module mshr_csr
   // verilator lint_on UNUSEDSIGNAL
   output logic                                  csr_ack,
   output logic [31:0]                           csr_rdata,
-  output logic                                  csr_err,
 
   // limit and readback
   output logic [6:0]                            entry_limit,
@@ -102,9 +101,6 @@ module mshr_csr
   end
 
   assign start = request_seen && armed && !busy && !csr_ack;
-
-  // no core register answers with an error
-  assign csr_err = 1'b0;
 
   // Access capture. csr_write, csr_addr, csr_strb and csr_wdata come from the
   // pclk domain and are held by the APB slave while csr_req is high, so they

@@ -2,7 +2,9 @@
 // Every unit that moves an entry along sends a one-hot event vector, and this
 // table turns the events into the next state, sub-entry count and pending
 // store count of each entry. The deferred snoop of an entry is kept here in a
-// clock-gated register.
+// clock-gated register, with its own flag beside the state, so that a snoop
+// can be deferred as soon as the first beat reaches the block while the merge
+// window stays open until the fill pipeline takes that beat.
 module mshr_entry_table
   import mshr_pkg::*;
 #(
@@ -23,6 +25,12 @@ module mshr_entry_table
 
   // fill and store paths
   input  logic [MSHR_ENTRIES-1:0]          close,
+
+  // first beat or Comp seen at the fabric ports
+  input  logic                             dat_seen,
+  input  logic [7:0]                       dat_seen_txnid,
+  input  logic                             comp_seen,
+  input  logic [7:0]                       comp_seen_txnid,
   input  logic [MSHR_ENTRIES-1:0]          store_done,
   input  logic [MSHR_ENTRIES-1:0]          returned_set,
   input  logic [MSHR_ENTRIES-1:0]          free,
@@ -59,6 +67,9 @@ module mshr_entry_table
   for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_entry
     logic [2:0]             state;
     logic                   returned;
+    logic                   deferred;
+    logic                   arrived;
+    logic                   arrive;
     logic [1:0]             kind;
     logic [SUB_COUNT_W-1:0] sub_count;
     logic [SUB_COUNT_W-1:0] pending;
@@ -84,10 +95,15 @@ module mshr_entry_table
       end
     end
 
+    assign arrive = (dat_seen && dat_seen_txnid == 8'(i) && (state == ENTRY_RP || state == ENTRY_UP))
+                 || (comp_seen && comp_seen_txnid == 8'(i) && state == ENTRY_UP);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         state <= ENTRY_FREE;
         returned <= 1'b0;
+        deferred <= 1'b0;
+        arrived <= 1'b0;
         kind <= 2'd0;
         sub_count <= '0;
         pending <= '0;
@@ -101,10 +117,20 @@ module mshr_entry_table
           state <= (alloc_kind == 2'd2) ? ENTRY_UP : ENTRY_RP;
         end else if (free[i]) begin
           state <= ENTRY_FREE;
-        end else if (close[i] || defer_taken[i]) begin
+        end else if (close[i]) begin
           state <= ENTRY_FR;
+        end
+
+        if (alloc[i] || free[i] || defer_taken[i]) begin
+          deferred <= 1'b0;
         end else if (defer[i]) begin
-          state <= ENTRY_SD;
+          deferred <= 1'b1;
+        end
+
+        if (alloc[i] || free[i]) begin
+          arrived <= 1'b0;
+        end else if (arrive) begin
+          arrived <= 1'b1;
         end
 
         if (alloc[i] || free[i]) begin
@@ -155,8 +181,8 @@ module mshr_entry_table
     assign entry_valid[i] = state != ENTRY_FREE;
     assign entry_open[i] = state == ENTRY_RP || state == ENTRY_UP;
     assign entry_upgrade[i] = state == ENTRY_UP;
-    assign entry_filled[i] = state == ENTRY_FR && !returned;
-    assign entry_deferred[i] = state == ENTRY_SD;
+    assign entry_filled[i] = (state == ENTRY_FR || arrived) && !returned && !deferred;
+    assign entry_deferred[i] = deferred;
     assign entry_returned[i] = returned;
     assign entry_shared[i] = kind == 2'd0;
     assign entry_full[i] = sub_count == SUB_COUNT_W'(SUBS);
@@ -167,7 +193,8 @@ module mshr_entry_table
     assign entry_sub_count[i*SUB_COUNT_W +: SUB_COUNT_W] = sub_count;
     assign entry_defer_op[i*5 +: 5] = deferred_op;
     assign entry_defer_txnid[i*8 +: 8] = deferred_txnid;
-    assign entry_state[i*16 +: 16] = {1'b0, landed, pending, sub_count, kind, returned, state};
+    assign entry_state[i*16 +: 16] = {1'b0, landed, pending, sub_count, kind, returned,
+                                      deferred ? ENTRY_SD : state};
   end
 
   // entries in use

@@ -1,14 +1,15 @@
 // East-edge flit registers and link credits of the fabric channels.
-// Each RX channel has an input register that takes every flit and a FIFO
-// behind it, which together hold exactly the credits we grant. Each TX channel
-// sends from its output register only with a credit in hand. TX DAT gives
-// snoop answers priority over write-backs and alternates between the L2's
-// answers, held in a two-beat buffer, and answers from the victim buffer.
+// Each RX channel writes every flit into one of as many rows as it grants
+// credits. Each TX channel sends from its output register only with a credit
+// in hand. TX DAT gives snoop answers priority over write-backs and alternates
+// between the L2's answers, held in a two-beat buffer, and answers from the
+// victim buffer.
 module mshr_fabric_if
   import mshr_pkg::*;
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // fabric TX REQ
   output logic         fab_txreq_flitv,
@@ -92,6 +93,7 @@ module mshr_fabric_if
   ) u_rxsnp (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .flitv     (fab_rxsnp_flitv),
     .flit      (fab_rxsnp_flit),
     .lcrdv     (fab_rxsnp_lcrdv),
@@ -107,6 +109,7 @@ module mshr_fabric_if
   ) u_rxrsp (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .flitv     (fab_rxrsp_flitv),
     .flit      (fab_rxrsp_flit),
     .lcrdv     (fab_rxrsp_lcrdv),
@@ -122,6 +125,7 @@ module mshr_fabric_if
   ) u_rxdat (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .flitv     (fab_rxdat_flitv),
     .flit      (fab_rxdat_flit),
     .lcrdv     (fab_rxdat_lcrdv),
@@ -137,6 +141,7 @@ module mshr_fabric_if
   logic txreq_prefer_wb;
   logic txreq_send_rd;
   logic txreq_send_wb;
+  logic txreq_gclk;
 
   mshr_credit_counter u_txreq_credit (
     .clk       (clk),
@@ -167,10 +172,15 @@ module mshr_fabric_if
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (txreq_send_rd || txreq_send_wb) begin
-      fab_txreq_flit <= ({64{txreq_send_rd}} & txreq_rd_flit) | ({64{txreq_send_wb}} & txreq_wb_flit);
-    end
+  mshr_clock_gate u_txreq_gate (
+    .clk     (clk),
+    .en      (txreq_send_rd || txreq_send_wb),
+    .test_en (scan_en),
+    .gclk    (txreq_gclk)
+  );
+
+  always_ff @(posedge txreq_gclk) begin
+    fab_txreq_flit <= txreq_send_rd ? txreq_rd_flit : txreq_wb_flit;
   end
 
   // TX RSP lane 0, CompAck
@@ -179,6 +189,7 @@ module mshr_fabric_if
   logic        ack_credit;
   logic        ack_send;
   logic [31:0] ack_flit;
+  logic        ack_gclk;
 
   mshr_credit_counter u_ack_credit (
     .clk       (clk),
@@ -199,10 +210,15 @@ module mshr_fabric_if
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ack_send) begin
-      ack_flit <= txrsp_ack_flit;
-    end
+  mshr_clock_gate u_ack_gate (
+    .clk     (clk),
+    .en      (ack_send),
+    .test_en (scan_en),
+    .gclk    (ack_gclk)
+  );
+
+  always_ff @(posedge ack_gclk) begin
+    ack_flit <= txrsp_ack_flit;
   end
 
   // TX RSP lane 1, S3
@@ -211,6 +227,7 @@ module mshr_fabric_if
   logic        snp_credit;
   logic        snp_send;
   logic [31:0] snp_flit;
+  logic        snp_gclk;
 
   mshr_credit_counter u_snp_credit (
     .clk       (clk),
@@ -231,10 +248,15 @@ module mshr_fabric_if
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snp_send) begin
-      snp_flit <= txrsp_snp_flit;
-    end
+  mshr_clock_gate u_snp_gate (
+    .clk     (clk),
+    .en      (snp_send),
+    .test_en (scan_en),
+    .gclk    (snp_gclk)
+  );
+
+  always_ff @(posedge snp_gclk) begin
+    snp_flit <= txrsp_snp_flit;
   end
 
   assign fab_txrsp_flitv = {snp_flitv_q, ack_flitv_q} & {2{!rst}};
@@ -254,6 +276,10 @@ module mshr_fabric_if
   logic [1:0]   l2snp_count;
   logic [1:0]   l2snp_count_next;
   logic [319:0] l2snp_head;
+  logic [319:0] l2snp_row [2];
+  logic         l2snp_write_row;
+  logic         l2snp_read_row;
+  logic         txdat_gclk;
   logic         prefer_vsnp;
   logic         send_l2snp;
   logic         send_vsnp;
@@ -287,18 +313,38 @@ module mshr_fabric_if
   assign l2snp_push = l2snp_fire && !l2snp_bypass;
   assign l2snp_count_next = l2snp_count + 2'(l2snp_push) - 2'(l2snp_pop);
 
-  mshr_fifo #(
-    .WIDTH (DAT_FLIT_W),
-    .DEPTH (2)
-  ) u_l2snp_buffer (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (l2snp_push),
-    .push_data (txdat_l2snp_flit),
-    .pop       (l2snp_pop),
-    .head_data (l2snp_head),
-    .count     (l2snp_count)
-  );
+  // two-beat buffer, rows written and read in turn
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2snp_write_row <= 1'b0;
+      l2snp_read_row <= 1'b0;
+      l2snp_count <= 2'd0;
+    end else begin
+      l2snp_write_row <= l2snp_write_row ^ l2snp_push;
+      l2snp_read_row <= l2snp_read_row ^ l2snp_pop;
+      l2snp_count <= l2snp_count_next;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_l2snp_row
+    logic         gclk;
+    logic [319:0] data;
+
+    mshr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (l2snp_push && l2snp_write_row == 1'(i)),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data <= txdat_l2snp_flit;
+    end
+
+    assign l2snp_row[i] = data;
+  end
+
+  assign l2snp_head = l2snp_read_row ? l2snp_row[1] : l2snp_row[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,13 +364,18 @@ module mshr_fabric_if
 
   assign fab_txdat_flitv = txdat_flitv_q && !rst;
 
-  always_ff @(posedge clk) begin
-    if (txdat_send) begin
-      fab_txdat_flit <= ({320{l2snp_pop}} & l2snp_head)
-                      | ({320{l2snp_bypass}} & txdat_l2snp_flit)
-                      | ({320{send_vsnp}} & txdat_vsnp_flit)
-                      | ({320{send_wb}} & txdat_wb_flit);
-    end
+  mshr_clock_gate u_txdat_gate (
+    .clk     (clk),
+    .en      (txdat_send),
+    .test_en (scan_en),
+    .gclk    (txdat_gclk)
+  );
+
+  always_ff @(posedge txdat_gclk) begin
+    fab_txdat_flit <= ({320{l2snp_pop}} & l2snp_head)
+                    | ({320{l2snp_bypass}} & txdat_l2snp_flit)
+                    | ({320{send_vsnp}} & txdat_vsnp_flit)
+                    | ({320{send_wb}} & txdat_wb_flit);
   end
 
 endmodule

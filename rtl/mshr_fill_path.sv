@@ -4,7 +4,8 @@
 // and passes it on to F3 when the line may go now. Halves that cannot go at
 // once wait in the buffer, and a return engine reads them back in F0 slots
 // that no fill uses. An entry is freed once the L2 has its line, its CompAck
-// is out and every request accepted before the line's last beat has passed R2.
+// is out and every request that was accepted or offered when the L2 took the
+// last transfer has passed R2.
 module mshr_fill_path
   import mshr_pkg::*;
 #(
@@ -19,6 +20,7 @@ module mshr_fill_path
   output logic                                rxdat_ready,
   input  logic [DAT_FLIT_W-1:0]               rxdat_flit,
   input  logic                                rxrsp_valid,
+  output logic                                rxrsp_ready,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [RSP_FLIT_W-1:0]               rxrsp_flit,
   // verilator lint_on UNUSEDSIGNAL
@@ -44,7 +46,8 @@ module mshr_fill_path
   input  logic [2:0]                          sub_write_slot,
   input  logic [17:0]                         sub_write_fields,
   input  logic                                request_pass,
-  input  logic [2:0]                          inflight_next,
+  input  logic [2:0]                          drain_count,
+  input  logic                                hold_close,
   input  logic                                replay_valid,
   output logic                                replay_ready,
   input  logic [LINE_ADDR_W-1:0]              replay_addr,
@@ -112,6 +115,7 @@ module mshr_fill_path
   logic [MSHR_ENTRIES-1:0]   first_half;
   logic [MSHR_ENTRIES-1:0]   dataless;
   logic [MSHR_ENTRIES-1:0]   ack_due;
+  logic [MSHR_ENTRIES-1:0]   ack_sent;
   logic [2:0]                drain [MSHR_ENTRIES];
   logic [7:0]                dbid [MSHR_ENTRIES];
   logic [2:0]                grant [MSHR_ENTRIES];
@@ -131,6 +135,7 @@ module mshr_fill_path
   logic [MSHR_ENTRIES-1:0]   fill_first;
   logic                      dat_landed;
   logic                      sub_hit_f0;
+  logic                      rsp_take;
   logic [7:0]                rsp_txnid;
   logic [MSHR_ENTRIES-1:0]   rsp_select;
   logic                      comp_ok;
@@ -236,8 +241,12 @@ module mshr_fill_path
   end
 
   // A store that has waited holds fills to its bank here, in the RX DAT buffer.
-  assign rxdat_ready = !fill_hold[dat_txnid[0]];
+  // Both channels also wait while an older request is still on its way to R2,
+  // because a first beat or Comp taken now would close its entry too early.
+  assign rxdat_ready = !fill_hold[dat_txnid[0]] && !hold_close;
   assign dat_take = rxdat_valid && rxdat_ready;
+  assign rxrsp_ready = !hold_close;
+  assign rsp_take = rxrsp_valid && rxrsp_ready;
 
   // CompData for a half that the entry still waits for
   assign dat_ok = dat_opcode == DAT_COMP_DATA
@@ -248,7 +257,7 @@ module mshr_fill_path
   assign dat_landed = |(dat_select & entry_landed);
 
   // Comp for an upgrade that has no data yet
-  assign comp_ok = rxrsp_valid
+  assign comp_ok = rsp_take
                 && rxrsp_flit[RSP_OPCODE_LSB +: 5] == RSP_COMP
                 && |(rsp_select & entry_upgrade)
                 && !(dat_take && dat_txnid == rsp_txnid);
@@ -263,7 +272,7 @@ module mshr_fill_path
       err_rsp_inc <= 1'b0;
     end else begin
       err_dat_inc <= dat_take && !dat_ok;
-      err_rsp_inc <= rxrsp_valid && !comp_ok && !rsp_dbid_ok;
+      err_rsp_inc <= rsp_take && !comp_ok && !rsp_dbid_ok;
     end
   end
 
@@ -601,9 +610,11 @@ module mshr_fill_path
     ack_entry <= ack_index;
   end
 
+  // The line counts as returned once the L2 has its last transfer, and the
+  // entry is freed after its CompAck has left as well.
   for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_returned
-    assign returned_set[e] = txrsp_ack_valid && txrsp_ack_ready && ack_entry == ENTRY_W'(e);
-    assign free_ready[e] = entry_returned[e] && drain[e] == '0 && !entry_deferred[e];
+    assign returned_set[e] = taken_select[e];
+    assign free_ready[e] = entry_returned[e] && ack_sent[e] && drain[e] == '0 && !entry_deferred[e];
   end
 
   // one entry freed a cycle
@@ -648,6 +659,7 @@ module mshr_fill_path
         first_half[e] <= 1'b0;
         dataless[e] <= 1'b0;
         ack_due[e] <= 1'b0;
+        ack_sent[e] <= 1'b0;
       end else begin
         if (fill_first[e]) begin
           first_half[e] <= dat_beat;
@@ -660,6 +672,9 @@ module mshr_fill_path
         end else if (ack_load && ack_grant[e]) begin
           ack_due[e] <= 1'b0;
         end
+        if (txrsp_ack_valid && txrsp_ack_ready && ack_entry == ENTRY_W'(e)) begin
+          ack_sent[e] <= 1'b1;
+        end
       end
     end
 
@@ -668,7 +683,7 @@ module mshr_fill_path
       if (rst) begin
         drain[e] <= '0;
       end else if (taken_select[e]) begin
-        drain[e] <= inflight_next;
+        drain[e] <= drain_count;
       end else if (request_pass && drain[e] != '0) begin
         drain[e] <= drain[e] - 3'd1;
       end

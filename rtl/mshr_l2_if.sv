@@ -1,11 +1,12 @@
 // West-edge port registers of the L2 channels.
 // Every inbound channel has its input register, whose content the core sees in
-// the next cycle, and a two-entry skid buffer behind it, so the port ready can
-// come from a flop. Every outbound channel ends in an output register with one
+// the next cycle, and one skid entry behind it, so the port ready can come
+// from a flop. Every outbound channel ends in an output register with one
 // skid entry, which keeps one transfer per cycle while the L2 is ready.
 module mshr_l2_if (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // L2 request
   input  logic         l2_req_valid,
@@ -121,6 +122,7 @@ module mshr_l2_if (
   ) u_req (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (l2_req_valid),
     .in_ready  (l2_req_ready),
     .in_data   ({l2_req_addr, l2_req_op, l2_req_thread, l2_req_id, l2_req_offset}),
@@ -135,6 +137,7 @@ module mshr_l2_if (
   ) u_st (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (l2_st_valid),
     .in_ready  (l2_st_ready),
     .in_data   ({l2_st_beat, l2_st_be, l2_st_data}),
@@ -149,6 +152,7 @@ module mshr_l2_if (
   ) u_vic (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (l2_vic_valid),
     .in_ready  (l2_vic_ready),
     .in_data   ({l2_vic_addr, l2_vic_beat, l2_vic_snoop, l2_vic_snp_id, l2_vic_resp, l2_vic_data}),
@@ -163,6 +167,7 @@ module mshr_l2_if (
   ) u_snprsp (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (l2_snprsp_valid),
     .in_ready  (l2_snprsp_ready),
     .in_data   ({l2_snprsp_id, l2_snprsp_resp}),
@@ -177,6 +182,7 @@ module mshr_l2_if (
   ) u_fill (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (fill_valid),
     .in_ready  (fill_ready),
     .in_data   ({fill_addr, fill_replay, fill_beat, fill_last, fill_resp, fill_be, fill_data,
@@ -193,6 +199,7 @@ module mshr_l2_if (
   ) u_snp (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (snp_valid),
     .in_ready  (snp_ready),
     .in_data   ({snp_addr, snp_op, snp_id}),

@@ -4,6 +4,7 @@ module mshr_output_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // core side
   input  logic             in_valid,
@@ -49,18 +50,30 @@ module mshr_output_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain && skid_valid) begin
-      out_data <= skid_data;
-    end else if (drain && in_fire) begin
-      out_data <= in_data;
-    end
+  // payload
+  logic out_gclk;
+  logic skid_gclk;
+
+  mshr_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (drain && (skid_valid || in_fire)),
+    .test_en (scan_en),
+    .gclk    (out_gclk)
+  );
+
+  mshr_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (in_fire && !drain),
+    .test_en (scan_en),
+    .gclk    (skid_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    out_data <= skid_valid ? skid_data : in_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_fire && !drain) begin
-      skid_data <= in_data;
-    end
+  always_ff @(posedge skid_gclk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -1,10 +1,16 @@
-// Input register, FIFO and link credit return of a fabric RX channel
+// Flit rows and link credit return of a fabric RX channel.
+// The block grants CREDITS credits, so CREDITS rows hold every flit that can
+// be in flight. A flit is written straight from the link into the row under
+// the one-hot write pointer, and that row is the channel's input register.
+// The core reads the row under the read pointer, and the credit goes back in
+// the cycle after the core takes the flit.
 module mshr_rx_buffer #(
   parameter int WIDTH = 64,
   parameter int CREDITS = 4
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // link side
   input  logic             flitv,
@@ -17,65 +23,62 @@ module mshr_rx_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  localparam int DEPTH = CREDITS - 1;
-  localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int OWED_W = $clog2(CREDITS + 1);
 
   logic               lcrdv_q;
-  logic               stage_valid;
-  logic [WIDTH-1:0]   stage_data;
-  logic               buffered;
-  logic               full;
-  logic               direct;
-  logic               push;
-  logic               pop;
-  logic               hold;
+  logic [CREDITS-1:0] write_row;
+  logic [CREDITS-1:0] read_row;
+  logic [CREDITS-1:0] row_valid;
+  logic [WIDTH-1:0]   row_data [CREDITS];
   logic               take;
-  logic [COUNT_W-1:0] count;
-  logic [WIDTH-1:0]   head_data;
   logic [OWED_W-1:0]  owed;
   logic [OWED_W-1:0]  owed_total;
 
-  // present the oldest flit
-  assign buffered = count != '0;
-  assign full = count == COUNT_W'(DEPTH);
-  assign out_valid = (stage_valid || buffered) && !rst;
-  assign out_data = buffered ? head_data : stage_data;
+  // oldest flit to the core
+  assign out_valid = |(row_valid & read_row) && !rst;
   assign take = out_valid && out_ready;
 
-  // input register to the core or into the FIFO
-  assign pop = buffered && out_ready;
-  assign direct = stage_valid && !buffered && out_ready;
-  assign push = stage_valid && !direct && (!full || pop);
-  assign hold = stage_valid && !direct && !push;
-
-  mshr_fifo #(
-    .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
-  ) u_fifo (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (push),
-    .push_data (stage_data),
-    .pop       (pop),
-    .head_data (head_data),
-    .count     (count)
-  );
-
-  // The input register holds only while every credit is in use, so no legal
-  // flit can arrive then. A flit sent without a credit would overwrite it.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= flitv || hold;
+  always_comb begin
+    out_data = '0;
+    for (int i = 0; i < CREDITS; i++) begin
+      out_data = out_data | ({WIDTH{read_row[i]}} & row_data[i]);
     end
   end
 
+  // pointers and row valids
   always_ff @(posedge clk) begin
-    if (flitv) begin
-      stage_data <= flit;
+    if (rst) begin
+      write_row <= CREDITS'(1);
+      read_row <= CREDITS'(1);
+      row_valid <= '0;
+    end else begin
+      if (flitv) begin
+        write_row <= {write_row[CREDITS-2:0], write_row[CREDITS-1]};
+      end
+      if (take) begin
+        read_row <= {read_row[CREDITS-2:0], read_row[CREDITS-1]};
+      end
+      row_valid <= (row_valid & ~({CREDITS{take}} & read_row)) | ({CREDITS{flitv}} & write_row);
     end
+  end
+
+  // A flit sent without a credit lands on an occupied row and overwrites it.
+  for (genvar i = 0; i < CREDITS; i++) begin : g_row
+    logic             gclk;
+    logic [WIDTH-1:0] data;
+
+    mshr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (flitv && write_row[i]),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data <= flit;
+    end
+
+    assign row_data[i] = data;
   end
 
   // credit return, the initial credits first

@@ -152,6 +152,8 @@ module mshr_snoop
 
   // L2 answers
   logic                          rsp_known;
+  logic [LINE_ADDR_W-1:0]        rsp_line;
+  logic                          rsp_victim_clear;
   logic                          rsp_answered;
   logic [7:0]                    rsp_txnid;
   logic                          rsp_take;
@@ -402,11 +404,25 @@ module mshr_snoop
     end
   end
 
-  // dataless L2 answers, after every victim accepted at the port has passed V1
+  // Dataless L2 answers wait while a victim of the snoop's line may still be
+  // short of its V1 compare with the table. Only the victim in V0 and the one
+  // in V1 are visible, so a victim still behind V0 holds every answer.
   assign rsp_known = snprsp_id != 4'(FWD_SNOOPS) && fwd_valid[snprsp_id];
   assign rsp_answered = fwd_answered[snprsp_id];
   assign rsp_txnid = fwd_txnid[snprsp_id];
-  assign snprsp_ready = lane_free && victims_hidden == '0 && !v1_first;
+
+  always_comb begin
+    rsp_line = '0;
+    for (int i = 0; i < FWD_SNOOPS; i++) begin
+      rsp_line = rsp_line | ({LINE_ADDR_W{snprsp_id == 4'(i)}} & fwd_addr[i]);
+    end
+  end
+
+  assign rsp_victim_clear = (victims_hidden == '0
+                             || (victims_hidden == 3'd1 && vic_valid && !vic_snoop && !vic_beat
+                                 && vic_addr != rsp_line))
+                         && !(v1_first && v1_addr == rsp_line);
+  assign snprsp_ready = lane_free && rsp_victim_clear;
   assign rsp_take = snprsp_valid && snprsp_ready;
   assign rsp_send = rsp_take && rsp_known && !rsp_answered;
 

@@ -382,7 +382,9 @@ module mshr_victim
     .index  (copy_index)
   );
 
-  assign copy_start = !copy_active && (|copy_due);
+  // The next victim starts as the current one reads its last beat, so the
+  // write-back data stream has no gap between victims.
+  assign copy_start = (!copy_active || (copy_issue && copy_beat)) && (|copy_due);
   assign copy_dbid = dbid[copy_index];
 
   // The snoop effect is taken as each beat is read, so a snoop that lands

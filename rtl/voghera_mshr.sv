@@ -1,6 +1,6 @@
 // Voghera-MSHR top level
 module voghera_mshr #(
-  parameter int MSHR_ENTRIES = 48
+  parameter int MSHR_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -132,6 +132,29 @@ module voghera_mshr #(
 
   assign rst = rst_sync || rst_pipe[1];
 
+  // Each core unit takes its reset from a register of its own, so that no
+  // single net fans out to the whole domain. The copies are kept apart in
+  // synthesis. The edge units keep the direct reset, which holds the ports
+  // idle from the moment a reset is asserted; the core follows one cycle
+  // later and is out of reset before any port can accept a transfer.
+  logic rst_alloc;
+  logic rst_entries;
+  logic rst_store;
+  logic rst_fill_buffer;
+  logic rst_fill;
+  logic rst_victim;
+  logic rst_snoop;
+  logic rst_csr;
+
+  (* keep *) always_ff @(posedge clk) rst_alloc <= rst;
+  (* keep *) always_ff @(posedge clk) rst_entries <= rst;
+  (* keep *) always_ff @(posedge clk) rst_store <= rst;
+  (* keep *) always_ff @(posedge clk) rst_fill_buffer <= rst;
+  (* keep *) always_ff @(posedge clk) rst_fill <= rst;
+  (* keep *) always_ff @(posedge clk) rst_victim <= rst;
+  (* keep *) always_ff @(posedge clk) rst_snoop <= rst;
+  (* keep *) always_ff @(posedge clk) rst_csr <= rst;
+
   mshr_reset_sync u_apb_reset (
     .clk         (pclk),
     .rst_n_async (presetn),
@@ -190,6 +213,8 @@ module voghera_mshr #(
   logic                      rxsnp_ready;
   logic [SNP_FLIT_W-1:0]     rxsnp_flit;
   logic                      rxrsp_valid;
+  logic                      rxrsp_ready;
+  logic                      rxrsp_take;
   logic [RSP_FLIT_W-1:0]     rxrsp_flit;
   logic                      rxdat_valid;
   logic                      rxdat_ready;
@@ -290,7 +315,18 @@ module voghera_mshr #(
   logic [LINE_ADDR_W-1:0]    replay_addr;
   logic [17:0]               replay_fields;
   logic                      request_pass;
-  logic [2:0]                inflight_next;
+  logic [2:0]                drain_count;
+  logic                      hold_close;
+
+  // first beats and Comps at the fabric ports
+  logic                      dat_seen_flitv;
+  logic [3:0]                dat_seen_opcode;
+  logic [7:0]                dat_seen_txnid;
+  logic                      rsp_seen_flitv;
+  logic [4:0]                rsp_seen_opcode;
+  logic [7:0]                rsp_seen_txnid;
+  logic                      dat_seen;
+  logic                      comp_seen;
 
   // store path and fill buffer
   logic                      store_write;
@@ -360,10 +396,6 @@ module voghera_mshr #(
   logic [3:0]                csr_strb;
   logic                      csr_ack;
   logic [31:0]               csr_rdata;
-  // The APB slave answers errors from its own view of the core reset.
-  // verilator lint_off UNUSEDSIGNAL
-  logic                      csr_err;
-  // verilator lint_on UNUSEDSIGNAL
   logic [MAX_ENTRIES*16-1:0] csr_entry_state;
   logic [MAX_ENTRIES*LINE_ADDR_W-1:0] csr_entry_addr;
 
@@ -371,10 +403,34 @@ module voghera_mshr #(
   assign l2_victim_accept = l2_vic_valid && l2_vic_ready && !l2_vic_snoop && !l2_vic_beat;
   assign l2_fill_accept = l2_fill_valid && l2_fill_ready;
 
+  // A copy of the RX DAT and RX RSP headers, taken at the ports next to the
+  // input rows, lets a snoop see data that still waits in the input buffer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dat_seen_flitv <= 1'b0;
+      rsp_seen_flitv <= 1'b0;
+    end else begin
+      dat_seen_flitv <= fab_rxdat_flitv;
+      rsp_seen_flitv <= fab_rxrsp_flitv;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dat_seen_opcode <= fab_rxdat_flit[DAT_OPCODE_LSB +: 4];
+    dat_seen_txnid <= fab_rxdat_flit[DAT_TXNID_LSB +: 8];
+    rsp_seen_opcode <= fab_rxrsp_flit[RSP_OPCODE_LSB +: 5];
+    rsp_seen_txnid <= fab_rxrsp_flit[RSP_TXNID_LSB +: 8];
+  end
+
+  assign dat_seen = dat_seen_flitv && dat_seen_opcode == DAT_COMP_DATA;
+  assign comp_seen = rsp_seen_flitv && rsp_seen_opcode == RSP_COMP;
+  assign rxrsp_take = rxrsp_valid && rxrsp_ready;
+
   // west edge
   mshr_l2_if u_l2_if (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .l2_req_valid      (l2_req_valid),
     .l2_req_ready      (l2_req_ready),
     .l2_req_addr       (l2_req_addr),
@@ -463,6 +519,7 @@ module voghera_mshr #(
   mshr_fabric_if u_fabric_if (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .fab_txreq_flitv   (fab_txreq_flitv),
     .fab_txreq_flit    (fab_txreq_flit),
     .fab_txreq_lcrdv   (fab_txreq_lcrdv),
@@ -485,7 +542,7 @@ module voghera_mshr #(
     .rxsnp_ready       (rxsnp_ready),
     .rxsnp_flit        (rxsnp_flit),
     .rxrsp_valid       (rxrsp_valid),
-    .rxrsp_ready       (1'b1),
+    .rxrsp_ready       (rxrsp_ready),
     .rxrsp_flit        (rxrsp_flit),
     .rxdat_valid       (rxdat_valid),
     .rxdat_ready       (rxdat_ready),
@@ -544,8 +601,9 @@ module voghera_mshr #(
     .MSHR_ENTRIES (MSHR_ENTRIES)
   ) u_alloc (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_alloc),
     .scan_en            (scan_en),
+    .l2_req_valid       (l2_req_valid),
     .l2_req_accept      (l2_req_accept),
     .req_valid          (req_valid),
     .req_ready          (req_ready),
@@ -599,7 +657,8 @@ module voghera_mshr #(
     .txreq_rd_ready     (txreq_rd_ready),
     .txreq_rd_flit      (txreq_rd_flit),
     .request_pass       (request_pass),
-    .inflight_next      (inflight_next)
+    .drain_count        (drain_count),
+    .hold_close         (hold_close)
   );
 
   // miss entry state
@@ -607,7 +666,7 @@ module voghera_mshr #(
     .MSHR_ENTRIES (MSHR_ENTRIES)
   ) u_entry_table (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_entries),
     .scan_en            (scan_en),
     .alloc              (alloc),
     .alloc_valid        (alloc_valid),
@@ -617,6 +676,10 @@ module voghera_mshr #(
     .merge_store        (merge_store),
     .read_sent          (read_sent),
     .close              (close),
+    .dat_seen           (dat_seen),
+    .dat_seen_txnid     (dat_seen_txnid),
+    .comp_seen          (comp_seen),
+    .comp_seen_txnid    (rsp_seen_txnid),
     .store_done         (store_done),
     .returned_set       (returned_set),
     .free               (entry_free),
@@ -663,7 +726,7 @@ module voghera_mshr #(
     .MSHR_ENTRIES (MSHR_ENTRIES)
   ) u_store_path (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_store),
     .scan_en         (scan_en),
     .outcome_push    (outcome_push),
     .outcome_discard (outcome_discard),
@@ -694,7 +757,7 @@ module voghera_mshr #(
   // fill data and byte valids
   mshr_fill_buffer u_fill_buffer (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_fill_buffer),
     .read        (buffer_read),
     .read_entry  (buffer_read_entry),
     .read_beat   (buffer_read_beat),
@@ -720,12 +783,13 @@ module voghera_mshr #(
     .MSHR_ENTRIES (MSHR_ENTRIES)
   ) u_fill_path (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_fill),
     .scan_en            (scan_en),
     .rxdat_valid        (rxdat_valid),
     .rxdat_ready        (rxdat_ready),
     .rxdat_flit         (rxdat_flit),
     .rxrsp_valid        (rxrsp_valid),
+    .rxrsp_ready        (rxrsp_ready),
     .rxrsp_flit         (rxrsp_flit),
     .rsp_dbid_ok        (rsp_dbid_ok),
     .entry_valid        (entry_valid),
@@ -745,7 +809,8 @@ module voghera_mshr #(
     .sub_write_slot     (sub_write_slot),
     .sub_write_fields   (sub_write_fields),
     .request_pass       (request_pass),
-    .inflight_next      (inflight_next),
+    .drain_count        (drain_count),
+    .hold_close         (hold_close),
     .replay_valid       (replay_valid),
     .replay_ready       (replay_ready),
     .replay_addr        (replay_addr),
@@ -797,7 +862,7 @@ module voghera_mshr #(
 
   mshr_victim u_victim (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_victim),
     .scan_en             (scan_en),
     .l2_victim_accept    (l2_victim_accept),
     .vic_valid           (vic_valid),
@@ -828,7 +893,7 @@ module voghera_mshr #(
     .cross_answer_resp   (cross_answer_resp),
     .cross_answer_effect (cross_answer_effect),
     .answer_room         (answer_room),
-    .rxrsp_valid         (rxrsp_valid),
+    .rxrsp_valid         (rxrsp_take),
     .rxrsp_flit          (rxrsp_flit),
     .rsp_dbid_ok         (rsp_dbid_ok),
     .txreq_wb_valid      (txreq_wb_valid),
@@ -850,7 +915,7 @@ module voghera_mshr #(
     .MSHR_ENTRIES (MSHR_ENTRIES)
   ) u_snoop (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_snoop),
     .scan_en             (scan_en),
     .rxsnp_valid         (rxsnp_valid),
     .rxsnp_ready         (rxsnp_ready),
@@ -948,7 +1013,7 @@ module voghera_mshr #(
     .MSHR_ENTRIES (MSHR_ENTRIES)
   ) u_csr (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_csr),
     .csr_req             (csr_req),
     .csr_write           (csr_write),
     .csr_addr            (csr_addr),
@@ -956,7 +1021,6 @@ module voghera_mshr #(
     .csr_strb            (csr_strb),
     .csr_ack             (csr_ack),
     .csr_rdata           (csr_rdata),
-    .csr_err             (csr_err),
     .entry_limit         (entry_limit),
     .entry_state         (csr_entry_state),
     .entry_addr          (csr_entry_addr),

@@ -2,7 +2,7 @@
 package bench_pkg;
 
   // sizes seen at the ports
-  localparam int ENTRIES        = 48;
+  localparam int ENTRIES        = 32;
   localparam int VICTIMS        = 32;
   localparam int SUBS           = 8;
   localparam int FORWARD_IDS    = 15;

@@ -43,6 +43,11 @@ package fabric_model_pkg;
     int         tx_held[4];
     int         tx_max[4];
     int         tx_grant_percent;
+    // The mesh stop grants TX credits from this many cycles after rst_n is released.
+    int         tx_start_delay;
+    int         tx_start_spread;
+    bit         released;
+    longint     tx_start;
     // credits we hold on the block's receivers (SNP, RSP, DAT)
     int         rx_held[3];
     int         rx_full[3];
@@ -76,13 +81,22 @@ package fabric_model_pkg;
     longint     later_time[$];
     int         snoops_sent;
 
+    // offered load: cycles with a flit due, flits sent, cycles with a credit but nothing due
+    longint     snp_due;
+    longint     snp_sent;
+    longint     snp_idle;
+    longint     dat_due;
+    longint     dat_sent;
+
     // stimulus settings
     bit         snoops_on;
+    bit         snoop_stream;
     int         snoop_percent;
     line_t      snoop_base;
     int         snoop_lines;
     int         inval_percent;
     int         defer_percent;
+    int         first_delay_min;
     int         first_delay_max;
     int         beat_gap_max;
     int         comp_percent;
@@ -97,12 +111,16 @@ package fabric_model_pkg;
       rx_full[2] = RX_DAT_CREDITS;
       for (int c = 0; c < 4; c++) tx_max[c] = TX_CREDITS_MAX;
       tx_grant_percent = 100;
+      tx_start_delay = 8;
+      tx_start_spread = 0;
       snoops_on = 0;
+      snoop_stream = 0;
       snoop_percent = 30;
       snoop_base = 42'h100;
       snoop_lines = 64;
       inval_percent = 40;
       defer_percent = 0;
+      first_delay_min = 0;
       first_delay_max = 4;
       beat_gap_max = 2;
       comp_percent = 50;
@@ -115,6 +133,8 @@ package fabric_model_pkg;
     // The mesh stop's port and the home's transactions with the block clear with rst_n.
     function void reset();
       drive = '0;
+      released = 0;
+      tx_start = NEVER;
       for (int c = 0; c < 4; c++) tx_held[c] = 0;
       for (int c = 0; c < 3; c++) rx_held[c] = 0;
       snp_q.delete();
@@ -248,7 +268,7 @@ package fabric_model_pkg;
       reads[r.dbid] = r;
       bump(line_read, a, 1);
       reads_ordered++;
-      first = world.cycle + 1 + world.below(first_delay_max + 1);
+      first = world.cycle + 1 + first_delay_min + world.below(first_delay_max - first_delay_min + 1);
       if (release_at.exists(a)) begin
         first = release_at[a];
         release_at.delete(a);
@@ -403,6 +423,11 @@ package fabric_model_pkg;
       if (rx_held[2] > rx_full[2]) world.fail($sformatf("block granted %0d RX DAT credits", rx_held[2]));
     endfunction
 
+    function bit flit_due(ref Flit q[$]);
+      foreach (q[i]) if (q[i].not_before <= world.cycle + 1) return 1;
+      return 0;
+    endfunction
+
     function bit next_flit(ref Flit q[$], output logic [319:0] bits);
       foreach (q[i]) begin
         if (q[i].not_before <= world.cycle + 1) begin
@@ -432,6 +457,10 @@ package fabric_model_pkg;
       if (in_reset) begin
         reset();
         return;
+      end
+      if (!released) begin
+        released = 1;
+        tx_start = world.cycle + tx_start_delay + world.below(tx_start_spread + 1);
       end
 
       count_credits(s, cur);
@@ -474,21 +503,25 @@ package fabric_model_pkg;
         end
       end
 
-      // snoops on behalf of other requesters
+      // snoops on behalf of other requesters, kept two deep when streaming
       if (snoops_on && snp_q.size() < 2 && world.percent(snoop_percent)) begin
-        for (int tries = 0; tries < 6; tries++) begin
+        for (int tries = 0; tries < (snoop_stream ? 16 : 6) && snp_q.size() < 2; tries++) begin
           line_t a;
           a = snoop_base + 42'(world.below(snoop_lines));
           if (line_free(a)) begin
             send_snoop(a, pick_snoop_op(world.percent(inval_percent)));
-            break;
+            if (!snoop_stream) break;
           end
         end
       end
 
       // next values
       drive = '0;
+      if (flit_due(snp_q)) snp_due++;
+      else if (rx_held[0] > 0) snp_idle++;
+      if (flit_due(dat_q)) dat_due++;
       if (rx_held[0] > 0 && next_flit(snp_q, bits)) begin
+        snp_sent++;
         drive.rxsnp_flitv = 1;
         drive.rxsnp_flit = bits[63:0];
         rx_held[0]--;
@@ -499,14 +532,17 @@ package fabric_model_pkg;
         rx_held[1]--;
       end
       if (rx_held[2] > 0 && next_flit(dat_q, bits)) begin
+        dat_sent++;
         drive.rxdat_flitv = 1;
         drive.rxdat_flit = bits;
         rx_held[2]--;
       end
-      drive.txreq_lcrdv = tx_held[0] < tx_max[0] && world.percent(tx_grant_percent);
-      drive.txrsp_lcrdv[0] = tx_held[1] < tx_max[1] && world.percent(tx_grant_percent);
-      drive.txrsp_lcrdv[1] = tx_held[2] < tx_max[2] && world.percent(tx_grant_percent);
-      drive.txdat_lcrdv = tx_held[3] < tx_max[3] && world.percent(tx_grant_percent);
+      if (world.cycle + 1 >= tx_start) begin
+        drive.txreq_lcrdv = tx_held[0] < tx_max[0] && world.percent(tx_grant_percent);
+        drive.txrsp_lcrdv[0] = tx_held[1] < tx_max[1] && world.percent(tx_grant_percent);
+        drive.txrsp_lcrdv[1] = tx_held[2] < tx_max[2] && world.percent(tx_grant_percent);
+        drive.txdat_lcrdv = tx_held[3] < tx_max[3] && world.percent(tx_grant_percent);
+      end
     endfunction
   endclass
 

@@ -75,6 +75,7 @@ package l2_model_pkg;
     line_t       recent[$];
     FillPart     parts[line_t];
     Want         superseding[line_t];
+    logic [1:0]  first_op[line_t];
 
     // snoop answers and the victim channel
     Answer       answers[$];
@@ -85,16 +86,21 @@ package l2_model_pkg;
     longint      vic_second_at;
     int          credits;
     int          fwd_seen;
+    longint      vic_idle;
+    longint      made;
+    longint      made_new_line;
 
     // stimulus settings
     bit          generate_on;
+    bit          stream;
+    bit          victim_stream;
+    line_t       next_old;
     int          gen_percent;
     int          store_percent;
     int          merge_percent;
     int          reserved_percent;
     line_t       work_base;
     int          work_lines;
-    bit          fresh_lines;
     line_t       next_fresh;
     int          capacity;
     int          evict_percent;
@@ -116,13 +122,15 @@ package l2_model_pkg;
     function new(World world);
       this.world = world;
       generate_on = 0;
+      stream = 0;
+      victim_stream = 0;
+      next_old = 42'h30_0000;
       gen_percent = 50;
       store_percent = 50;
       merge_percent = 30;
       reserved_percent = 2;
       work_base = 42'h100;
       work_lines = 64;
-      fresh_lines = 0;
       capacity = 24;
       evict_percent = 2;
       fill_ready_percent = 100;
@@ -153,6 +161,7 @@ package l2_model_pkg;
       recent.delete();
       parts.delete();
       superseding.delete();
+      first_op.delete();
       answers.delete();
       snprsp_item = null;
       vic_q.delete();
@@ -247,6 +256,7 @@ package l2_model_pkg;
       end
       if (x.not_before < world.cycle + 1) x.not_before = world.cycle + 1;
       if (!pending.exists(x.addr)) pending[x.addr] = 0;
+      if (pending[x.addr] == 0) first_op[x.addr] = x.op;
       pending[x.addr]++;
       req_q.push_back(x);
       recent.push_back(x.addr);
@@ -313,15 +323,64 @@ package l2_model_pkg;
 
     function line_t pick_line(bit store);
       if (recent.size() > 0 && world.percent(merge_percent)) return recent[world.below(recent.size())];
-      if (fresh_lines) begin
-        next_fresh++;
-        world.note($sformatf("fresh line %h", next_fresh));
-        return next_fresh;
-      end
       return work_base + 42'(world.below(work_lines));
     endfunction
 
+    // A line with a request in flight that a further request can join: loads join any entry,
+    // stores only one that was opened by a store.
+    function bit merge_target(output line_t a, output bit store);
+      line_t joinable[$];
+      foreach (recent[i]) begin
+        if (pending.exists(recent[i]) && pending[recent[i]] > 0 && pending[recent[i]] < SUBS &&
+            state_of(recent[i]) == L2_I)
+          joinable.push_back(recent[i]);
+      end
+      if (joinable.size() == 0) return 0;
+      a = joinable[world.below(joinable.size())];
+      store = first_op.exists(a) && first_op[a] == OP_STORE && world.percent(store_percent);
+      return 1;
+    endfunction
+
+    // one request ready every cycle: half join a line in flight, the rest miss on new lines
+    function void stream_access();
+      for (int tries = 0; tries < 8 && req_q.size() < 3; tries++) begin
+        Want x;
+        line_t a;
+        bit store, new_line;
+        new_line = !(world.percent(merge_percent) && merge_target(a, store));
+        if (new_line) begin
+          store = world.percent(store_percent);
+          next_fresh++;
+          a = next_fresh;
+        end
+        x = new_want(a, store);
+        if (lookup(x)) begin
+          made++;
+          if (new_line) made_new_line++;
+        end
+      end
+    endfunction
+
+    // A line that the L2 has held dirty since before the run: its data is new to the home.
+    function void old_victim();
+      VicItem v;
+      line_data_t d;
+      for (int w = 0; w < 16; w++) d[32*w +: 32] = world.random();
+      next_old++;
+      world.latest[next_old] = d;
+      v = new();
+      v.addr = next_old;
+      v.snoop = 0;
+      v.data = d;
+      vic_q.push_back(v);
+      evicting[next_old] = 1;
+    endfunction
+
     function void generate_access();
+      if (generate_on && stream) begin
+        stream_access();
+        return;
+      end
       if (!generate_on || req_q.size() >= 2 || !world.percent(gen_percent)) return;
       for (int tries = 0; tries < 4; tries++) begin
         Want x;
@@ -589,7 +648,8 @@ package l2_model_pkg;
         end
       end
       generate_access();
-      random_evict();
+      if (generate_on) random_evict();
+      if (victim_stream && vic_q.size() < 2) old_victim();
       for (int i = 0; i < evict_line.size(); i++) begin
         if (evict_time[i] <= world.cycle + 1) begin
           evict(evict_line[i]);
@@ -635,6 +695,7 @@ package l2_model_pkg;
         end
         if (vic_line == null && vic_q.size() > 0 && credits > 0) vic_line = vic_q.pop_front();
       end
+      if (vic_line == null && credits > 0) vic_idle++;
       if (vic_line != null && (vic_taken == 0 || vic_second_at <= world.cycle + 1 || vic_hold)) begin
         drive.vic_valid = 1;
         drive.vic_addr = vic_line.addr;

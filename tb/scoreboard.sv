@@ -61,6 +61,7 @@ package scoreboard_pkg;
     longint       f_t;
     longint       t_returned;
     longint       t_ack;
+    int           held_key;
     bit           deferred;
     longint       t_clear;
     bit           late;
@@ -74,6 +75,7 @@ package scoreboard_pkg;
       txnid = -1;
       halves = 0;
       transfers = 0;
+      held_key = -1;
       t_clear = NEVER;
     endfunction
 
@@ -201,9 +203,26 @@ package scoreboard_pkg;
     longint      merges;
     longint      deferrals;
     longint      victim_answers;
+    longint      reads_sent;
     longint      comp_fills;
     longint      window_start;
-    longint      base[6];
+    longint      window_end;
+    longint      window_snoops;
+    longint      window_fills;
+    longint      window_victims;
+    longint      window_answers;
+    longint      window_reads;
+
+    // workload window: what the models offered and what the block took
+    longint      req_offered;
+    longint      req_accepted;
+    longint      req_idle;
+    longint      req_served;
+    longint      req_replayed;
+    longint      vic_offered;
+    longint      vic_accepted;
+    longint      answer_offered;
+    longint      answer_accepted;
 
     // latencies of the uncontended run
     int          worst_fill;
@@ -221,6 +240,8 @@ package scoreboard_pkg;
       worst_fill = 0;
       worst_snoop = 0;
       worst_read = 0;
+      window_start = NEVER;
+      window_end = NEVER;
       clear();
     endfunction
 
@@ -306,6 +327,19 @@ package scoreboard_pkg;
       now = r.t;
       r.victim_maybe = 0;
 
+      // A request taken by the last return transfer of its line, or waiting for l2_req_ready
+      // then, is searched before the entry is released, so it can only be replayed.
+      e = held_entry(r);
+      if (e == null) e = line_entry(r.addr, now);
+      if (e != null) begin
+        if (e.t_returned != NEVER && (now <= e.t_returned || e.held_key == {r.thread, r.id})) begin
+          if (e.held_key == {r.thread, r.id}) e.held_key = -1;
+          r.kind = CLOSED;
+          r.entry = e;
+          return;
+        end
+      end
+
       if (vic_line.exists(r.addr)) begin
         // Once CompDBIDResp is in, the victim may be freed as its data leaves.
         v = vic_line[r.addr];
@@ -362,7 +396,7 @@ package scoreboard_pkg;
       if (!e.sure && !e.read_seen) begin
         r.kind = FUZZY;
         e.candidates.push_back(r);
-      end else if (e.t_first != NEVER && now >= e.t_first + 1) begin
+      end else if (e.transfers > 0 && now > e.f_t) begin
         r.kind = CLOSED;
       end else begin
         r.kind = JOIN;
@@ -383,6 +417,19 @@ package scoreboard_pkg;
         if (live[i].addr == a && !live[i].gone(now)) e = live[i];
       end
       return e;
+    endfunction
+
+    function Entry held_entry(Request r);
+      foreach (live[i]) begin
+        if (live[i].held_key == {r.thread, r.id} && live[i].addr == r.addr) return live[i];
+      end
+      return null;
+    endfunction
+
+    function void held_at_return(line_t a, int key);
+      foreach (live[i]) begin
+        if (live[i].addr == a && live[i].t_returned == world.cycle) live[i].held_key = key;
+      end
     endfunction
 
     function bit none_or_returned(Entry e);
@@ -413,7 +460,7 @@ package scoreboard_pkg;
       e = r.entry;
       if (!e.sure) return EITHER;
       if (store_op(r.op) && entry_opcode(e) == READ_SHARED) return MUST_REPLAY;
-      if (e.t_first != NEVER && r.t >= e.t_first + 1) return MUST_REPLAY;
+      if (e.transfers > 0 && r.t > e.f_t) return MUST_REPLAY;
       sure_before = 1;
       maybe_before = 0;
       foreach (e.joiners[i]) begin
@@ -424,7 +471,7 @@ package scoreboard_pkg;
         else if (v == EITHER) maybe_before++;
       end
       if (sure_before >= SUBS) return MUST_REPLAY;
-      if (e.t_first != NEVER && r.t >= e.t_first - 1) return EITHER;
+      if (e.t_first != NEVER && r.t >= e.t_first) return EITHER;
       if (sure_before + maybe_before < SUBS) return MUST_MERGE;
       return EITHER;
     endfunction
@@ -445,7 +492,8 @@ package scoreboard_pkg;
         ALLOC: if (!r.victim_maybe) world.fail($sformatf("%s was replayed, expected a new entry", key_text(r)));
         JOIN: begin
           if (join_verdict(r) == MUST_MERGE && !r.victim_maybe)
-            world.fail($sformatf("%s was replayed, expected a merge into the open entry", key_text(r)));
+            world.fail($sformatf("%s was replayed, expected a merge into the open entry (read at %0d, first data at %0d)",
+                             key_text(r), e.t_read, e.t_first));
         end
         default: ;
       endcase
@@ -496,6 +544,7 @@ package scoreboard_pkg;
       r = sub_request(s.fill_sub[31:0], s.fill_addr, where);
       if (r == null) return;
       reqs.delete({r.thread, r.id});
+      if (in_window(r.t)) req_replayed++;
       replay_answered(r);
     endfunction
 
@@ -611,7 +660,10 @@ package scoreboard_pkg;
         end
       end
 
-      foreach (subs[k]) reqs.delete({subs[k].thread, subs[k].id});
+      foreach (subs[k]) begin
+        reqs.delete({subs[k].thread, subs[k].id});
+        if (in_window(subs[k].t)) req_served++;
+      end
       merges += subs.size() - 1;
       fill_lines++;
       if (e.comp) comp_fills++;
@@ -795,6 +847,7 @@ package scoreboard_pkg;
           if (e.read_seen || e.dead) e = null;
         end
         if (e == null) e = late_entry(a);
+        if (e == null) e = second_read(a, opcode);
         if (e == null) begin
           world.fail($sformatf("read %h of line %h, where no request was to allocate an entry", opcode, a));
           return;
@@ -802,7 +855,12 @@ package scoreboard_pkg;
         suits = 0;
         if (e.sure) suits = read_opcode(e.alloc.op) == opcode;
         else foreach (e.candidates[i]) if (read_opcode(e.candidates[i].op) == opcode) suits = 1;
-        if (!suits) world.fail($sformatf("read opcode %h for line %h does not suit the allocating request", opcode, a));
+        if (!suits) begin
+          Entry again;
+          again = second_read(a, opcode);
+          if (again != null) e = again;
+          else world.fail($sformatf("read opcode %h for line %h does not suit the allocating request", opcode, a));
+        end
         if (!e.sure) begin
           bit freed;
           freed = 0;
@@ -810,7 +868,7 @@ package scoreboard_pkg;
             Entry p;
             p = e.candidates[i].prior;
             if (p == null) freed = 1;
-            else if (p.t_ack != NEVER && p.t_ack <= e.candidates[i].t + 3) freed = 1;
+            else if (p.t_ack != NEVER && p.t_ack < world.cycle) freed = 1;
           end
           if (!freed) world.fail($sformatf("second read of line %h while the earlier entry had not sent its CompAck", a));
           if (!may_allocate(e)) world.fail($sformatf("read of line %h while its victim is in the buffer or every entry is in use", a));
@@ -821,12 +879,52 @@ package scoreboard_pkg;
           world.fail($sformatf("read of line %h uses entry %0d, which line %h still holds", a, txnid,
                            by_txnid[txnid].addr));
         e.read_seen = 1;
+        reads_sent++;
         e.opcode = opcode;
         e.txnid = txnid;
         e.t_read = world.cycle;
         by_txnid[txnid] = e;
         if (e.sure && world.latency_run) latency("request to read", world.cycle - e.alloc.t - 1, 4);
       end
+    endfunction
+
+    // A read that only a request bound to be replayed by a returned entry could have sent.
+    // The new entry is still followed, so that the error is reported once.
+    function Entry second_read(line_t a, logic [6:0] opcode);
+      Entry e;
+      string names;
+      e = null;
+      names = "";
+      foreach (reqs[k]) begin
+        Request r;
+        r = reqs[k];
+        if (r.addr == a && r.kind == CLOSED && r.entry != null && read_opcode(r.op) == opcode) begin
+          if (r.entry.t_returned != NEVER) begin
+            if (e == null) begin
+              e = new(a);
+              e.sure = 0;
+            end
+            names = {names, names == "" ? "" : " or ", $sformatf("%s, bound by the return at %0d", key_text(r),
+                                                                 r.entry.t_returned)};
+            e.candidates.push_back(r);
+            r.entry = e;
+          end
+        end
+      end
+      if (e == null) return null;
+      world.fail($sformatf("second read %h of line %h for %s, expected a replay", opcode, a, names));
+      foreach (live[i]) begin
+        if (live[i].addr == a && !live[i].sure && !live[i].read_seen && !live[i].dead) begin
+          foreach (live[i].candidates[j]) begin
+            e.candidates.push_back(live[i].candidates[j]);
+            live[i].candidates[j].entry = e;
+          end
+          live[i].dead = 1;
+        end
+      end
+      live.push_back(e);
+      current[a] = e;
+      return e;
     endfunction
 
     // A request that the block holds is searched again while it waits, so one that met a
@@ -1179,7 +1277,9 @@ package scoreboard_pkg;
           t_fall = world.cycle;
           clear();
         end
-        if (ever_reset && world.cycle > t_fall + 3) quiet_outputs(s, fs, "while rst_n is low");
+        // rst_n is asserted through the synchronizer without waiting for clk, so every output
+        // register is cleared by the first edge after rst_n falls.
+        if (ever_reset && world.cycle > t_fall) quiet_outputs(s, fs, "while rst_n is low");
         ever_reset = 1;
         last_ok = 0;
         return;
@@ -1192,7 +1292,7 @@ package scoreboard_pkg;
       end
       if (world.cycle <= t_rise + 4) quiet_outputs(s, fs, "in the four cycles after rst_n rises");
       if (fs.rxsnp_lcrdv || fs.rxrsp_lcrdv || fs.rxdat_lcrdv) credit_seen = 1;
-      if (!credit_seen && world.cycle == t_rise + 10) world.fail("no receive credit granted within eight cycles of reset");
+      if (!credit_seen && world.cycle == t_rise + 8) world.fail("no receive credit granted within eight cycles of reset");
       known_outputs(s, fs);
 
       // valid/ready rules, both directions
@@ -1218,6 +1318,16 @@ package scoreboard_pkg;
 
       if (world.verbose) trace(d, s, fd, fs);
 
+      if (in_window(world.cycle)) begin
+        if (d.req_valid) req_offered++;
+        if (d.req_valid && s.req_ready) req_accepted++;
+        if (s.req_ready && !d.req_valid) req_idle++;
+        if (d.vic_valid) vic_offered++;
+        if (d.vic_valid && s.vic_ready) vic_accepted++;
+        if (d.snprsp_valid) answer_offered++;
+        if (d.snprsp_valid && s.snprsp_ready) answer_accepted++;
+      end
+
       // fabric flits into the block
       if (fd.rxdat_flitv) rx_dat(fd.rxdat_flit);
       if (fd.rxrsp_flitv) rx_rsp(fd.rxrsp_flit);
@@ -1232,6 +1342,9 @@ package scoreboard_pkg;
         end
       end
       if (s.fill_valid && d.fill_ready) fill_taken(s);
+      if (s.fill_valid && d.fill_ready && s.fill_last && !s.fill_replay && d.req_valid && !s.req_ready &&
+          d.req_addr == s.fill_addr)
+        held_at_return(s.fill_addr, {d.req_thread, d.req_id});
       if (d.req_valid && s.req_ready) begin
         Request r;
         int key;
@@ -1285,7 +1398,8 @@ package scoreboard_pkg;
         if (reqs[k].t < oldest && may_be_held(reqs[k])) oldest = reqs[k].t;
       end
       foreach (live[i]) begin
-        if (live[i].t_returned != NEVER && live[i].t_clear == NEVER && oldest > live[i].t_returned)
+        if (live[i].t_returned != NEVER && live[i].t_clear == NEVER && live[i].held_key < 0 &&
+            oldest > live[i].t_returned)
           live[i].t_clear = world.cycle;
       end
       if (world.cycle % 64 == 0) prune();
@@ -1324,16 +1438,33 @@ package scoreboard_pkg;
     // ------------------------------------------------------------------
     // summaries
 
+    // The window opens and closes between edges, so it counts the edges after this one.
     function void window_open();
-      window_start = world.cycle;
-      base[0] = requests;
-      base[1] = snoop_flits;
-      base[2] = fill_lines;
-      base[3] = victim_lines + answer_lines;
+      window_start = world.cycle + 1;
+      window_end = NEVER;
+      window_snoops = snoop_flits;
+      window_fills = fill_lines;
+      window_victims = victim_lines;
+      window_answers = answer_lines;
+      window_reads = reads_sent;
     endfunction
 
-    function real per_kcycle(int which, longint count);
-      return 1000.0 * real'(count - base[which]) / real'(world.cycle - window_start);
+    // counts at the end of the window, less those at its start
+    function void window_close();
+      window_end = world.cycle + 1;
+      window_snoops = snoop_flits - window_snoops;
+      window_fills = fill_lines - window_fills;
+      window_victims = victim_lines - window_victims;
+      window_answers = answer_lines - window_answers;
+      window_reads = reads_sent - window_reads;
+    endfunction
+
+    function bit in_window(longint t);
+      return t >= window_start && t < window_end;
+    endfunction
+
+    function real per_kcycle(longint count);
+      return 1000.0 * real'(count) / real'(window_end - window_start);
     endfunction
 
     function int entries_in_use();

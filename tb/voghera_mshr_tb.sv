@@ -371,6 +371,7 @@ module voghera_mshr_tb;
     fabric.comp_percent = 50;
     fabric.unique_percent = 40;
     fabric.wb_delay_max = world.below(12);
+    fabric.tx_start_spread = world.below(8);
     if (flavour != 0) begin
       for (int c = 0; c < 4; c++) fabric.tx_max[c] = 1 + world.below(TX_CREDITS_MAX);
       fabric.tx_grant_percent = 40 + world.below(60);
@@ -399,22 +400,27 @@ module voghera_mshr_tb;
   // run: sustained workload
 
   task automatic test_workload();
+    longint snp_due, snp_sent, snp_idle, dat_due, dat_sent, vic_idle, made, made_new_line, window, open_requests;
+    real served;
     quiet_stimulus();
     l2.generate_on = 1;
-    l2.gen_percent = 100;
+    l2.stream = 1;
+    l2.victim_stream = 1;
     l2.store_percent = 75;
-    l2.merge_percent = 45;
+    l2.merge_percent = 48;
     l2.reserved_percent = 1;
-    l2.fresh_lines = 1;
     l2.next_fresh = 42'h4_0000;
     l2.capacity = 24;
     l2.answer_delay_max = 1;
     l2.st_delay_max = 0;
     l2.retry_delay_max = 6;
     fabric.snoops_on = 1;
+    fabric.snoop_stream = 1;
     fabric.snoop_percent = 100;
     fabric.snoop_lines = 256;
     fabric.inval_percent = 30;
+    fabric.first_delay_min = 6;
+    fabric.first_delay_max = 14;
     fabric.comp_percent = 50;
     fabric.unique_percent = 30;
     fork
@@ -423,15 +429,66 @@ module voghera_mshr_tb;
         cycles(1);
       end
     join_none
+
+    // steady window after the entries and credits have filled up
     cycles(1500);
     board.window_open();
+    snp_due = fabric.snp_due;
+    snp_sent = fabric.snp_sent;
+    snp_idle = fabric.snp_idle;
+    dat_due = fabric.dat_due;
+    dat_sent = fabric.dat_sent;
+    vic_idle = l2.vic_idle;
+    made = l2.made;
+    made_new_line = l2.made_new_line;
     cycles(7000);
-    $display("FIGURE req_per_kcycle %.1f", board.per_kcycle(0, board.requests));
-    $display("FIGURE snoop_per_kcycle %.1f", board.per_kcycle(1, board.snoop_flits));
-    $display("FIGURE fill_lines_per_kcycle %.1f", board.per_kcycle(2, board.fill_lines));
-    $display("FIGURE victim_lines_per_kcycle %.1f", board.per_kcycle(3, board.victim_lines + board.answer_lines));
-    $display("workload: %0d requests, %0d merges, %0d replays, %0d fills, %0d victims, %0d snoop data answers, %0d snoops",
-             board.requests, board.merges, board.replays, board.fill_lines, board.victim_lines, board.answer_lines, board.snoop_flits);
+    board.window_close();
+    snp_due = fabric.snp_due - snp_due;
+    snp_sent = fabric.snp_sent - snp_sent;
+    snp_idle = fabric.snp_idle - snp_idle;
+    dat_due = fabric.dat_due - dat_due;
+    dat_sent = fabric.dat_sent - dat_sent;
+    vic_idle = l2.vic_idle - vic_idle;
+    made = l2.made - made;
+    made_new_line = l2.made_new_line - made_new_line;
+    window = board.window_end - board.window_start;
+
+    // Traffic goes on until the window's requests have been answered, because only a request
+    // that allocated or merged counts as served.
+    cycles(400);
+    open_requests = board.req_accepted - board.req_served - board.req_replayed;
+    served = board.per_kcycle(board.req_served);
+
+    $display("workload window: cycles %0d to %0d, rates per 1000 cycles", board.window_start, board.window_end);
+    $display("requests offered %.1f accepted %.1f, allocated or merged %.1f, replayed %.1f, still open %0d",
+             board.per_kcycle(board.req_offered), board.per_kcycle(board.req_accepted), served,
+             board.per_kcycle(board.req_replayed), open_requests);
+    $display("new requests made %.1f, to new lines %.1f, reads sent %.1f", board.per_kcycle(made),
+             board.per_kcycle(made_new_line), board.per_kcycle(board.window_reads));
+    $display("snoops offered %.1f accepted %.1f, L2 dataless answers offered %.1f accepted %.1f",
+             board.per_kcycle(snp_due), board.per_kcycle(snp_sent), board.per_kcycle(board.answer_offered),
+             board.per_kcycle(board.answer_accepted));
+    $display("fill data flits offered %.1f accepted %.1f, lines returned %.1f", board.per_kcycle(dat_due),
+             board.per_kcycle(dat_sent), board.per_kcycle(board.window_fills));
+    $display("victim channel transfers offered %.1f accepted %.1f, lines %.1f (victims %.1f, snoop data answers %.1f)",
+             board.per_kcycle(board.vic_offered), board.per_kcycle(board.vic_accepted),
+             board.per_kcycle(board.window_victims + board.window_answers), board.per_kcycle(board.window_victims),
+             board.per_kcycle(board.window_answers));
+
+    // The load must be on offer whenever the block can take it, or the figures say nothing.
+    if (board.req_idle > window / 100)
+      world.fail($sformatf("bench offered no request in %0d cycles with l2_req_ready high", board.req_idle));
+    if (snp_idle > window / 100)
+      world.fail($sformatf("bench had no snoop to send in %0d cycles with an RX SNP credit", snp_idle));
+    if (vic_idle > window / 100)
+      world.fail($sformatf("bench had no victim to offer in %0d cycles with a victim credit", vic_idle));
+    if (2 * made_new_line < made)
+      world.fail($sformatf("bench made %0d of %0d new requests to new lines, fewer than half", made_new_line, made));
+
+    $display("FIGURE req_per_kcycle %.1f", served);
+    $display("FIGURE snoop_per_kcycle %.1f", board.per_kcycle(board.window_snoops));
+    $display("FIGURE fill_lines_per_kcycle %.1f", board.per_kcycle(board.window_fills));
+    $display("FIGURE victim_lines_per_kcycle %.1f", board.per_kcycle(board.window_victims + board.window_answers));
   endtask
 
   // ------------------------------------------------------------------
@@ -842,8 +899,8 @@ module voghera_mshr_tb;
     expect_reg(REG_LIMIT, ENTRIES, "LIMIT written without byte lanes");
     write_reg(REG_LIMIT, 32'h0505_0505, 4'b1110);
     expect_reg(REG_LIMIT, ENTRIES, "LIMIT written without byte lane 0");
-    write_reg(REG_LIMIT, 32'hFFFF_FF21, 4'b0001);
-    expect_reg(REG_LIMIT, 33, "LIMIT written in byte lane 0");
+    write_reg(REG_LIMIT, 32'hFFFF_FF00 | (ENTRIES - 3), 4'b0001);
+    expect_reg(REG_LIMIT, ENTRIES - 3, "LIMIT written in byte lane 0");
     write_reg(REG_LIMIT, 32'h7F);
     expect_reg(REG_LIMIT, ENTRIES, "LIMIT 127");
     write_reg(REG_LIMIT, 0);
@@ -1020,10 +1077,11 @@ module voghera_mshr_tb;
     bit err, aborted;
     line_t a;
     random_stimulus(1);
+    fabric.tx_start_spread = 0;
     for (int round = 0; round < 6; round++) begin
       int kind;
       kind = round % 3;
-      write_reg(REG_LIMIT, 40 + round);
+      write_reg(REG_LIMIT, ENTRIES - 8 + round);
       cycles(300 + world.below(200));
 
       // resets at the minimum length, then a transfer in the first cycle after each
@@ -1057,7 +1115,7 @@ module voghera_mshr_tb;
       apb_access(0, REG_ID, 0, 0, got, err, aborted);
       if (err || got != ID_VALUE) world.fail("ID read during core recovery failed");
       cycles(60);
-      expect_reg(REG_LIMIT, kind == 1 ? 40 + round : ENTRIES, "LIMIT after reset");
+      expect_reg(REG_LIMIT, kind == 1 ? ENTRIES - 8 + round : ENTRIES, "LIMIT after reset");
       if (kind != 1) world.limit = ENTRIES;
       if (kind != 1) begin
         expect_reg(REG_ERR_DAT, 0, "ERR_DAT after core reset");
@@ -1099,7 +1157,7 @@ module voghera_mshr_tb;
     world.limit_unsure = 1;
 
     start = $realtime;
-    write_reg(REG_LIMIT, 47);
+    write_reg(REG_LIMIT, ENTRIES - 1);
     took = $realtime - start;
     world.limit_unsure = 1;
 
@@ -1109,7 +1167,7 @@ module voghera_mshr_tb;
         bit write;
         realtime began;
         write = world.percent(50);
-        value = 40 + world.below(9);
+        value = ENTRIES - 8 + world.below(9);
         cycles(8 + world.below(16));
         fork
           begin
@@ -1145,10 +1203,10 @@ module voghera_mshr_tb;
         #(6 * 10.0);
         read_reg(REG_LIMIT, got);
         if (kind != 1 && got != ENTRIES) world.fail($sformatf("LIMIT %0d after a core reset", got));
-        if (kind == 1 && !(got == 47 || (write && got == value)))
-          world.fail($sformatf("LIMIT %0d after an APB reset, expected 47 or %0d", got, value));
-        if (got != 47) begin
-          write_reg(REG_LIMIT, 47);
+        if (kind == 1 && !(got == ENTRIES - 1 || (write && got == value)))
+          world.fail($sformatf("LIMIT %0d after an APB reset, expected %0d or %0d", got, ENTRIES - 1, value));
+        if (got != ENTRIES - 1) begin
+          write_reg(REG_LIMIT, ENTRIES - 1);
           world.limit_unsure = 1;
         end
       end
@@ -1253,8 +1311,10 @@ module voghera_mshr_tb;
 
     // drain and close
     l2.generate_on = 0;
-    l2.fresh_lines = 0;
+    l2.stream = 0;
+    l2.victim_stream = 0;
     fabric.snoops_on = 0;
+    fabric.snoop_stream = 0;
     fabric.defer_percent = 0;
     fabric.wb_hold = 0;
     fabric.hold_all = 0;

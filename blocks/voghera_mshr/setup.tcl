@@ -15,7 +15,7 @@ set block(output_load_ff) 4
 # utilisation and 1.6:1. The plan's 7,000 um2 of logic gave 190 x 119 um, but
 # the first placement of the RTL measured 14,000 um2 after repair, and 700 um2
 # of hold buffers in front of the macro inputs come on top.
-set block(cell_area_um2) 14700
+set block(cell_area_um2) 10600
 set block(macro_area_um2) [expr {17 * 8.36 * 28.0}]
 set block(utilisation) 0.52
 set block(aspect) 1.6
