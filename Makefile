@@ -7,12 +7,15 @@ DESIGN_JSON ?= design.json
 .DEFAULT_GOAL := place
 include flow/flow.mk
 
-.PHONY: model test lint signoff check-floorplan-bad
+.PHONY: model test check-floorplan-bad
 
-# Work of other areas, each run by its own script
-model test lint signoff:
-	@test -f scripts/$@.sh || { echo "scripts/$@.sh is not written yet"; exit 1; }
-	bash scripts/$@.sh
+# Murphi models, outside CI (apt package rumur)
+model:
+	$(MAKE) -C model
+
+# The README's test command
+test:
+	bash scripts/test.sh
 
 # The floorplan check must reject a known bad placement, for each expected reason
 BAD_CASE := tests/cases/check_floorplan

@@ -325,7 +325,10 @@ Victim and snoop data channel (L2 to block)
 
 A line on this channel is two transfers, half 0 and then half 1, with no
 other transfer between them. The L2 may leave idle cycles between the two.
-Victims are whole dirty lines.
+Victims are whole dirty lines. The L2 sends no request for a line while a
+victim of that line is offered on this channel and not yet taken, since
+``l2_vic_ready`` may be low and the request would otherwise overtake the
+victim and fetch the stale memory copy.
 
 The L2 holds 32 victim credits after reset. It offers a victim only while it
 holds a credit, and spends one on the victim's first transfer. The block

@@ -7,7 +7,7 @@ const
   HOME_SLOTS: 4;
   VICTIM_CREDITS: 1;
 
-  -- proposed fixes, each cleared by one counterexample run
+  -- proposed fixes, each switched off by one counterexample run
   FIX_REQUEST_BEHIND_VICTIM: true;
   FIX_REQUEST_BEHIND_SNOOP: true;
   FIX_RETURN_COUNTS_OFFERED: true;

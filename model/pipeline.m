@@ -1,17 +1,21 @@
 -- Voghera-MSHR search pipeline model, one rule per clock cycle
 
 const
-  LINES: 2;
+  LINES: 1;
   ENTRIES: 2;
   VICTIMS: 1;
   TABLE_SLOTS: 2;
-  THREADS: 2;
+  THREADS: 3;
   BEATS: 2;
 
-  -- proposed fixes, each cleared by one counterexample run
-  FIX_REQUEST_BEHIND_VICTIM: true;
+  -- budget of a bounded run, 0 for none
+  ACCESSES: 0;
+  SNOOPS: 0;
+
+  -- proposed fixes, each switched off by one counterexample run
+  FIX_REQUEST_BEHIND_VICTIM: false;
   FIX_REQUEST_BEHIND_SNOOP: true;
-  FIX_RETURN_COUNTS_OFFERED: true;
+  FIX_RETURN_COUNTS_OFFERED: false;
 
 type
   Line: scalarset(LINES);
@@ -249,6 +253,8 @@ var
   delivery: array [Entry] of Delivery;
   fabric_fill: FillBeat;
   fabric_snoop: Snoop;
+  accesses_left: 0..ACCESSES;
+  snoops_left: 0..SNOOPS;
 
 -- a write leaves every other copy of the line stale
 procedure write_line(x: Line);
@@ -359,7 +365,7 @@ begin
   return s;
 end;
 
--- search from the snoop side; v1_index is the entry that V1 allocates in this cycle
+-- snoop-side search, with v1_index the entry that V1 allocates this cycle
 procedure snoop_search(var s: SnoopStage; v1_index: VictimIndex);
 var x: Line;
 begin
@@ -653,7 +659,7 @@ begin
     endfor;
   endif;
 
-  -- store data write (T1); the order entry was written by R2 in an earlier cycle
+  -- T1 store write, paired with an outcome that R2 pushed in an earlier cycle
   if t1 & store_order_count > 0 then
     order := store_order[0];
     for i: 0..THREADS do
@@ -914,7 +920,7 @@ begin
     endif;
   endif;
 
-  -- S1 search; a deferred snoop whose fill return is done goes first
+  -- S1 search, with a returned deferred snoop ahead of S0
   if s2_free then
     clear_snoop_stage(s2);
     if old_s1.valid then
@@ -976,6 +982,7 @@ begin
     if victim[i].state != VICTIM_FREE then
       if victim[i].answer then
         if old_written[i][victim[i].answer_beat] then
+          assert victim[i].written[victim[i].answer_beat] "snoop read a victim beat before it was written";
           victim[i].answer_beat := victim[i].answer_beat + 1;
           if victim[i].answer_beat = BEATS then
             assert victim[i].fresh "snoop answered with stale victim data";
@@ -1072,7 +1079,7 @@ begin
   endfor;
 end;
 
--- each cycle the L2 chooses l2_fill_ready, and may send owed store data, and the fabric may send one fill beat
+-- one cycle, with l2_fill_ready, owed store data and one fill beat chosen for it
 ruleset ready: boolean; store: boolean do
   rule "clock"
     store -> (l2_st_owed > 0 & !l2_st)
@@ -1156,9 +1163,10 @@ end;
 ruleset t: Thread; x: Line; w: Want; h: Beat do
   rule "l2 thread accesses line"
     w != WANT_NONE & l2_thread[t].want = WANT_NONE & (w = WANT_LOAD -> h = 0)
-    & l2_may_look_up(t, w, x)
+    & l2_may_look_up(t, w, x) & (ACCESSES > 0 -> accesses_left > 0)
   ==>
   begin
+    if ACCESSES > 0 then accesses_left := accesses_left - 1; endif;
     l2_thread[t].want := w;
     l2_thread[t].line := x;
     l2_thread[t].half := h;
@@ -1305,12 +1313,23 @@ ruleset x: Line do
     home[x].state := HOME_WAIT_DATA;
   end;
 
+  rule "other requester releases line"
+    home[x].state = HOME_IDLE & other[x].state != I
+  ==>
+  begin
+    if other[x].state = M then home[x].memory_fresh := other[x].fresh; endif;
+    undefine other[x];
+    other[x].state := I;
+  end;
+
   ruleset op: OtherOp do
     rule "other requester reads"
       home[x].state = HOME_IDLE & other[x].state = I
       & (home[x].directory != DIR_NONE -> !fabric_snoop.valid)
+      & (SNOOPS > 0 -> snoops_left > 0)
     ==>
     begin
+      if SNOOPS > 0 then snoops_left := snoops_left - 1; endif;
       if home[x].directory = DIR_NONE then
         home_grant_other(x, op);
       else
@@ -1396,6 +1415,8 @@ begin
   endfor;
   clear_fill_beat(fabric_fill);
   clear_snoop(fabric_snoop);
+  accesses_left := ACCESSES;
+  snoops_left := SNOOPS;
 end;
 
 -- properties
