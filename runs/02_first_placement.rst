@@ -30,7 +30,7 @@ Fix. Each core unit now takes its reset from a register of its own
 synthesis. The edge units keep the direct reset, so the ports still go idle
 as soon as a reset is asserted, and the core follows one cycle later.
 
-Run B, 32 entries, 209 x 131 um core
+Run B, 32 entries, 212 x 132 um core
 ------------------------------------
 
 With the edge units gated, the entry count set to 32 (see the first
@@ -66,7 +66,7 @@ hold buffers).
      - 2.0%
    * - B
      - 32
-     - 209.2 x 130.9
+     - 211.7 x 132.3
      - 62,136
      - 0.529
      - +20.0

@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
-CHECKS="${SIGNOFF_CHECKS:-lock,design,bench}"
+CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,mutants}"
 status=0
 
 run() {

@@ -1,0 +1,76 @@
+Runs
+====
+
+Every run below was made by ``make place THREADS=4`` from the commit named,
+on the ASAP7 SS corner with 5% OCV, 40 ps setup uncertainty and ideal clocks
+(no clock tree yet). Hold is not repaired before the clock tree. No run has
+been routed, so overflow and DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - core (um)
+     - cell area (um2)
+     - utilization
+     - record
+   * - A
+     - 48 entries, first complete RTL
+     - detailed placement
+     - -94.7
+     - -114,626
+     - -14.9
+     - not routed
+     - not routed
+     - 239.8 x 149.9
+     - 14,183
+     - 0.506
+     - First placements
+   * - B
+     - 32 entries, edge units gated, reset distributed
+     - detailed placement
+     - +20.0
+     - 0
+     - -14.2
+     - not routed
+     - not routed
+     - 211.7 x 132.3
+     - 10,823
+     - 0.529
+     - First placements
+   * - C
+     - 7a44b44 (32 entries, all 12 bench runs pass)
+     - detailed placement
+     - +46.1
+     - 0
+     - -14.4
+     - not routed
+     - not routed
+     - 211.7 x 132.3
+     - 11,061
+     - 0.537
+     - this page
+
+Run C
+-----
+
+Run C is the placement of the RTL that passes every bench run. It has
+63,308 logic cells after repair (2.6% of them SLVT) plus 4,421 taps and tie
+cells, a die of 216.0 x 136.6 um, and 16 scan chains (60 flops on the ``pclk`` chain, about 1,000 on
+each ``clk`` chain). ``signoff run --early`` on its global placement passes
+lock, placement, constrained, exceptions and sdc. The picture is
+``placed.png`` in this folder, and ``place_worst_paths.txt`` has the report
+lines. The worst paths are the request pipeline's victim compare into R2
+and the entry table's read-to-send pick into the TX REQ flit, both with
+46 ps to spare.
+
+The utilization of 0.537 is judged on placed cells. The routed figure, with
+the clock tree and hold buffers, is the one that fixes the outline, and it
+does not exist yet.
