@@ -132,18 +132,21 @@ the expected routed area:
 
    * - item
      - area (um2)
-   * - standard cells after routing
-     - 7,000
+   * - standard cells after placement repair
+     - 9,900
    * - hold buffers, mostly in front of about 2,000 macro inputs
      - 700
    * - 17 macros of 8.36 x 28 um
      - 3,979
    * - sum over 0.52 utilization
-     - 22,500
+     - 28,000
 
-At 1.6:1 that is a core of about 190 x 119 um. The outline is fixed from the
-routed area of the first full pass, and the floorplan target script then holds
-the routed database to the utilization target.
+At 1.6:1 that is a core of 211.7 x 132.3 um. The first estimate of 7,000 um2
+of cells (a core of 190 x 119 um) could not hold the netlist, which measured
+about 10,800 um2 after placement at 32 entries (run record *First
+placements*). The outline is fixed from the routed area of the first full
+pass, and the floorplan target script then holds the routed database to the
+utilization target.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -695,10 +698,12 @@ Sizes and margins
      - value
      - reason
    * - miss entries (``MSHR_ENTRIES``)
-     - set from the first synthesis, see the run record
+     - 32
      - the planned 48 may move within 32 to 64. We take the count whose
        synthesized block comes nearest 48,000 cells, since the entry count
-       moves the area most.
+       moves the area most. The first synthesis gave 56,945 cells at 32
+       entries and 65,994 at 48 (run record *First synthesis and the entry
+       count*).
    * - sub-entries per entry
      - 8
      - up to eight requests from the four threads merge into one miss
