@@ -815,6 +815,21 @@ module voghera_mshr_tb;
     release_all();
     settle("full table", 8000);
 
+    // every entry returned through the return engine under back-pressure
+    for (int round = 0; round < 3; round++) begin
+      fabric.hold_all = 1;
+      at = world.cycle + 2;
+      for (int i = 0; i < 40; i++) void'(l2.access(fresh_line(), (i + round) % 2 == 0, at + i));
+      cycles(120);
+      l2.fill_hold_until = world.cycle + 100 + 100 * round;
+      l2.fill_ready_percent = 30 + 20 * round;
+      fabric.hold_all = 0;
+      release_all();
+      cycles(400);
+      l2.fill_ready_percent = 100;
+      settle("returns held", 8000);
+    end
+
     // a lower limit
     write_reg(REG_LIMIT, 4);
     expect_reg(REG_LIMIT, 4, "LIMIT");

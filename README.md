@@ -15,9 +15,10 @@ clock tree, routing and the full sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from the bench at commit 7a44b44 (`signoff run --only
-bench,mutants`) and from placement run C of `runs/runs.rst` at the same
-commit. Placement figures use ideal clocks.
+Bench figures come from `signoff run --only bench,mutants` on the RTL of
+commit 7a44b44 with the bench of the commit that adds its return-engine case.
+Placement figures come from run C of `runs/runs.rst` on the same RTL, with
+ideal clocks.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -33,7 +34,7 @@ commit. Placement figures use ideal clocks.
 | cells | about 48,000 | 56,945 at synthesis, 63,308 after placement repair | over plan, see `runs/01_first_synthesis.rst` |
 | outline | 1.6:1, long axis east-west, 52% utilization | 211.7 x 132.3 um core, 53.7% placed | set from placement; the routed figure fixes it |
 | SLVT share | <= 25% of cells | 2.6% (run C) | met at placement |
-| mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30) and 75% (15 of 20) | open for the first group |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 75% (15 of 20) | met; four and five survivors listed below |
 | IR drop, DRC, LVS, extraction correlation, stage margins | see the requirements | not run | open |
 
 ## Open items
@@ -42,7 +43,11 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 - three throughput goals (requests, fill lines, victim lines), for the
   reasons given there;
-- six mutants of the 30 over all modules survive the bench (24 caught, 26 needed);
+- the mutants check passes, but nine drawn mutants survive: the TX REQ
+  arbiter's reset priority, the APB reset synchronizer's first stage, the
+  reset gating of `l2_vic_credit`, the return engine's per-entry bookkeeping
+  and the victim's snoop-effect update, and the ERR_SNPRSP count of an
+  unknown data answer, which the bench does not inject;
 - one Murphi counterexample (a stale forwarded snoop) has no fix in the RTL
   yet, and the counterexamples are not yet directed bench cases;
 - the locked limits plan 96,000 cells, twice the requirements' 48,000.
