@@ -497,7 +497,8 @@ class VogheraMshr:
         return True
 
     def l2_snoop_data(self, forward_id, resp, beat, data):
-        forwarded = self._outstanding(forward_id)
+        # an unknown data answer counts once, on its first half
+        forwarded = self._outstanding(forward_id, count=beat == 0)
         if forwarded is None:
             return False
         if not forwarded.answered_by_victim:
@@ -508,10 +509,11 @@ class VogheraMshr:
             self._free_forward_id(forward_id)
         return True
 
-    def _outstanding(self, forward_id):
+    def _outstanding(self, forward_id, count=True):
         if 0 <= forward_id < FORWARD_IDS and self.forwarded[forward_id] is not None:
             return self.forwarded[forward_id]
-        self._count(REG_ERR_SNPRSP)
+        if count:
+            self._count(REG_ERR_SNPRSP)
         return None
 
     # victims

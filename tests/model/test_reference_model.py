@@ -346,6 +346,7 @@ def test_snoop_waits_for_victim_half(model):
 def test_unknown_snoop_answer_counted(model):
     assert not model.l2_snoop_response(3, RESP_I)
     assert not model.l2_snoop_data(15, RESP_I, 0, half(0))
+    assert not model.l2_snoop_data(15, RESP_I, 1, half(0))
     assert model.read_register(REG_ERR_SNPRSP) == 2
 
 
