@@ -1,4 +1,4 @@
-# Scan helpers shared by the swap and the stitch
+# Scan procedures used by the swap and the stitch
 
 proc is_flop {master_name} {
   return [regexp {^(DFF|SDF|DHL|DLL)} $master_name]

@@ -166,7 +166,7 @@ var
   home: Home;
   other: OtherCache;
 
--- helpers
+-- functions
 
 function next_version(v: Version): Version;
 begin

@@ -279,7 +279,7 @@ begin
   endfor;
 end;
 
--- helpers
+-- functions
 
 procedure clear_request(var r: Request);
 begin
