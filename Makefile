@@ -28,3 +28,59 @@ check-floorplan-bad: $(KIT)/kit.json
 	  grep -qF -- "$$expected" $(BUILD)/check_floorplan_bad.txt || { echo "missing failure: $$expected"; exit 1; }; \
 	done < $(BAD_CASE)/expected.txt
 	@echo "check_floorplan.py rejected the bad case for every expected reason"
+
+# Own checks on the routed block
+CHECKS := build/checks
+.PHONY: check-scan-shift check-four-state check-cells check-correlation fit-layer-rc checks-bad own-checks
+
+# Scan shift through every chain of the routed netlist (Icarus)
+check-scan-shift: $(BUILD)/final.odb
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/reports/scan_chains.txt \
+	  --kit $(KIT)/kit.json --out $(CHECKS)/scan_shift
+
+# No control output unknown after reset (Icarus, four-state, on the RTL)
+check-four-state:
+	$(PYTHON) scripts/four_state.py --out $(CHECKS)/four_state
+
+# Cell lists, clock cells and the SLVT share of the routed block
+check-cells: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_cells.py --def $(BUILD)/final.def --kit $(KIT)/kit.json
+
+# Layer RC and stage margins against an extraction: the flow's own by default,
+# sign-off's with SIGNOFF_SPEF=build/signoff/NAME/.../slow.spef
+SIGNOFF_SPEF ?= $(BUILD)/final.spef
+check-correlation: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_cap_correlation.py --estimate $(BUILD)/reports/grt_net_caps.tsv --spef $(SIGNOFF_SPEF) \
+	  --routed $(BUILD)/reports/final_net_layers.tsv
+	env ENDPOINT_SPEF=$(SIGNOFF_SPEF) $(OPENROAD_RUN) $(FLOW_DIR)/signoff_endpoints.tcl
+	$(PYTHON) scripts/check_stage_margins.py --reports $(BUILD)/reports
+
+# Refit the layer RC table to the block's own extraction; the table is committed
+fit-layer-rc: $(BUILD)/final.odb
+	$(PYTHON) flow/kit/fit_layer_rc.py --spef $(SIGNOFF_SPEF) --layers $(BUILD)/reports/final_net_layers.tsv
+
+own-checks: check-scan-shift check-four-state check-cells check-correlation
+
+# Each own check must reject its bad case, for every expected reason
+define expect_reject
+	@mkdir -p $(CHECKS); $(2) > $(CHECKS)/$(1)_bad.txt 2>&1; status=$$?; cat $(CHECKS)/$(1)_bad.txt; \
+	if [ $$status -ne 1 ]; then echo "$(1) exited $$status on its bad case, expected 1"; exit 1; fi; \
+	while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECKS)/$(1)_bad.txt || { echo "missing failure: $$expected"; exit 1; }; \
+	done < tests/cases/$(1)/$(or $(3),expected.txt); \
+	echo "$(1) rejected its bad case for every expected reason"
+endef
+checks-bad: $(KIT)/kit.json
+	$(call expect_reject,scan_shift,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift/broken_chain.v \
+	  --top scan_case --chains tests/cases/scan_shift/scan_chains.txt --kit $(KIT)/kit.json --out $(CHECKS)/scan_shift_bad)
+	$(call expect_reject,four_state,$(PYTHON) scripts/four_state.py --top stuck_valid \
+	  --sources tests/cases/four_state/stuck_valid.sv --models "" --out $(CHECKS)/four_state_bad)
+	$(call expect_reject,check_cells,$(PYTHON) scripts/check_cells.py --def tests/cases/check_cells/bad_cells.def --kit $(KIT)/kit.json)
+	$(call expect_reject,cap_correlation,$(PYTHON) scripts/check_cap_correlation.py \
+	  --estimate tests/cases/cap_correlation/estimate.tsv --spef tests/cases/cap_correlation/extracted.spef)
+	$(call expect_reject,cap_correlation,$(PYTHON) scripts/check_cap_correlation.py \
+	  --estimate tests/cases/cap_correlation/estimate.tsv --spef tests/cases/cap_correlation/unparsed.spef,unparsed_expected.txt)
+	$(call expect_reject,stage_margins,$(PYTHON) scripts/check_stage_margins.py --reports tests/cases/stage_margins \
+	  --setup tests/cases/stage_margins/setup.tcl --count 4)
+	$(call expect_reject,fit_layer_rc,$(PYTHON) flow/kit/fit_layer_rc.py --spef tests/cases/fit_layer_rc/collinear.spef \
+	  --layers tests/cases/fit_layer_rc/collinear_layers.tsv --out $(CHECKS)/fit_layer_rc_bad.csv)

@@ -25,6 +25,9 @@ run signoff run signoff/voghera_mshr.toml --only "$CHECKS" --out build/signoff/t
 # flow through global placement, with its own checks and the floorplan check's bad case
 run make ci-flow THREADS="$THREADS"
 
+# own checks of the routed block, each on its bad case
+run make checks-bad
+
 # constraints and taps on the placed block
 run signoff run signoff/voghera_mshr.toml --early build/voghera_mshr/global_place.odb --out build/signoff/test_early -j "$THREADS"
 

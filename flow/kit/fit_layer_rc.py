@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+"""Fits the layer RC table (layer_rc.csv) to the block's own extraction."""
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+LAYERS = [f"M{n}" for n in range(1, 10)]
+CUTS = [f"V{n}" for n in range(1, 9)]
+HEADER = "kind,name,resistance_kohm_per_um,capacitance_ff_per_um,source"
+
+CAP_TO_FF = {"F": 1e15, "MF": 1e12, "UF": 1e9, "NF": 1e6, "PF": 1e3, "FF": 1.0}
+RES_TO_KOHM = {"OHM": 1e-3, "KOHM": 1.0, "MOHM": 1e3}
+
+
+class InputError(Exception):
+    pass
+
+
+def spef_name(text):
+    return re.sub(r"\\(.)", r"\1", text)
+
+
+def read_spef(path):
+    """Per net: wire capacitance in fF (ground plus coupling, each coupling
+    capacitor counted in full), the *D_NET total in fF and the sum of its
+    resistors in kohm."""
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    scale = {}
+    names = {}
+    nets = {}
+    net = None
+    section = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or line.startswith("//"):
+                continue
+            key = fields[0]
+            where = f"{path}:{number}"
+            if key in ("*C_UNIT", "*R_UNIT"):
+                units = CAP_TO_FF if key == "*C_UNIT" else RES_TO_KOHM
+                if len(fields) != 3 or fields[2].upper() not in units:
+                    raise InputError(f"{where}: unit not understood: {line.strip()}")
+                scale[key] = float(fields[1]) * units[fields[2].upper()]
+            elif key == "*DESIGN_FLOW" and re.search(r'"PIN_CAP\s+(?!NONE)', line):
+                raise InputError(f"{where}: the net capacitances include pin capacitance ({line.strip()})")
+            elif key in ("*NAME_MAP", "*PORTS", "*POWER_NETS", "*GROUND_NETS", "*DEFINE", "*PDEFINE"):
+                section = key
+            elif key == "*D_NET":
+                if len(fields) != 3 or net is not None:
+                    raise InputError(f"{where}: *D_NET not understood: {line.strip()}")
+                if len(scale) != 2:
+                    raise InputError(f"{path}: *C_UNIT or *R_UNIT missing before the first net")
+                name = spef_name(names.get(fields[1], fields[1]))
+                net = nets[name] = {"total": float(fields[2]) * scale["*C_UNIT"], "cap": 0.0, "res": 0.0}
+                section = None
+            elif net is not None and key in ("*CONN", "*CAP", "*RES"):
+                section = key
+            elif net is not None and key == "*END":
+                net = None
+                section = None
+            elif net is not None and section in ("*CAP", "*RES"):
+                try:
+                    value = float(fields[-1])
+                except ValueError:
+                    value = None
+                if len(fields) not in (3, 4) or value is None:
+                    raise InputError(f"{where}: {section} entry not understood: {line.strip()}")
+                if section == "*CAP":
+                    net["cap"] += value * scale["*C_UNIT"]
+                else:
+                    net["res"] += value * scale["*R_UNIT"]
+            elif net is not None and section == "*CONN" and key in ("*I", "*P", "*N"):
+                continue
+            elif net is None and section == "*NAME_MAP" and len(fields) == 2 and key.startswith("*"):
+                names[key] = fields[1]
+            elif net is None and (section in ("*PORTS", "*POWER_NETS", "*GROUND_NETS", "*DEFINE", "*PDEFINE")
+                                  or (section is None and key.startswith("*"))):
+                continue
+            else:
+                raise InputError(f"{where}: line not understood: {line.strip()}")
+    if net is not None:
+        raise InputError(f"{path}: the last net has no *END")
+    if not nets:
+        raise InputError(f"{path} has no *D_NET")
+    return nets
+
+
+def read_table(path, columns, required):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    with open(path) as handle:
+        rows = list(csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t"))
+    if not rows:
+        raise InputError(f"{path} has no rows")
+    missing = [column for column in required if column not in rows[0]]
+    if missing:
+        raise InputError(f"{path} lacks the columns {', '.join(missing)}")
+    for number, row in enumerate(rows, 2):
+        for column in columns:
+            try:
+                row[column] = float(row[column])
+            except (TypeError, ValueError):
+                raise InputError(f"{path}:{number}: {column} is not a number")
+    return rows
+
+
+def read_rc_table(path):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    with open(path) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    if not rows or list(rows[0].keys()) != HEADER.split(","):
+        raise InputError(f"{path} does not have the columns {HEADER}")
+    return rows
+
+
+def fit(matrix, known, measured, names, quantity, max_condition, max_error):
+    """Least squares of measured - known over the matrix, with every net
+    weighted by its measured value, so that the residuals are relative errors."""
+    weight = 1.0 / measured
+    design = matrix * weight[:, None]
+    scale = np.linalg.norm(design, axis=0)
+    condition = np.linalg.cond(design / scale)
+    solution, _, rank, _ = np.linalg.lstsq(design / scale, (measured - known) * weight, rcond=None)
+    values = solution / scale
+    residual = (matrix @ values + known - measured) / measured
+    freedom = max(len(measured) - len(names), 1)
+    variance = np.sum(residual ** 2) / freedom
+    covariance = variance * np.linalg.pinv((design / scale).T @ (design / scale))
+    spread = np.sqrt(np.diag(covariance)) / scale
+
+    print(f"{quantity}: {len(measured)} nets, condition number {condition:.3g} (limit {max_condition:g})")
+    for name, value, error in zip(names, values, spread):
+        print(f"  {name:4s} {value:.6e} +- {error:.1e}")
+    magnitude = np.abs(residual)
+    print(f"  residual: rms {100 * np.sqrt(np.mean(residual ** 2)):.1f}%, "
+          f"median {100 * np.median(magnitude):.1f}%, 90th percentile {100 * np.percentile(magnitude, 90):.1f}%, "
+          f"worst {100 * magnitude.max():.1f}%, within 15% {100 * np.mean(magnitude <= 0.15):.1f}% of nets")
+
+    problems = []
+    if rank < len(names) or condition > max_condition:
+        problems.append(f"{quantity}: the fit is badly conditioned (condition number {condition:.3g}, rank {rank} of {len(names)})")
+    for name, value, error in zip(names, values, spread):
+        if value <= 0:
+            problems.append(f"{quantity}: {name} comes out at {value:.3e}, not positive")
+        elif error > max_error * value:
+            problems.append(f"{quantity}: {name} is badly determined ({value:.3e} +- {error:.1e})")
+    return dict(zip(names, values)), problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--spef", required=True, help="extracted SPEF of the routed block")
+    parser.add_argument("--layers", required=True, help="write_net_layers output of the same database")
+    parser.add_argument("--table", default=str(Path(__file__).with_name("layer_rc.csv")),
+                        help="current table, which gives the via resistances and the rows of layers left out")
+    parser.add_argument("--out", help="table to write (default: --table)")
+    parser.add_argument("--min-length", type=float, default=10.0, help="shortest routed net in the fit, um")
+    parser.add_argument("--min-share", type=float, default=0.02, help="least share of the routed length for a layer to be fitted")
+    parser.add_argument("--min-nets", type=int, default=20, help="least number of nets on a layer for it to be fitted")
+    parser.add_argument("--max-condition", type=float, default=100.0, help="largest condition number of the scaled fit")
+    parser.add_argument("--max-error", type=float, default=0.10, help="largest standard error of a value, as a share of it")
+    args = parser.parse_args()
+
+    try:
+        table = read_rc_table(args.table)
+        spef = read_spef(args.spef)
+        routes = read_table(args.layers, LAYERS + CUTS, ["net", "type"] + LAYERS + CUTS)
+    except InputError as error:
+        print(f"fit_layer_rc: {error}")
+        return 1
+
+    via_resistance = {row["name"]: float(row["resistance_kohm_per_um"]) for row in table if row["kind"] == "via"}
+    missing = [cut for cut in CUTS if cut not in via_resistance]
+    if missing:
+        print(f"fit_layer_rc: {args.table} has no via row for {', '.join(missing)}")
+        return 1
+
+    # Nets routed and extracted
+    for row in routes:
+        row["net"] = spef_name(row["net"])
+    unmatched = [row["net"] for row in routes if row["net"] not in spef]
+    if unmatched:
+        print(f"fit_layer_rc: {len(unmatched)} routed nets are not in the SPEF, for example {unmatched[0]}")
+        return 1
+    lengths = np.array([[row[layer] for layer in LAYERS] for row in routes])
+    vias = np.array([[row[cut] for cut in CUTS] for row in routes])
+    capacitance = np.array([spef[row["net"]]["cap"] for row in routes])
+    resistance = np.array([spef[row["net"]]["res"] for row in routes])
+    used = (lengths.sum(axis=1) >= args.min_length) & (capacitance > 0) & (resistance > 0)
+    if not used.any():
+        print(f"fit_layer_rc: no net of at least {args.min_length} um has both capacitance and resistance")
+        return 1
+
+    # Layers with enough wire of their own
+    share = lengths[used].sum(axis=0) / lengths[used].sum()
+    carriers = (lengths[used] > 0).sum(axis=0)
+    fitted = [layer for index, layer in enumerate(LAYERS)
+              if share[index] >= args.min_share and carriers[index] >= args.min_nets]
+    print(f"fit_layer_rc: {used.sum()} of {len(routes)} routed nets are at least {args.min_length} um long")
+    for index, layer in enumerate(LAYERS):
+        state = "fitted" if layer in fitted else "kept"
+        print(f"  {layer}: {100 * share[index]:.1f}% of the length on {carriers[index]} nets, {state}")
+    if not fitted:
+        print("fit_layer_rc: no layer carries enough wire to be fitted")
+        return 1
+    columns = [LAYERS.index(layer) for layer in fitted]
+    others = [index for index in range(len(LAYERS)) if index not in columns]
+    old = {row["name"]: row for row in table if row["kind"] == "layer"}
+    for index in others:
+        if lengths[used][:, index].sum() > 0 and LAYERS[index] not in old:
+            print(f"fit_layer_rc: {LAYERS[index]} carries wire but has no row to keep")
+            return 1
+
+    # Capacitance: wire and via capacitance together per micron of wire, since
+    # the estimate has no term for vias. Short layers are taken at their old values.
+    known = np.zeros(len(routes))
+    for index in others:
+        if LAYERS[index] in old and old[LAYERS[index]]["capacitance_ff_per_um"]:
+            known += lengths[:, index] * float(old[LAYERS[index]]["capacitance_ff_per_um"])
+    cap_values, cap_problems = fit(lengths[used][:, columns], known[used], capacitance[used], fitted,
+                                   "capacitance (fF/um)", args.max_condition, args.max_error)
+
+    # Resistance: the via resistance is an input of the extraction, so it is
+    # taken from the table and only the layers are fitted.
+    known = vias @ np.array([via_resistance[cut] for cut in CUTS])
+    for index in others:
+        if LAYERS[index] in old:
+            known += lengths[:, index] * float(old[LAYERS[index]]["resistance_kohm_per_um"])
+    res_values, res_problems = fit(lengths[used][:, columns], known[used], resistance[used], fitted,
+                                   "resistance (kohm/um)", args.max_condition, args.max_error)
+
+    problems = cap_problems + res_problems
+    if problems:
+        for problem in problems:
+            print(f"FAIL {problem}")
+        return 1
+
+    # Layer rows, then the signal and clock averages over the layers their routes use
+    source = f"fit to own extraction, {used.sum()} nets"
+    per_layer = {}
+    for name, row in old.items():
+        if name in fitted:
+            per_layer[name] = (res_values[name], cap_values[name])
+        else:
+            per_layer[name] = (float(row["resistance_kohm_per_um"]), float(row["capacitance_ff_per_um"] or 0))
+    averages = {}
+    for kind in ("signal", "clock"):
+        rows = np.array([row["type"] == kind for row in routes]) & used
+        length = lengths[rows].sum(axis=0)
+        if length.sum() == 0:
+            continue
+        weights = {layer: length[index] for index, layer in enumerate(LAYERS) if length[index] > 0}
+        averages[kind] = tuple(sum(weights[layer] * per_layer[layer][part] for layer in weights) / sum(weights.values())
+                               for part in (0, 1))
+
+    out = Path(args.out or args.table)
+    with open(out, "w", newline="") as handle:
+        handle.write("# Written by flow/kit/fit_layer_rc.py; resistance in kohm/um (per cut for vias), capacitance in fF/um.\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(HEADER.split(","))
+        for row in table:
+            kind, name = row["kind"], row["name"]
+            if kind == "layer" and name in fitted:
+                resistance_value, capacitance_value = per_layer[name]
+                writer.writerow([kind, name, f"{resistance_value:.6e}", f"{capacitance_value:.6e}", source])
+            elif kind == "wire" and name in averages:
+                resistance_value, capacitance_value = averages[name]
+                writer.writerow([kind, name, f"{resistance_value:.6e}", f"{capacitance_value:.6e}", source])
+            else:
+                writer.writerow([row[column] for column in HEADER.split(",")])
+    print(f"fit_layer_rc: wrote {out} ({', '.join(fitted)} fitted, {source})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Holds the routed block to the kit's cell lists, clock cells and SLVT share."""
+
+import argparse
+import fnmatch
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+from defparse import read_def, read_lef  # noqa: E402
+
+
+class CheckError(Exception):
+    pass
+
+
+def cell_classes(kit):
+    classes = {kit["tap_cell"]: "tap", kit["tie_high"][0]: "tie", kit["tie_low"][0]: "tie"}
+    for name in kit["fill_cells"]:
+        classes[name] = "fill"
+    for name in kit["macros"]:
+        classes[name] = "macro"
+    return classes
+
+
+def allowed(master, kit, known):
+    """None when the master may be used, else the reason."""
+    if master not in known:
+        return "not a cell of the kit"
+    if master in cell_classes(kit):
+        return None
+    if master in kit["scan_twins"].values() or master == "ICGx1_ASAP7_75t_R":
+        return None
+    for pattern in kit["dont_use"]:
+        if fnmatch.fnmatchcase(master, pattern):
+            return f"matches dont_use {pattern}"
+    return None
+
+
+def clock_drivers(design, masters, clock_ports):
+    """Each cell that drives a net of a clock network, traced from the clock ports."""
+    pins_of = {}
+    loads = {}
+    for net, connections in design.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                continue
+            pins_of.setdefault(component, {})[pin] = net
+            loads.setdefault(net, []).append((component, pin))
+
+    drivers = {}
+    pending = [design.pins[port].net for port in clock_ports if port in design.pins and design.pins[port].net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for component, pin in loads.get(net, []):
+            master = masters.get(design.components[component].master)
+            if master is None:
+                raise CheckError(f"no LEF for {design.components[component].master}")
+            info = master.pins.get(pin, {})
+            if info.get("direction") != "INPUT":
+                continue
+            if master.name.startswith("ICG"):
+                if pin != "CLK":
+                    continue
+            elif info.get("use") == "CLOCK" or master.kind.startswith("BLOCK"):
+                continue
+            for output, output_info in master.pins.items():
+                net_out = pins_of.get(component, {}).get(output)
+                if output_info.get("direction") == "OUTPUT" and net_out:
+                    drivers[component] = (master.name, net_out)
+                    pending.append(net_out)
+    return drivers, seen
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", default="build/voghera_mshr/final.def")
+    parser.add_argument("--kit", default="build/kit/kit.json")
+    parser.add_argument("--design", default="design.json")
+    args = parser.parse_args()
+
+    kit = json.loads(Path(args.kit).read_text())
+    clock_ports = [clock["port"] for clock in json.loads(Path(args.design).read_text())["clocks"]]
+    masters = read_lef(kit["cell_lefs"] + kit["macro_lefs"])
+    design = read_def(args.def_file)
+    declared = re.search(r"^COMPONENTS (\d+) ;", Path(args.def_file).read_text(), re.M)
+    if not declared or int(declared.group(1)) != len(design.components) or not design.components:
+        raise CheckError(f"{args.def_file}: {len(design.components)} components read, {declared.group(1) if declared else 'none'} declared")
+    failures = []
+
+    # Counts by master
+    counts = {}
+    for component in design.components.values():
+        counts[component.master] = counts.get(component.master, 0) + 1
+    classes = cell_classes(kit)
+    print(f"{args.def_file}: {len(design.components)} instances of {len(counts)} masters")
+    for master in sorted(counts):
+        reason = allowed(master, kit, masters)
+        print(f"  {counts[master]:7}  {master}  {classes.get(master, '')}")
+        if reason:
+            failures.append(f"{counts[master]} x {master}: {reason}")
+
+    # Clock network
+    clock_cells = set(kit["clock_buffers"]) | set(kit["clock_inverters"]) | {kit["clock_root_buffer"]}
+    drivers, nets = clock_drivers(design, masters, clock_ports)
+    bad_drivers = {}
+    for component, (master, net) in drivers.items():
+        if master not in clock_cells and not master.startswith("ICG"):
+            bad_drivers.setdefault(master, []).append(f"{component} -> {net}")
+    gates = sum(1 for master, _ in drivers.values() if master.startswith("ICG"))
+    print(f"clock network from {', '.join(clock_ports)}: {len(nets)} nets, {len(drivers) - gates} buffers and inverters, {gates} clock gates")
+    for master, where in sorted(bad_drivers.items()):
+        failures.append(f"{len(where)} x {master} drive clock nets, not a clock cell ({', '.join(where[:3])})")
+
+    # SLVT share of standard cells, without fill, decap, taps and macros
+    suffix = "_" + kit["vt_suffix"]["SLVT"]
+    standard = [component.master for component in design.components.values() if classes.get(component.master) not in ("fill", "tap", "macro")]
+    slvt = sum(1 for master in standard if master.endswith(suffix))
+    limit = kit["vt_rule"]["max_share"]["SLVT"]
+    share = slvt / len(standard) if standard else 0.0
+    print(f"SLVT: {slvt} of {len(standard)} standard cells (fill, decap and taps not counted) = {share:.1%}, limit {limit:.0%}")
+    if share > limit:
+        failures.append(f"SLVT share {share:.1%} is over {limit:.0%}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"check_cells: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"check_cells: FAIL, could not run: {error}")
+        sys.exit(1)
