@@ -164,10 +164,27 @@ searched:
    * - an accepted victim of the line that has not been freed
      - replay
      - replay
+   * - a snoop of the line that the block answered from a crossing victim,
+       whose forwarded copy the L2 has not yet answered
+     - replay
+     - replay
 
 The victim match takes precedence over all others. A replayed store's data is
 discarded. After a replay the L2 looks the line up again in its own tags and
 sends the request again if it still misses.
+
+The L2's answer to a snoop that a crossing victim has answered is dropped,
+so a read sent before that answer could bring in a dirty copy whose data the
+dropped answer would lose. Such requests are therefore replayed until the
+answer arrives. The forwarded-snoop table is read as it stands at the start of
+the request's search cycle, so an L2 answer taken in that cycle still holds
+the request. A snoop forwarded in the request's search cycle cannot yet have
+been answered from a victim and does not hold it.
+
+``l2_req_ready`` is low while every miss entry is in use or may be taken by a
+request already accepted, so that a request is not taken only to be replayed
+for want of an entry. A request that must be searched before a returned entry
+can be released is still taken.
 
 Requests to one line in consecutive cycles are handled as if they had come
 further apart: the second merges into the entry that the first allocated, and
@@ -259,6 +276,10 @@ Fill return channel (block to L2)
    * - ``l2_fill_sub``
      - 128
      - four sub-entries of 32 bits
+
+``l2_fill_replay``, ``l2_fill_beat``, ``l2_fill_last`` and
+``l2_fill_sub_valid`` are 0 while ``l2_fill_valid`` is low. The other fields
+are undefined then.
 
 A line return is two transfers, one for each half, in the order in which the
 halves arrived from the fabric (half 0 first after a dataless Comp).

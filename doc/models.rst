@@ -32,22 +32,22 @@ fix switched off, and passes only when rumur stops on the expected assertion.
    * - ``messages``
      - one line, one miss entry, one victim entry, two L2 threads, two
        forwarded-snoop slots
-     - 1,979,308
-     - 61 s
+     - 1,981,748
+     - 59 s
    * - ``pipeline_one_line``
      - one line, two miss entries, one victim entry, three L2 threads, two
        forwarded-snoop slots
-     - 1,884,394
+     - 1,842,647
      - 122 s
    * - ``pipeline_two_lines``
      - two lines, two miss entries, one victim entry, two L2 threads, one
        forwarded-snoop slot, at most 2 L2 accesses and 2 snoops
-     - 428,481
-     - 27 s
+     - 427,449
+     - 28 s
    * - ``pipeline_entry_limit``
      - two lines, one miss entry, one victim entry, two L2 threads, one
        forwarded-snoop slot, at most 2 L2 accesses and 1 snoop
-     - 89,544
+     - 89,238
      - 4 s
 
 Times are rumur's own, with 4 threads, and half or more of each is spent
@@ -137,9 +137,10 @@ are two transfers each.
      - modelled
    * - R0, R1, R2
      - R0 takes ``l2_req`` when it moves. R1 searches the CAM (miss entries
-       with their returned flag), V0 to V2, the victim entries and R2's write
-       of the same cycle. R2 merges, allocates or replays, writes the entry,
-       pushes the store outcome and sends the read.
+       with their returned flag), V0 to V2, the victim entries, the snoops
+       answered from a victim and R2's write of the same cycle. R2 merges,
+       allocates or replays, writes the entry, pushes the store outcome and
+       sends the read.
    * - T1
      - store data, written into the entry's half once R2 has pushed its
        outcome, or discarded for a replayed store
@@ -222,8 +223,9 @@ Each counterexample is a testbench case under the name given. The fixes are
 constants at the head of each model (``FIX_REQUEST_BEHIND_VICTIM``,
 ``FIX_REQUEST_BEHIND_SNOOP``, ``FIX_RETURN_COUNTS_OFFERED``). The message
 model runs with all three, the pipeline model with the forwarded-snoop fix
-only, and each counterexample run switches one off. Every fix below is
-proposed, and the specification's rules are unchanged until it is accepted.
+only, and each counterexample run switches one off. All three fixes are now
+in the specification: the forwarded-snoop one as a request rule, the victim
+one as an L2 rule and the returned-entry one as the release rule.
 
 cex_stale_forwarded_snoop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,13 +291,25 @@ cycles in which each stage holds the item):
        The testbench's fabric model still has the data of cycle 17, and a
        read of X from the fabric returns it.
 
-Proposed fix: a request that hits a line in the forwarded-snoop table is
-replayed, as one that hits a victim is, until the L2's answer for that line
-has arrived. R1 then compares with the table (15 entries) as well. With the
-fix both models pass. The other way to close the race is an L2 rule: the L2
-takes a forwarded snoop before any fill return of the same line that is
-offered after it. That rule crosses two channels and is harder to check at
-the ports.
+Fix: a request is replayed while the forwarded-snoop table holds a snoop of
+its line that the block has answered from a crossing victim and whose L2
+answer has not arrived, because that is the answer the block drops. A snoop
+that the L2 answers in the normal way needs no such hold, since the home does
+not order the new read until it has that answer. R1 reads the table (15
+entries) as it stands at the start of the search cycle, and R2 uses the
+registered result. An L2 answer taken in the search cycle therefore still
+holds the request, and a snoop that a victim in V1 answers in that same cycle
+does not. Such a request is held by the victim itself, which replays requests
+for its line from V0 until its entry is freed.
+
+The rule is in *Voghera-MSHR interface* (section Request channel), and the
+testbench case ``cex_stale_forwarded_snoop`` in the snoop run covers it. The
+message model replays a request while a victim-answered entry of the table is
+outstanding, and the pipeline model does so with the cycle timing above. All
+four runs pass with it, with the state counts and times given under Running
+the models. The alternative was an L2 rule that the L2 takes a forwarded snoop
+before any later fill return of the same line, but that rule crosses two
+channels and is harder to check at the ports.
 
 cex_request_overtakes_victim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,7 +346,7 @@ data waits for TX DAT credits in the two-beat buffer.
        testbench then grants TX DAT credits. The load must not return data
        older than the victim's.
 
-Proposed fix: an L2 rule that mirrors the one for snoop answers. The L2 sends
+Fix: an L2 rule that mirrors the one for snoop answers. The L2 sends
 no request for a line while a victim of that line is offered and not yet
 taken (both halves). The block cannot close this alone, because the victim is
 not visible to it until V0.
@@ -372,10 +386,9 @@ offer a request with three threads, so this argument is not checked by it.
      - The three replays go out, and the load to X is taken and searched.
        It must be replayed, and no second read for X may appear on TX REQ.
 
-Proposed fix: word the rule as "every request accepted before its last return
-transfer, or offered on ``l2_req`` in that cycle, has passed R2", which costs
-one more count, so that the rule no longer depends on how ``l2_req_ready`` is
-generated.
+Fix: the release rule also counts a request offered on ``l2_req`` in the
+cycle of the last return transfer, which costs one more count, so that the
+rule no longer depends on how ``l2_req_ready`` is generated.
 
 Checks seen to fire
 ~~~~~~~~~~~~~~~~~~~

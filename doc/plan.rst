@@ -418,6 +418,10 @@ Store, victim and L2 snoop answer
 
 WriteBackFull leaves once both halves are written. CompDBIDResp moves the
 victim to sending, and the two CopyBackWrData beats follow, half 0 first.
+Victims in sending take turns in round-robin order, starting after the last
+one that started. A fixed lowest-first pick starved the high entries for
+thousands of cycles while snoop answers kept TX DAT busy, and requests for
+their lines were replayed all that time.
 
 States
 ------

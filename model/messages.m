@@ -7,7 +7,7 @@ const
   HOME_SLOTS: 4;
   VICTIM_CREDITS: 1;
 
-  -- proposed fixes, each switched off by one counterexample run
+  -- fixes, each switched off by one counterexample run
   FIX_REQUEST_BEHIND_VICTIM: true;
   FIX_REQUEST_BEHIND_SNOOP: true;
   FIX_RETURN_COUNTS_OFFERED: true;
@@ -241,9 +241,10 @@ begin
   return exists k: 0..TABLE_SLOTS do k < l2_vic_count & !l2_vic[k].answer endexists;
 end;
 
-function table_holds_line(): boolean;
+-- a snoop answered from the victim whose L2 answer is still to come
+function victim_answer_outstanding(): boolean;
 begin
-  return exists s: TableSlot do table[s].valid endexists;
+  return exists s: TableSlot do table[s].valid & table[s].by_victim endexists;
 end;
 
 function table_free(): boolean;
@@ -472,7 +473,7 @@ end;
 function request_replayed(op: L2Op): boolean;
 begin
   if victim.state != VICTIM_FREE then return true; endif;
-  if FIX_REQUEST_BEHIND_SNOOP & table_holds_line() then return true; endif;
+  if FIX_REQUEST_BEHIND_SNOOP & victim_answer_outstanding() then return true; endif;
   if entry.state = FREE then return false; endif;
   if entry.state != RP & entry.state != UP then return true; endif;
   if op = LOAD then return false; endif;

@@ -12,7 +12,7 @@ const
   ACCESSES: 0;
   SNOOPS: 0;
 
-  -- proposed fixes, each switched off by one counterexample run
+  -- fixes, each switched off by one counterexample run
   FIX_REQUEST_BEHIND_VICTIM: false;
   FIX_REQUEST_BEHIND_SNOOP: true;
   FIX_RETURN_COUNTS_OFFERED: false;
@@ -360,8 +360,9 @@ begin
   endfor;
   s.victim_hit := victim_beat_hit(v0, x) | victim_beat_hit(v1, x) | victim_beat_hit(v2, x)
                   | exists v: VictimIndex do victim[v].state != VICTIM_FREE & victim[v].line = x endexists;
+  -- only a snoop already answered from a victim holds the request, because its L2 answer is dropped
   s.table_hit := FIX_REQUEST_BEHIND_SNOOP
-                 & exists k: Slot do table[k].valid & table[k].line = x endexists;
+                 & exists k: Slot do table[k].valid & table[k].line = x & table[k].by_victim endexists;
   return s;
 end;
 
@@ -783,7 +784,9 @@ begin
     endif;
   endif;
 
-  -- R1 search, with R2's write of this cycle already visible
+  -- R1 search, with R2's write of this cycle already visible. The table is read
+  -- before this cycle's L2 answers and V1 match are applied, as the RTL reads it
+  -- at the start of the cycle.
   r1_free := !old_r1.valid | r2_free;
   if r2_free then
     clear_request_stage(r2);

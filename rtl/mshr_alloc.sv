@@ -1,9 +1,10 @@
 // The request pipeline merges each L2 request into a miss entry, allocates
-// one, or replays it. R1 searches the line in the CAM, in the victim in V0 and
-// in the request now in R2, and R2 decides with the entry state of its own
-// cycle. R2 never stalls, so a request that can neither merge nor allocate
-// gets a replay answer. Requests wait in the L2 interface while the replay and
-// store-outcome queues might not take them.
+// one, or replays it. R1 searches the line in the CAM, in the victim in V0, in
+// the request now in R2 and in the forwarded snoops, and R2 decides with the
+// entry state of its own cycle. R2 never stalls, so a request that can neither
+// merge nor allocate gets a replay answer. Requests wait in the L2 interface
+// while the replay and store-outcome queues might not take them, and the port
+// takes none while no entry is left for them.
 module mshr_alloc
   import mshr_pkg::*;
 #(
@@ -21,6 +22,7 @@ module mshr_alloc
   // R0, from the L2 interface
   input  logic                             req_valid,
   output logic                             req_ready,
+  output logic                             req_hold,
   input  logic [LINE_ADDR_W-1:0]           req_addr,
   input  logic [1:0]                       req_op,
   input  logic [1:0]                       req_thread,
@@ -39,8 +41,12 @@ module mshr_alloc
   input  logic [LINE_ADDR_W-1:0]           vic_addr,
   input  logic [2:0]                       victims_hidden,
 
+  // forwarded snoop of the line answered from a victim, registered from R1
+  input  logic                             snoop_table_hit,
+
   // entry table
   input  logic [MSHR_ENTRIES-1:0]          entry_valid,
+  input  logic                             drain_wait,
   input  logic [MSHR_ENTRIES-1:0]          entry_open,
   input  logic [MSHR_ENTRIES-1:0]          entry_shared,
   input  logic [MSHR_ENTRIES-1:0]          entry_full,
@@ -102,6 +108,7 @@ module mshr_alloc
   logic                      victim_block;
   logic                      replay_room;
   logic [3:0]                replay_count;
+  logic [7:0]                claimed;
 
   logic                      r2_valid;
   logic [1:0]                r2_op;
@@ -153,6 +160,21 @@ module mshr_alloc
   assign v0_victim_head = vic_valid && !vic_snoop && !vic_beat;
   assign victim_block = victims_hidden > {2'b00, v0_victim_head};
   assign req_ready = replay_room && outcome_room && !victim_block;
+
+  // l2_req_ready is held low while every entry is in use or may be taken by a
+  // request already past the port, counting one more for a port that is open
+  // now. A request taken then could only be replayed, which costs an l2_fill
+  // slot. A returned entry that still waits for an offered request to pass R2
+  // lifts the hold, or the entry would never be freed.
+  assign claimed = 8'(entries_used) + 8'(inflight) + 8'(!req_hold);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_hold <= 1'b0;
+    end else begin
+      req_hold <= claimed >= 8'(MSHR_ENTRIES) && !drain_wait;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,9 +241,11 @@ module mshr_alloc
     .index  (hit_index)
   );
 
-  // R2 decision
-  assign merge_ok = r2_valid && !r2_victim_hit && hit_mergeable;
-  assign alloc_ok = r2_valid && !r2_victim_hit && !(|hit) && free_any && under_limit;
+  // R2 decision. A read sent before the L2 has answered a snoop that a crossing
+  // victim already answered could bring in a dirty copy, which the L2's late
+  // answer would then carry and the block drop, so such a request is replayed.
+  assign merge_ok = r2_valid && !r2_victim_hit && !snoop_table_hit && hit_mergeable;
+  assign alloc_ok = r2_valid && !r2_victim_hit && !snoop_table_hit && !(|hit) && free_any && under_limit;
   assign replay = r2_valid && !merge_ok && !alloc_ok;
 
   assign alloc = alloc_ok ? free_grant : '0;

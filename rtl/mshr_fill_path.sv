@@ -47,6 +47,7 @@ module mshr_fill_path
   input  logic [17:0]                         sub_write_fields,
   input  logic                                request_pass,
   input  logic [2:0]                          drain_count,
+  output logic                                drain_wait,
   input  logic                                hold_close,
   input  logic                                replay_valid,
   output logic                                replay_ready,
@@ -615,6 +616,14 @@ module mshr_fill_path
   for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_returned
     assign returned_set[e] = taken_select[e];
     assign free_ready[e] = entry_returned[e] && ack_sent[e] && drain[e] == '0 && !entry_deferred[e];
+  end
+
+  // returned entries still waiting for requests
+  always_comb begin
+    drain_wait = 1'b0;
+    for (int e = 0; e < MSHR_ENTRIES; e++) begin
+      drain_wait = drain_wait || drain[e] != '0;
+    end
   end
 
   // one entry freed a cycle

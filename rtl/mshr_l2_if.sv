@@ -19,6 +19,7 @@ module mshr_l2_if (
 
   output logic         req_valid,
   input  logic         req_ready,
+  input  logic         req_hold,
   output logic [41:0]  req_addr,
   output logic [1:0]   req_op,
   output logic [1:0]   req_thread,
@@ -116,15 +117,21 @@ module mshr_l2_if (
   localparam int FILL_W = 42 + 1 + 1 + 1 + 3 + 32 + 256 + 4 + 128;
   localparam int SNP_W = 42 + 5 + 4;
 
-  // request, R0
+  // request, R0, held off while the miss entries run out
+  logic req_offered;
+  logic req_room;
+
+  assign req_offered = l2_req_valid && !req_hold;
+  assign l2_req_ready = req_room && !req_hold;
+
   mshr_skid_buffer #(
     .WIDTH (REQ_W)
   ) u_req (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .in_valid  (l2_req_valid),
-    .in_ready  (l2_req_ready),
+    .in_valid  (req_offered),
+    .in_ready  (req_room),
     .in_data   ({l2_req_addr, l2_req_op, l2_req_thread, l2_req_id, l2_req_offset}),
     .out_valid (req_valid),
     .out_ready (req_ready),
@@ -177,6 +184,11 @@ module mshr_l2_if (
   );
 
   // fill return, F4
+  logic       out_replay;
+  logic       out_beat;
+  logic       out_last;
+  logic [3:0] out_sub_valid;
+
   mshr_output_buffer #(
     .WIDTH (FILL_W)
   ) u_fill (
@@ -189,9 +201,16 @@ module mshr_l2_if (
                  fill_sub_valid, fill_sub}),
     .out_valid (l2_fill_valid),
     .out_ready (l2_fill_ready),
-    .out_data  ({l2_fill_addr, l2_fill_replay, l2_fill_beat, l2_fill_last, l2_fill_resp,
-                 l2_fill_be, l2_fill_data, l2_fill_sub_valid, l2_fill_sub})
+    .out_data  ({l2_fill_addr, out_replay, out_beat, out_last, l2_fill_resp,
+                 l2_fill_be, l2_fill_data, out_sub_valid, l2_fill_sub})
   );
+
+  // The output register has no reset, so the qualifier fields are forced to
+  // 0 between transfers and the L2 never sees them unknown after reset.
+  assign l2_fill_replay = out_replay && l2_fill_valid;
+  assign l2_fill_beat = out_beat && l2_fill_valid;
+  assign l2_fill_last = out_last && l2_fill_valid;
+  assign l2_fill_sub_valid = out_sub_valid & {4{l2_fill_valid}};
 
   // forwarded snoops, S3
   mshr_output_buffer #(

@@ -2,7 +2,8 @@
 // filled entry, or forwards it to the L2. When S2 cannot go ahead, its snoop
 // searches again in the next cycle, so a held snoop never acts on a stale
 // match. A victim accepted while a forwarded snoop of its line is unanswered
-// takes over that snoop's answer, and the L2's later answer is dropped.
+// takes over that snoop's answer, and the L2's later answer is dropped. Until
+// that answer has arrived, requests for the line are replayed.
 module mshr_snoop
   import mshr_pkg::*;
 #(
@@ -23,6 +24,10 @@ module mshr_snoop
   output logic [LINE_ADDR_W-1:0]              east_key,
   input  logic [MSHR_ENTRIES-1:0]             east_entry_match,
   input  logic [VICTIM_ENTRIES-1:0]           east_victim_match,
+
+  // request in R1, and its match with the forwarded snoops, for R2
+  input  logic [LINE_ADDR_W-1:0]              request_key,
+  output logic                                request_table_hit,
 
   // victim taken from V0 in this cycle, and the first half of one in V1
   input  logic                                v0_accept,
@@ -144,6 +149,9 @@ module mshr_snoop
   logic                          fwd_free_any;
   logic [FWD_SNOOPS-1:0]         fwd_alloc;
   logic [FWD_SNOOPS-1:0]         fwd_release;
+
+  // requests behind forwarded snoops
+  logic [FWD_SNOOPS-1:0]         request_match;
 
   // crossings with a victim in V1
   logic [FWD_SNOOPS-1:0]         table_cross;
@@ -336,6 +344,23 @@ module mshr_snoop
     snp_addr <= s2_addr;
     snp_op <= s2_op;
     snp_id <= fwd_index;
+  end
+
+  // R1 matches the snoops that a crossing victim has answered and whose L2
+  // answer is still due, since that answer is dropped. The flags are read at
+  // the start of the search cycle, so an answer taken in that cycle still holds
+  // the request. A crossing marks its snoop one cycle after V1, and the victim
+  // itself holds requests from V0 until it is freed, which is much later.
+  for (genvar i = 0; i < FWD_SNOOPS; i++) begin : g_request
+    assign request_match[i] = fwd_valid[i] && fwd_answered[i] && fwd_addr[i] == request_key;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_table_hit <= 1'b0;
+    end else begin
+      request_table_hit <= |request_match;
+    end
   end
 
   // A snoop searched up to the victim's V0 cycle saw it in V0 or in the CAM,

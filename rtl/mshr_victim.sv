@@ -127,6 +127,10 @@ module mshr_victim
   logic [VICTIM_ENTRIES-1:0]   rsp_select;
   logic [VICTIM_ENTRIES-1:0]   copy_due;
   logic [VICTIM_ENTRIES-1:0]   copy_grant;
+  logic [VICTIM_ENTRIES-1:0]   copy_grant_any;
+  logic [VICTIM_ENTRIES-1:0]   copy_grant_next;
+  logic [VICTIM_ENTRIES-1:0]   copy_above;
+  logic [VICTIM_ENTRIES-1:0]   copy_next;
   logic [VICTIM_W-1:0]         copy_index;
   logic                        copy_start;
   logic [1:0]                  copy_effect;
@@ -367,13 +371,39 @@ module mshr_victim
                  && wb_sent[rsp_victim];
   assign rsp_dbid_ok = rsp_dbid;
 
-  // CopyBackWrData, one victim at a time
+  // CopyBackWrData, one victim at a time. The pick goes round the entries
+  // from the one after the last started, because a fixed order lets new
+  // victims in low entries starve the others while TX DAT is busy.
   mshr_pick #(
     .WIDTH (VICTIM_ENTRIES)
   ) u_copy_pick (
     .request (copy_due),
-    .grant   (copy_grant)
+    .grant   (copy_grant_any)
   );
+
+  mshr_pick #(
+    .WIDTH (VICTIM_ENTRIES)
+  ) u_copy_pick_next (
+    .request (copy_due & copy_next),
+    .grant   (copy_grant_next)
+  );
+
+  assign copy_grant = (|(copy_due & copy_next)) ? copy_grant_next : copy_grant_any;
+
+  always_comb begin
+    copy_above = copy_grant;
+    for (int step = 1; step < VICTIM_ENTRIES; step = step * 2) begin
+      copy_above = copy_above | (copy_above << step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_next <= '0;
+    end else if (copy_start) begin
+      copy_next <= copy_above << 1;
+    end
+  end
 
   mshr_encode #(
     .WIDTH (VICTIM_ENTRIES)

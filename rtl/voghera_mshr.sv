@@ -168,6 +168,7 @@ module voghera_mshr #(
   // L2 interface, core side
   logic                      req_valid;
   logic                      req_ready;
+  logic                      req_hold;
   logic [LINE_ADDR_W-1:0]    req_addr;
   logic [1:0]                req_op;
   logic [1:0]                req_thread;
@@ -317,6 +318,7 @@ module voghera_mshr #(
   logic                      request_pass;
   logic [2:0]                drain_count;
   logic                      hold_close;
+  logic                      drain_wait;
 
   // first beats and Comps at the fabric ports
   logic                      dat_seen_flitv;
@@ -378,6 +380,7 @@ module voghera_mshr #(
   logic [2:0]                cross_answer_resp;
   logic [1:0]                cross_answer_effect;
   logic                      rsp_dbid_ok;
+  logic                      snoop_table_hit;
 
   // status and counters
   logic [VICTIM_ENTRIES*6-1:0] victim_state;
@@ -440,6 +443,7 @@ module voghera_mshr #(
     .l2_req_offset     (l2_req_offset),
     .req_valid         (req_valid),
     .req_ready         (req_ready),
+    .req_hold          (req_hold),
     .req_addr          (req_addr),
     .req_op            (req_op),
     .req_thread        (req_thread),
@@ -607,6 +611,7 @@ module voghera_mshr #(
     .l2_req_accept      (l2_req_accept),
     .req_valid          (req_valid),
     .req_ready          (req_ready),
+    .req_hold           (req_hold),
     .req_addr           (req_addr),
     .req_op             (req_op),
     .req_thread         (req_thread),
@@ -620,7 +625,9 @@ module voghera_mshr #(
     .vic_beat           (vic_beat),
     .vic_addr           (vic_addr),
     .victims_hidden     (victims_hidden),
+    .snoop_table_hit    (snoop_table_hit),
     .entry_valid        (entry_valid),
+    .drain_wait         (drain_wait),
     .entry_open         (entry_open),
     .entry_shared       (entry_shared),
     .entry_full         (entry_full),
@@ -811,6 +818,7 @@ module voghera_mshr #(
     .request_pass       (request_pass),
     .drain_count        (drain_count),
     .hold_close         (hold_close),
+    .drain_wait         (drain_wait),
     .replay_valid       (replay_valid),
     .replay_ready       (replay_ready),
     .replay_addr        (replay_addr),
@@ -923,6 +931,8 @@ module voghera_mshr #(
     .east_key            (east_key),
     .east_entry_match    (east_entry_match),
     .east_victim_match   (east_victim_match),
+    .request_key         (west_key),
+    .request_table_hit   (snoop_table_hit),
     .v0_accept           (v0_accept),
     .vic_addr            (vic_addr),
     .next_victim         (next_victim),

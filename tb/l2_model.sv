@@ -608,6 +608,19 @@ package l2_model_pkg;
       answers.push_front(x);
     endfunction
 
+    // directed: a data answer with an id that is not outstanding
+    function void bad_data_answer(logic [3:0] id);
+      Answer x;
+      x = new();
+      x.id = id;
+      x.addr = '0;
+      x.has_data = 1;
+      x.resp = RESP_I_PD;
+      for (int w = 0; w < 16; w++) x.data[32*w +: 32] = world.random();
+      x.not_before = 0;
+      answers.push_front(x);
+    endfunction
+
     function void step(l2_sense_t s, bit in_reset);
       l2_drive_t cur;
       bit vic_hold;

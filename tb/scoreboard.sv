@@ -22,6 +22,8 @@ package scoreboard_pkg;
     longint       t;
     req_kind_e    kind;
     bit           victim_maybe;
+    bit           snoop_maybe;
+    bit           held;
     Entry         entry;
     Entry         prior;
     bit           store;
@@ -155,6 +157,7 @@ package scoreboard_pkg;
     logic [2:0]  resp;
     line_data_t  data;
     logic [63:0] be;
+    bit          crossed;
   endclass
 
   class Scoreboard;
@@ -177,6 +180,12 @@ package scoreboard_pkg;
     int          victims_done;
     int          credits_back;
     longint      last_return;
+    longint      last_l2_answer[line_t];
+    bit          bad_answer_open;
+
+    // directed cases: requests held at a last return transfer, and how they were answered
+    int          held_at_last;
+    int          held_replayed;
 
     // previous edge, for the valid/ready rules
     l2_drive_t   last_d;
@@ -260,6 +269,8 @@ package scoreboard_pkg;
       snoop_answer_open = null;
       snoops.delete();
       fwd.delete();
+      last_l2_answer.delete();
+      bad_answer_open = 0;
       victims_done = 0;
       credits_back = 0;
       unexpected_dat = 0;
@@ -326,6 +337,7 @@ package scoreboard_pkg;
       longint now;
       now = r.t;
       r.victim_maybe = 0;
+      r.snoop_maybe = snoop_near(r.addr, now);
 
       // A request taken by the last return transfer of its line, or waiting for l2_req_ready
       // then, is searched before the entry is released, so it can only be replayed.
@@ -333,7 +345,10 @@ package scoreboard_pkg;
       if (e == null) e = line_entry(r.addr, now);
       if (e != null) begin
         if (e.t_returned != NEVER && (now <= e.t_returned || e.held_key == {r.thread, r.id})) begin
-          if (e.held_key == {r.thread, r.id}) e.held_key = -1;
+          if (e.held_key == {r.thread, r.id}) begin
+            e.held_key = -1;
+            r.held = 1;
+          end
           r.kind = CLOSED;
           r.entry = e;
           return;
@@ -404,6 +419,16 @@ package scoreboard_pkg;
       end
     endfunction
 
+    // A snoop of the line may be in the block, forwarded and not yet answered by the L2, or
+    // answered a few cycles ago. A request searched behind a forwarded snoop whose L2 answer
+    // is still due may be replayed, and one behind a snoop that a crossing victim answered must be.
+    function bit snoop_near(line_t a, longint now);
+      foreach (snoops[k]) if (snoops[k].addr == a && snoops[k].t <= now + 2) return 1;
+      foreach (fwd[k]) if (fwd[k].addr == a) return 1;
+      if (last_l2_answer.exists(a)) return last_l2_answer[a] >= now - 4;
+      return 0;
+    endfunction
+
     // the newest entry of a line that the block may still hold
     function Entry line_entry(line_t a, longint now);
       Entry e;
@@ -428,7 +453,10 @@ package scoreboard_pkg;
 
     function void held_at_return(line_t a, int key);
       foreach (live[i]) begin
-        if (live[i].addr == a && live[i].t_returned == world.cycle) live[i].held_key = key;
+        if (live[i].addr == a && live[i].t_returned == world.cycle) begin
+          live[i].held_key = key;
+          held_at_last++;
+        end
       end
     endfunction
 
@@ -439,6 +467,7 @@ package scoreboard_pkg;
 
     // a request that may be waiting in the request pipeline for its replay to go out
     function bit may_be_held(Request r);
+      if (r.snoop_maybe) return 1;
       if (r.kind == ALLOC) return 0;
       if (r.kind == JOIN) return join_verdict(r) != MUST_MERGE;
       return 1;
@@ -489,9 +518,9 @@ package scoreboard_pkg;
       Entry e;
       e = r.entry;
       case (r.kind)
-        ALLOC: if (!r.victim_maybe) world.fail($sformatf("%s was replayed, expected a new entry", key_text(r)));
+        ALLOC: if (!r.victim_maybe && !r.snoop_maybe) world.fail($sformatf("%s was replayed, expected a new entry", key_text(r)));
         JOIN: begin
-          if (join_verdict(r) == MUST_MERGE && !r.victim_maybe)
+          if (join_verdict(r) == MUST_MERGE && !r.victim_maybe && !r.snoop_maybe)
             world.fail($sformatf("%s was replayed, expected a merge into the open entry (read at %0d, first data at %0d)",
                              key_text(r), e.t_read, e.t_first));
         end
@@ -503,6 +532,7 @@ package scoreboard_pkg;
         if (!e.sure && !e.read_seen && e.candidates.size() == 0) e.dead = 1;
         if (e.sure && e.alloc == r) e.dead = 1;
       end
+      if (r.held) held_replayed++;
       replays++;
       world.replays_seen++;
       if (!replayed_kinds.exists(r.kind.name())) replayed_kinds[r.kind.name()] = 0;
@@ -873,6 +903,7 @@ package scoreboard_pkg;
           if (!freed) world.fail($sformatf("second read of line %h while the earlier entry had not sent its CompAck", a));
           if (!may_allocate(e)) world.fail($sformatf("read of line %h while its victim is in the buffer or every entry is in use", a));
         end
+        crossing_hold(e, a, opcode);
         if (txnid >= ENTRIES) world.fail($sformatf("read of line %h uses entry %0d", a, txnid));
         if (by_txnid.exists(txnid) && by_txnid[txnid] != e && !by_txnid[txnid].gone(world.cycle) &&
             by_txnid[txnid].t_retire() == NEVER)
@@ -885,6 +916,20 @@ package scoreboard_pkg;
         e.t_read = world.cycle;
         by_txnid[txnid] = e;
         if (e.sure && world.latency_run) latency("request to read", world.cycle - e.alloc.t - 1, 4);
+      end
+    endfunction
+
+    // A request accepted after the block answered a forwarded snoop from a crossing victim, while
+    // the L2's own answer to that snoop is still due, is replayed, so it sends no read.
+    function void crossing_hold(Entry e, line_t a, logic [6:0] opcode);
+      longint t_req;
+      t_req = NEVER;
+      if (e.sure) t_req = e.alloc.t;
+      else foreach (e.candidates[i]) if (e.candidates[i].t < t_req) t_req = e.candidates[i].t;
+      foreach (fwd[k]) begin
+        if (fwd[k].addr == a && fwd[k].crossed && fwd[k].t_resp < t_req)
+          world.fail($sformatf("read %h of line %h for a request accepted at %0d, while snoop %0d (id %0d) was answered from a crossing victim at %0d and the L2's answer is still due; expected a replay",
+                           opcode, a, t_req, fwd[k].txnid, k, fwd[k].t_resp));
       end
     endfunction
 
@@ -1122,6 +1167,7 @@ package scoreboard_pkg;
                          has_data ? "SnpRespData" : "SnpResp", s.resp, s.be, why == "" ? "an answer after the L2's" : why,
                          detail));
       end else if (victim_ok && !relay_ok) begin
+        if (s.forwarded && !s.l2_answered) s.crossed = 1;
         victim_answers++;
         if (invalidating(s.op)) v.effect = 2;
         else if (v.effect == 0) v.effect = 1;
@@ -1171,6 +1217,7 @@ package scoreboard_pkg;
       end
       sn = fwd[id];
       fwd.delete(id);
+      last_l2_answer[sn.addr] = world.cycle;
       sn.l2_answered = 1;
       sn.t_l2 = world.cycle;
       sn.l2_data = has_data;
@@ -1185,18 +1232,22 @@ package scoreboard_pkg;
       if (d.vic_snoop) begin
         if (!d.vic_beat) begin
           if (!fwd.exists(d.vic_snp_id) || !fwd[d.vic_snp_id].fwd_taken) begin
-            world.fail($sformatf("L2 data answer with id %0d, which is not outstanding", d.vic_snp_id));
+            unexpected_snprsp++;
             snoop_answer_open = null;
+            bad_answer_open = 1;
             return;
           end
           snoop_answer_open = fwd[d.vic_snp_id];
           snoop_answer_open.l2_line[255:0] = d.vic_data;
           snoop_answer_open.t_l2 = world.cycle;
+        end else if (bad_answer_open) begin
+          bad_answer_open = 0;
         end else if (snoop_answer_open != null) begin
           Snoop sn;
           sn = snoop_answer_open;
           sn.l2_line[511:256] = d.vic_data;
           fwd.delete(sn.fwd_id);
+          last_l2_answer[sn.addr] = world.cycle;
           sn.l2_answered = 1;
           sn.l2_data = 1;
           sn.l2_resp = d.vic_resp;
@@ -1277,9 +1328,9 @@ package scoreboard_pkg;
           t_fall = world.cycle;
           clear();
         end
-        // rst_n is asserted through the synchronizer without waiting for clk, so every output
-        // register is cleared by the first edge after rst_n falls.
-        if (ever_reset && world.cycle > t_fall) quiet_outputs(s, fs, "while rst_n is low");
+        // rst_n is asserted through the synchronizer without waiting for clk, so the outputs are
+        // already low at the first edge that sees it.
+        if (ever_reset) quiet_outputs(s, fs, "while rst_n is low");
         ever_reset = 1;
         last_ok = 0;
         return;
@@ -1478,6 +1529,11 @@ package scoreboard_pkg;
       n = 0;
       foreach (victims[i]) if (victims[i].t_freed == NEVER && !victims[i].gone(world.cycle)) n++;
       return n;
+    endfunction
+
+    function bit forward_open(line_t a);
+      foreach (fwd[k]) if (fwd[k].addr == a) return 1;
+      return 0;
     endfunction
 
     function bit drained();

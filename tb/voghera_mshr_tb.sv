@@ -731,6 +731,57 @@ module voghera_mshr_tb;
       end
       settle("snoop opcodes");
     end
+
+    stale_forwarded_snoop();
+  endtask
+
+  // cex_stale_forwarded_snoop. A store's line is returned, the home snoops it, and the L2
+  // leaves the forwarded snoop on l2_snp while it evicts the line, so the victim answers the
+  // snoop at V1. The L2 then misses the line again. Its store must be replayed for as long as
+  // the L2's own answer to that snoop is due, or the store's new dirty data would leave in an
+  // answer that the block drops.
+  task automatic stale_forwarded_snoop();
+    line_t x;
+    int errors_before, replays, waited;
+    bit raced;
+    errors_before = world.errors;
+    x = fresh_line();
+    fabric.hold_line(x);
+    void'(l2.access(x, 1, world.cycle + 2, world.cycle + 3, 0));
+    wait_read(x, "stale forwarded snoop");
+    l2.fill_hold_until = NEVER;
+    fabric.release_line(x, world.cycle + 2);
+    void'(l2.access(x, 0, world.cycle + 3, 0, 1));
+    cycles(12);
+
+    // the home snoops X once CompAck is in, and the L2 takes the return but not the snoop
+    l2.snp_hold_until = NEVER;
+    l2.fill_hold_until = 0;
+    fabric.snoop_when_free(x, SNP_SHARED, 0);
+    wait_until_forwarded(x, 1, "cex_stale_forwarded_snoop");
+    l2.evict(x);
+    wait_victim_answered(x, "cex_stale_forwarded_snoop");
+
+    // the L2 misses X again while its answer to the forwarded snoop is still due
+    void'(l2.access(x, 1, world.cycle + 1));
+    raced = 0;
+    replays = 0;
+    for (waited = 0; waited < 60; waited++) begin
+      cycles(1);
+      if (l2_in.req_valid && l2_req_ready && l2_in.req_addr == x && board.forward_open(x)) raced = 1;
+      if (l2_fill_valid && l2_in.fill_ready && l2_fill_replay && l2_fill_addr == x) replays++;
+      if (fab_txreq_flitv && fab_txreq_flit[6:0] != WRITE_BACK_FULL && fab_txreq_flit[56:15] == x)
+        world.fail($sformatf("cex_stale_forwarded_snoop: read %h of line %h while the L2's answer to its forwarded snoop is due",
+                             fab_txreq_flit[6:0], x));
+    end
+    l2.snp_hold_until = 0;
+    settle("cex_stale_forwarded_snoop");
+
+    if (!raced) world.fail("cex_stale_forwarded_snoop: no request for the line was taken while its snoop was forwarded");
+    if (replays == 0) world.fail("cex_stale_forwarded_snoop: no replay while the L2's answer was due");
+    if (l2.state_of(x) != L2_UD && world.memory_line(x) != world.latest_line(x))
+      world.fail($sformatf("cex_stale_forwarded_snoop: the home holds stale data of line %h and the L2 no dirty copy", x));
+    if (world.errors == errors_before) $display("CASE cex_stale_forwarded_snoop pass");
   endtask
 
   // ------------------------------------------------------------------
@@ -786,6 +837,143 @@ module voghera_mshr_tb;
       fabric.wb_hold = 0;
       settle("victims released", 6000);
     end
+
+    victim_index_snoops(1);
+    victim_index_snoops(0);
+    request_overtakes_victim();
+  endtask
+
+  // lines held dirty by the L2, filled by stores
+  task automatic dirty_lines(int count, ref line_t lines[$]);
+    int waited;
+    lines.delete();
+    for (int i = 0; i < count; i++) begin
+      lines.push_back(fresh_line());
+      void'(l2.access(lines[i], 1, world.cycle + 2 + i));
+    end
+    waited = 0;
+    foreach (lines[i]) while (l2.state_of(lines[i]) != L2_UD && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 600) world.fail("dirty lines were not filled");
+    settle("dirty lines");
+  endtask
+
+  task automatic wait_until_forwarded(line_t a, bit open, string what);
+    int waited;
+    waited = 0;
+    while (board.forward_open(a) != open && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 300) world.fail($sformatf("%s: snoop of line %h %s", what, a, open ? "never forwarded" : "never answered by the L2"));
+  endtask
+
+  task automatic wait_victim_answered(line_t a, string what);
+    int waited;
+    waited = 0;
+    while ((l2.evicting.exists(a) && l2.evicting[a] > 0 || fabric.line_snoop.exists(a)) && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 300) world.fail($sformatf("%s: victim of line %h not taken or its snoop not answered", what, a));
+  endtask
+
+  // A snoop meets a victim at every index of the victim buffer, half of them by crossing a
+  // forwarded snoop at V1 and half after V1, and the write-backs are held until all 32 are in.
+  // Each write-back then carries the effect of its snoop.
+  task automatic victim_index_snoops(bit crossing_first);
+    logic [4:0] ops[4] = '{SNP_SHARED, SNP_UNIQUE, SNP_CLEAN_INVALID, SNP_ONCE};
+    line_t lines[$];
+    int waited;
+    dirty_lines(VICTIMS, lines);
+    fabric.wb_hold = 1;
+    for (int part = 0; part < 2; part++) begin
+      if ((part == 0) == crossing_first) begin
+        for (int i = 16 * part; i < 16 * part + 16; i++) begin
+          l2.snp_hold_until = NEVER;
+          fabric.snoop_when_free(lines[i], ops[i % 4], 0);
+          wait_until_forwarded(lines[i], 1, "crossing at every victim index");
+          l2.evict(lines[i]);
+          wait_victim_answered(lines[i], "crossing at every victim index");
+          l2.snp_hold_until = 0;
+          wait_until_forwarded(lines[i], 0, "crossing at every victim index");
+        end
+      end else begin
+        for (int i = 16 * part; i < 16 * part + 16; i++) l2.evict(lines[i]);
+        cycles(60);
+        for (int i = 16 * part; i < 16 * part + 16; i++) fabric.snoop_when_free(lines[i], ops[(i + 1) % 4], 0);
+        waited = 0;
+        while ((fabric.snoops.size() != 0 || fabric.later_line.size() != 0) && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        if (waited >= 400) world.fail("snoops against held victims were not answered");
+      end
+    end
+    if (board.victims_in_use() != VICTIMS)
+      world.fail($sformatf("snoops at every victim index: %0d victims in the block, expected 32", board.victims_in_use()));
+    fabric.wb_hold = 0;
+    settle("snoops at every victim index", 6000);
+  endtask
+
+  // cex_request_overtakes_victim. No TX DAT credits are granted, and snoop data answers from
+  // the L2 fill the block until l2_vic_ready falls. The L2 then offers the victim of X and
+  // misses X again. By the L2's rule the load waits until the victim is taken, so it is
+  // searched behind the victim, and the line it gets back must be the victim's data.
+  task automatic request_overtakes_victim();
+    line_t lines[$];
+    line_t x;
+    line_data_t victim_data;
+    int errors_before, used;
+    bit filled, stalled, early;
+    errors_before = world.errors;
+    dirty_lines(25, lines);
+    x = lines.pop_front();
+
+    // The block spends TX DAT credits in pairs, and the answers must fill it up to a whole line
+    // for the L2 to be left with nothing on l2_vic. A first attempt with an even count of
+    // credits shows whether that needs an even or an odd count.
+    used = 0;
+    filled = 0;
+    for (int attempt = 0; attempt < 2 && !filled; attempt++) begin
+      if (fabric.tx_held[3] % 2 != attempt) begin
+        fabric.tx_max[3] = fabric.tx_held[3] - 1;
+        fabric.snoop_when_free(lines[used++], SNP_SHARED, 0);
+        cycles(30);
+      end
+      fabric.tx_max[3] = 0;
+      while (l2_vic_ready && used < lines.size()) begin
+        fabric.snoop_when_free(lines[used++], SNP_SHARED, 0);
+        cycles(25);
+      end
+      filled = !l2_vic_ready && l2.vic_line == null && l2.answers.size() == 0;
+      if (!filled) begin
+        fabric.tx_max[3] = TX_CREDITS_MAX;
+        settle("snoop answers held by TX DAT credits");
+      end
+    end
+    if (!filled) world.fail("cex_request_overtakes_victim: snoop answers did not leave l2_vic_ready low");
+
+    victim_data = l2.data[x];
+    l2.evict(x);
+    stalled = 0;
+    early = 0;
+    for (int i = 0; i < 40; i++) begin
+      cycles(1);
+      if (l2_in.vic_valid && l2_in.vic_addr == x && !l2_vic_ready) stalled = 1;
+      if (i == 2) void'(l2.access(x, 0, world.cycle + 1));
+      if (l2_in.req_valid && l2_in.req_addr == x) early = 1;
+    end
+    if (!stalled) world.fail("cex_request_overtakes_victim: the victim was not held by l2_vic_ready");
+    if (early) world.fail("bench L2 offered a load of a line whose victim was not yet taken");
+
+    fabric.tx_max[3] = TX_CREDITS_MAX;
+    settle("request behind a stalled victim");
+    if (l2.state_of(x) == L2_I || l2.data[x] != victim_data)
+      world.fail($sformatf("cex_request_overtakes_victim: the load of line %h did not return the victim's data", x));
+    if (world.errors == errors_before) $display("CASE cex_request_overtakes_victim pass");
   endtask
 
   // ------------------------------------------------------------------
@@ -799,6 +987,7 @@ module voghera_mshr_tb;
 
   task automatic test_table();
     line_t a;
+    line_t group[$];
     longint at, first;
     logic [31:0] status;
     quiet_stimulus();
@@ -884,6 +1073,78 @@ module voghera_mshr_tb;
       cycles(100 + 20 * round);
       settle("held return");
     end
+
+    request_offered_during_return();
+
+    // Every entry is freed and taken again while the fill pipeline still names it from the last
+    // half of its old line. The new line's first half comes alone, so a half that the entry
+    // reports too early is returned before the fabric has sent it. Second halves come after
+    // the last entry has been taken, which keeps the lower entries in use.
+    for (int last = 0; last < 2; last++) begin
+      fabric.hold_all = 1;
+      group.delete();
+      at = world.cycle + 2;
+      for (int i = 0; i < ENTRIES; i++) begin
+        group.push_back(fresh_line());
+        void'(l2.access(group[i], 0, at + i));
+      end
+      foreach (group[i]) wait_read(group[i], "entry reuse");
+      fabric.hold_all = 0;
+      foreach (group[i]) begin
+        a = fresh_line();
+        fabric.second_gap[group[i]] = 0;
+        fabric.release_line(group[i], world.cycle + 2, 1 - last);
+        cycles(40);
+        fabric.hold_line(a);
+        void'(l2.access(a, 0, world.cycle + 1));
+        cycles(20);
+        fabric.second_gap[a] = 100 * (ENTRIES - i);
+        fabric.release_line(a, world.cycle + 2, 0);
+        cycles(30);
+      end
+      settle("entry reuse", 8000);
+    end
+  endtask
+
+  // A store's line is returned while l2_fill_ready is low, and replays of other lines fill
+  // the request pipeline behind it. Returns how many requests were taken before l2_req_ready fell.
+  task automatic return_behind_replays(line_t a, int others, bit load_behind, output int taken);
+    longint counted;
+    fabric.hold_line(a);
+    void'(l2.access(a, 1, world.cycle + 2, world.cycle + 3, 0));
+    wait_read(a, "return behind replays");
+    l2.fill_hold_until = NEVER;
+    fabric.release_line(a, world.cycle + 2);
+    cycles(16);
+    counted = board.requests;
+    for (int i = 0; i < others; i++) void'(l2.access(fresh_line(), 0, world.cycle + 1, 0, 1 + i % 3));
+    if (load_behind) void'(l2.access(a, 0, world.cycle + 1, 0, 1));
+    cycles(40);
+    taken = int'(board.requests - counted);
+    l2.fill_hold_until = 0;
+    cycles(20);
+  endtask
+
+  // cex_request_offered_during_return. The LIMIT of 1 makes every other line a replay. A first
+  // pass counts how many requests the pipeline takes before l2_req_ready falls, and the second
+  // puts a load of the returning line in the next place, so that the L2 takes the last return
+  // transfer while that load waits on l2_req.
+  task automatic request_offered_during_return();
+    int taken, errors_before, held_before, replayed_before;
+    errors_before = world.errors;
+    write_reg(REG_LIMIT, 1);
+    return_behind_replays(fresh_line(), 12, 0, taken);
+    settle("request offered during the return");
+    held_before = board.held_at_last;
+    replayed_before = board.held_replayed;
+    return_behind_replays(fresh_line(), taken, 1, taken);
+    write_reg(REG_LIMIT, ENTRIES);
+    settle("request offered during the return");
+    if (board.held_at_last == held_before)
+      world.fail("cex_request_offered_during_return: no load of the line waited on l2_req at its last return transfer");
+    else if (board.held_replayed - replayed_before != board.held_at_last - held_before)
+      world.fail("cex_request_offered_during_return: the load waiting at the last return transfer was not replayed");
+    if (world.errors == errors_before) $display("CASE cex_request_offered_during_return pass");
   endtask
 
   // ------------------------------------------------------------------
@@ -991,6 +1252,12 @@ module voghera_mshr_tb;
     world.err_snprsp_sent += 2;
     cycles(30);
 
+    // a data answer with an id that is not outstanding counts once, with idle cycles between its halves
+    l2.vic_gap_once = 12;
+    l2.bad_data_answer(4'd9);
+    world.err_snprsp_sent++;
+    cycles(40);
+
     // the home ordered this snoop before the read, so it may arrive now
     fabric.send_snoop(a, SNP_SHARED, 0, 1);
     cycles(20);
@@ -1091,6 +1358,7 @@ module voghera_mshr_tb;
     logic [31:0] got;
     bit err, aborted;
     line_t a;
+    int waited;
     random_stimulus(1);
     fabric.tx_start_spread = 0;
     for (int round = 0; round < 6; round++) begin
@@ -1137,6 +1405,23 @@ module voghera_mshr_tb;
         expect_reg(REG_ERR_RSP, 0, "ERR_RSP after core reset");
       end
     end
+
+    // a core reset asserted while l2_vic_credit is high, which must fall with it
+    l2.evict_percent = 40;
+    waited = 0;
+    while (!l2_vic_credit && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!l2_vic_credit) begin
+      world.fail("reset run: no victim credit returned to time a core reset against");
+    end else begin
+      #(clk_period * 0.2);
+      core_reset_pulse(40.0);
+    end
+    l2.evict_percent = 3;
+    cycles(60);
+    expect_reg(REG_LIMIT, ENTRIES, "LIMIT after a core reset during a victim credit");
 
     // during a longer core reset the APB side answers ID and CONFIG, and refuses the rest
     #(off_edge());
