@@ -1104,6 +1104,91 @@ module voghera_mshr_tb;
       end
       settle("entry reuse", 8000);
     end
+
+    request_waits_on_full_table();
+    second_half_through_engine();
+  endtask
+
+  // Every entry is in use and a load of a new line waits on l2_req. One line comes back alone,
+  // and its entry holds that load's search, so l2_req_ready must rise for it even though the
+  // table is still full. The load is then replayed and must get the freed entry. We release the
+  // lines one at a time, so that each entry in turn is the one returned.
+  task automatic request_waits_on_full_table();
+    line_t group[$];
+    line_t waiting;
+    longint at, counted;
+    fabric.hold_all = 1;
+    l2.retry_delay_max = 4;
+    at = world.cycle + 2;
+    for (int i = 0; i < ENTRIES; i++) begin
+      group.push_back(fresh_line());
+      void'(l2.access(group[i], 0, at + i));
+    end
+    foreach (group[i]) wait_read(group[i], "full table");
+
+    foreach (group[i]) begin
+      cycles(10);
+
+      // held off while every entry is in use
+      counted = board.requests;
+      waiting = fresh_line();
+      void'(l2.access(waiting, 0, world.cycle + 1));
+      cycles(30);
+      if (board.requests != counted)
+        world.fail("full table: a request was taken while every entry was in use and none was returned");
+
+      // one line returned, the waiting load must still get an entry
+      fabric.release_line(group[i], world.cycle + 2);
+      wait_read(waiting, "request waiting on a full table");
+    end
+    fabric.hold_all = 0;
+    release_all();
+    settle("request waiting on a full table", 8000);
+    l2.retry_delay_max = 12;
+  endtask
+
+  // Every entry gets its half 1 first. The L2 takes those halves at once, then holds l2_fill_ready
+  // low while the halves 0 arrive, so all but one of them go through the return engine with the
+  // other half already sent.
+  task automatic second_half_through_engine();
+    line_t group[$];
+    longint at;
+    int waited;
+    fabric.hold_all = 1;
+    at = world.cycle + 2;
+    for (int i = 0; i < ENTRIES; i++) begin
+      group.push_back(fresh_line());
+      void'(l2.access(group[i], 0, at + i));
+    end
+    foreach (group[i]) wait_read(group[i], "second half through the engine");
+    fabric.hold_all = 0;
+    foreach (group[i]) begin
+      fabric.second_gap[group[i]] = 150;
+      fabric.release_line(group[i], world.cycle + 2 + i, 1);
+    end
+
+    // every first half taken before the hold
+    waited = 0;
+    while (l2.parts.size() < ENTRIES) begin
+      cycles(1);
+      if (++waited > 120) begin
+        world.fail($sformatf("second half through the engine: %0d of %0d first halves taken", l2.parts.size(), ENTRIES));
+        break;
+      end
+    end
+    l2.fill_hold_until = world.cycle + 250;
+    cycles(250);
+
+    // the halves 0 come out of the buffer
+    waited = 0;
+    while (l2.parts.size() > 0) begin
+      cycles(1);
+      if (++waited > 300) begin
+        foreach (l2.parts[a]) world.fail($sformatf("line %h: half 0 never returned after half 1", a));
+        break;
+      end
+    end
+    settle("second half through the engine", 8000);
   endtask
 
   // A store's line is returned while l2_fill_ready is low, and replays of other lines fill
