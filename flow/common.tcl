@@ -30,7 +30,14 @@ proc load_stage {name} {
   global block kit build
   read_libraries
   read_db $build/$name.odb
+  # After the tree, port budgets count from the propagated clock arrivals.
+  if {$name ni {floorplan scan global_place placed}} {
+    set ::clock_tree_built 1
+  }
   read_sdc $block(sdc)
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
   source $kit(layer_rc)
   set_dont_use $kit(dont_use)
   set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]

@@ -1,4 +1,156 @@
-# Clock tree: not written yet
+# Clock tree, then timing repair against the propagated clocks
 
 source $::env(FLOW_DIR)/common.tcl
-fail "the cts stage is not written yet; it will load placed.odb, source [file join $::env(BLOCK_DIR) clock.tcl] and save cts.odb"
+load_stage placed
+source $::env(BLOCK_DIR)/clock.tcl
+set db_block [ord::get_db_block]
+set_wire_rc -clock -layer $clock(wire_layer)
+
+# Macro clock pins off the tree
+set macro_pins {}
+foreach inst [$db_block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $clock(macro_clock_pins) {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      fail "[$inst getName] has no clock on $pin_name"
+    }
+    set net_name [[$iterm getNet] getName]
+    if {$net_name ne $clock(macro_clock)} {
+      fail "[$inst getName]/$pin_name is on $net_name, not on $clock(macro_clock)"
+    }
+    $iterm disconnect
+    lappend macro_pins $iterm
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+
+# Tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
+  -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
+  -sink_clustering_max_diameter $clock(cluster_diameter_um) \
+  -distance_between_buffers $clock(buffer_distance_um) \
+  -repair_clock_nets
+
+# Gated branches brought level with the latest one
+source $::env(FLOW_DIR)/clock_balance.tcl
+set_propagated_clock [all_clocks]
+set tree_cells [concat $clock(buffers) $clock(root_buffer) $kit(clock_inverters)]
+foreach clock_name $clock(balance_clocks) {
+  balance_clock $clock_name $tree_cells $clock(balance_buffer) $clock(balance_stage_ps) \
+    $clock(balance_tolerance_ps) $clock(balance_passes) $clock(balance_corner)
+}
+
+# Branch buffers of the free tree: tree cells below the root, with no clock
+# gate above them, that drive further tree cells
+proc ungated_branch_buffers {net tree_cells} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $tree_cells} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set below [ungated_branch_buffers [$output getNet] $tree_cells]
+        set drives_tree 0
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in $tree_cells} {
+            set drives_tree 1
+          }
+        }
+        if {$drives_tree} {
+          lappend found $inst
+        }
+        lappend found {*}$below
+      }
+    }
+  }
+  return $found
+}
+
+# One clock buffer beside each macro, fed from the input net of the nearest
+# branch buffer of the free tree, so that the macro is clocked about one
+# stage ahead of the registers
+set branch_buffers [ungated_branch_buffers [$db_block findNet $clock(macro_clock)] $tree_cells]
+if {![llength $branch_buffers]} {
+  fail "no branch buffer of $clock(macro_clock) found"
+}
+set buffer_master [[ord::get_db] findMaster $clock(macro_buffer)]
+set macro_index 0
+foreach inst [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]] {
+  set pins [lmap iterm $macro_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set nearest ""
+  set nearest_distance 0
+  foreach candidate $branch_buffers {
+    lassign [$candidate getLocation] candidate_x candidate_y
+    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $candidate
+      set nearest_distance $distance
+    }
+  }
+  set source_net ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source_net [$iterm getNet]
+    }
+  }
+
+  set buffer [odb::dbInst_create $db_block $buffer_master "clkbuf_macro_$macro_index"]
+  set net [odb::dbNet_create $db_block "clk_macro_$macro_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set side [expr {$x < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2 ? -1 : 1}]
+  set offset [expr {round(($block(macro_halo_um) + 1.0) * [$db_block getDbUnitsPerMicron])}]
+  $buffer setLocation [expr {$x + $side * $offset}] $y
+  $buffer setPlacementStatus PLACED
+  incr macro_index
+}
+puts "cts: $macro_index macro clock buffers ($clock(macro_buffer)) beside the macros, on [llength $branch_buffers] branch buffers' input nets"
+
+# Scan chains leaf by leaf
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
+# Constraints again, so that port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $block(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup > $build/reports/cts_skew.txt
+report_clock_min_period >> $build/reports/cts_skew.txt
+
+# The tree alone, for diagnosis
+save_stage clock_tree
+
+# Timing repair with the post-clock margin, then hold at both corners
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $block(setup_margin_cts_ps) -max_utilization [expr {100 * $block(max_utilisation)}]
+repair_timing -hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+  -max_buffer_percent $block(max_hold_buffer_percent)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+save_stage cts
+set stage cts
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/correlation.tcl
+write_worst_endpoints $build/reports/cts_endpoints.tsv 200

@@ -1,4 +1,66 @@
-# ECO rounds on the routed database: not written yet
+# ECO on the routed database: repair against its own extraction, the block's
+# own edits, then incremental routing of what changed
 
 source $::env(FLOW_DIR)/common.tcl
-fail "the eco stage is not written yet; it will load routed.odb, source [file join $::env(BLOCK_DIR) eco.tcl] and save eco.odb"
+load_stage routed
+set db_block [ord::get_db_block]
+set rcx_rules [file join $kit(platform) rcx_patterns.rules]
+define_process_corner -ext_model_index 0 X
+
+extract_parasitics -ext_model_file $rcx_rules
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+
+# Every instance with its master and place, to find the nets to reroute
+proc snapshot {} {
+  global db_block
+  set places [dict create]
+  foreach inst [$db_block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# The block's own edits define eco_edits; repair runs when they exist or when
+# the extraction shows a miss.
+source [file join $::env(BLOCK_DIR) eco.tcl]
+set repair [expr {$setup_before < 0 || $hold_before < 0 || [llength [info procs eco_edits]]}]
+if {$repair} {
+  set before [snapshot]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -max_utilization [expr {100 * $block(max_utilisation)}]
+  repair_timing -hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+  -max_buffer_percent $block(max_hold_buffer_percent)
+  if {[llength [info procs eco_edits]]} {
+    eco_edits
+  }
+  detailed_placement
+  set after [snapshot]
+
+  # Nets on a new, resized or moved instance lose their wires
+  set touched {}
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      foreach iterm [[$db_block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets to reroute"
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt \
+    -bottom_routing_layer [lindex $kit(signal_layers) 0] -top_routing_layer [lindex $kit(signal_layers) end] \
+    -droute_end_iter $block(route_end_iteration) -verbose 1
+  global_connect
+}
+
+save_stage eco

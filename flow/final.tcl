@@ -1,4 +1,29 @@
-# Fill, final connections, GDS: not written yet
+# Fill, the final database and netlist, extraction and the final reports
 
 source $::env(FLOW_DIR)/common.tcl
-fail "the final stage is not written yet; it will load eco.odb and save final.odb and final.gds"
+load_stage eco
+
+filler_placement $kit(fill_cells)
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+
+set rcx_rules [file join $kit(platform) rcx_patterns.rules]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+
+source $::env(FLOW_DIR)/correlation.tcl
+write_net_layers $build/reports/final_net_layers.tsv
+
+set stage final
+source $::env(FLOW_DIR)/report.tcl
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap} -digits 1 > $build/reports/final_hold_paths.txt

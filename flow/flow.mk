@@ -46,7 +46,7 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: FORCE kit synth floorplan scan global_place place ci-flow check-floorplan cts route eco final views
+.PHONY: FORCE kit synth floorplan scan global_place place ci-flow check-floorplan cts grt route eco final gds views
 FORCE:
 
 # Kit
@@ -87,7 +87,7 @@ global_place: $(BUILD)/global_place.odb
 
 # Repair and detailed placement, with reports and a picture
 $(STAMPS)/place.sha256: $(BUILD)/global_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/global_place.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/layout_picture.py $(FLOW_DIR)/defparse.py $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(BUILD)/global_place.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/correlation.tcl $(FLOW_DIR)/layout_picture.py $(FLOW_DIR)/defparse.py $(OPENROAD_COMMON)
 $(BUILD)/placed.odb: $(STAMPS)/place.sha256
 	$(call run_stage,place,$(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
 	$(call run_stage,place_picture,$(PYTHON) $(FLOW_DIR)/layout_picture.py --kit $(KIT)/kit.json $(BUILD)/placed.def $(BUILD)/reports/placed.png)
@@ -104,6 +104,63 @@ ci-flow: $(BUILD)/global_place.odb check-floorplan-bad
 check-floorplan: $(BUILD)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)
 
-# Later stages
-cts route eco final views:
-	$(call run_stage,$@,$(OPENROAD_RUN) $(FLOW_DIR)/$@.tcl)
+# Clock tree
+$(STAMPS)/cts.sha256: $(BUILD)/placed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/correlation.tcl $(BLOCK_DIR)/clock.tcl $(OPENROAD_COMMON)
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha256
+	$(call run_stage,cts,$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl)
+cts: $(BUILD)/cts.odb
+
+# Global routing and repair
+$(STAMPS)/grt.sha256: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/correlation.tcl $(OPENROAD_COMMON)
+$(BUILD)/grt.odb: $(STAMPS)/grt.sha256
+	$(call run_stage,grt,$(OPENROAD_RUN) $(FLOW_DIR)/grt.tcl)
+grt: $(BUILD)/grt.odb
+
+# Detailed routing
+$(STAMPS)/route.sha256: $(BUILD)/grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/grt.odb $(FLOW_DIR)/route.tcl $(OPENROAD_COMMON)
+$(BUILD)/routed.odb: $(STAMPS)/route.sha256
+	$(call run_stage,route,$(OPENROAD_RUN) $(FLOW_DIR)/route.tcl)
+route: $(BUILD)/routed.odb
+
+# ECO on the routed database
+$(STAMPS)/eco.sha256: $(BUILD)/routed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/routed.odb $(FLOW_DIR)/eco.tcl $(BLOCK_DIR)/eco.tcl $(OPENROAD_COMMON)
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha256
+	$(call run_stage,eco,$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
+eco: $(BUILD)/eco.odb
+
+# Fill, final database, netlist, extraction and reports
+$(STAMPS)/final.sha256: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/correlation.tcl $(OPENROAD_COMMON)
+$(BUILD)/final.odb: $(STAMPS)/final.sha256
+	$(call run_stage,final,$(OPENROAD_RUN) $(FLOW_DIR)/final.tcl)
+	$(call run_stage,final_picture,$(PYTHON) $(FLOW_DIR)/layout_picture.py --kit $(KIT)/kit.json $(BUILD)/final.def $(BUILD)/reports/final.png)
+final: $(BUILD)/final.odb
+
+# GDS: the kit's cell layouts merged under the final DEF. The fakeregfile has
+# no layout in the kit, so its cells stay empty.
+KLAYOUT ?= klayout
+kit_value = $(shell $(PYTHON) -c 'import json,sys; v=json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(v) if isinstance(v,list) else v)' $(KIT)/kit.json $(1))
+$(BUILD)/klayout.lyt: $(KIT)/kit.json
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(call kit_value,tech_lef) $(call kit_value,cell_lefs) $(call kit_value,macro_lefs) \
+	  --reference-dir $(BUILD)
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	$(call run_stage,gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(BLOCK) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+gds: $(BUILD)/final.gds
+
+# Hand-off views: GDS, abstract LEF, Liberty by corner, netlist, SPEF, SDC
+$(BUILD)/views/$(BLOCK)_slow.lib: $(BUILD)/final.odb $(FLOW_DIR)/views.tcl
+	$(call run_stage,views_slow,env VIEW_CORNER=slow $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
+$(BUILD)/views/$(BLOCK)_fast.lib: $(BUILD)/final.odb $(FLOW_DIR)/views.tcl
+	$(call run_stage,views_fast,env VIEW_CORNER=fast $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
+views: $(BUILD)/final.gds $(BUILD)/views/$(BLOCK)_slow.lib $(BUILD)/views/$(BLOCK)_fast.lib
+	cp $(BUILD)/final.gds $(BUILD)/views/$(BLOCK).gds
+	cp $(BUILD)/final.v $(BUILD)/views/$(BLOCK).v
+	cp $(BUILD)/final.spef $(BUILD)/views/$(BLOCK).spef
+	@ls -l $(BUILD)/views

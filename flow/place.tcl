@@ -21,3 +21,5 @@ estimate_parasitics -placement
 save_stage placed
 write_def $build/placed.def
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/correlation.tcl
+write_worst_endpoints $build/reports/placed_endpoints.tsv 200

@@ -1,16 +1,20 @@
-# Placement reports: timing at the slow corner, area, Vt mix
+# Stage reports: timing at the slow corner, area, Vt mix
+
+if {![info exists stage]} {
+  set stage place
+}
 
 set reports $build/reports
 set db_block [ord::get_db_block]
 
 # Timing
 # Setup figures are the worst over both corners, which the slow one sets.
-report_checks -path_delay max -scenes slow -format end -group_path_count 1 > $reports/place_setup.txt
-report_worst_slack -max >> $reports/place_setup.txt
-report_tns -max >> $reports/place_setup.txt
-report_worst_slack -min >> $reports/place_setup.txt
+report_checks -path_delay max -scenes slow -format end -group_path_count 1 > $reports/${stage}_setup.txt
+report_worst_slack -max >> $reports/${stage}_setup.txt
+report_tns -max >> $reports/${stage}_setup.txt
+report_worst_slack -min >> $reports/${stage}_setup.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $reports/place_worst_paths.txt
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_worst_paths.txt
 
 # Area and utilisation
 set core [$db_block getCoreArea]
@@ -48,7 +52,7 @@ foreach flavour {LVT SLVT RVT} {
   }
 }
 set logic_cells [expr {[dict get $counts LVT] + [dict get $counts SLVT] + [dict get $counts RVT]}]
-set handle [open $reports/place_area.txt w]
+set handle [open $reports/${stage}_area.txt w]
 puts $handle [format "core_area_um2 %.1f" $core_um2]
 puts $handle [format "macro_area_um2 %.1f" $macro_um2]
 puts $handle [format "cell_area_um2 %.1f" $cell_um2]

@@ -1,4 +1,12 @@
-# Global and detailed routing: not written yet
+# Detailed routing
 
 source $::env(FLOW_DIR)/common.tcl
-fail "the route stage is not written yet; it will load cts.odb and save routed.odb"
+load_stage grt
+
+if {![grt::have_routes]} {
+  fail "grt.odb holds no global routes"
+}
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+  -bottom_routing_layer [lindex $kit(signal_layers) 0] -top_routing_layer [lindex $kit(signal_layers) end] \
+  -droute_end_iter $block(route_end_iteration) -verbose 1
+save_stage routed

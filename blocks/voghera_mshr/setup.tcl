@@ -67,3 +67,12 @@ set block(setup_margin_cts_ps) 40
 set block(setup_margin_route_ps) 20
 set block(hold_margin_ps) 10
 set block(max_utilisation) 0.70
+# Hold buffers, as a share of the instances; the fakeregfile inputs need
+# about 50 ps each, the shift paths a buffer or two
+set block(max_hold_buffer_percent) 25
+
+# routing
+# Share of each layer's tracks that global routing keeps back for detailed
+# routing. M2 also carries the cell pins' access, so it keeps back more.
+set block(route_adjustment) {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set block(route_end_iteration) 64

@@ -16,7 +16,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Loads and drivers
 set_load 4 [get_ports -filter "direction == output" {l2_* apb_* scan_out*}]
 set_load 8 [get_ports -filter "direction == output" fab_*]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views leave the driver out, or its delay counts into every arc.
+if {![info exists ::views_without_driver]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

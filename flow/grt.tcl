@@ -1,0 +1,39 @@
+# Global routing, with repair on the routed estimate
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage cts
+
+foreach {layer adjustment} $block(route_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Electrical and timing repair, each followed by legal positions and the
+# routes of the nets that moved
+repair_design -max_utilization [expr {100 * $block(max_utilisation)}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}]
+repair_timing -hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+  -max_buffer_percent $block(max_hold_buffer_percent)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_final.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+save_stage grt
+set stage grt
+source $::env(FLOW_DIR)/report.tcl
+
+# Estimates for the correlation scripts
+source $::env(FLOW_DIR)/correlation.tcl
+write_net_caps $build/reports/grt_net_caps.tsv
+write_worst_endpoints $build/reports/routed_endpoints.tsv 200
