@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
-CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,mutants}"
+CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 status=0
 
 run() {
@@ -25,7 +25,8 @@ run signoff run signoff/voghera_mshr.toml --only "$CHECKS" --out build/signoff/t
 # flow through global placement, with its own checks and the floorplan check's bad case
 run make ci-flow THREADS="$THREADS"
 
-# own checks of the routed block, each on its bad case
+# four-state reset check of the RTL, and the own checks of the routed block on their bad cases
+run make check-four-state
 run make checks-bad
 
 # constraints and taps on the placed block
