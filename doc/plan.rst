@@ -243,8 +243,8 @@ Power grid and layers
 Clocks and test
 ---------------
 
-``clk`` (1.25 ns) reaches about 10,000 flops and 34 macro clock pins through
-one tree. ``pclk`` (10 ns) drives only the APB side and is asynchronous to
+``clk`` (1.25 ns) reaches about 15,300 flops, 224 clock gates and 34 macro
+clock pins through one tree. ``pclk`` (10 ns) drives only the APB side and is asynchronous to
 ``clk``. The only paths between the domains are the APB request and
 acknowledge handshake, the two reset views and the register data that the
 handshake holds stable, and each of them passes a two-flop synchronizer or is
@@ -254,12 +254,28 @@ Clock gates sit at entry and pipeline-register granularity (CAM entries,
 per-entry fields, wide pipeline registers), always through ``mshr_clock_gate``.
 Their test enable is ``scan_en``, so every flop shifts during scan.
 
+The tree is built in three steps. The tree builder first makes an H-tree for
+the gates and the free registers, with the macro clock pins taken off. We then
+delay each gate's subtree, and each free subtree beside the gates, at its
+root until its mean register latency at the fast corner is within 12 ps of
+the latest one. The fast corner is used because the free registers hang
+below long wires, whose delay stays the same there while the cells speed up.
+Last, each macro gets a BUFx8 beside its clock pins, fed from the input net
+of the nearest branch buffer of the free tree, so that it is clocked about
+one stage ahead of the registers. That early clock covers much of the
+macro's 50 ps hold time on its inputs and gives the read paths the same time.
+The clock gates see the clock one gate earlier than their registers, so
+their enable paths have that much less than a cycle.
+
 Every flop is a scan flop with a synchronous reset, because the kit's scan
 flops have no asynchronous reset. The only asynchronous flops are those of the
 two reset synchronizers. There are 16 scan chains split by domain, chain 0 for
 the ``pclk`` flops and chains 1 to 15 for the ``clk`` flops, about 670 flops
 each. They are stitched in placement order after global placement, and no
-chain ends on the first stage of a synchronizer.
+chain ends on the first stage of a synchronizer. After the clock tree each
+chain is ordered again, leaf net by leaf net and in placement order within a
+leaf, so that most shift paths share their clock up to the leaf buffer and
+need no hold buffer.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -44,9 +44,10 @@ foreach clock_name $clock(balance_clocks) {
     $clock(balance_tolerance_ps) $clock(balance_passes) $clock(balance_corner)
 }
 
-# Branch buffers of the free tree: tree cells below the root, with no clock
-# gate above them, that drive further tree cells
-proc ungated_branch_buffers {net tree_cells} {
+# Buffers of the free tree: tree cells below the root with no clock gate
+# above them, either those that drive further tree cells (branch) or those
+# that drive registers only (leaf)
+proc ungated_tree_buffers {net tree_cells kind} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -58,14 +59,15 @@ proc ungated_branch_buffers {net tree_cells} {
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set below [ungated_branch_buffers [$output getNet] $tree_cells]
+        set below [ungated_tree_buffers [$output getNet] $tree_cells $kind]
         set drives_tree 0
         foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in $tree_cells} {
+          set load_master [[[$load getInst] getMaster] getName]
+          if {[$load isInputSignal] && ($load_master in $tree_cells || [string match ICG* $load_master])} {
             set drives_tree 1
           }
         }
-        if {$drives_tree} {
+        if {$drives_tree == ($kind eq "branch")} {
           lappend found $inst
         }
         lappend found {*}$below
@@ -76,11 +78,10 @@ proc ungated_branch_buffers {net tree_cells} {
 }
 
 # One clock buffer beside each macro, fed from the input net of the nearest
-# branch buffer of the free tree, so that the macro is clocked about one
-# stage ahead of the registers
-set branch_buffers [ungated_branch_buffers [$db_block findNet $clock(macro_clock)] $tree_cells]
+# buffer of the chosen kind in the free tree
+set branch_buffers [ungated_tree_buffers [$db_block findNet $clock(macro_clock)] $tree_cells $clock(macro_feed)]
 if {![llength $branch_buffers]} {
-  fail "no branch buffer of $clock(macro_clock) found"
+  fail "no $clock(macro_feed) buffer of $clock(macro_clock) found"
 }
 set buffer_master [[ord::get_db] findMaster $clock(macro_buffer)]
 set macro_index 0
@@ -121,7 +122,7 @@ foreach inst [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]] {
   $buffer setPlacementStatus PLACED
   incr macro_index
 }
-puts "cts: $macro_index macro clock buffers ($clock(macro_buffer)) beside the macros, on [llength $branch_buffers] branch buffers' input nets"
+puts "cts: $macro_index macro clock buffers ($clock(macro_buffer)) beside the macros, fed before the nearest of [llength $branch_buffers] $clock(macro_feed) buffers"
 
 # Scan chains leaf by leaf
 source $::env(FLOW_DIR)/scan_restitch.tcl
@@ -142,8 +143,12 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $block(setup_margin_cts_ps) -max_utilization [expr {100 * $block(max_utilisation)}]
-repair_timing -hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+repair_timing -hold -hold_margin $clock(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
   -max_buffer_percent $block(max_hold_buffer_percent)
+
+# Hold buffers gather at the macro inputs and the port registers, where the
+# padding left no legal site for them.
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 global_connect

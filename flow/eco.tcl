@@ -26,6 +26,10 @@ proc snapshot {} {
 # the extraction shows a miss.
 source [file join $::env(BLOCK_DIR) eco.tcl]
 set repair [expr {$setup_before < 0 || $hold_before < 0 || [llength [info procs eco_edits]]}]
+if {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK) && ![llength [info procs eco_edits]]} {
+  puts "eco: repair left out in a quick run"
+  set repair 0
+}
 if {$repair} {
   set before [snapshot]
   global_route -start_incremental

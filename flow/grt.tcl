@@ -6,28 +6,38 @@ load_stage cts
 foreach {layer adjustment} $block(route_adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# A run may bound the router from make's command line (ROUTE_QUICK=1): a few
+# congestion passes and no repair at global route.
+set quick [expr {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK)}]
+set congestion_iterations [expr {$quick ? 4 : 50}]
+
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+# The router is allowed to finish with overflow so that a congested run still
+# reaches detailed routing and sign-off; the overflow stands in the report.
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 # Electrical and timing repair, each followed by legal positions and the
 # routes of the nets that moved
-repair_design -max_utilization [expr {100 * $block(max_utilisation)}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}]
-repair_timing -hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
-  -max_buffer_percent $block(max_hold_buffer_percent)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_final.rpt
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
+if {!$quick} {
+  repair_design -max_utilization [expr {100 * $block(max_utilisation)}]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}]
+  repair_timing -hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+    -max_buffer_percent $block(max_hold_buffer_percent)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_final.rpt
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+}
 
 save_stage grt
 set stage grt

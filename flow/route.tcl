@@ -6,7 +6,12 @@ load_stage grt
 if {![grt::have_routes]} {
   fail "grt.odb holds no global routes"
 }
+# ROUTE_QUICK=1 bounds the detailed passes as well
+set end_iteration $block(route_end_iteration)
+if {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK)} {
+  set end_iteration 10
+}
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
   -bottom_routing_layer [lindex $kit(signal_layers) 0] -top_routing_layer [lindex $kit(signal_layers) end] \
-  -droute_end_iter $block(route_end_iteration) -verbose 1
+  -droute_end_iter $end_iteration -verbose 1
 save_stage routed

@@ -15,15 +15,16 @@ set clock(buffer_distance_um) 60
 
 # The macros' read and write clocks are taken off the tree before it is built.
 # Each macro then gets a buffer of its own beside its clock pins, fed from the
-# input net of the nearest branch buffer of the free tree, so that it is
-# clocked about one stage ahead of the registers. That covers much of the
-# macro's 50 ps hold time and gives the read paths that time too. Hung on a
-# leaf instead, the far end of a long leaf net reached the macros up to 180 ps
-# after the registers, and a buffer fed two levels up but standing at that
-# level's buffer drove 100 ps of wire to the macro.
+# input net of the nearest leaf buffer of the free tree, so that it is clocked
+# with the registers. Hung straight on a leaf, the far end of a long leaf net
+# reached the macros up to 180 ps after the registers. Fed before the nearest
+# branch buffer, the macros came 180 ps ahead of the registers at the slow
+# corner and the paths into their write ports failed setup by 118 ps, so hold
+# buffers on the macro inputs are the cheaper side.
 set clock(macro_clock_pins) {rclk wclk}
 set clock(macro_clock) clk
 set clock(macro_buffer) BUFx8_ASAP7_75t_L
+set clock(macro_feed) leaf
 
 # Branch balancing after the tree: each branch's mean register latency is
 # brought within the tolerance of the latest branch with delay buffers of
@@ -37,3 +38,8 @@ set clock(balance_buffer) [lindex $kit(clock_buffers) 0]
 set clock(balance_stage_ps) 15
 set clock(balance_tolerance_ps) 12
 set clock(balance_passes) 3
+
+# Hold margin of the repair after the tree. The routed stages keep the block's
+# 10 ps; here half of it, because 10 ps put 14,000 hold buffers into the
+# placement, most of them for direct register transfers a few ps short.
+set clock(hold_margin_ps) 5
