@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run below was made by ``make place THREADS=4`` from the commit named,
-on the ASAP7 SS corner with 5% OCV, 40 ps setup uncertainty and ideal clocks
-(no clock tree yet). Hold is not repaired before the clock tree. No run has
-been routed, so overflow and DRC counts do not exist yet.
+Runs A to C were made by ``make place THREADS=4`` from the commit named, on
+the ASAP7 SS corner with 5% OCV, 40 ps setup uncertainty and ideal clocks.
+Runs D and E went on through the clock tree (``make cts THREADS=8``), where
+the clocks are propagated and hold is repaired at the fast and slow corners.
+No run has been routed in detail, so there are no DRC counts yet.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +58,30 @@ been routed, so overflow and DRC counts do not exist yet.
      - 11,061
      - 0.537
      - this page
+   * - D
+     - d71c801, tree fed before branch buffers
+     - clock tree, global routing stopped
+     - -117.8
+     - -43,254
+     - +8.6
+     - 3,898 (two passes)
+     - not routed
+     - 211.7 x 132.3
+     - 12,127
+     - 0.575
+     - Clock tree; Global routing
+   * - E
+     - f55b046, leaf-fed macros
+     - clock tree (global routing running)
+     - +6.4
+     - 0
+     - +3.8
+     - not yet
+     - not routed
+     - 211.7 x 132.3
+     - 12,690
+     - 0.595
+     - Global routing
 
 Run C
 -----
