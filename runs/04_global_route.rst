@@ -88,11 +88,43 @@ more room than the others. It is the next floorplan change: spread the fill
 banks over two pairs of columns, or widen the channel between the bank pairs,
 and judge it at global routing before any detailed routing.
 
+Wider channels (trial)
+----------------------
+
+A trial of the flow of commit bdf8752 with the macro channels widened from 10
+to 18 um (``block(channel_um)``, ``ROUTE_QUICK=1``, 4 threads) narrowed the
+centre gap, and the centre paths grew longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - placement setup WNS (ps)
+     - after the tree, setup WNS (ps)
+     - hold buffers
+     - utilization after the tree
+   * - 10 um (run E)
+     - +47.5
+     - +6.4
+     - 11,489
+     - 0.595
+   * - 18 um (trial)
+     - -56.1
+     - -39.9
+     - 9,535
+     - 0.591
+
+The trial is not committed as a setting. Its global routing had not finished
+when this record was written.
+
 Run E
 -----
 
 Run E was routed with ``ROUTE_QUICK=1`` (four overflow passes, no repair at
 global routing, ten detailed passes), so that a congested block could still
-reach detailed routing in the time of one session. Its global routing took
-more than half an hour and had not reached detailed routing when this record
-was written, so run E has no routed figures yet.
+reach detailed routing in the time of one session. Its global routing was
+still in the third of its four overflow passes after 95 minutes, each pass
+longer than the one before, and the 18 um trial was in the same state after
+45 minutes. Neither reached detailed routing, so run E has no routed figures.
+The router's time grows with the overflow, so the floorplan has to remove the
+overflow itself before another routing attempt is worth its time.
