@@ -28,12 +28,15 @@ foreach inst [$db_block getInsts] {
 puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
 # Tree
+# No non-default rule on the root nets: while any overflow is left, global
+# routing drops one net's rule at a time and runs its overflow passes again,
+# which took hours on this block (runs/05_routing.rst).
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
   -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
   -sink_clustering_max_diameter $clock(cluster_diameter_um) \
   -distance_between_buffers $clock(buffer_distance_um) \
-  -repair_clock_nets
+  -apply_ndr none -repair_clock_nets
 
 # Gated branches brought level with the latest one
 source $::env(FLOW_DIR)/clock_balance.tcl

@@ -12,10 +12,9 @@ set block(output_load_ff) 4
 
 # floorplan
 # The core holds the expected routed cell area plus the 17 macros, at 52%
-# utilisation and 1.6:1. The plan's 7,000 um2 of logic gave 190 x 119 um, but
-# the first placement of the RTL measured 14,000 um2 after repair, and 700 um2
-# of hold buffers in front of the macro inputs come on top.
-set block(cell_area_um2) 10600
+# utilisation and 1.6:1. After the clock tree, run E measured 12,690 um2 of
+# cells (11,500 hold buffers among them); routing repair comes on top.
+set block(cell_area_um2) 13000
 set block(macro_area_um2) [expr {17 * 8.36 * 28.0}]
 set block(utilisation) 0.52
 set block(aspect) 1.6
@@ -55,13 +54,17 @@ set block(scan_column_um) 6.0
 set block(scan_chain_clocks) {pclk clk}
 
 # placement
+# At 0.62 the placer packed the address CAMs against the north macro row and
+# left the south-east empty, and global routing overflowed there
+# (runs/05_routing.rst). At 0.50 the logic spreads over the whole band.
+set block(place_density) 0.50
+
 # Setup margins by stage, each covering what that stage cannot see yet.
 # Placement (60 ps): no clock tree, so about 30 ps of register skew, plus
 # wire detour and legalisation, about 5% of a 600 ps logic path.
 # Post-clock (40 ps): detour and coupling of real routes, and via resistance.
 # Post-route (20 ps): the difference between the flow's extraction and the
 # sign-off extraction, which is expected to stay within about 25 ps.
-set block(place_density) 0.62
 set block(setup_margin_place_ps) 60
 set block(setup_margin_cts_ps) 40
 set block(setup_margin_route_ps) 20
