@@ -28,9 +28,11 @@ if {!$quick} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_repair.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}]
+  # Progress rows in the log (-verbose): hold repair on routed estimates takes
+  # tens of minutes on this block and must be seen to move.
+  repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}] -verbose
   repair_timing -hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
-    -max_buffer_percent $block(max_hold_buffer_percent)
+    -max_buffer_percent $block(max_hold_buffer_percent) -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_final.rpt
