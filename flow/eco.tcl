@@ -62,7 +62,6 @@ if {$repair} {
   puts "eco: [dict size $touched] nets to reroute"
   global_route -end_incremental
   detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -bottom_routing_layer [lindex $kit(signal_layers) 0] -top_routing_layer [lindex $kit(signal_layers) end] \
     -droute_end_iter $block(route_end_iteration) -verbose 1
   global_connect
 }

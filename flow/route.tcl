@@ -11,7 +11,8 @@ set end_iteration $block(route_end_iteration)
 if {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK)} {
   set end_iteration 10
 }
-detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-  -bottom_routing_layer [lindex $kit(signal_layers) 0] -top_routing_layer [lindex $kit(signal_layers) end] \
+# The routing layers are those that load_stage gave set_routing_layers; the
+# router no longer takes them as options (DRT-0509).
+detailed_route -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter $end_iteration -verbose 1
 save_stage routed
