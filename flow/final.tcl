@@ -3,7 +3,9 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage eco
 
-filler_placement $kit(fill_cells)
+# Fill after routing takes filler cells only: decap cells put in beside
+# routed wires can break their spacing.
+filler_placement [lsearch -all -inline -not -glob $kit(fill_cells) DECAP*]
 global_connect
 check_placement -verbose
 
