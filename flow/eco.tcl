@@ -61,8 +61,35 @@ if {$repair} {
   }
   puts "eco: [dict size $touched] nets to reroute"
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter $block(route_end_iteration) -verbose 1
+  # The router can stop with DRT-1231 (a pin without an access point) on a net
+  # that was not touched; that net's wires go too and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable ::drt_output {detailed_route -output_drc $build/reports/eco_drc.rpt \
+      -droute_end_iter $block(route_end_iteration) -verbose 1}} message]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {(?i)DRT-1231\][^\n]*?pin (\S+)/(\S+)} $::drt_output]
+    if {$attempt >= 3 || ![llength $pins]} {
+      fail "eco: detailed routing failed on attempt $attempt: $message"
+    }
+    set cleared 0
+    foreach {line inst_name pin_name} $pins {
+      set inst_name [string map {\\ {}} $inst_name]
+      set inst [$db_block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        fail "eco: DRT-1231 names $inst_name, which is not in the block"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "eco: DRT-1231 on [expr {[llength $pins] / 3}] pins; $cleared more nets to reroute"
+  }
   global_connect
 }
 
