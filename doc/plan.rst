@@ -132,21 +132,24 @@ the expected routed area:
 
    * - item
      - area (um2)
-   * - standard cells after placement repair
-     - 9,900
-   * - hold buffers, mostly in front of about 2,000 macro inputs
-     - 700
+   * - standard cells after the clock tree and its hold repair, as measured
+       (run E of the run table: 12,690, of which about 11,500 hold buffers
+       by count), rounded up for routing repair
+     - 13,000
    * - 17 macros of 8.36 x 28 um
      - 3,979
    * - sum over 0.52 utilization
-     - 28,000
+     - 32,650
 
-At 1.6:1 that is a core of 211.7 x 132.3 um. The first estimate of 7,000 um2
-of cells (a core of 190 x 119 um) could not hold the netlist, which measured
-about 10,800 um2 after placement at 32 entries (run record *First
-placements*). The outline is fixed from the routed area of the first full
-pass, and the floorplan target script then holds the routed database to the
-utilization target.
+At 1.6:1 that is a core of 228.5 x 142.8 um (``block(cell_area_um2)`` in the
+block's setup file). The first estimate of 7,000 um2 of cells (a core of
+190 x 119 um) could not hold the netlist, which measured about 10,800 um2
+after placement at 32 entries (run record *First placements*). The second,
+10,600 um2 with a core of 211.7 x 132.3 um, left no room for the hold
+buffers that the clock tree needed, and global routing overflowed in the
+north band (run record *Routing*). The outline is fixed from the routed area
+of the first full pass, and the floorplan target script then holds the
+routed database to the utilization target.
 
 Macro placement
 ~~~~~~~~~~~~~~~
