@@ -60,7 +60,9 @@ if {$repair} {
     }
   }
   puts "eco: [dict size $touched] nets to reroute"
-  global_route -end_incremental
+  # A few gcells over capacity are left to the detailed router, as in the
+  # first routing (GRT-0116 stopped the stage otherwise).
+  global_route -end_incremental -allow_congestion
   # The router can stop with DRT-1231 (a pin without an access point) on a net
   # that was not touched; that net's wires go too and the router runs again.
   for {set attempt 1} {1} {incr attempt} {
