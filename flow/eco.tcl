@@ -66,8 +66,10 @@ if {$repair} {
   # The router can stop with DRT-1231 (a pin without an access point) on a net
   # that was not touched; that net's wires go too and the router runs again.
   for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {tee -variable ::drt_output {detailed_route -output_drc $build/reports/eco_drc.rpt \
-      -droute_end_iter $block(route_end_iteration) -verbose 1}} message]
+    # tee runs its command in a scope of its own, so the command goes in built
+    set route_command [list detailed_route -output_drc $build/reports/eco_drc.rpt \
+      -droute_end_iter $block(route_end_iteration) -verbose 1]
+    set failed [catch {tee -variable ::drt_output $route_command} message]
     if {!$failed} {
       break
     }
