@@ -30,6 +30,14 @@ if {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK) && ![llength [info p
   puts "eco: repair left out in a quick run"
   set repair 0
 }
+# ECO_REPAIR=0 on make's command line keeps the routed database as it is.
+# On run F the incremental router, given 12,260 nets to reroute, laid every
+# net again over its old wires and counted 5.4 million markers in its first
+# pass (runs/05_routing.rst), so that run went to sign-off unrepaired.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  puts "eco: repair left out (ECO_REPAIR=0)"
+  set repair 0
+}
 if {$repair} {
   set before [snapshot]
   global_route -start_incremental
