@@ -3,9 +3,20 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage eco
 
-# Fill after routing takes filler cells only: decap cells put in beside
-# routed wires can break their spacing.
-filler_placement [lsearch -all -inline -not -glob $kit(fill_cells) DECAP*]
+# Fill after routing takes filler cells only:
+# decap cells put in beside routed wires can break their spacing. Each filler
+# comes in every threshold flavour: a gap beside an SLVT cell takes an SLVT
+# filler (DPL-0050).
+set fillers {}
+foreach name [lsearch -all -inline -not -glob $kit(fill_cells) DECAP*] {
+  foreach flavour {L R SL} {
+    set master [regsub {_(L|R|SL)$} $name "_$flavour"]
+    if {[[ord::get_db] findMaster $master] ne "NULL"} {
+      lappend fillers $master
+    }
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -18,8 +18,11 @@ class CheckError(Exception):
 
 def cell_classes(kit):
     classes = {kit["tap_cell"]: "tap", kit["tie_high"][0]: "tie", kit["tie_low"][0]: "tie"}
+    # Fill comes in each threshold flavour, since the placer fills a gap
+    # beside an SLVT or RVT cell with that flavour's filler (DPL-0050)
     for name in kit["fill_cells"]:
-        classes[name] = "fill"
+        for flavour in ("_L", "_R", "_SL"):
+            classes[re.sub(r"_(L|R|SL)$", flavour, name)] = "fill"
     for name in kit["macros"]:
         classes[name] = "macro"
     return classes
