@@ -103,9 +103,96 @@ M2 and M3 have about twice the resistance of M5. The tree stage's
 M5 figure is therefore right for the trunk and too low for the leaves and
 for the balancing buffers' long nets, and the skew that the tree and its
 hold repair were built against is not the routed skew. This is an open
-weakness of the clock-tree stage: the next run estimates leaf nets at the
-signal layers' figure (or routes the leaves on M4 and up) before its hold
-repair.
+weakness of the clock-tree stage.
+
+A probe (run G, 4 threads, not committed) built the tree with clock wires
+estimated at the M3 figure instead, so that the leaves' estimate matched
+their routed layers. The tree stage then ended at +4.8 ps setup and +3.3 ps
+hold with 11,487 hold buffers (13,036 um2 of cells), and global routing of
+that tree gave -339.3 ps setup and -92.5 ps hold, worse than run F on both.
+A higher wire figure alone therefore does not bring the estimate to the
+routed skew; the trunk nets (``delaybuf_39_clk`` above, 46.5 to 85.4 ps)
+grew as well, which points at detours of the long balancing nets as much as
+at their layers. The probe was stopped after global routing and its change
+was not kept.
 
 Hold repair on the routed estimate, tried alone on this database, took
 297 s and 4,604 buffers to bring hold to +10.0 ps.
+
+Run F, stage by stage
+---------------------
+
+Run F was built from an empty build folder with ``make`` on 8 threads; the
+flow's figures are its own reports (estimated parasitics up to global
+routing, the flow's OpenRCX extraction after routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - placement
+     - +57.3
+     - not timed
+     - core 228.5 x 142.8 um, utilization 0.470
+   * - clock tree (estimate)
+     - +25.5
+     - +3.4
+     - 10,489 hold buffers; 12,728.8 um2 of cells, 0.512
+   * - global routing, before repair
+     - -276.0
+     - -55.6
+     - no overflow after 21 passes (15 min); 851 hold endpoints
+   * - global routing, after repair
+     - -71.8 (TNS -186.8)
+     - -11.8
+     - 930 buffers for slew, 113 and 474 resized for setup, hold repair
+       with 2,943 endpoints; 13,220.3 um2, 0.527; 64 min in all
+   * - detailed routing
+     - not timed
+     - not timed
+     - 47 min; markers 47,747 after the first pass, 0 after the last;
+       1,206,977 um of wire, 1,231,815 vias
+   * - routed, flow extraction (ECO stage)
+     - +189.8
+     - -74.0
+     - 4,428 hold endpoints at the fast corner
+   * - final, flow extraction
+     - -86.2 (TNS -3,324)
+     - -11.4
+     - 83,675 standard cells, 2.3% SLVT
+
+The ECO stage's own timing (first line after routing) and the final
+stage's disagree, although both read the same extraction rules; the final
+stage reads the SPEF into both corners, and the ECO stage times on the
+extraction in memory. Sign-off's figures are those of ``runs/signoff.csv``.
+
+Setup at global routing went from +0.7 ps after setup repair to -71.8 ps
+after hold repair: the worst path ends in a hold buffer (``hold20980``,
+BUFx2) that drives 64.4 fF with a 405 ps slew, so the hold repair placed a
+weak buffer at the far end of a long net, and no slew repair followed it.
+
+The ECO did not repair
+----------------------
+
+On the routed database the ECO stage repaired hold from -74.0 ps to
+-16.0 ps (4,428 endpoints), after which legalization had moved cells on
+12,260 nets. Three attempts to route that ECO failed:
+
+1. ``global_route -end_incremental`` stopped with GRT-0116 (congestion);
+   the stage now allows it, as the first routing does.
+2. The router's command inside ``tee`` lost the stage's variables
+   (STA-0574); the command is now built before ``tee`` runs it.
+3. The router then ran track assignment on all 462,380 vertical wires
+   and counted 5,432,751 markers after its first pass: it laid every
+   net again over its existing wires instead of the 12,260 that had lost
+   theirs. The run was stopped.
+
+Run F therefore went to sign-off with ``ECO_REPAIR=0``, which keeps the
+routed database as it is. Hold after routing is the largest open item.
+Cures to try, in order: hold repair at global routing with a margin that
+covers the routed shift (worst hold fell by 59.0 ps from the tree stage
+to global routing, and by 62.2 ps from global to detailed routing), and an ECO that inserts only buffers, without legalizing the
+rest of the block, so that only the buffers' nets are routed again.

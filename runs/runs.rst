@@ -5,7 +5,12 @@ Runs A to C were made by ``make place THREADS=4`` from the commit named, on
 the ASAP7 SS corner with 5% OCV, 40 ps setup uncertainty and ideal clocks.
 Runs D and E went on through the clock tree (``make cts THREADS=8``), where
 the clocks are propagated and hold is repaired at the fast and slow corners.
-No run has been routed in detail, so there are no DRC counts yet.
+Run F is the first run to GDS: ``make gds THREADS=8 ECO_REPAIR=0`` from an
+empty build folder, with the RTL of f55b046 and the flow of 255c44a (the
+routing stages were restarted at the stage that changed, as the record
+*Routing* tells). Its figures up to global routing are the flow's estimates;
+its routed figures are sign-off's, from ``signoff run
+signoff/voghera_mshr.toml --record`` (``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +87,18 @@ No run has been routed in detail, so there are no DRC counts yet.
      - 12,690
      - 0.595
      - Global routing
+   * - F
+     - f55b046; core for 13,000 um2 at 52%, density 0.50
+     - GDS and sign-off
+     - -86.2 (flow extraction); sign-off in ``runs/signoff.csv``
+     - -3,324
+     - -11.4 (flow extraction)
+     - 0 (21 passes)
+     - 0 after routing; sign-off's deck: see *Routing*
+     - 228.5 x 142.8
+     - 13,220
+     - 0.527
+     - Routing
 
 Run C
 -----

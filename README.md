@@ -8,46 +8,70 @@ them in one cycle, and merges L2 store data into the fabric's fills. It is one
 flat block on ASAP7 at 800 MHz, with 17 `fakeregfile_64x64` macros, built by
 the make-driven Tcl flow library in `flow/`.
 
-![placed block](runs/placed_small.png)
+![routed block, run F](runs/routed.png)
 
-The block is not signed off. It has been taken through the clock tree; global
-routing of that tree overflows in one column of the floorplan (around the
-fill-buffer and byte-valid macros), so detailed routing, GDS and the full
-sign-off run are still to come (`runs/04_global_route.rst`).
+The block has been taken from RTL to GDS once (run F of `runs/runs.rst`,
+RTL of commit f55b046, flow of commit 255c44a, `make gds THREADS=8
+ECO_REPAIR=0`), and `signoff run signoff/voghera_mshr.toml --record` has
+judged it whole, in both modes (`func` and `shift`). It is not signed off:
+the sign-off run ends in SIGNOFF FAIL, and every item that fails stands in
+`signoff/pending` with its figure. The worst of them is hold after routing,
+which the ECO stage did not repair on run F (`runs/05_routing.rst`).
 
 ## Targets and results
 
 Bench figures come from `signoff run --only bench,coverage,mutants` on the
-RTL of commit f55b046 with the bench of commit 9ba6aa8. Layout figures come
-from run E of `runs/runs.rst` (RTL f55b046, flow of commit bdf8752).
+RTL of commit f55b046 with the bench of commit 9ba6aa8, and again from the
+whole sign-off run of run F. Layout figures come from run F of
+`runs/runs.rst` (RTL f55b046, flow of commit 255c44a, the platform's layer
+RC table): timing, slew, DRC and LVS from `signoff run
+signoff/voghera_mshr.toml --record` on its final database
+(`runs/signoff.csv`), the rest from the flow's reports.
 
-| target | specification | measured | status |
+| target | specification | measured (run F unless named) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | +47 ps after placement, +6.4 ps after the clock tree (run E, estimated parasitics) | met before routing; not routed |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +3.8 ps after the clock tree with 11,489 hold buffers (run E) | met before routing |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | -86.2 ps, 156 of 33,101 endpoints (sign-off, extracted) | open |
+| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | -14.8, -14.1 and -23.0 ps; 35, 19 and 81 endpoints (sign-off) | open: the ECO repair was left out |
+| slew | 320 ps | 1,314 pins over at SS, worst 1,045 ps (sign-off) | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
 | fill latency | <= 6 cycles | 4 (bench run `latency`) | met |
 | requests per 1000 cycles | >= 1000 | 812 (bench run `workload`) | open, see `signoff/pending` |
 | snoops per 1000 cycles | >= 1000 | 1000 | met |
 | fill lines per 1000 cycles | >= 500 | 427 | open |
 | victim lines per 1000 cycles | >= 500 | 484 | open |
-| cells | about 48,000 | 59,866 at synthesis; 78,584 logic cells after the tree, hold buffers included (run E) | over plan, see `runs/01_first_synthesis.rst` |
-| outline | 1.6:1, long axis east-west, 52% utilization | 211.7 x 132.3 um core; 54.3% placed, 59.5% after the tree (run E) | the routed figure fixes it; not routed |
-| SLVT share | <= 25% of cells | 2.6% after the tree (run E) | met before routing |
+| cells | about 48,000 | 59,866 at synthesis; 83,675 standard cells routed (taps and fill aside), 15,004 of them hold buffers | over plan, see `runs/01_first_synthesis.rst` |
+| outline | 1.6:1, long axis east-west, 52% utilization | core 228.5 x 142.8 um (die 232.8 x 147.2); 13,220 um2 of cells and 3,979 um2 of macros routed, 52.7% | met; the outline is fixed at this core |
+| SLVT share | <= 25% of cells | 2.3% of 83,675 (`make check-cells`) | met |
+| static IR drop | 2.5% per rail, 2 mW per macro | see `runs/signoff.csv` | an estimate: the macro's power is only the figure given |
+| routing | no DRC marker | 0 markers from the router; sign-off's deck finds 21,902 in five rules on 72 of 360 windows | open |
+| LVS | no class of error beyond a stock block's | 19 M2 shapes of the database missing from the GDS | open |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 85% (17 of 20) | met; six survivors, see below |
-| routing, DRC, LVS, IR drop, extraction correlation, stage margins | see the requirements | not reached | open |
+| mutants | 85% of 30, 70% of 20 in control | passed (27 of 30 and 17 of 20 on the bench run; six survivors, see below) | met |
+| scan shift through every chain | simulated | 16 chains (60 bits on `pclk`, 1,021 to 1,025 on `clk`) shift through on the final netlist (`make check-scan-shift`) | met |
+| four-state reset | no control output unknown | passes (`make check-four-state`) | met |
+| capacitance estimate | within 15% on 90% of nets > 20 um | 51.6% of 17,471 nets, global-routing estimate against sign-off's SS extraction | open; the fitted table is committed, not yet used by a run |
+| stage margins | no endpoint loses more than its stage's margin | 123, 126 and 116 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps | open |
 
 The macro has only a typical timing view, so every timing figure above that
-passes through a macro is an estimate.
+passes through a macro is an estimate, and so are power and IR drop.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- global routing overflows (3,898 overflowed cells with two passes on run D,
-  all between x = 60 and 100 um); the floorplan must give the fill-buffer
-  column more room before detailed routing;
+- timing after routing: setup -86.2 ps and hold -23.0 ps at worst, with
+  slew misses from hold buffers on long nets; the ECO stage could not route
+  its repair on run F (`runs/05_routing.rst`);
+- sign-off's DRC deck finds corner spacing and via enclosure markers on M2
+  to M4 that the router's own check does not report, and 19 M2 shapes of
+  the database are missing from the GDS; not yet diagnosed;
+- the netlist-to-RTL comparison (`rtl`) reports differences in random
+  cycles while the equivalence and gate-level bench runs pass; not yet
+  diagnosed;
+- 129 constant outputs and 87 unread inputs still need their reasons, and
+  the core-reset crossing starts from logic (an OR of two registers);
+- the layer RC table has been fitted to run F's extraction but no run has
+  used it yet; the capacitance estimate and the stage margins miss;
 - three throughput goals (requests, fill lines, victim lines): the workload
   sends more new lines than `l2_fill` can return, and the victim path is
   shared with snoop data answers;
@@ -57,9 +81,14 @@ Every miss stands in `signoff/pending` with its figure. In short:
   flag, and the transfer on which ERR_SNPRSP counts an unknown data answer;
 - the Python reference model has neither the forwarded-snoop hold nor the
   `l2_req_ready` hold; the Murphi models and the bench cover both;
-- the locked limits plan 96,000 cells, twice the requirements' 48,000;
-- the layer RC table still holds the platform's values, since no routed
-  extraction of this block exists yet.
+- the locked limits plan 96,000 cells, twice the requirements' 48,000.
+
+## RTL freeze
+
+The RTL is frozen at commit f55b046, the RTL of run F. After freeze an RTL
+change needs a reason from a report, a review or a failing test; the first
+such change waiting is a register on the core reset state before its
+crossing into the APB domain (sign-off's crossings check on run F).
 
 ## Tools
 
@@ -87,7 +116,8 @@ targets:
 | `make synth`, `floorplan`, `scan`, `global_place`, `place` | flow stages, each saving a database under `build/voghera_mshr/` |
 | `make ci-flow` | synthesis through global placement, SDC and macro and supply checks, the floorplan check and its bad case |
 | `make model` | the two Murphi models (outside CI) |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global and detailed routing, ECO against the block's own extraction, fill and extraction, GDS; `ROUTE_QUICK=1` bounds the routing passes |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global and detailed routing, ECO against the block's own extraction, fill and extraction, GDS; `ROUTE_QUICK=1` bounds the routing passes, `ECO_REPAIR=0` keeps the routed database unrepaired (as run F was built) |
+| `signoff run signoff/voghera_mshr.toml` | the whole sign-off, both modes, on `build/voghera_mshr/final.odb` and `final.gds`; only SIGNOFF PASS is signed off |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC |
 | `make own-checks` | scan shift through every chain, four-state reset, cell lists and SLVT share, capacitance and stage-margin correlation on the routed block |
 | `make fit-layer-rc` | fits `flow/kit/layer_rc.csv` to the block's own extraction |
