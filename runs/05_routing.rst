@@ -196,3 +196,66 @@ Cures to try, in order: hold repair at global routing with a margin that
 covers the routed shift (worst hold fell by 59.0 ps from the tree stage
 to global routing, and by 62.2 ps from global to detailed routing), and an ECO that inserts only buffers, without legalizing the
 rest of the block, so that only the buffers' nets are routed again.
+
+Sign-off of run F
+-----------------
+
+``signoff run signoff/voghera_mshr.toml --record -j 10`` judged run F's
+final database and GDS whole, in both modes. Figures are in
+``runs/signoff.csv``; the worst setup and hold paths are in
+``routed_worst_paths.txt`` in this folder.
+
+Passed: lock, size, design, bench, coverage, mutants, equiv, gatesim,
+grid, placement, macros, parasitics, corners, power. Antenna has nothing to
+judge (the kit has no antenna rules).
+
+Failed, each with its row in ``signoff/pending``:
+
+* slack: setup -86.2 ps at SS (156 endpoints, worst
+  ``u_l2_if.u_req.skid_valid`` to ``u_alloc.r2_victim_hit``); hold
+  -14.8, -14.1 and -23.0 ps at SS, TT and FF (35, 19 and 81 endpoints),
+  the same in both modes. Sign-off's hold is much better than the ECO
+  stage's own figure (-74.0 ps), and its setup worse than that stage's
+  (+189.8 ps); the final stage's reading of the flow's extraction
+  (-86.2 ps setup, -11.4 ps hold) is much nearer sign-off, so the ECO stage's
+  timing of its in-memory extraction is not to be trusted as it stands.
+* electrical: 1,314 pins over the 320 ps slew limit at SS, led by the hold
+  buffers of the global-routing repair.
+* drc: five rules that stock blocks do not break (M2 and M3 corner spacing,
+  M4 spacing, V1 enclosure by M2, V1 corner spacing; 21,902 markers on 72
+  of 360 windows), and 19 M2 shapes missing from the GDS.
+* lvs: the same 19 missing M2 shapes.
+* rtl: random-cycle differences between the netlist and the RTL.
+* structure: 129 constant outputs and 87 unread inputs with no reason
+  listed.
+* crossings: the core reset state crosses into the APB domain from an OR
+  of two registers.
+
+Own checks on run F
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-cells``
+     - pass: no cell outside the lists; SLVT 1,897 of 83,675 (2.3%)
+   * - ``make check-scan-shift``
+     - pass: all 16 chains shift through the final netlist (157 s)
+   * - capacitance (``scripts/check_cap_correlation.py``, sign-off's SS
+       extraction)
+     - fail: 9,009 of 17,471 nets longer than 20 um (51.6%) within 15%;
+       the estimate is low by a median of 12.8%
+   * - stage margins (``scripts/check_stage_margins.py``, sign-off's SS
+       extraction)
+     - fail: worst loss 168.4 ps at placement (123 of 200 over 60 ps),
+       142.4 ps after the tree (126 over 40 ps), 105.0 ps after global
+       routing (116 over 20 ps)
+   * - ``make fit-layer-rc`` (flow extraction)
+     - table written: 22,616 nets of 10 um or more; capacitance residual
+       within 15% on 84.8% of them, resistance on 100%
+
+The fitted table is committed in ``flow/kit/layer_rc.csv``; run F itself
+was built with the platform's table, so the capacitance and margin checks
+above judge the platform's figures.
