@@ -105,4 +105,12 @@ if {$repair} {
   global_connect
 }
 
-save_stage eco
+# extract_parasitics drops the router's patches from the database in
+# memory, so a database without repair is the routed one, copied as it is
+# (on run F, saving it from memory left 16,000 routing markers for sign-off).
+if {$repair} {
+  save_stage eco
+} else {
+  file copy -force $build/routed.odb $build/eco.odb.tmp
+  file rename -force $build/eco.odb.tmp $build/eco.odb
+}
