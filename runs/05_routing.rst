@@ -228,8 +228,34 @@ Failed, each with its row in ``signoff/pending``:
 * rtl: random-cycle differences between the netlist and the RTL.
 * structure: 129 constant outputs and 87 unread inputs with no reason
   listed.
+* clocks: clock slew at TT up to 122.2 ps against 60 ps on 65 of 15,435
+  clock pins.
+* ir: static drop 3.17% on VDD and 3.18% on VSS against 2.5%, at macros
+  by the north and south edges (an estimate: each macro counts 2 mW).
 * crossings: the core reset state crosses into the APB domain from an OR
   of two registers.
+
+The hand-off views were written by ``flow/views.tcl`` on run F's final
+database, one corner a session: abstract LEF, SDC and Liberty for the slow
+and fast corners. They were run by hand with the make stage's environment,
+because ``make views`` would first have rebuilt the block with the newly
+fitted layer RC table.
+
+Router's patches lost at the ECO stage
+--------------------------------------
+
+The first sign-off of run F found 50,684 markers in the router's own rules
+(Min_Area on M2 24,518, Corner_Spacing on M3 10,123 and on M4 5,636 among
+them), with the note that no wire had a patch. The ECO stage extracts
+parasitics first, which drops the router's patches from the database in
+memory, and then saved that database even with its repair left out. The
+stage now copies the routed database when it repairs nothing. Run F's ECO,
+final and GDS stages were run again with that fix (``make gds THREADS=8
+ECO_REPAIR=0``, the earlier stages unchanged), and the flow's final
+timing was unchanged (-86.2 ps setup, -11.4 ps hold). Sign-off has not yet
+been run again on the new final database and GDS, so every sign-off figure
+in this record, in ``runs/signoff.csv`` and in the README is from the first
+sign-off run, on the database without patches.
 
 Own checks on run F
 -------------------

@@ -42,7 +42,8 @@ signoff/voghera_mshr.toml --record` on its final database
 | cells | about 48,000 | 59,866 at synthesis; 83,675 standard cells routed (taps and fill aside), 15,004 of them hold buffers | over plan, see `runs/01_first_synthesis.rst` |
 | outline | 1.6:1, long axis east-west, 52% utilization | core 228.5 x 142.8 um (die 232.8 x 147.2); 13,220 um2 of cells and 3,979 um2 of macros routed, 52.7% | met; the outline is fixed at this core |
 | SLVT share | <= 25% of cells | 2.3% of 83,675 (`make check-cells`) | met |
-| static IR drop | 2.5% per rail, 2 mW per macro | see `runs/signoff.csv` | an estimate: the macro's power is only the figure given |
+| static IR drop | 2.5% per rail, 2 mW per macro | 3.17% on VDD, 3.18% on VSS, at macros by the north and south edges; fed over 11 M9 pin shapes per net (sign-off) | open; an estimate, since the macro's power is only the figure given |
+| clock slew | 60 ps at TT | 122.2 ps, 65 of 15,435 clock pins over (sign-off) | open |
 | routing | no DRC marker | 0 markers from the router; sign-off's deck finds 21,902 in five rules on 72 of 360 windows | open |
 | LVS | no class of error beyond a stock block's | 19 M2 shapes of the database missing from the GDS | open |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
@@ -62,6 +63,8 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - timing after routing: setup -86.2 ps and hold -23.0 ps at worst, with
   slew misses from hold buffers on long nets; the ECO stage could not route
   its repair on run F (`runs/05_routing.rst`);
+- static IR drop of 3.2% on each rail against 2.5%, and clock slew up to
+  122 ps against 60 ps on 65 clock pins;
 - sign-off's DRC deck finds corner spacing and via enclosure markers on M2
   to M4 that the router's own check does not report, and 19 M2 shapes of
   the database are missing from the GDS; not yet diagnosed;
