@@ -44,7 +44,7 @@ signoff/voghera_mshr.toml --record` on its final database
 | SLVT share | <= 25% of cells | 2.3% of 83,675 (`make check-cells`) | met |
 | static IR drop | 2.5% per rail, 2 mW per macro | 3.17% on VDD, 3.18% on VSS, at macros by the north and south edges; fed over 11 M9 pin shapes per net (sign-off) | open; an estimate, since the macro's power is only the figure given |
 | clock slew | 60 ps at TT | 122.2 ps, 65 of 15,435 clock pins over (sign-off) | open |
-| routing | no DRC marker | 0 markers from the router; sign-off's deck finds 21,902 in five rules on 72 of 360 windows | open |
+| routing | no DRC marker | 0 markers from the router; sign-off's router check found 50,684, since the ECO stage had dropped the router's patches (fixed; final and GDS remade, not yet judged again); sign-off's deck finds 21,902 in five rules on 72 of 360 windows | open |
 | LVS | no class of error beyond a stock block's | 19 M2 shapes of the database missing from the GDS | open |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passed (27 of 30 and 17 of 20 on the bench run; six survivors, see below) | met |
