@@ -44,8 +44,8 @@ signoff/voghera_mshr.toml --record` on its final database
 | SLVT share | <= 25% of cells | 2.3% of 83,675 (`make check-cells`) | met |
 | static IR drop | 2.5% per rail, 2 mW per macro | 3.17% on VDD, 3.18% on VSS, at macros by the north and south edges; fed over 11 M9 pin shapes per net (sign-off) | open; an estimate, since the macro's power is only the figure given |
 | clock slew | 60 ps at TT | 122.2 ps, 65 of 15,435 clock pins over (sign-off) | open |
-| routing | no DRC marker | 0 markers from the router; sign-off's router check found 50,684, since the ECO stage had dropped the router's patches (fixed; final and GDS remade, not yet judged again); sign-off's deck finds 21,902 in five rules on 72 of 360 windows | open |
-| LVS | no class of error beyond a stock block's | 19 M2 shapes of the database missing from the GDS | open |
+| routing and DRC | no marker | pass (sign-off, on the final database remade after the ECO-stage patch fix; the first run's 50,684 router-rule and 21,902 deck markers came from the lost patches) | met |
+| LVS | no class of error beyond a stock block's | pass (sign-off, same rerun) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passed (27 of 30 and 17 of 20 on the bench run; six survivors, see below) | met |
 | scan shift through every chain | simulated | 16 chains (60 bits on `pclk`, 1,021 to 1,025 on `clk`) shift through on the final netlist (`make check-scan-shift`) | met |
@@ -65,9 +65,6 @@ Every miss stands in `signoff/pending` with its figure. In short:
   its repair on run F (`runs/05_routing.rst`);
 - static IR drop of 3.2% on each rail against 2.5%, and clock slew up to
   122 ps against 60 ps on 65 clock pins;
-- sign-off's DRC deck finds corner spacing and via enclosure markers on M2
-  to M4 that the router's own check does not report, and 19 M2 shapes of
-  the database are missing from the GDS; not yet diagnosed;
 - the netlist-to-RTL comparison (`rtl`) reports differences in random
   cycles while the equivalence and gate-level bench runs pass; not yet
   diagnosed;
