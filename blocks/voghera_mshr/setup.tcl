@@ -54,10 +54,13 @@ set block(scan_column_um) 6.0
 set block(scan_chain_clocks) {pclk clk}
 
 # placement
-# At 0.62 the placer packed the address CAMs against the north macro row and
-# left the south-east empty, and global routing overflowed there
-# (runs/05_routing.rst). At 0.50 the logic spreads over the whole band.
-set block(place_density) 0.50
+# The target density stands a little above the cells' mean (38.8% of the
+# free core at global placement), so that the logic covers the whole core.
+# At 0.50 the placer left a fifth of it empty in the south centre, and the
+# cells it packed grew by a third through repair, hold buffers and the tree,
+# to 0.6 and more in the north band, where global routing overflowed
+# (runs/06_rebuild.rst).
+set block(place_density) 0.43
 
 # Setup margins by stage, each covering what that stage cannot see yet.
 # Placement (60 ps): no clock tree, so about 30 ps of register skew, plus
