@@ -9,6 +9,8 @@ ALL_BYTES = (1 << HALF_BYTES) - 1
 SUB_ENTRIES = 8
 VICTIM_ENTRIES = 32
 FORWARD_IDS = 15
+REPLAY_QUEUE_DEPTH = 8
+STORE_OUTCOME_DEPTH = 8
 COUNTER_MAX = 0xFFFF
 
 # L2 request operations
@@ -222,6 +224,7 @@ class VogheraMshr:
         self.forwarded = [None] * FORWARD_IDS
         self.held_snoops = deque()
 
+        self.offered = None
         self.accepted = deque()
         self.accepted_count = 0
         self.searched_count = 0
@@ -240,9 +243,35 @@ class VogheraMshr:
 
     # request channel
 
-    def accept_request(self, request):
-        self.accepted.append(request)
+    def offer_request(self, request):
+        if self.offered is not None:
+            raise ProtocolError("a request is already offered on l2_req")
+        self.offered = request
+        return self._take_offered()
+
+    def _take_offered(self):
+        if self.offered is None or not self.l2_req_ready():
+            return False
+        self.accepted.append(self.offered)
         self.accepted_count += 1
+        self.offered = None
+        return True
+
+    def l2_req_ready(self):
+        # Every request taken and not yet searched may still push a replay
+        # and a store outcome, so it keeps a row of each queue.
+        waiting = len(self.accepted)
+        replays = sum(transfer.replay for transfer in self.l2_fill)
+        if replays + waiting >= REPLAY_QUEUE_DEPTH:
+            return False
+        if len(self.store_outcomes) + waiting >= STORE_OUTCOME_DEPTH:
+            return False
+
+        # The hold counts MSHR_ENTRIES, not LIMIT. A returned entry that waits
+        # for a request to be searched lifts it, or the entry is never freed.
+        if self.entries_in_use() + waiting < self.entry_count:
+            return True
+        return any(entry.returned for entry in self.entries)
 
     def search_request(self):
         request = self.accepted.popleft()
@@ -255,16 +284,20 @@ class VogheraMshr:
             self.store_outcomes.append(outcome.entry if outcome.action != "replay" else None)
 
         self._release_returned()
+        self._take_offered()
         return outcome
 
     def request(self, addr, op, thread=0, id=0, offset=0):
         if self.accepted:
             raise ProtocolError("earlier requests are still waiting to be searched")
-        self.accept_request(Request(addr, op, thread, id, offset))
+        if not self.offer_request(Request(addr, op, thread, id, offset)):
+            return Outcome("held")
         return self.search_request()
 
     def _decide(self, request):
         if self._victim_index(request.addr) is not None:
+            return Outcome("replay")
+        if self._answer_to_drop(request.addr):
             return Outcome("replay")
 
         index = self._entry_index(request.addr, include_returned=True)
@@ -320,6 +353,7 @@ class VogheraMshr:
         if not self.store_outcomes:
             raise ProtocolError("store data without a searched store request")
         index = self.store_outcomes.popleft()
+        self._take_offered()
         if index is None:
             self.discarded_stores += 1
             return None
@@ -401,15 +435,21 @@ class VogheraMshr:
 
     def take_fill(self):
         transfer = self.l2_fill.popleft()
-        if transfer.replay or not transfer.last:
-            return transfer
+        if transfer.last and not transfer.replay:
+            self._finish_return(transfer.addr)
+        self._take_offered()
+        return transfer
 
-        index = self._entry_index(transfer.addr, include_returned=False)
+    def _finish_return(self, addr):
+        index = self._entry_index(addr, include_returned=False)
         entry = self.entries[index]
         self.tx_rsp.append(Flit(COMP_ACK, entry.dbid))
         entry.returned = True
         entry.state = FILL_RECEIVED
-        entry.release_after = self.accepted_count
+
+        # A request still offered cannot be withdrawn and may be for this
+        # line, so the entry waits for it as well.
+        entry.release_after = self.accepted_count + (self.offered is not None)
 
         # Deferred snoops are searched again in full, so a victim of the
         # line that the L2 has written since the return answers them.
@@ -419,7 +459,6 @@ class VogheraMshr:
             self._search_snoop(snoop)
 
         self._release_returned()
-        return transfer
 
     def _release_returned(self):
         for index, entry in enumerate(self.entries):
@@ -587,6 +626,13 @@ class VogheraMshr:
             if entry.in_use and entry.addr == addr and (include_returned or not entry.returned):
                 return index
         return None
+
+    def _answer_to_drop(self, addr):
+        # A read served before the L2 answers a snoop that a crossing victim
+        # took over could bring in a dirty copy that only the dropped answer
+        # would carry, so requests for the line are replayed until it arrives.
+        return any(forwarded and forwarded.addr == addr and forwarded.answered_by_victim
+                   for forwarded in self.forwarded)
 
     def _victim_index(self, addr):
         for index, victim in enumerate(self.victims):

@@ -24,6 +24,12 @@ def take_line(model):
     return [model.take_fill(), model.take_fill()]
 
 
+def cross_and_write_back(model, opcode):
+    model.snoop(opcode, 0x21, X)
+    index = model.victim(X, half(0xE0) + half(0xE1))
+    model.rx_rsp(COMP_DBID_RESP, 0x80 + index, dbid=5)
+
+
 @pytest.fixture
 def model():
     return VogheraMshr(entries=48)
@@ -48,12 +54,13 @@ def test_miss_allocates(model, op, opcode, state):
 def test_full_table_replays_and_frees(model):
     for line in range(48):
         assert model.request(line, LOAD).action == "allocate"
-    assert model.request(100, LOAD).action == "replay"
-    assert model.read_register(REG_REPLAYS) == 1
-    assert model.take_fill().replay
+    assert model.request(100, LOAD).action == "held"
 
     fill(model, 0)
     take_line(model)
+    assert model.search_request().action == "replay"
+    assert model.read_register(REG_REPLAYS) == 1
+    assert model.take_fill().replay
     assert model.request(100, LOAD).action == "allocate"
 
 
@@ -99,7 +106,7 @@ def test_merge_window_closes_at_comp(model):
 def test_returned_entry_replays_queued_requests(model):
     model.request(X, LOAD)
     fill(model, 0)
-    model.accept_request(Request(X, LOAD, id=9))
+    model.offer_request(Request(X, LOAD, id=9))
     take_line(model)
     assert model.entries[0].returned
 
@@ -116,6 +123,57 @@ def test_request_hitting_victim_replays_until_freed(model):
 
     model.rx_rsp(COMP_DBID_RESP, 0x80 + index, dbid=4)
     assert model.request(X, LOAD).action == "allocate"
+
+
+# l2_req_ready
+
+def test_entry_hold_counts_accepted_requests(model):
+    for line in range(47):
+        model.request(line, LOAD)
+    assert model.offer_request(Request(100, LOAD))
+    assert not model.l2_req_ready()
+
+    assert not model.offer_request(Request(101, LOAD))
+    assert model.search_request().action == "allocate"
+    assert model.offered == Request(101, LOAD)
+
+
+def test_request_offered_during_return_replays(model):
+    for line in range(48):
+        model.request(line, LOAD)
+    assert model.request(0, LOAD, id=1).action == "held"
+
+    fill(model, 0)
+    take_line(model)
+    assert model.offered is None and model.entries[0].returned
+    assert model.search_request().action == "replay"
+    assert not model.entries[0].in_use
+    assert [flit.addr for flit in model.tx_req].count(0) == 1
+
+
+def test_replay_queue_holds_requests(model):
+    model.write_register(REG_LIMIT, 0)
+    for line in range(7):
+        model.request(line, LOAD)
+    assert model.offer_request(Request(X, LOAD))
+    assert not model.offer_request(Request(Y, LOAD))
+
+    assert model.search_request().action == "replay"
+    assert model.offered is not None
+    model.take_fill()
+    assert model.offered is None
+
+
+def test_store_outcome_queue_holds_requests(model):
+    for number in range(7):
+        model.request(X, STORE, id=number)
+    assert model.offer_request(Request(X, STORE, id=7))
+    assert not model.offer_request(Request(Y, LOAD))
+
+    assert model.search_request().action == "merge"
+    assert model.offered is not None
+    model.store_data(0, 0x1, half(0x10))
+    assert model.offered is None
 
 
 # store data and fill return
@@ -289,7 +347,7 @@ def test_snoop_forwarded(model, setup):
     if setup == "returned":
         model.request(X, LOAD)
         fill(model, 0)
-        model.accept_request(Request(Y, LOAD))
+        model.offer_request(Request(Y, LOAD))
         take_line(model)
         assert model.entries[0].returned
 
@@ -329,6 +387,26 @@ def test_victim_crossing_forwarded_snoop(model):
     assert model.l2_snoop_response(0, RESP_I)
     assert not model.tx_rsp
     assert model.read_register(REG_ERR_SNPRSP) == 0
+
+
+@pytest.mark.parametrize("op", [LOAD, STORE, UPGRADE])
+def test_request_replayed_until_dropped_answer(model, op):
+    cross_and_write_back(model, SNP_UNIQUE)
+    assert model.request(X, op).action == "replay"
+    assert model.request(Y, op).action == "allocate"
+
+    model.l2_snoop_response(0, RESP_I)
+    assert model.request(X, op).action == "allocate"
+
+
+def test_dropped_data_answer_holds_until_last_half(model):
+    cross_and_write_back(model, SNP_SHARED)
+    model.l2_snoop_data(0, RESP_SC_PD, 0, half(0xB0))
+    assert model.request(X, LOAD).action == "replay"
+
+    model.l2_snoop_data(0, RESP_SC_PD, 1, half(0xB1))
+    assert model.request(X, LOAD).action == "allocate"
+    assert half(0xB0) not in [flit.data for flit in model.tx_dat]
 
 
 def test_snoop_waits_for_victim_half(model):

@@ -104,8 +104,6 @@ Every miss stands in `signoff/pending` with its figure. In short:
   TX REQ arbiter's first choice after reset, the APB reset synchronizer's
   first stage, two return-engine slot losses, the reset value of a drain
   flag, and the transfer on which ERR_SNPRSP counts an unknown data answer;
-- the Python reference model has neither the forwarded-snoop hold nor the
-  `l2_req_ready` hold; the Murphi models and the bench cover both;
 - the locked limits plan 96,000 cells, twice the requirements' 48,000.
 
 ## RTL freeze
