@@ -94,14 +94,15 @@ global_route -start_incremental
 # longer than their estimates. Setup is repaired by sizing alone: on run F,
 # buffers and clones that setup repair added on long nets were estimated 150 ps
 # better than they routed.
+# The block's own edits come first, so that the repairs see them
+if {[llength [info procs eco_edits]]} {
+  eco_edits
+}
 repair_design -slew_margin 20 -max_utilization [expr {100 * $block(max_utilisation)}]
 repair_timing -setup -setup_margin 0 -max_utilization [expr {100 * $block(max_utilisation)}] \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
   -max_buffer_percent $block(max_hold_buffer_percent)
-if {[llength [info procs eco_edits]]} {
-  eco_edits
-}
 puts [format "eco: after repair (changed nets estimated), setup %.1f ps, hold %.1f ps, %d slew misses, %d s" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
   [sta::max_slew_violation_count] [expr {[clock seconds] - $start}]]

@@ -6,5 +6,20 @@
 # -23.0 ps at sign-off), so port paths need about that much more.
 set block(eco_port_hold_margin_ps) 20
 
-# No hand edits are defined for this block. An edit goes into a proc named
-# eco_edits, which the stage calls after its own repairs.
+# Clock edits, made before the stage's repairs
+# The gated branch of the R2 registers hangs 14 buffers on one net that spans
+# 80 by 60 um. With global-route parasitics its north-west loads were clocked
+# up to 718 ps, 213 ps after the registers that they feed, and 775 of the
+# 1,198 failing endpoints started there (runs/06_rebuild.rst, run L). Those
+# six loads get a buffer of their own.
+proc eco_edits {} {
+  set loads {}
+  foreach name {clkbuf_3_0_0_u_alloc.r2_gclk clkbuf_3_1_0_u_alloc.r2_gclk clkbuf_3_2_0_u_alloc.r2_gclk
+                clkbuf_3_3_0_u_alloc.r2_gclk clkbuf_split_117 clkbuf_split_153} {
+    lappend loads [get_pins $name/A]
+  }
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clknet_0_u_alloc.r2_gclk] -load_pins $loads \
+    -location {60 100} -buffer_name clkbuf_eco_r2_0 -net_name clknet_eco_r2_0
+  [[ord::get_db_block] findNet clknet_eco_r2_0] setSigType CLOCK
+  puts "eco: r2 branch, six loads moved to clkbuf_eco_r2_0"
+}
