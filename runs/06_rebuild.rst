@@ -241,3 +241,83 @@ rerouted nets still detour.
 What the probes leave open is the congestion itself: four-pass global
 routing of the tree's database overflows by 722 to 757, mostly on the
 horizontal layers (M4, M6, M2), while M5 and M7 are 40% and 15% used.
+
+Run L
+-----
+
+Run L is ``make gds THREADS=8`` on commit fcc9d07, which changes only the
+placement density, so every stage ran again from synthesis (59,837 cells,
+as in run J).
+
+A map of cell area in 6 um bins on run J's tree showed the cause of the
+congestion. The north band between the macro rows was packed at 0.5 to 0.7,
+while the south centre (x 130 to 190 um, y 0 to 40 um) held no cells at
+all. Global placement had spread the cells to the target density of 0.50,
+but they filled only 38.8% of the free core::
+
+    [INFO GPL-0019] Utilization:                    38.824 %
+    [INFO GPL-0023] Placement target density:       0.5000
+    [INFO GPL-1007]     - For 90% usage of free space: 0.4314
+
+From global placement to global routing the cells grew by a third
+(10,789 to 13,602 um2: timing repair, hold cells, the tree), and all of
+that growth landed in the band that was already full. Run L places at a
+density of 0.43, which the placer itself suggests for 90% use of the free
+core. Its placement covers the core apart from a strip at the south pins,
+and after the tree the bins read 0.4 to 0.5 with a few at 0.6 to 0.8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - 4-pass overflow
+     - full global routing
+     - setup WNS before repair (ps)
+   * - run J, tree with hold buffers (density 0.50)
+     - 757
+     - 116 left after 50 passes (95 min)
+     - -354.9 (50 passes)
+   * - run J's placement, tree with HB delay cells
+     - 722
+     - not run
+     - -198.6 (4 passes)
+   * - density 0.46 (probe, 4 threads)
+     - 296
+     - not run
+     - -255.3 (4 passes)
+   * - run L, density 0.43
+     - 359
+     - 0 after 18 passes (28 min)
+     - -196.7 (4 passes), -269.7 (18 passes)
+
+Placement read setup +53.4 ps (run J +42.2), 11,545 um2 of cells and 0.476
+utilization. The tree read setup -6.2 ps and hold +4.0 ps, with 860 hold
+cells in its last repair, 12,847 um2 and 0.515. Global routing cleared its
+overflow::
+
+    M2              623901        404439           64.82%             0 /  0 /  0
+    M4              805697        490100           60.83%             0 /  0 /  0
+    M6              557426        263930           47.35%             0 /  0 /  0
+    Total          4415238       2156975           48.85%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1449324 um
+
+Its repair added 1,018 buffers for slew and load, took setup from -269.7 to
++2.2 ps on the Steiner estimates of the changed nets, and left hold at
+-35.2 ps (RSZ-0064). Once the changed nets were routed the stage read setup
+-215.4 ps (TNS -62.1 ns) and hold -34.8 ps, with 13,602 um2 of cells (0.539).
+The whole stage took 62 minutes.
+
+The worst paths all start at ``u_alloc.r2_prev_match``, whose clock arrives
+at 718 ps against 505 ps at the entry-table registers it feeds. Of the
+1,198 failing endpoints, 775 start there and 331 at
+``u_fabric_if.u_rxdat.read_row``. The gated branch of the R2 registers hangs
+14 buffers on one net that spans 80 by 60 um (``clknet_0_u_alloc.r2_gclk``),
+and the buffer that serves ``r2_prev_match`` alone adds 165 ps, most of it
+wire. A probe on the global routes gave six north-west loads of that net a
+buffer of their own. Setup TNS went from -62.1 to -13.3 ns and the failing
+endpoints from 1,198 to 536. The worst path then runs from
+``u_l2_if.u_req.skid_valid`` into the R2 registers (-163.1 ps), now clocked
+earlier, through ten slew buffers on one long net. The ECO stage makes that
+edit before its repairs (commit b215454). The tree builder's long nets in
+gated branches are a wider fault: 30 clock nets span more than 100 um, and
+the balancing at the tree was judged on placement estimates.
