@@ -321,3 +321,9 @@ earlier, through ten slew buffers on one long net. The ECO stage makes that
 edit before its repairs (commit b215454). The tree builder's long nets in
 gated branches are a wider fault: 30 clock nets span more than 100 um, and
 the balancing at the tree was judged on placement estimates.
+
+Detailed routing took 83 minutes at eight threads and ended clean after
+eight passes, with 46,714, 11,422, 10,377, 514, 49, 12, 12 and 0 violations
+after each. On the flow's own extraction of the routed block the ECO stage
+read setup -267.2 ps, hold -39.4 ps, 486 slew misses and one capacitance
+miss before its repair.

@@ -20,10 +20,12 @@ proc eco_edits {} {
   }
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clknet_0_u_alloc.r2_gclk] -load_pins $loads \
     -location {60 100} -buffer_name clkbuf_eco_r2_0 -net_name clknet_eco_r2_0
-  set buffer [[ord::get_db_block] findInst clkbuf_eco_r2_0]
-  if {$buffer eq "NULL"} {
-    fail "eco: clkbuf_eco_r2_0 was not inserted"
+  # The tool appends a number to the names given, so the new net is found
+  # from a load
+  set net [[[[ord::get_db_block] findInst clkbuf_3_1_0_u_alloc.r2_gclk] findITerm A] getNet]
+  if {[$net getName] eq "clknet_0_u_alloc.r2_gclk"} {
+    fail "eco: the r2 branch buffer was not inserted"
   }
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  puts "eco: r2 branch, six loads moved to clkbuf_eco_r2_0"
+  $net setSigType CLOCK
+  puts "eco: [[[$net getFirstOutput] getInst] getName] drives [$net getName]"
 }
