@@ -9,6 +9,9 @@ proc keep_routed {reason} {
   puts "eco: repair left out ($reason)"
   file copy -force $build/routed.odb $build/eco.odb.tmp
   file rename -force $build/eco.odb.tmp $build/eco.odb
+  # file copy keeps the routed database's date, which would leave the copy
+  # older than its stamp, and make would run the stage again
+  file mtime $build/eco.odb [clock seconds]
   exit
 }
 

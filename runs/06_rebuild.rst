@@ -327,3 +327,23 @@ eight passes, with 46,714, 11,422, 10,377, 514, 49, 12, 12 and 0 violations
 after each. On the flow's own extraction of the routed block the ECO stage
 read setup -267.2 ps, hold -39.4 ps, 486 slew misses and one capacitance
 miss before its repair.
+
+The ECO stage (commit f3de2de; two earlier starts stopped on the name of
+the new clock net, which ``insert_buffer`` numbers) made the r2 branch
+edit and its repairs. On its estimates, with the changed nets on Steiner
+trees, it read setup +0.3 ps, hold -27.7 ps and 56 slew misses, with 1,890
+new, resized or moved cells and 3,846 nets to route again. Its detailed
+routing stopped twice on DRT-1231, each time on a pin of an untouched
+register (``u_fill_path.f2_addr[26]``/SE at the start, then
+``u_fill_path.f1_data[255]``/SI in the third pass), and the stage's retry
+starts the router again from its first pass. The second attempt had reached
+32,067 and then 2,643 violations, about ten minutes a pass; the third began
+again at 34,534, and the stage was stopped there. A retry that keeps the
+routes already made, or a check of every pin's access before the first
+attempt, is the fix still to make. Sign-off could not have followed it in
+the time left, so the final stage
+and sign-off were run on the routed database with the ECO repair left out
+(``make gds ECO_REPAIR=0 THREADS=4`` in a second checkout of the same
+commit, on run L's routed database). On the flow's extraction that final
+database reads setup -267.2 ps (TNS -116.0 ns) and hold -39.4 ps, with
+13,602 um2 of cells (0.539).
