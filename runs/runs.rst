@@ -15,7 +15,11 @@ were built with ``make route THREADS=8`` from synthesis on, with the fitted
 layer RC table; their figures are the flow's estimates. Run J is ``make gds
 THREADS=8`` from an empty build folder on commit 9b5108e's flow and RTL;
 run K went on from run J's clock tree with ``make gds ROUTE_QUICK=1
-THREADS=4``. Neither reached GDS.
+THREADS=4``. Neither reached GDS. Run L is ``make gds THREADS=8`` on commit
+fcc9d07 from synthesis through detailed routing, and the final stage on its
+routed database without the ECO repair (``make gds ECO_REPAIR=0
+THREADS=4``, commit f3de2de); its timing, DRC and area figures are
+sign-off's (``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +155,18 @@ THREADS=4``. Neither reached GDS.
      - 228.5 x 142.8
      - 13,166 after the tree
      - 0.525 after the tree
+     - Rebuild
+   * - L
+     - as J, placement density 0.43
+     - GDS and sign-off (ECO repair left out)
+     - -267.2
+     - -116,000
+     - -39.4 (FF)
+     - 0 (18 passes)
+     - 0 after routing; sign-off DRC and LVS pass
+     - 228.5 x 142.8
+     - 13,602
+     - 0.539
      - Rebuild
 
 Run C

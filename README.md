@@ -8,46 +8,41 @@ them in one cycle, and merges L2 store data into the fabric's fills. It is one
 flat block on ASAP7 at 800 MHz, with 17 `fakeregfile_64x64` macros, built by
 the make-driven Tcl flow library in `flow/`.
 
-![routed block, run F](runs/routed.png)
+![routed block, run L](runs/routed.png)
 
-The block has been taken from RTL to GDS once (run F of `runs/runs.rst`,
-RTL of commit f55b046, flow of commit 255c44a, `make gds THREADS=8
-ECO_REPAIR=0`), and `signoff run signoff/voghera_mshr.toml --record` has
-judged it whole, in both modes (`func` and `shift`). It is not signed off:
-that run ends in SIGNOFF FAIL, and every item that fails stands in
-`signoff/pending` with its figure.
+The block has been taken from RTL to GDS twice. Run F (RTL of commit
+f55b046) was the first. Run L (`runs/runs.rst`, `runs/06_rebuild.rst`) is
+the rebuild with every fix that run F's sign-off asked for: `make gds
+THREADS=8` on commit fcc9d07 from synthesis through detailed routing, then
+the final stage on its routed database with the ECO repair left out (`make
+gds ECO_REPAIR=0 THREADS=4` on commit f3de2de, whose flow differs from
+fcc9d07 only in the ECO stage). `signoff run signoff/voghera_mshr.toml
+--record` has judged run L whole, in both modes (`func` and `shift`). It
+is not signed off: setup, hold, slew and the clock tree miss, and every
+such item stands in `signoff/pending` with its figure. Routing, DRC, LVS,
+the power grid and IR drop, structure, crossings, equivalence and the gate
+simulation pass.
 
-Since run F, the fixes that its sign-off asked for before layout have been
-made: a register on the core reset state before its crossing, reasons for
-the constant outputs and unread inputs, one flop per element of each
-register array in synthesis (the cause of the `rtl` miss), split leaf nets in
-the clock tree, slew repair after the hold buffers, a denser M8 and M9 grid,
-the fitted layer RC table, and an ECO stage that routes only what it
-changes (`runs/06_rebuild.rst`, `runs/07_eco.rst`). No rebuild with them
-has yet reached GDS, so no whole sign-off has judged them: run I was ended
-by a machine shutdown, run J (`make gds THREADS=8` from an empty build
-folder) was stopped in the repair of global routing, and run K (run J's
-clock tree, `ROUTE_QUICK=1`) in detailed routing. Their probes led to two
-more flow changes: the global-routing repair now estimates changed nets
-from Steiner trees in one incremental session (its first repair took 54 s
-where run J's had not finished after an hour), and hold repair may use the
-HB delay cells (3,996 cells at the tree where buffers took 11,302).
+Run L places at a density just above the cells' mean, so that the logic
+covers the core. At the earlier 0.50 a fifth of the core stayed empty and
+global routing of the packed north band overflowed (116 gcells after 50
+passes). Run L's global routing cleared all overflow in 18 passes, and
+detailed routing ended with no violation.
 
 ## Targets and results
 
 Bench figures come from `signoff run --only bench,coverage,mutants` on the
 RTL of commit f55b046 with the bench of commit 9ba6aa8, and again from the
-whole sign-off run of run F. Layout figures come from run F of
-`runs/runs.rst` (RTL f55b046, flow of commit 255c44a, the platform's layer
-RC table): timing, slew, DRC and LVS from `signoff run
-signoff/voghera_mshr.toml --record` on its final database
-(`runs/signoff.csv`), the rest from the flow's reports.
+whole sign-off run of run L. Layout figures come from run L: timing, slew,
+clocks, IR, DRC and LVS from `signoff run signoff/voghera_mshr.toml
+--record` on its final database (`runs/signoff.csv`), the rest from the
+flow's reports and the own checks on that database.
 
 | target | specification | measured (run F unless named) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | -86.2 ps, 156 of 33,101 endpoints (sign-off, extracted) | open |
-| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | -14.8, -14.1 and -23.0 ps; 35, 19 and 81 endpoints (sign-off) | open: the ECO repair was left out |
-| slew | 320 ps | 1,314 pins over at SS, worst 1,045 ps (sign-off) | open |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | -267.2 ps, 1,651 of 33,025 endpoints, -116 ns in all (sign-off) | open |
+| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | -26.0, -34.9 and -39.4 ps; 13, 27 and 119 endpoints (sign-off) | open: the ECO repair was left out |
+| slew | 320 ps | 485 pins over at SS, worst 760 ps; one capacitance miss (sign-off) | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
 | fill latency | <= 6 cycles | 4 (bench run `latency`) | met |
 | requests per 1000 cycles | >= 1000 | 812 (bench run `workload`) | open, see `signoff/pending` |
@@ -55,16 +50,16 @@ signoff/voghera_mshr.toml --record` on its final database
 | fill lines per 1000 cycles | >= 500 | 427 | open |
 | victim lines per 1000 cycles | >= 500 | 484 | open |
 | cells | about 48,000 | 59,866 at synthesis; 83,675 standard cells routed (taps and fill aside), 15,004 of them hold buffers | over plan, see `runs/01_first_synthesis.rst` |
-| outline | 1.6:1, long axis east-west, 52% utilization | core 228.5 x 142.8 um (die 232.8 x 147.2); 13,220 um2 of cells and 3,979 um2 of macros routed, 52.7% | met; the outline is fixed at this core |
-| SLVT share | <= 25% of cells | 2.3% of 83,675 (`make check-cells`) | met |
-| static IR drop | 2.5% per rail, 2 mW per macro | 3.17% on VDD, 3.18% on VSS, at macros by the north and south edges; fed over 11 M9 pin shapes per net (sign-off) | open; an estimate, since the macro's power is only the figure given |
-| clock slew | 60 ps at TT | 122.2 ps, 65 of 15,435 clock pins over (sign-off) | open |
-| routing and DRC | no marker | pass (sign-off, on the final database remade after the ECO-stage patch fix; the first run's 50,684 router-rule and 21,902 deck markers came from the lost patches) | met |
-| LVS | no class of error beyond a stock block's | pass (sign-off, same rerun) | met |
+| outline | 1.6:1, long axis east-west, 52% utilization | core 228.5 x 142.8 um (die 232.8 x 147.2); 13,602 um2 of cells and 3,979 um2 of macros routed, 53.9% | met; the outline is fixed at this core |
+| SLVT share | <= 25% of cells | 3.2% of 81,191 (`check_cells.py` on run L's final DEF) | met |
+| static IR drop | 2.5% per rail, 2 mW per macro | passes (sign-off), fed over 21 M9 pin shapes per net | met; an estimate, since the macro's power is only the figure given |
+| clock slew | 60 ps at TT | 172.3 ps, 52 of 15,397 clock pins over; port skew 121 ps at SS against 62.5 ps, 314 of 3,760 port registers (sign-off) | open |
+| routing and DRC | no marker | pass (sign-off) | met |
+| LVS | no class of error beyond a stock block's | pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | passed (27 of 30 and 17 of 20 on the bench run; six survivors, see below) | met |
-| scan shift through every chain | simulated | 16 chains (60 bits on `pclk`, 1,021 to 1,025 on `clk`) shift through on the final netlist (`make check-scan-shift`) | met |
-| four-state reset | no control output unknown | passes (`make check-four-state`) | met |
+| mutants | 85% of 30, 70% of 20 in control | passed (sign-off of run L; six survivors in the bench run of f55b046, see below) | met |
+| scan shift through every chain | simulated | 16 chains (60 bits on `pclk`, 1,011 to 1,025 on `clk`) shift through run L's final netlist (`scan_shift.py`) | met |
+| four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
 | capacitance estimate | within 15% on 90% of nets > 20 um | 51.6% of 17,471 nets, global-routing estimate against sign-off's SS extraction | open; the fitted table is used from run H on, no run with it extracted yet |
 | stage margins | no endpoint loses more than its stage's margin | 123, 126 and 116 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps | open |
 
@@ -75,28 +70,21 @@ passes through a macro is an estimate, and so are power and IR drop.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- timing after routing: run F missed setup by 86.2 ps and hold by 23.0 ps,
-  with 1,314 slew misses. The ECO stage now routes its repair cleanly (on
-  run F: hold -1.9 ps and 131 slew misses at sign-off), but its setup repair
-  made setup worse (-183.9 ps), and the worst path starts on a register
-  whose clock passes seven balancing buffers (`runs/07_eco.rst`);
-- static IR drop and clock slew: run F dropped 3.2% against 2.5% and had
-  122 ps of clock slew against 60 ps; the denser M8 and M9 grid models at
-  2.26% and 2.18%, and the split leaf nets shorten the longest leaf from
-  114 to 62 um, neither yet judged by sign-off;
-- `rtl`: synthesis had merged array elements into wide words, so the
-  check paired flops with the wrong RTL registers; with one flop per
-  element, the RTL taken to global placement passes every item of `rtl`,
-  but no routed layout has been judged;
-- routing congestion: run H showed that M5 straps at 2.688 um cost global
-  routing 46 passes and about 320 ps of detours; with M5 as in run F, run
-  J still left 116 overflowed gcells after 50 passes (setup -354.9 ps
-  before repair), and four-pass routing of its tree overflows by 722 to
-  757, mostly on the horizontal layers M4, M6 and M2; the overflow grows
-  from 28 after global placement to 286 after detailed placement and to
-  757 after the tree (`runs/06_rebuild.rst`);
-- the capacitance estimate and the stage margins miss on run F; the fitted
-  layer table is used from run H on, but no run with it has been extracted;
+- setup at SS: -267.2 ps on run L. Of the failing endpoints most start at
+  `u_alloc.r2_prev_match`, whose gated branch hangs 14 buffers on one net
+  that spans 80 by 60 um, so that register is clocked 213 ps after the
+  registers it feeds. The ECO stage now gives six loads of that net a
+  buffer of their own (on the global routes: TNS -62.1 to -13.3 ns), but
+  its detailed routing restarts from the first pass on each DRT-1231 and
+  did not finish on run L (`runs/06_rebuild.rst`);
+- hold (-39.4 ps at FF), 485 slew misses, clock slew (172 ps at TT) and
+  port skew (121 ps at SS): the ECO stage's repair was left out of run L;
+  30 clock nets of the tree span more than 100 um;
+- `rtl`, `levels`, `goals` and `faults` of run L's sign-off: see
+  `runs/signoff.csv`;
+- the capacitance estimate and the stage margins miss on run F; run L, the
+  first run with the fitted layer table to be extracted, has not yet been
+  compared;
 - three throughput goals (requests, fill lines, victim lines): the workload
   sends more new lines than `l2_fill` can return, and the victim path is
   shared with snoop data answers;
