@@ -201,9 +201,9 @@ Sign-off of run F
 -----------------
 
 ``signoff run signoff/voghera_mshr.toml --record -j 10`` judged run F's
-final database and GDS whole, in both modes. Figures are in
-``runs/signoff.csv``; the worst setup and hold paths are in
-``routed_worst_paths.txt`` in this folder.
+final database and GDS whole, in both modes. Its figures are given below;
+``runs/signoff.csv``, ``routed_worst_paths.txt`` and ``routed.png`` in
+this folder now hold run L's (*Rebuild*).
 
 Passed: lock, size, design, bench, coverage, mutants, equiv, gatesim,
 grid, placement, macros, parasitics, corners, power. Antenna has nothing to

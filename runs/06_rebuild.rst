@@ -347,3 +347,41 @@ and sign-off were run on the routed database with the ECO repair left out
 commit, on run L's routed database). On the flow's extraction that final
 database reads setup -267.2 ps (TNS -116.0 ns) and hold -39.4 ps, with
 13,602 um2 of cells (0.539).
+
+Sign-off of run L
+-----------------
+
+``signoff run signoff/voghera_mshr.toml --record -j 6`` judged run L's
+final database and GDS whole, in both modes (``runs/signoff.csv``). Routing,
+DRC, LVS, the power grid, IR drop, structure, crossings, equivalence, the
+gate simulation, mutants, placement, parasitics and the constraints pass.
+Structure, crossings and IR pass for the first time, so their pending rows
+are gone. The misses, each in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run F
+     - run L
+   * - setup at SS
+     - -86.2 ps, 156 endpoints
+     - -267.2 ps, 1,651 endpoints
+   * - hold at FF
+     - -23.0 ps, 81 endpoints
+     - -39.4 ps, 119 endpoints
+   * - slew at SS
+     - 1,314 pins, worst 1,045 ps
+     - 485 pins, worst 760 ps
+   * - clock slew at TT
+     - 122.2 ps, 65 pins
+     - 172.3 ps, 52 pins
+   * - static IR drop
+     - 3.17% and 3.18%
+     - passes
+
+The worst setup and hold paths are in ``routed_worst_paths.txt``. Setup is
+the r2 branch above, which the ECO stage's edit addresses; hold, slew and
+port skew are what its repair was meant to take, and it was left out. The
+own checks on the final database: ``check_cells.py`` passes (3.2% SLVT of
+81,191 cells), ``four_state.py`` passes (20 of 20 control outputs known).
