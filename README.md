@@ -60,8 +60,8 @@ flow's reports and the own checks on that database.
 | mutants | 85% of 30, 70% of 20 in control | passed (sign-off of run L; six survivors in the bench run of f55b046, see below) | met |
 | scan shift through every chain | simulated | 16 chains (60 bits on `pclk`, 1,011 to 1,025 on `clk`) shift through run L's final netlist (`scan_shift.py`) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
-| capacitance estimate | within 15% on 90% of nets > 20 um | 51.6% of 17,471 nets, global-routing estimate against sign-off's SS extraction | open; the fitted table is used from run H on, no run with it extracted yet |
-| stage margins | no endpoint loses more than its stage's margin | 123, 126 and 116 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps | open |
+| capacitance estimate | within 15% on 90% of nets > 20 um | 79.1% of 18,211 nets on run L (run F: 51.6%), global-routing estimate against sign-off's SS extraction (`check_cap_correlation.py`) | open |
+| stage margins | no endpoint loses more than its stage's margin | run F: 123, 126 and 116 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps; run L not yet compared | open |
 
 The macro has only a typical timing view, so every timing figure above that
 passes through a macro is an estimate, and so are power and IR drop.
@@ -82,9 +82,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
   30 clock nets of the tree span more than 100 um;
 - `rtl`, `levels`, `goals` and `faults` of run L's sign-off: see
   `runs/signoff.csv`;
-- the capacitance estimate and the stage margins miss on run F; run L, the
-  first run with the fitted layer table to be extracted, has not yet been
-  compared;
+- the capacitance estimate: with the fitted layer table, run L's estimate
+  is within 15% on 79.1% of long nets (run F: 51.6%), against 90%; the
+  stage margins miss on run F and have not been compared on run L;
 - three throughput goals (requests, fill lines, victim lines): the workload
   sends more new lines than `l2_fill` can return, and the victim path is
   shared with snoop data answers;
