@@ -353,10 +353,12 @@ Sign-off of run L
 
 ``signoff run signoff/voghera_mshr.toml --record -j 6`` judged run L's
 final database and GDS whole, in both modes (``runs/signoff.csv``). Routing,
-DRC, LVS, the power grid, IR drop, structure, crossings, equivalence, the
-gate simulation, mutants, placement, parasitics and the constraints pass.
-Structure, crossings and IR pass for the first time, so their pending rows
-are gone. The misses, each in ``signoff/pending``:
+DRC, LVS, the power grid, IR drop, structure, crossings, the netlist against
+the RTL, equivalence, the gate simulation, mutants, placement, parasitics and
+the constraints pass. The run ended in SIGNOFF FAIL. Rtl, structure,
+crossings and IR passed for the first time and failed only on their pending
+rows from run F ("nothing fails under the pending row"), so those rows are
+gone. Rtl rests on 20,000 random cycles for 6 of its 50,089 compare points. The misses, each in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -384,4 +386,5 @@ The worst setup and hold paths are in ``routed_worst_paths.txt``. Setup is
 the r2 branch above, which the ECO stage's edit addresses; hold, slew and
 port skew are what its repair was meant to take, and it was left out. The
 own checks on the final database: ``check_cells.py`` passes (3.2% SLVT of
-81,191 cells), ``four_state.py`` passes (20 of 20 control outputs known).
+81,191 cells), ``four_state.py`` passes (20 of 20 control outputs known), and
+``scan_shift.py`` shifts all 16 chains through the final netlist (177 s).
