@@ -10,7 +10,7 @@ set block(eco_port_hold_margin_ps) 20
 # The gated branch of the R2 registers hangs 14 buffers on one net that spans
 # 80 by 60 um. With global-route parasitics its north-west loads were clocked
 # up to 718 ps, 213 ps after the registers that they feed, and 775 of the
-# 1,198 failing endpoints started there (runs/06_rebuild.rst, run L). Those
+# 1,198 failing endpoints started there (run record Rebuild, run L). Those
 # six loads get a buffer of their own.
 proc eco_edits {} {
   set loads {}

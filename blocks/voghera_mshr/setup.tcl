@@ -59,7 +59,7 @@ set block(scan_chain_clocks) {pclk clk}
 # At 0.50 the placer left a fifth of it empty in the south centre, and the
 # cells it packed grew by a third through repair, hold buffers and the tree,
 # to 0.6 and more in the north band, where global routing overflowed
-# (runs/06_rebuild.rst).
+# (run record Rebuild, run L).
 set block(place_density) 0.43
 
 # Setup margins by stage, each covering what that stage cannot see yet.

@@ -11,7 +11,7 @@ the make-driven Tcl flow library in `flow/`.
 ![routed block, run L](runs/routed.png)
 
 The block has been taken from RTL to GDS twice. Run F (RTL of commit
-f55b046) was the first. Run L (`runs/runs.rst`, `runs/06_rebuild.rst`) is
+f55b046) was the first. Run L (run table and run record *Rebuild* in `runs/`) is
 the rebuild with every fix that run F's sign-off asked for: `make gds
 THREADS=8` on commit fcc9d07 from synthesis through detailed routing, then
 the final stage on its routed database with the ECO repair left out (`make
@@ -79,7 +79,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
   registers it feeds. The ECO stage now gives six loads of that net a
   buffer of their own (on the global routes: TNS -62.1 to -13.3 ns), but
   its detailed routing restarts from the first pass on each DRT-1231 and
-  did not finish on run L (`runs/06_rebuild.rst`);
+  did not finish on run L (run record *Rebuild*);
 - hold (-39.4 ps at FF), 485 slew misses, clock slew (172 ps at TT) and
   port skew (121 ps at SS): the ECO stage's repair was left out of run L;
   30 clock nets of the tree span more than 100 um;
