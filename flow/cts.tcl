@@ -92,8 +92,14 @@ if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY)} {
   exit
 }
 
-# Timing repair with the post-clock margin, then hold at both corners
+# Gate copies share their gate's enable net, which placement buffered for
+# one gate: an enable that reaches dozens of copies has a slew of about
+# 1 ns without repair. repair_design leaves the clock nets alone.
 set_placement_padding -global -left 1 -right 1
+estimate_parasitics -placement
+repair_design -max_utilization [expr {100 * $block(max_utilisation)}]
+
+# Timing repair with the post-clock margin, then hold at both corners
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $block(setup_margin_cts_ps) -max_utilization [expr {100 * $block(max_utilisation)}]
