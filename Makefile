@@ -73,6 +73,18 @@ check-clock-tree-final: $(BUILD)/final.odb
 	$(PYTHON) scripts/check_clock_tree.py --odb $(BUILD)/final.odb --spef $(BUILD)/final.spef \
 	  --out $(CHECKS)/clock_tree_final --threads $(THREADS)
 
+# Insertion delay stage by stage at SS, on the saved tree by default
+STAGES_ODB ?= $(BUILD)/clock_tree.odb
+STAGES_OUT ?= $(CHECKS)/clock_stages
+.PHONY: clock-stages
+clock-stages:
+	@test -f $(STAGES_ODB) || { echo "$(STAGES_ODB) is missing"; exit 1; }
+	@mkdir -p $(STAGES_OUT)
+	env CLOCK_STAGES_DB=$(STAGES_ODB) CLOCK_STAGES_CORNER=slow CLOCK_STAGES_SDC=$(BLOCK_DIR)/constraints/func.sdc \
+	  CLOCK_STAGES_OUT=$(STAGES_OUT) $(OPENROAD_RUN) $(FLOW_DIR)/clock_stages.tcl > $(STAGES_OUT)/session.log 2>&1 \
+	  || { tail -20 $(STAGES_OUT)/session.log; exit 1; }
+	@for table in $(STAGES_OUT)/*.tsv; do grep '^#' $$table; grep -v '^#' $$table | column -t -s $$'\t'; echo; done
+
 # Mutants that no port can see, each proved by an equivalence of the block with and
 # without it (Yosys miter, ABC from a start of zeros); the cases and the units and
 # registers that each cuts out are in tests/cases/mutant_proofs/mutants.json
