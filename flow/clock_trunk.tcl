@@ -1,6 +1,6 @@
 # Planned clock tree: a trunk from the clock pin to a grid of regional taps,
 # balanced by construction, and below each tap the same levels for every
-# register (branch buffer, level buffer, then a leaf buffer or a clock gate)
+# register (the block's buffer levels, then a leaf buffer or a clock gate)
 
 proc tree_point {inst} {
   set box [$inst getBBox]
@@ -208,9 +208,11 @@ proc region_centre {column0 row0 column1 row1} {
 
 # H-tree over the block of grid cells [column0, column1) x [row0, row1):
 # at its centre one buffer for each quarter (half once one side is a single
-# cell) drives that quarter's centre. Returns the input pins that the parent
-# net must drive, none when no register lies below.
-proc htree {column0 row0 column1 row1} {
+# cell) drives that quarter's centre. A single cell gets as many tap buffers
+# at its centre as its loads need, each for a group of neighbours. The buffers of each depth take their
+# own cell, the last of the list for any deeper node. Returns the input pins
+# that the parent net must drive, none when no register lies below.
+proc htree {column0 row0 column1 row1 {depth 0}} {
   global trunk clock
   if {$column1 - $column0 == 1 && $row1 - $row0 == 1} {
     set key "$column0,$row0"
@@ -218,17 +220,25 @@ proc htree {column0 row0 column1 row1} {
       return {}
     }
     lassign [region_centre $column0 $row0 $column1 $row1] x y
-    return [list [tree_cell tap $clock(trunk_cell) [dict get $trunk(tap_loads) $key] $x $y]]
+    lassign $trunk(core) core_x0 core_y0 core_x1 core_y1
+    set inputs {}
+    foreach group [split_points [dict get $trunk(tap_loads) $key] $clock(tap_fanout) \
+                     [expr {$core_x1 - $core_x0 + $core_y1 - $core_y0}]] {
+      lappend inputs [tree_cell tap $clock(tap_cell) [lmap point $group {lindex $point 0}] $x $y]
+    }
+    return $inputs
   }
   set column_cuts [expr {$column1 - $column0 > 1 ? [list $column0 [expr {($column0 + $column1) / 2}] $column1] : [list $column0 $column1]}]
   set row_cuts [expr {$row1 - $row0 > 1 ? [list $row0 [expr {($row0 + $row1) / 2}] $row1] : [list $row0 $row1]}]
   lassign [region_centre $column0 $row0 $column1 $row1] x y
+  set master [lindex $clock(trunk_cells) [expr {min($depth, [llength $clock(trunk_cells)] - 1)}]]
   set inputs {}
   for {set i 0} {$i < [llength $column_cuts] - 1} {incr i} {
     for {set j 0} {$j < [llength $row_cuts] - 1} {incr j} {
-      set child [htree [lindex $column_cuts $i] [lindex $row_cuts $j] [lindex $column_cuts [expr {$i + 1}]] [lindex $row_cuts [expr {$j + 1}]]]
+      set child [htree [lindex $column_cuts $i] [lindex $row_cuts $j] [lindex $column_cuts [expr {$i + 1}]] \
+        [lindex $row_cuts [expr {$j + 1}]] [expr {$depth + 1}]]
       if {[llength $child]} {
-        lappend inputs [tree_cell trunk $clock(trunk_cell) $child $x $y]
+        lappend inputs [tree_cell trunk $master $child $x $y]
       }
     }
   }
@@ -258,8 +268,11 @@ proc build_clock_trunk {clock_name} {
     }
   }
   set leaf_span [expr {round($clock(leaf_span_um) * $units)}]
-  set level_span [expr {round($clock(level_span_um) * $units)}]
-  set branch_span [expr {round($clock(branch_span_um) * $units)}]
+  foreach kind $clock(tap_levels) {
+    if {$kind ni {branch level}} {
+      fail "clock tree: stage $kind below the taps is neither branch nor level"
+    }
+  }
 
   # Sinks by domain: the free registers, and each gate's registers
   set root_net [$db_block findNet $clock_name]
@@ -335,17 +348,17 @@ proc build_clock_trunk {clock_name} {
         lappend leaves [list $input $x $y]
       }
     }
-    set elements {}
-    foreach group [split_points $leaves $clock(level_fanout) $level_span] {
-      lassign [centroid $group] x y
-      lappend elements [list [tree_cell level $clock(level_cell) [lmap point $group {lindex $point 0}] $x $y] $x $y]
+    set loads $leaves
+    foreach kind [lreverse $clock(tap_levels)] {
+      set span [expr {round($clock(${kind}_span_um) * $units)}]
+      set elements {}
+      foreach group [split_points $loads $clock(${kind}_fanout) $span] {
+        lassign [centroid $group] x y
+        lappend elements [list [tree_cell $kind $clock(${kind}_cell) [lmap point $group {lindex $point 0}] $x $y] $x $y]
+      }
+      set loads $elements
     }
-    set branches {}
-    foreach group [split_points $elements $clock(branch_fanout) $branch_span] {
-      lassign [centroid $group] x y
-      lappend branches [tree_cell branch $clock(branch_cell) [lmap point $group {lindex $point 0}] $x $y]
-    }
-    dict set trunk(tap_loads) $key $branches
+    dict set trunk(tap_loads) $key $loads
   }
 
   # Trunk: root buffer at the pin, repeaters to the centre, H-tree to the taps

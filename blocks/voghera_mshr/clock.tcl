@@ -8,40 +8,53 @@ set clock(builder_clocks) {pclk}
 # to a 4 by 4 grid of regional taps. The pin lies 124 um from the centre.
 # With the clock row's wire, a repeater halfway would save under 10 ps by an
 # Elmore estimate, so the distance allows none.
+# The H-tree nodes hold BUFx6f rather than BUFx16f. Each node buffer drives
+# only its arm, while the four at a node load the end of the arm above, and
+# at 25 ohm/um that load cost more than the weaker drive (tap inputs 18 ps
+# earlier at SS on run Q's tree).
 set clock(tap_grid) {4 4}
 set clock(repeater_distance_um) 130
 set clock(root_cell) BUFx16f_ASAP7_75t_L
-set clock(trunk_cell) BUFx16f_ASAP7_75t_L
+set clock(trunk_cells) {BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock(tap_cell) BUFx16f_ASAP7_75t_L
+# A tap buffer drives at most eight branches. Without the level buffers a
+# region holds 17 to 26 branches, and one tap for them all took up to 57 ps
+# with 27 ps of wire after it. At twelve a tap's wire to its farthest branch
+# still took 35 ps, because the taps stand at the region centre.
+set clock(tap_fanout) 8
 set clock(trunk_ndr_layers) {M5 M6 M7}
 set clock(route_layers) {M5 M7}
 
-# Below each tap: branch buffers, level buffers, then a leaf buffer or a
-# clock gate for up to 16 registers. Fan-outs are bounded (count, and span as
-# x plus y in um) so that every register sees the same levels with similar
-# loads. A gate whose registers fill more than one leaf cluster is copied
-# for each cluster, so its clock pin sits one stage above its registers.
-# Gates are sized by register count within ICGx2 to ICGx5.
+# Below each tap: branch buffers, then a leaf buffer or a clock gate for up
+# to 16 registers. Fan-outs are bounded (count, and span as x plus y in um)
+# so that every register sees the same levels with similar loads. A gate
+# whose registers fill more than one leaf cluster is copied for each
+# cluster, so its clock pin sits one stage above its registers.
+# The level buffers between branch and leaf are left out. They took 40 ps
+# at SS for a fan-out of four, and a branch can drive eight gates itself
+# (twelve took up to 77 ps, with 100 ps of slew at the gates).
+# Gates are sized by register count within ICGx2 to ICGx5, in LVT like the
+# other clock cells (the RTL names the RVT ICGx1, which is 25% slower at SS).
 set clock(gate_pattern) ICG*
 set clock(gate_clock_pin) CLK
-set clock(gate_cells) {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set clock(gate_cells) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock(tap_levels) {branch}
 set clock(branch_cell) BUFx12f_ASAP7_75t_L
 set clock(branch_fanout) 8
 set clock(branch_span_um) 30
-set clock(level_cell) BUFx4_ASAP7_75t_L
-set clock(level_fanout) 4
-set clock(level_span_um) 24
 set clock(leaf_cell) BUFx8_ASAP7_75t_L
 set clock(leaf_size) 16
 set clock(leaf_span_um) 20
 
 # Sizing by arrival, level by level from the branches down
 set clock(sizes,branch) {{BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
-set clock(sizes,level) {{BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
 set clock(sizes,leaf) {{BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}}
+  {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}}
 set clock(sizes,macro) {{BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
 set clock(size_tolerance_ps) 5
-set clock(size_passes) 6
+# On run Q's tree the latest register rose from 407.6 to 423.2 ps over
+# passes four to six while the median held, so three passes are kept.
+set clock(size_passes) 3
 # Leaf slew at the slow corner, about 50 ps at the typical one
 set clock(leaf_slew_ps) 75
 
@@ -54,14 +67,14 @@ set clock(buffer_distance_um) 60
 
 # The macros' read and write clocks are taken off the tree before it is
 # built. Each macro then gets a buffer of its own beside its clock pins, fed
-# from the input net of the nearest level buffer, so it sees about one leaf
+# from the input net of the nearest branch buffer, so it sees about one leaf
 # stage less than the registers. Sizing aims it 50 ps ahead of the median
 # register, which is the macro's input hold. A direct register transfer into
 # the macro then needs no hold buffer, and its setup loses only those 50 ps.
 set clock(macro_clock_pins) {rclk wclk}
 set clock(macro_clock) clk
 set clock(macro_buffer) BUFx8_ASAP7_75t_L
-set clock(macro_feed) level
+set clock(macro_feed) branch
 set clock(macro_lead_ps) 50
 
 # Hold margin of the repair after the tree. The routed stages keep the block's
