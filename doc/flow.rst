@@ -243,9 +243,12 @@ Settings
 
 ``clock.tcl`` sets the tree. The clocks in ``trunk_clocks`` get the planned
 tree of ``flow/clock_trunk.tcl``: the grid of taps (``tap_grid``), the trunk
-cells and their layers (``root_cell``, ``trunk_cell``, ``repeater_distance_um``,
-``trunk_ndr_layers``, ``route_layers``), the branch, level and leaf cells with
-their fan-out and span (``branch_*``, ``level_*``, ``leaf_*``), the clock
+cells and their layers (``root_cell``, ``trunk_cells`` by depth from the
+centre, ``tap_cell``, ``tap_fanout``, ``repeater_distance_um``,
+``trunk_ndr_layers``, ``route_layers``), the buffer levels between tap and
+leaf (``tap_levels``, a list of ``branch`` and ``level``, top first, each
+with its cell, fan-out and span as ``KIND_cell``, ``KIND_fanout`` and
+``KIND_span_um``), the leaf cells (``leaf_*``), the clock
 gates and their sizes (``gate_pattern``, ``gate_clock_pin``, ``gate_cells``),
 the size lists of each level (``sizes,KIND``), the sizing tolerance and
 passes (``size_tolerance_ps``, ``size_passes``) and the leaf slew limit at

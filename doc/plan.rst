@@ -262,25 +262,29 @@ buffer at the south clock pin drives an H-tree from the core centre to 16
 regional taps, one at the centre of each cell of a 4 by 4 grid, so that every
 tap is reached through the same cells and wire lengths. Each node of the H
 holds one buffer for each of its quarters, so no trunk buffer drives more
-than one arm. The trunk nets carry a rule of double width and spacing on M5
-to M7. Below each tap every register sees the same three cells: a branch
-buffer, a level buffer, and then a leaf buffer or, for a gated register, its
-clock gate, each leaf serving up to 16 registers within 20 um. A gate whose
-registers fill more than one leaf cluster is copied, one copy for each
-cluster, with the gate's own enable and test enable. Gates are sized by
-their register count, from ICGx2 for up to 4 registers to ICGx5 for 13 to 16.
-Each level is then sized by arrival until the mean arrival below each cell
-lies within 5 ps of the median, so no delay cells are needed. A cell that
-would step back to a size it left keeps its size, because for some cells
-one step is wider than the tolerance. Leaves whose registers see more than
-75 ps of slew at SS are stepped up afterwards. For example, a victim entry's
-8 identifier flops share one leaf under their own gate, while a store slot's
-registers, placed over 96 by 98 um, take one gate copy for each of their
-leaves. In run O the tree holds 229 gates and 2,392 copies. ``pclk`` keeps
-the tree builder.
+than one arm. The node buffers are BUFx6f, because at the clock wire's
+resistance the input capacitance that a node puts at the end of the arm
+above costs more than a stronger driver gains. The trunk nets carry a rule
+of double width and spacing on M5 to M7. A region gets one tap buffer (BUFx16f)
+for every 8 branches, all at the region's centre. Below the taps every
+register sees the same two cells: a branch buffer, and then a leaf buffer
+or, for a gated register, its clock gate, each leaf serving up to 16
+registers within 20 um and each branch up to 8 leaves within 30 um. A gate
+whose registers fill more than one leaf cluster is copied, one copy for each
+cluster, with the gate's own enable and test enable. Gates are LVT, like the
+other clock cells, and sized by their register count, from ICGx2 for up to
+4 registers to ICGx5 for 13 to 16. Each level is then sized by arrival until
+the mean arrival below each cell lies within 5 ps of the median, so no delay
+cells are needed. A cell that would step back to a size it left keeps its
+size, because for some cells one step is wider than the tolerance. Leaves
+whose registers see more than 75 ps of slew at SS are stepped up afterwards.
+For example, a victim entry's 8 identifier flops share one leaf under their
+own gate, while a store slot's registers, placed over 96 by 98 um, take one
+gate copy for each of their leaves. The tree holds 229 gates and 2,457
+copies on run Q's placement. ``pclk`` keeps the tree builder.
 
 Each macro gets a buffer beside its clock pins, fed from the input net of the
-nearest level buffer, so that it sees one stage fewer than the registers.
+nearest branch buffer, so that it sees one stage fewer than the registers.
 Sizing aims the macro clock 50 ps ahead of the median register, which is the
 macro's hold time on its inputs. A register that writes a macro directly then
 needs no hold buffer, while the macro's input paths lose only those 50 ps of

@@ -321,8 +321,8 @@ proc build_clock_trunk {clock_name} {
 
   # A leaf buffer for each free cluster and a clock gate for each gated one
   # (the gate itself for its first cluster, copies for the others), then
-  # level buffers over the leaves of a region, then branch buffers, each at
-  # the centre of what it drives
+  # the buffer levels over the leaves of a region, lowest first, each cell
+  # at the centre of what it drives
   set trunk(tap_loads) {}
   set gate_used {}
   dict for {key entries} $by_region {

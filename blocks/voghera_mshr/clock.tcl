@@ -6,8 +6,8 @@ set clock(builder_clocks) {pclk}
 
 # Trunk: root buffer at the south pin, then an H-tree from the core centre
 # to a 4 by 4 grid of regional taps. The pin lies 124 um from the centre.
-# With the clock row's wire, a repeater halfway would save under 10 ps by an
-# Elmore estimate, so the distance allows none.
+# With the clock row's wire, a repeater halfway saves under 5 ps at the taps
+# (run Q's tree), so the distance allows none.
 # The H-tree nodes hold BUFx6f rather than BUFx16f. Each node buffer drives
 # only its arm, while the four at a node load the end of the arm above, and
 # at 25 ohm/um that load cost more than the weaker drive (tap inputs 18 ps
@@ -18,9 +18,10 @@ set clock(root_cell) BUFx16f_ASAP7_75t_L
 set clock(trunk_cells) {BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock(tap_cell) BUFx16f_ASAP7_75t_L
 # A tap buffer drives at most eight branches. Without the level buffers a
-# region holds 17 to 26 branches, and one tap for them all took up to 57 ps
-# with 27 ps of wire after it. At twelve a tap's wire to its farthest branch
-# still took 35 ps, because the taps stand at the region centre.
+# region holds up to 26 branches of twelve, and one tap for them all took up
+# to 57 ps with 27 ps of wire after it. At twelve branches a tap, the wire to
+# the farthest branch still took 35 ps, because the taps stand at the
+# region centre.
 set clock(tap_fanout) 8
 set clock(trunk_ndr_layers) {M5 M6 M7}
 set clock(route_layers) {M5 M7}
@@ -34,7 +35,8 @@ set clock(route_layers) {M5 M7}
 # at SS for a fan-out of four, and a branch can drive eight gates itself
 # (twelve took up to 77 ps, with 100 ps of slew at the gates).
 # Gates are sized by register count within ICGx2 to ICGx5, in LVT like the
-# other clock cells (the RTL names the RVT ICGx1, which is 25% slower at SS).
+# other clock cells. The RTL names the RVT ICGx1, and an RVT gate takes about
+# 30% longer at SS.
 set clock(gate_pattern) ICG*
 set clock(gate_clock_pin) CLK
 set clock(gate_cells) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}

@@ -67,7 +67,7 @@ flow's reports and the own checks on that database.
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run L: core 228.5 x 142.8 um (die 232.8 x 147.2), 53.9% routed. Run N's outline for the revised RTL: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 50.5% at global routing | open: fixed from the first routed pass of the revised RTL |
 | SLVT share | <= 25% of cells | 3.2% of 81,191 (`check_cells.py` on run L's final DEF) | met |
 | static IR drop | 2.5% per rail, 2 mW per macro | passes (sign-off), fed over 21 M9 pin shapes per net | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run L: clock slew 172.3 ps at TT, port spread 121 ps at SS (sign-off). Run N's planned tree at the tree stage (`make check-clock-tree`, placement estimates): registers 343.5 to 445.9 ps at SS, skew 72.0 ps (43 of 30,550 paths over), port spread 57.8 ps, slew 34.2 ps | open |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run L: clock slew 172.3 ps at TT, port spread 121 ps at SS (sign-off). The planned tree on run Q's placement (commit 7490a42, `scripts/check_clock_tree.py` on the tree, placement estimates): registers 310.3 to 360.1 ps at SS, skew 38.7 ps, port spread 26.4 ps, slew 40.4 ps at TT (run record *Clock insertion delay*) | open |
 | routing and DRC | no marker | pass (sign-off) | met |
 | LVS | no class of error beyond a stock block's | pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
@@ -105,10 +105,13 @@ Every miss stands in `signoff/pending` with its figure. In short:
   L's routed database it repaired and routed clean in one attempt
   (L-eco2: setup -171.3 ps, hold -73.4 ps at FF, 98 slew pins at SS, run
   record *Incremental ECO routing*);
-- the planned tree misses insertion delay on placement estimates: its
-  second pass reads registers at 353.9 to 422.0 ps at SS against 350, with
-  46.1 ps of skew and none over 50 (the trunk takes about 227 ps to the
-  taps);
+- the planned tree misses insertion delay on placement estimates by
+  10.1 ps: on run Q's placement it reads registers at 310.3 to 360.1 ps at
+  SS against 350, with skew, port spread and clock pin slew within target.
+  88 ps of the latest path is trunk wire at the clock row's 25.4 ohm/um,
+  while the trunk routes at double width on M5 to M7, whose layer rows read
+  12 to 19 ohm/um at single width. No extraction of the routed trunk exists
+  yet (run record *Clock insertion delay*);
 - the capacitance estimate is within 15% on 81.5% of long nets against
   90%: the global-routing estimate draws a stub from every pin and puts a
   third more wire on M2 than detailed routing does, which no layer table
@@ -176,6 +179,7 @@ targets:
 | `make power-report` | power at TT by unit, for the block and its 96 copies (`ACTIVITY=` a VCD or SAIF) |
 | `make prove-mutants` | Yosys and ABC equivalence of the block with and without each mutant that no port can see (`tests/cases/mutant_proofs`) |
 | `make check-clock-tree` | insertion delay, skew on register paths, port registers about their mean and clock pin slew at SS, TT and FF, with the tree's power, on the tree stage's database (`check-clock-tree-final` on the final one with its extraction) |
+| `make clock-stages` | insertion delay of the planned tree at SS by depth and kind of cell (wire, cell, fan-out, span, slew, masters) and the path to the latest register, on `clock_tree.odb` or `STAGES_ODB=` |
 | `make own-checks` | the clock tree on the final database, scan shift through every chain, four-state reset, cell lists and SLVT share, capacitance and stage-margin correlation on the routed block |
 | `make fit-layer-rc` | fits `blocks/voghera_mshr/layer_rc.csv` to the block's own extraction |
 
