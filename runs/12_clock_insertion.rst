@@ -143,9 +143,9 @@ the next trial's table.
 Trials
 ------
 
-Three trials ran on run Q's placed database. The first two were working
-states of the files that commit 7490a42 holds, and the third is that
-commit. Each took about 13.5 minutes at three threads, against 26.5 for the
+Four trials ran on run Q's placed database. The first two were working
+states of the files that commit 7490a42 holds, the third is that commit,
+and the fourth added one step to it. Each took about 13.5 minutes at three threads, against 26.5 for the
 tree of b3ec0b5 with six sizing passes.
 
 .. list-table::
@@ -171,6 +171,10 @@ tree of b3ec0b5 with six sizing passes.
      - 54 taps of 8, 377 branches of 8
      - 300.2 to 360.1, median 339.3
      - tap 35.6, wire 26.9, branch 42.3, gate 33.8
+   * - 4, not taken
+     - as 3, H-tree node buffers sized by arrival (BUFx6f up to BUFx16f)
+     - 303.6 to 363.2, median 338.0
+     - not reported
 
 The register ranges of the sizing log include the macro clock pins, so
 their lower ends read earlier than the check's.
@@ -180,10 +184,15 @@ then drove up to 26 branches. Splitting the taps by count (trial 2) brought
 the tap back to 34 ps but left the wire from the region centre to the
 farthest branch group, up to 35 ps. Eight branches per tap (trial 3) cut
 that to 27 ps, while the quarter arms, now ending in 2 to 5 tap inputs,
-took 15 to 18 ps instead of 8. A probe on trial 2 that moved each tap to the
-centre of its branches made the latest register 3 ps later before sizing,
-because the extra wire then loads the shared quarter arm, and it was not
-taken.
+took 15 to 18 ps instead of 8. Trial 4 let sizing step the node buffers
+up, so that the regions whose quarter arm ends in four or five taps could
+catch up. Two quarter buffers stepped to BUFx12f in the first pass and the
+latest register came 3.1 ps later, so the trial was dropped. Its stage table
+was not taken. The likely cause is the BUFx12f's input, twice that of
+BUFx6f, at the end of the centre arm above. A probe on trial 2 that moved each
+tap to the centre of its branches made the latest register 3 ps later
+before sizing, because the extra wire then loads the shared quarter arm,
+and it was not taken.
 
 Result
 ------
@@ -274,10 +283,10 @@ Open
   width on M5 to M7, whose layer rows read 12 to 19 ohm/um before the
   width is counted. Placement estimates apply the clock row to every clock
   net, so only an extracted trunk can tell how much of the 88 ps is real.
-- Two further steps are untried: sizing the quarter-node buffers by
-  arrival, so that the regions with four or five taps catch up (about 6 ps
-  by the arm's resistance), and taps with a lighter input than BUFx16f at
-  the arm ends.
+- Every change left on the trunk trades the load at the end of an arm
+  against the load on a tap net, and the probes and trial 4 moved the
+  latest register by 5 ps or less either way. Taps with a lighter input
+  than BUFx16f at the arm ends are untried.
 - Only the tree was built (``TREE_ONLY=1``). The stage's repair after the
   tree, global routing and the routed clock check were not run with these
   changes. The branch nets now carry up to 8 gates and the taps 8 branches,
