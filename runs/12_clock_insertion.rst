@@ -74,16 +74,18 @@ each depth of the tree once. On run Q's tree with the flow of commit b3ec0b5
      - 423.1
 
 The trunk takes 228 ps to the tap inputs, of which 99 ps is wire after the
-root buffer, at the clock row's 25.4 ohm/um. The four buffers at each H-tree node load the end
-of the arm above them with 9 fF, and at 3.2 kohm for the 124 um from the pin
-to the centre that load alone costs about 28 ps by Elmore. Below the taps
-every register passes three cells of about 40 ps each. The latest register
-(``u_fabric_if.u_rxdat.g_row[3].data[297]``, 423.2 ps) sits behind a branch
-that sizing had stepped down to BUFx4 (58.0 ps) and a BUFx2 level buffer
-(53.7 ps), because the mean of the registers below each cell was early.
+root buffer, at the clock row's 25.4 ohm/um. The four buffers at each H-tree
+node load the end of the arm above them with 9 fF, and at 3.2 kohm for the
+124 um from the pin to the centre that load alone costs about 28 ps by
+Elmore. Below the taps every register passes three cells of about 40 ps
+each. The latest register (``u_fabric_if.u_rxdat.g_row[3].data[297]``, 423.2
+ps) sits behind a branch that sizing had stepped down to BUFx4 (58.0 ps) and
+a BUFx2 level buffer (53.7 ps), because the mean of the registers below each
+cell was early.
 
-Short probes on the saved tree (cells swapped or added in one session,
-parasitics estimated again, no sizing) sorted the trunk options:
+Short probes on the saved tree sorted the trunk options. Each swapped or
+added cells in one OpenROAD session on a copy and estimated the parasitics
+again, without sizing. The probe commands are not kept in the project.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +146,9 @@ Trials
 ------
 
 Four trials ran on run Q's placed database. The first two were working
-states of the files that commit 7490a42 holds, the third is that commit,
-and the fourth added one step to it. Each took about 13.5 minutes at three threads, against 26.5 for the
-tree of b3ec0b5 with six sizing passes.
+states of the files that commit 7490a42 holds, the third is that commit, and
+the fourth added one step to it. Each took about 13.5 minutes at three
+threads, against 26.5 for the tree of b3ec0b5 with six sizing passes.
 
 .. list-table::
    :header-rows: 1
@@ -179,20 +181,19 @@ tree of b3ec0b5 with six sizing passes.
 The register ranges of the sizing log include the macro clock pins, so
 their lower ends read earlier than the check's.
 
-Trial 1 took the level stage out and moved the time into the tap, which
-then drove up to 26 branches. Splitting the taps by count (trial 2) brought
-the tap back to 34 ps but left the wire from the region centre to the
-farthest branch group, up to 35 ps. Eight branches per tap (trial 3) cut
-that to 27 ps, while the quarter arms, now ending in 2 to 5 tap inputs,
-took 15 to 18 ps instead of 8. Trial 4 let sizing step the node buffers
-up, so that the regions whose quarter arm ends in four or five taps could
-catch up. Two quarter buffers stepped to BUFx12f in the first pass and the
-latest register came 3.1 ps later, so the trial was dropped. Its stage table
-was not taken. The likely cause is the BUFx12f's input, twice that of
-BUFx6f, at the end of the centre arm above. A probe on trial 2 that moved each
-tap to the centre of its branches made the latest register 3 ps later
-before sizing, because the extra wire then loads the shared quarter arm,
-and it was not taken.
+Trial 1 took the level stage out and moved the time into the tap, which then
+drove up to 26 branches. Splitting the taps by count (trial 2) brought the
+tap back to 34 ps but left the wire from the region centre to the farthest
+branch group, up to 35 ps. Eight branches per tap (trial 3) cut that to 27
+ps, while the quarter arms, now ending in 2 to 5 tap inputs, took 15 to 18
+ps instead of 8. Trial 4 let sizing step the node buffers up, so that the
+regions whose quarter arm ends in four or five taps could catch up. Two
+quarter buffers stepped to BUFx12f in the first pass and the latest register
+came 3.1 ps later, so the trial was dropped. Its stage table was not taken.
+The likely cause is the BUFx12f's input, twice that of BUFx6f, at the end of
+the centre arm above. A probe on trial 2 that moved each tap to the centre
+of its branches made the latest register 3 ps later before sizing, because
+the extra wire then loads the shared quarter arm, and it was not taken.
 
 Result
 ------
@@ -269,9 +270,9 @@ and, in the regions whose quarter arm ends in four or five taps, behind tap
 inputs up to 10 ps later than in the regions with two.
 
 The macro lead is 27 ps on the mean at SS (312.5 against 339.5 ps), short of
-the 50 ps that sizing aims at, as in run O. Every macro buffer is at BUFx16f,
-because the branch input net that feeds it arrives only one branch and one
-gate ahead of the registers.
+the 50 ps that sizing aims at, as in run O. Every macro buffer is at
+BUFx16f, because the branch input net that feeds it arrives only one branch
+and one gate ahead of the registers.
 
 Open
 ----
