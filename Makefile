@@ -159,6 +159,29 @@ check-views: views
 check-flow-generic:
 	$(PYTHON) scripts/check_flow_generic.py --flow flow --design $(DESIGN_JSON)
 
+# Activity of the workload run for the power report: the bench built with its
+# dump, window A of +test=workload as a VCD, and from it a SAIF of the block
+# over that window alone. Verilator's gate optimization is off because with it
+# Verilator 5.046 stops on the traced bench with an internal error in
+# V3Localize, at the bench's forked clock generator.
+ACTIVITY_DIR := build/activity
+BENCH_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+.PHONY: workload-activity
+workload-activity: $(ACTIVITY_DIR)/workload.saif
+$(ACTIVITY_DIR)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON)
+	@mkdir -p $(ACTIVITY_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DWORKLOAD_ACTIVITY --trace-vcd -fno-gate \
+	  --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) --Mdir $(ACTIVITY_DIR)/obj \
+	  --prefix Vbench --top-module voghera_mshr_tb -o bench -Itb -Irtl $(RTL_FILES) $(BENCH_FILES) \
+	  > $(ACTIVITY_DIR)/build.log 2>&1 || { grep %Error $(ACTIVITY_DIR)/build.log | head -20; exit 1; }
+$(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/obj/bench scripts/workload_activity.py
+	$(ACTIVITY_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=1.25 +activity=$(ACTIVITY_DIR)/workload.vcd \
+	  > $(ACTIVITY_DIR)/workload.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/workload.log || { tail -20 $(ACTIVITY_DIR)/workload.log; echo "the workload run failed"; exit 1; }
+	$(PYTHON) scripts/workload_activity.py --vcd $(ACTIVITY_DIR)/workload.vcd --scope voghera_mshr_tb.dut \
+	  --window voghera_mshr_tb.activity_window --out $@
+
 # Power of the final database at TT. ACTIVITY= names a VCD or SAIF of the
 # workload run (SCOPE= its instance of the block); without one the default
 # activity is used, and the report says which. Each macro counts at the

@@ -2,6 +2,7 @@
 
 // Self-checking top-level testbench of voghera_mshr
 module voghera_mshr_tb;
+  /*verilator tracing_off*/
   import bench_pkg::*;
   import l2_model_pkg::*;
   import fabric_model_pkg::*;
@@ -47,6 +48,10 @@ module voghera_mshr_tb;
   wire [319:0] fab_txdat_flit;
   wire [31:0]  apb_prdata;
   wire         apb_pready, apb_pslverr;
+
+  // Only the block and the window mark are traced, to keep the activity dump small
+  /*verilator tracing_on*/
+  bit activity_window;
 
   voghera_mshr dut (
     .clk               (clk),
@@ -128,6 +133,7 @@ module voghera_mshr_tb;
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr)
   );
+  /*verilator tracing_off*/
 
   World       world;
   L2Model     l2;
@@ -464,6 +470,29 @@ module voghera_mshr_tb;
     if (n > (t1 - t0) / 100) world.fail($sformatf("%s: %0d of %0d cycles with %s", what, n, t1 - t0, idle));
   endfunction
 
+  // Activity of the block over window A for the power report, built only with WORKLOAD_ACTIVITY
+  // and written only when +activity=FILE names a VCD. Verilator 5.046 ignores $dumpoff and the
+  // scope of $dumpvars, so the dump runs on to the end of the run and activity_window marks the
+  // window in it.
+`ifdef WORKLOAD_ACTIVITY
+  task automatic activity_dump(bit on);
+    string path;
+    if (!$value$plusargs("activity=%s", path)) return;
+    activity_window = on;
+    if (on) begin
+      $dumpfile(path);
+      $dumpvars(0, dut);
+      $display("activity: window opens at cycle %0d", world.cycle + 1);
+    end else begin
+      $dumpoff;
+      $display("activity: window closes at cycle %0d", world.cycle + 1);
+    end
+  endtask
+`else
+  task automatic activity_dump(bit on);
+  endtask
+`endif
+
   task automatic test_workload();
     longint a0, a1, b0, b1, in_use_sum;
     int new_lines, made, in_use_max;
@@ -474,6 +503,7 @@ module voghera_mshr_tb;
     // window A: every path at its rate in steady state
     cycles(1200);
     a0 = world.cycle + 1;
+    activity_dump(1);
     for (int c = 0; c < 4000; c++) begin
       int used;
       cycles(1);
@@ -482,6 +512,7 @@ module voghera_mshr_tb;
       if (used > in_use_max) in_use_max = used;
     end
     a1 = world.cycle + 1;
+    activity_dump(0);
 
     // Window B: 17 of every 32 requests go to new lines, more than the fill path carries, and
     // the home first holds its data until every entry waits for a line, so that a data flit
