@@ -148,6 +148,14 @@ checks-bad: $(KIT)/kit.json eco-route-bad pick-assert-bad
 	  --out $(CHECKS)/mutant_proofs_bad)
 	$(call expect_reject,mutant_proofs,$(PYTHON) scripts/prove_mutant.py --case drain_load_plus_one \
 	  --out $(CHECKS)/mutant_proofs_plus_one,plus_one_expected.txt)
+	$(call expect_reject,power_activity,$(PYTHON) scripts/register_activity.py --activity tests/cases/power_activity/block.saif \
+	  --scope voghera_mshr_tb/dut --registers tests/cases/power_activity/registers.txt --period 1250 \
+	  --min-share $(MIN_SHARE) --out $(CHECKS)/power_activity_bad.tsv)
+	$(call expect_reject,power_activity,$(PYTHON) scripts/register_activity.py --activity tests/cases/power_activity/block.saif \
+	  --scope tb/dut --registers tests/cases/power_activity/registers.txt --period 1250 \
+	  --min-share $(MIN_SHARE) --out $(CHECKS)/power_activity_bad.tsv,scope_expected.txt)
+	$(call expect_reject,power_activity,$(PYTHON) scripts/workload_activity.py --vcd tests/cases/power_activity/open_window.vcd \
+	  --scope voghera_mshr_tb.dut --window voghera_mshr_tb.activity_window --out $(CHECKS)/power_activity_bad.saif,window_expected.txt)
 
 # Hand-off views against the block's own timing at SS and FF, one fresh
 # session a corner, within 5 ps
@@ -184,12 +192,17 @@ $(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/obj/bench scripts/workload_activi
 
 # Power of the final database at TT. ACTIVITY= names a VCD or SAIF of the
 # workload run (SCOPE= its instance of the block); without one the default
-# activity is used, and the report says which. Each macro counts at the
-# given 2 mW, and the processor carries 96 copies of the block.
+# activity is used, and the report says which. With one, the report fails
+# when fewer than MIN_SHARE of the netlist's flops find their RTL bit in it.
+# Each macro counts at the given 2 mW, and the processor carries 96 copies
+# of the block.
 MACRO_MW ?= 2.0
 PROCESSOR_COPIES ?= 96
+MIN_SHARE ?= 0.95
+POWER_OUT ?= $(CHECKS)/power.txt
 power-report: $(BUILD)/final.odb
-	@mkdir -p $(CHECKS)
-	env POWER_OUT=$(CHECKS)/power.txt POWER_MACRO_MW=$(MACRO_MW) POWER_COPIES=$(PROCESSOR_COPIES) \
-	  POWER_ACTIVITY=$(ACTIVITY) POWER_SCOPE=$(SCOPE) $(OPENROAD_RUN) scripts/power_report.tcl
-	@cat $(CHECKS)/power.txt
+	@mkdir -p $(dir $(POWER_OUT))
+	env POWER_OUT=$(POWER_OUT) POWER_MACRO_MW=$(MACRO_MW) POWER_COPIES=$(PROCESSOR_COPIES) \
+	  POWER_ACTIVITY=$(ACTIVITY) POWER_SCOPE=$(SCOPE) POWER_PYTHON=$(PYTHON) POWER_MIN_SHARE=$(MIN_SHARE) \
+	  $(OPENROAD_RUN) scripts/power_report.tcl
+	@cat $(POWER_OUT)

@@ -27,6 +27,7 @@ set_propagated_clock [all_clocks]
 # every data input toggles in 10% of the cycles of its clock with a duty of
 # one half (OpenSTA's default, set here so that the report says so), and the
 # tool propagates it through the logic and registers.
+set registers_line ""
 if {[info exists ::env(POWER_ACTIVITY)] && $::env(POWER_ACTIVITY) ne ""} {
   set activity $::env(POWER_ACTIVITY)
   set scope [expr {[info exists ::env(POWER_SCOPE)] ? $::env(POWER_SCOPE) : ""}]
@@ -39,6 +40,61 @@ if {[info exists ::env(POWER_ACTIVITY)] && $::env(POWER_ACTIVITY) ne ""} {
     read_vcd -scope $scope $activity
   }
   set activity_source "$activity (scope $scope)"
+
+  # The reader matches ports and the few nets that keep their RTL names. The
+  # flops keep theirs, so each takes the toggle rate and duty of its RTL bit,
+  # and the tool propagates the rest from them.
+  set register_list $out.registers
+  set register_pins {}
+  set handle [open $register_list w]
+  foreach inst [get_cells *] {
+    if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+      continue
+    }
+    set name [get_full_name $inst]
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set pin_name [get_property $pin lib_pin_name]
+      puts $handle "$name\t$pin_name"
+      dict set register_pins "$name $pin_name" $pin
+    }
+  }
+  close $handle
+
+  # set_power_activity -activity counts toggles per period of the fastest clock
+  set periods {}
+  foreach clock [all_clocks] {
+    lappend periods [get_property $clock period]
+  }
+  set min_period_ps [expr {[sta::time_ui_sta [tcl::mathfunc::min {*}$periods]] * 1e12}]
+  set register_activity $out.activity
+  if {[catch {exec $::env(POWER_PYTHON) [file join [file dirname [info script]] register_activity.py] \
+                --activity $activity --scope $scope --registers $register_list --period $min_period_ps \
+                --min-share $::env(POWER_MIN_SHARE) --out $register_activity} message]} {
+    puts $message
+    fail "no register activity from $activity"
+  }
+  puts $message
+  set handle [open $register_activity]
+  set annotated 0
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] name pin_name toggle_rate duty
+    set_power_activity -pins [dict get $register_pins "$name $pin_name"] -activity $toggle_rate -duty $duty
+    incr annotated
+  }
+  close $handle
+
+  # Count from the tool what it took
+  set taken 0
+  dict for {key pin} $register_pins {
+    if {[lindex [get_property $pin activity] 2] eq "user"} {
+      incr taken
+    }
+  }
+  if {$taken != $annotated} {
+    fail "$annotated flop outputs were annotated, the tool holds $taken"
+  }
+  set flops [dict size $register_pins]
+  set registers_line "Flops: $taken of $flops carry the activity of their RTL bit, [expr {$flops - $taken}] the propagated default."
 } else {
   set_power_activity -input -activity 0.1 -duty 0.5
   set activity_source "default: inputs at activity 0.1 and duty 0.5, propagated"
@@ -164,6 +220,9 @@ proc mw {watts} {
 }
 puts $handle "Power of $block(top) at $corner ([file tail $build]/final.odb with final.spef), clock periods as in func.sdc"
 puts $handle "Activity: $activity_source"
+if {$registers_line ne ""} {
+  puts $handle $registers_line
+}
 puts $handle "Macros: $macro_mw mW each, the given figure, in place of their Liberty power ([mw $macro_liberty] mW in all)."
 puts $handle "Rows marked * rest on that figure and are estimates."
 puts $handle ""
@@ -176,8 +235,12 @@ puts $handle ""
 puts $handle "unit\tcells\tinternal_mW\tswitching_mW\tleakage_mW\tcells_mW\tmacros\tmacros_mW\ttotal_mW"
 set block_total 0.0
 set macro_total 0
+set cells_total 0.0
+set cells_leakage 0.0
 foreach unit [lsort [dict keys $units]] {
   lassign [dict get $units $unit] count internal switching leakage total
+  set cells_total [expr {$cells_total + $total}]
+  set cells_leakage [expr {$cells_leakage + $leakage}]
   set macros [expr {[dict exists $macro_counts $unit] ? [dict get $macro_counts $unit] : 0}]
   set unit_total [expr {$total * 1e3 + $macros * $macro_mw}]
   set mark [expr {$macros ? "*" : ""}]
@@ -187,6 +250,9 @@ foreach unit [lsort [dict keys $units]] {
 }
 puts $handle ""
 puts $handle [format "block: %.3f mW* (%d macros at %.1f mW)" $block_total $macro_total $macro_mw]
+set tree [expr {[dict exists $units "clock tree"] ? [lindex [dict get $units "clock tree"] 4] : 0.0}]
+puts $handle "cells: [mw $cells_total] mW, of which leakage [mw $cells_leakage] mW and clock tree [mw $tree] mW;\
+macros: [format %.3f [expr {$macro_total * $macro_mw}]] mW*"
 puts $handle [format "processor, %d copies: %.1f mW*" $copies [expr {$block_total * $copies}]]
 close $handle
 file rename -force $out.tmp $out
