@@ -94,14 +94,131 @@ block meets a static IR drop of 2.5% per rail inside its own boundary with
 each macro at 2 mW. The chip grid's own drop adds to it, so the chip's budget
 must be shared out between the two levels.
 
-``make power-report`` gives the block's power at TT from the final database,
-by unit. On run L with the default activity (every data input toggling in
-10% of its clock's cycles, propagated by OpenSTA), the block draws 101.0 mW,
-of which 34 mW are the 17 macros at the given 2 mW, and the processor's 96
-copies draw 9.69 W. Both are estimates, because they rest on the macro's
-given figure and on an assumed activity. The largest units are ``u_snoop``
-(11.9 mW) and the fill buffer with its nine macros (21.8 mW), and 8.1 mW go
-into the clock tree.
+Power
+-----
+
+The block's power is taken from the bench's sustained workload
+(``+test=workload``). Its window A offers every path its rate at once for
+4,000 cycles: a request and a snoop in every cycle, a victim whenever the L2
+holds a credit, and the first data of each read 40 cycles after it. ``make
+workload-activity`` builds the bench with its dump, runs the workload and
+writes the activity of the block over window A alone to
+``build/activity/workload.saif``. ``make power-report`` then reads it against
+the final database at TT::
+
+    make workload-activity THREADS=2
+    make power-report ACTIVITY=build/activity/workload.saif SCOPE=voghera_mshr_tb/dut
+
+The flops keep their RTL names in the flat netlist, so each flop output takes
+the toggle rate and duty of its RTL bit, and OpenSTA propagates the activity
+from the flops and ports through the logic. For example, the flop
+``u_fabric_if.u_rxdat.g_row[3].data[297]$_DFF_P_`` takes bit 297 of ``data``
+in row 3 of the RX DAT buffer, inverted because the scan flop has only a QN
+output. An unpacked array is one flat vector in the netlist, so element e of
+an array of w-bit words is found at bits e*w to e*w+w-1. The report fails when
+fewer than 95% of the netlist's flops find their bit in the activity file, or
+when the file holds nothing under the given scope.
+
+The table gives run L's final database (RTL of fcc9d07) with the workload
+activity from the RTL at commit b8254a4, whose RTL is that of 4b0baa6. Each
+macro counts at its given 2 mW in place of its Liberty power, so every figure
+that includes a macro is an estimate, and so are the block and the processor.
+The RTL has changed since run L, and 485 of run L's 15,397 flops have no bit
+in the newer RTL, so they keep the propagated default. Most of them are the
+single skid register behind ``l2_fill`` (412 flops), now a three-entry skid,
+and the request pipeline's old match and select vectors (64 flops), now
+``r2_hit`` and the registered free entry. Every other flop takes its activity
+from the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - cell power (mW)
+     - macros
+     - total (mW)
+   * - ``u_fill_buffer``
+     - 3,875
+     - 2.83
+     - 9
+     - 20.83 (estimate)
+   * - ``u_victim``
+     - 6,083
+     - 1.80
+     - 4
+     - 9.80 (estimate)
+   * - ``u_subentry``
+     - 500
+     - 0.35
+     - 4
+     - 8.35 (estimate)
+   * - clock tree
+     - 2,776
+     - 9.82
+     - 0
+     - 9.82
+   * - top module (``voghera_mshr``)
+     - 26,017
+     - 9.27
+     - 0
+     - 9.27
+   * - ``u_l2_if``
+     - 6,313
+     - 4.69
+     - 0
+     - 4.69
+   * - ``u_fabric_if``
+     - 4,791
+     - 3.75
+     - 0
+     - 3.75
+   * - ``u_fill_path``
+     - 7,966
+     - 2.86
+     - 0
+     - 2.86
+   * - ``u_snoop``
+     - 10,480
+     - 2.23
+     - 0
+     - 2.23
+   * - ``u_alloc``
+     - 7,252
+     - 1.25
+     - 0
+     - 1.25
+   * - ``u_store_path``, ``u_csr``, ``u_entry_table``, ``u_cam``, APB and resets
+     - 5,138
+     - 1.51
+     - 0
+     - 1.51
+   * - block
+     - 81,191
+     - 40.35
+     - 17
+     - 74.35 (estimate)
+   * - processor, 96 copies
+     -
+     -
+     -
+     - 7.14 W (estimate)
+
+Of the 40.35 mW in cells, 0.19 mW is leakage and 9.82 mW is the clock tree.
+The macros add 34 mW. A unit is a top-level instance of the RTL. Cells that
+synthesis and repair named afresh join the unit that most of their loads
+belong to, and flops named after a top-level wire (the CAM's address copies,
+for example) count in the top module. With the default activity of the same
+report (every data input toggling in 10% of its clock's cycles, propagated)
+the block draws 101.0 mW and the processor 9.69 W, because the default
+overstates the logic's activity (``u_snoop`` 11.9 mW against 2.2 mW).
+
+Note that OpenSTA gives every pin of the clock network the full activity of
+its clock, gated or not. In window A the 222 clock gates that the newer RTL
+still has pass the clock in 10.9% of the cycles on average, so the clock tree
+and the flops' clock pins are counted as if every gate were open, and both
+are upper bounds. These figures will be taken again on the final run of the
+current RTL.
 
 Scan
 ----
