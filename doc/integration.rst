@@ -114,10 +114,15 @@ the toggle rate and duty of its RTL bit, and OpenSTA propagates the activity
 from the flops and ports through the logic. For example, the flop
 ``u_fabric_if.u_rxdat.g_row[3].data[297]$_DFF_P_`` takes bit 297 of ``data``
 in row 3 of the RX DAT buffer, inverted because the scan flop has only a QN
-output. An unpacked array is one flat vector in the netlist, so element e of
-an array of w-bit words is found at bits e*w to e*w+w-1. The report fails when
-fewer than 95% of the netlist's flops find their bit in the activity file, or
-when the file holds nothing under the given scope.
+output. An unpacked array is one flat vector in the netlist with element 0
+at the top, as SystemVerilog packs an ascending range, so element e of an
+array of n words of w bits is found at bits (n-1-e)*w to (n-1-e)*w+w-1. Every
+unpacked array of the RTL is declared as ``[n]``. Where such a flop sits on a
+gated clock whose name carries an index (``u_fill_path.g_entry[19].response_gclk``),
+the index must be its own element. The report fails when fewer than 95% of
+the netlist's flops find their bit in the activity file, when a flop found by
+its flat name sits on another element's clock, or when the file holds nothing
+under the given scope.
 
 The table gives run L's final database (RTL of fcc9d07) with the workload
 activity from the RTL at commit b8254a4, whose RTL is that of 4b0baa6. Each
@@ -145,9 +150,9 @@ from the workload.
      - 20.83 (estimate)
    * - ``u_victim``
      - 6,083
-     - 1.80
+     - 1.81
      - 4
-     - 9.80 (estimate)
+     - 9.81 (estimate)
    * - ``u_subentry``
      - 500
      - 0.35
@@ -160,9 +165,9 @@ from the workload.
      - 9.82
    * - top module (``voghera_mshr``)
      - 26,017
-     - 9.27
+     - 9.30
      - 0
-     - 9.27
+     - 9.30
    * - ``u_l2_if``
      - 6,313
      - 4.69
@@ -180,9 +185,9 @@ from the workload.
      - 2.86
    * - ``u_snoop``
      - 10,480
-     - 2.23
+     - 2.31
      - 0
-     - 2.23
+     - 2.31
    * - ``u_alloc``
      - 7,252
      - 1.25
@@ -195,23 +200,23 @@ from the workload.
      - 1.51
    * - block
      - 81,191
-     - 40.35
+     - 40.46
      - 17
-     - 74.35 (estimate)
+     - 74.46 (estimate)
    * - processor, 96 copies
      -
      -
      -
-     - 7.14 W (estimate)
+     - 7.15 W (estimate)
 
-Of the 40.35 mW in cells, 0.19 mW is leakage and 9.82 mW is the clock tree.
+Of the 40.46 mW in cells, 0.19 mW is leakage and 9.82 mW is the clock tree.
 The macros add 34 mW. A unit is a top-level instance of the RTL. Cells that
 synthesis and repair named afresh join the unit that most of their loads
 belong to, and flops named after a top-level wire (the CAM's address copies,
 for example) count in the top module. With the default activity of the same
 report (every data input toggling in 10% of its clock's cycles, propagated)
 the block draws 101.0 mW and the processor 9.69 W, because the default
-overstates the logic's activity (``u_snoop`` 11.9 mW against 2.2 mW).
+overstates the logic's activity (``u_snoop`` 11.9 mW against 2.3 mW).
 
 Note that OpenSTA gives every pin of the clock network the full activity of
 its clock, gated or not. In window A the 222 clock gates that the newer RTL

@@ -52,9 +52,13 @@ if {[info exists ::env(POWER_ACTIVITY)] && $::env(POWER_ACTIVITY) ne ""} {
       continue
     }
     set name [get_full_name $inst]
+    set clock -
+    foreach clock_pin [get_pins -of_objects $inst -filter "lib_pin_name == CLK"] {
+      set clock [get_full_name [get_nets -of_objects $clock_pin]]
+    }
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
       set pin_name [get_property $pin lib_pin_name]
-      puts $handle "$name\t$pin_name"
+      puts $handle "$name\t$pin_name\t$clock"
       dict set register_pins "$name $pin_name" $pin
     }
   }

@@ -134,33 +134,40 @@ def vcd_nets(path, scope):
 
 
 def add_flat_names(nets):
-    """Element e, bit b of an unpacked array a of w-bit words is bit e*w+b of
-    the flat vector that synthesis names, so a[e][b] is also known as a[e*w+b]."""
-    widths = {}
+    """Synthesis names an unpacked array a[n] of w-bit words as one flat
+    vector with element 0 at the top, as SystemVerilog packs an ascending
+    range, so a[e][b] is also known as a[(n-1-e)*w+b]. Every unpacked array of
+    the RTL is declared as [n]. Returns the element of each flat name."""
+    sizes = {}
+    elements = {}
     for key in nets:
         match = re.fullmatch(r"(.*)\[(\d+)\]\[(\d+)\]", key)
         if match:
-            base, bit = match.group(1), int(match.group(3))
-            widths[base] = max(widths.get(base, 0), bit + 1)
+            base, element, bit = match.group(1), int(match.group(2)), int(match.group(3))
+            count, width = sizes.get(base, (0, 0))
+            sizes[base] = (max(count, element + 1), max(width, bit + 1))
     flat = {}
     for key, value in nets.items():
         match = re.fullmatch(r"(.*)\[(\d+)\]\[(\d+)\]", key)
         if match:
             base, element, bit = match.group(1), int(match.group(2)), int(match.group(3))
-            name = f"{base}[{element * widths[base] + bit}]"
+            count, width = sizes[base]
+            name = f"{base}[{(count - 1 - element) * width + bit}]"
             if name not in nets:
                 flat[name] = value
+                elements[name] = element
         match = re.fullmatch(r"(.*)\[0\]", key)
         if match and f"{match.group(1)}[1]" not in nets and match.group(1) not in nets:
             flat[match.group(1)] = value
     nets.update(flat)
+    return elements
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--activity", required=True, help="SAIF or VCD of the RTL")
     parser.add_argument("--scope", required=True, help="the block's instance in the activity file")
-    parser.add_argument("--registers", required=True, help="lines of flop instance and output pin")
+    parser.add_argument("--registers", required=True, help="lines of flop instance, output pin and clock net")
     parser.add_argument("--period", type=float, required=True, help="clock period in ps for the activity")
     parser.add_argument("--min-share", type=float, required=True, help="least share of registers annotated")
     parser.add_argument("--out", required=True, help="lines of instance, pin, activity per period, duty")
@@ -177,7 +184,7 @@ def main():
     if duration <= 0:
         print(f"register_activity: {args.activity} has a duration of {duration}")
         return 1
-    add_flat_names(nets)
+    elements = add_flat_names(nets)
 
     try:
         with open(args.registers) as handle:
@@ -185,17 +192,29 @@ def main():
     except OSError as error:
         print(f"register_activity: {args.registers}: {error.strerror}")
         return 1
-    if not registers or any(len(fields) != 2 for fields in registers):
-        print(f"register_activity: {args.registers} is empty or has a line other than instance and pin")
+    if not registers or any(len(fields) != 3 for fields in registers):
+        print(f"register_activity: {args.registers} is empty or has a line other than instance, pin and clock net")
         return 1
 
     lines = []
     missing = []
-    for instance, pin in registers:
+    by_flat_name = 0
+    checked = 0
+    crossed = []
+    for instance, pin, clock in registers:
         rtl_name = re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
         if rtl_name not in nets:
             missing.append(instance)
             continue
+
+        # A flop found by its flat name must sit on the gated clock of its own
+        # element where that clock's name carries an index (g_entry[e].gclk).
+        indices = re.findall(r"\[(\d+)\]", clock)
+        by_flat_name += rtl_name in elements
+        if rtl_name in elements and indices:
+            checked += 1
+            if int(indices[-1]) != elements[rtl_name]:
+                crossed.append(f"{instance} holds element {elements[rtl_name]} but is clocked by {clock}")
         toggles, low, high = nets[rtl_name]
         activity = toggles * args.period / duration
         # A QN pin carries the inverse of the RTL bit.
@@ -207,13 +226,21 @@ def main():
     share = len(lines) / len(registers)
     print(f"register_activity: {len(lines)} of {len(registers)} flops ({100 * share:.1f}%) take their activity "
           f"from {args.activity}, {len(missing)} fall back to the propagated default")
+    print(f"register_activity: {by_flat_name} flops found by flat name, {checked} of them on an indexed gated clock, "
+          f"{len(crossed)} of those on another element's clock")
     for instance in missing[:10]:
         print(f"register_activity: no RTL bit for {instance}")
+    for text in crossed[:10]:
+        print(f"register_activity: {text}")
+    status = 0
     if share < args.min_share:
         print(f"register_activity: FAIL, {100 * share:.1f}% of the flops annotated, below the least share of "
               f"{100 * args.min_share:.0f}%")
-        return 1
-    return 0
+        status = 1
+    if crossed:
+        print(f"register_activity: FAIL, {len(crossed)} flops found by flat name sit on another element's clock")
+        status = 1
+    return status
 
 
 if __name__ == "__main__":

@@ -66,7 +66,7 @@ flow's reports and the own checks on that database.
 | cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | 62,424 at synthesis on run N (run L: 59,837); 81,191 standard cells routed on run L (taps, fill and decap aside) | met |
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run L: core 228.5 x 142.8 um (die 232.8 x 147.2), 53.9% routed. Run N's outline for the revised RTL: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 50.5% at global routing | open: fixed from the first routed pass of the revised RTL |
 | SLVT share | <= 25% of cells | 3.2% of 81,191 (`check_cells.py` on run L's final DEF) | met |
-| power | from the workload run's activity | 74.3 mW for the block, 7.14 W for 96 copies, at TT (run L's database, activity of window A from the RTL of 4b0baa6, `doc/integration.rst`) | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
+| power | from the workload run's activity | 74.5 mW for the block, 7.15 W for 96 copies, at TT (run L's database, activity of window A from the RTL of 4b0baa6, `doc/integration.rst`) | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | passes (sign-off), fed over 21 M9 pin shapes per net | met; an estimate, since the macro's power is only the figure given |
 | clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run L: clock slew 172.3 ps at TT, port spread 121 ps at SS (sign-off). Run N's planned tree at the tree stage (`make check-clock-tree`, placement estimates): registers 343.5 to 445.9 ps at SS, skew 72.0 ps (43 of 30,550 paths over), port spread 57.8 ps, slew 34.2 ps | open |
 | routing and DRC | no marker | pass (sign-off) | met |
@@ -118,7 +118,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
   the planned tree;
 - one control mutant survives in sign-off's draw: the reset value of a
   drain flag, which `make prove-mutants` proves to change no output.
-- power (74.3 mW, 7.14 W for 96 copies) is taken on run L's database with
+- power (74.5 mW, 7.15 W for 96 copies) is taken on run L's database with
   the activity of the newer RTL, where 485 of 15,397 flops find no RTL bit.
   It is taken again on the final run. OpenSTA counts every gated clock as
   running in every cycle, where the workload opens the gates in 10.9% of
