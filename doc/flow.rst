@@ -304,6 +304,16 @@ the platform's own figures. ``make fit-layer-rc`` refits the signal layers to an
 the routed block (``flow/kit/fit_layer_rc.py``), and the table is committed
 with the fit's source in each row.
 
+The global-routing estimate is a sum of length times capacitance per layer,
+so the fit works on the estimate's own lengths by layer. These include a stub
+from every pin to the centre of its gcell, on the layer above the pin, and
+the estimate gives vias no capacitance. ``grt_net_caps.tsv`` therefore holds
+both the estimate's lengths (``M2_um``) and the global route's wires alone
+(``M2_route_um``). The fit also prints the share that per-layer values would
+reach on the route's wires, on the routed lengths, and on the routed lengths
+with a via and a pin term. The estimate can carry none of these, so those
+lines bound what a better estimate would gain.
+
 Correlation
 -----------
 

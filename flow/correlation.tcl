@@ -114,10 +114,45 @@ proc correlation_estimate_layers {nets layers} {
   return $lengths
 }
 
+# Wire length of each global route by layer, without the stubs that the
+# estimate draws from every pin to the centre of its gcell. The router gives
+# its segments only as a file, and a segment whose ends lie on two layers is
+# a via.
+proc correlation_route_layers {file} {
+  set segments [file rootname $file]_segments.txt
+  grt::write_segments $segments
+  set lengths [dict create]
+  set handle [open $segments]
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    set fields [split $line]
+    if {$line in {"" ( )}} {
+      continue
+    } elseif {[llength $fields] == 1} {
+      set name [lindex $fields 0]
+      dict set lengths $name {}
+    } elseif {[llength $fields] == 6} {
+      lassign $fields x1 y1 layer x2 y2 other
+      if {$layer eq $other} {
+        dict update lengths $name net {
+          dict incr net $layer [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+        }
+      }
+    } else {
+      close $handle
+      error "correlation_route_layers: line not understood in $segments: $line"
+    }
+  }
+  close $handle
+  file delete $segments
+  return $lengths
+}
+
 # Wire and pin capacitance per net from the parasitics now loaded. The length
 # is the routed one where the net has wires, else that of the global route,
 # else the half-perimeter of the pins, and the source column says which. With
-# global routes in memory, the estimate's length by layer follows.
+# global routes in memory, the estimate's length by layer follows, then the
+# length of the route's own wires by layer.
 proc write_net_caps {file} {
   set scene [sta::find_scene slow]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -154,11 +189,13 @@ proc write_net_caps {file} {
   }
   if {$by_layer} {
     set estimate_lengths [correlation_estimate_layers $sta_nets $layers]
+    set route_lengths [correlation_route_layers $file]
   }
 
   set header {net type length_um length_source wire_cap_ff pin_cap_ff pins}
   if {$by_layer} {
-    set header [concat $header [lmap layer $layers {string cat $layer _um}]]
+    set header [concat $header [lmap layer $layers {string cat $layer _um}] \
+      [lmap layer $layers {string cat $layer _route_um}]]
   }
   set handle [correlation_open $file $header]
   set count 0
@@ -189,6 +226,11 @@ proc write_net_caps {file} {
     if {$by_layer} {
       foreach value [dict get $estimate_lengths [get_full_name $sta_net]] {
         lappend row [format %.3f $value]
+      }
+      set route [expr {[dict exists $route_lengths $name] ? [dict get $route_lengths $name] : {}}]
+      foreach layer $layers {
+        set length [expr {[dict exists $route $layer] ? [dict get $route $layer] : 0}]
+        lappend row [format %.3f [expr {$length / double($units)}]]
       }
     }
     puts $handle [join $row \t]

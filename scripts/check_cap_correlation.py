@@ -12,13 +12,17 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "kit"))
 from fit_layer_rc import InputError, read_spef, spef_name  # noqa: E402
 
 LAYERS = [f"M{n}" for n in range(1, 10)]
+CUTS = [f"V{n}" for n in range(1, 9)]
 LENGTH_BINS = [20, 30, 50, 100, 200, None]
 PIN_BINS = [(0, 2), (3, 5), (6, 10), (11, 20), (21, 50), (51, None)]
+VIA_BINS = [0, 2, 3, 4, 6, None]
+RATIO_BINS = [0, 0.9, 1.0, 1.1, 1.3, None]
 
 
 def read_routes(path):
-    """Routed length and the layer that carries most of it, per net, from
-    write_net_layers output (or a table with length_um and no layers)."""
+    """Routed length, the layer that carries most of it and the via count,
+    per net, from write_net_layers output (or a table with length_um and no
+    layers)."""
     path = Path(path)
     if not path.is_file():
         raise InputError(f"{path} is missing")
@@ -30,12 +34,14 @@ def read_routes(path):
         layers = [layer for layer in LAYERS if layer in reader.fieldnames]
         if not layers:
             raise InputError(f"{path} has no layer columns ({' '.join(LAYERS)})")
+        cuts = [cut for cut in CUTS if cut in reader.fieldnames]
         for number, row in enumerate(reader, 2):
             try:
                 lengths = [float(row[layer]) for layer in layers]
+                vias = sum(int(row[cut]) for cut in cuts) if cuts else None
             except (TypeError, ValueError):
-                raise InputError(f"{path}:{number}: length not understood")
-            routes[spef_name(row["net"])] = {"length": sum(lengths),
+                raise InputError(f"{path}:{number}: length or via count not understood")
+            routes[spef_name(row["net"])] = {"length": sum(lengths), "vias": vias,
                                              "layer": layers[int(np.argmax(lengths))], "type": row.get("type", "")}
     if not routes:
         raise InputError(f"{path} has no nets")
@@ -52,10 +58,14 @@ def read_estimate(path):
         wanted = ["net", "length_um", "length_source", "wire_cap_ff", "pin_cap_ff"]
         if reader.fieldnames is None or any(column not in reader.fieldnames for column in wanted):
             raise InputError(f"{path} does not have the columns {' '.join(wanted)}")
+        # The estimate's own length, pin stubs included, where write_net_caps
+        # gives it by layer
+        layers = [f"{layer}_um" for layer in LAYERS if f"{layer}_um" in reader.fieldnames]
         for number, row in enumerate(reader, 2):
             try:
                 nets[spef_name(row["net"])] = {"length": float(row["length_um"]), "source": row["length_source"],
-                                               "cap": float(row["wire_cap_ff"])}
+                                               "cap": float(row["wire_cap_ff"]),
+                                               "estimated": sum(float(row[layer]) for layer in layers) if layers else None}
             except (TypeError, ValueError):
                 raise InputError(f"{path}:{number}: number not understood")
     if not nets:
@@ -180,7 +190,8 @@ def main():
             missing.append(name)
             continue
         rows.append({"name": name, "length": routes[name]["length"], "layer": routes[name]["layer"],
-                     "type": routes[name]["type"], "pins": extracted[name]["pins"],
+                     "type": routes[name]["type"], "pins": extracted[name]["pins"], "vias": routes[name]["vias"],
+                     "estimated": estimate[name]["estimated"],
                      "estimate": estimate[name]["cap"], "extracted": extracted[name]["cap"],
                      "error": estimate[name]["cap"] / extracted[name]["cap"] - 1})
     totals = [name for name in long_nets if name in extracted
@@ -222,6 +233,22 @@ def main():
     for low, high in PIN_BINS:
         mask = (pins >= low) & ((pins <= high) if high is not None else True)
         print(f"{bin_label(low, high):16s} {summary(errors[mask], args.tolerance)}")
+    def by_bins(title, label, values, bins):
+        print(f"\n{title}\n{label:16s} {heading}")
+        for low, high in zip(bins, bins[1:]):
+            mask = (values >= low) & ((values < high) if high is not None else True)
+            name = f"{low:g} and more" if high is None else f"{low:g} to {high:g}"
+            print(f"{name:16s} {summary(errors[mask], args.tolerance)}")
+    if all(row["vias"] is not None for row in rows):
+        by_bins("by vias per 10 um of routed wire", "vias", np.array([10 * row["vias"] / row["length"] for row in rows]),
+                VIA_BINS)
+    else:
+        print("\nby vias: the routed table has no via columns")
+    if all(row["estimated"] is not None for row in rows):
+        by_bins("by the estimate's length, pin stubs included, over the routed length", "ratio",
+                np.array([row["estimated"] / row["length"] for row in rows]), RATIO_BINS)
+    else:
+        print("\nby length ratio: the estimate has no length by layer")
     kinds = np.array([row["type"] for row in rows])
     print(f"\nby net type\n{'type':16s} {heading}")
     for kind in ("signal", "clock"):

@@ -128,9 +128,10 @@ def read_rc_table(path):
 
 def read_estimate(path):
     """write_net_caps output with the estimate's length by layer (the M1_um to
-    M9_um columns), which it writes while global routes are loaded."""
+    M9_um columns) and the global route's own wires by layer (M1_route_um to
+    M9_route_um), which it writes while global routes are loaded."""
     path = Path(path)
-    columns = [f"{layer}_um" for layer in LAYERS]
+    columns = [f"{layer}_um" for layer in LAYERS] + [f"{layer}_route_um" for layer in LAYERS]
     rows = read_table(path, ["wire_cap_ff"] + columns, ["net", "length_source", "wire_cap_ff"] + columns)
     return {spef_name(row["net"]): row for row in rows}
 
@@ -324,17 +325,31 @@ def main():
         if np.any(best <= 0):
             cap_problems.append("capacitance (fF/um): a value comes out not positive")
 
-    # Via and pin terms on the routed lengths, to show what a per-layer value
-    # takes on and what the estimate's own lengths cost
-    routed = lengths[estimated][:, columns]
-    for label, extra in (("routed lengths", []), ("routed lengths, vias and pins",
-                                                   [vias[estimated].sum(axis=1), pins[estimated]])):
-        design = np.column_stack([routed] + extra)
-        solution = np.linalg.lstsq(design / measured[:, None], np.ones(len(measured)), rcond=None)[0]
-        terms = ""
-        if extra:
-            terms = f" (per via {solution[-2]:+.4f} fF, per pin {solution[-1]:+.4f} fF)"
-        describe(f"{label}{terms}", design @ solution / measured - 1, args.tolerance)
+    # What per-layer values could reach on other lengths than the estimate's:
+    # the global route's wires without the pin stubs, the routed wires, and
+    # the routed wires with a via and a pin term. The estimate can carry none
+    # of these, so the lines bound what a better estimate would gain.
+    route_lengths = np.array([[estimate[row["net"]][f"{layer}_route_um"] for layer in LAYERS] if estimated[index]
+                              else [0.0] * len(LAYERS) for index, row in enumerate(routes)])
+    stubs = estimate_lengths[estimated] - route_lengths[estimated]
+    stub_layers = [f"{layer} {stubs[:, index].sum():.0f}" for index, layer in enumerate(LAYERS) if stubs[:, index].sum() >= 1]
+    print(f"  pin stubs: {stubs.sum():.0f} um of the estimate's {estimate_lengths[estimated].sum():.0f} um"
+          + (f" ({', '.join(stub_layers)})" if stub_layers else ""))
+    print(f"  {'length (um)':12s} {'estimate':>10s} {'route wires':>12s} {'routed':>10s}")
+    for index in columns:
+        print(f"  {LAYERS[index]:12s} {estimate_lengths[estimated][:, index].sum():10.0f} "
+              f"{route_lengths[estimated][:, index].sum():12.0f} {lengths[estimated][:, index].sum():10.0f}")
+    bounds = (("global-route wires without pin stubs", route_lengths[estimated][:, columns], []),
+              ("routed lengths", lengths[estimated][:, columns], []),
+              ("routed lengths, vias and pins", lengths[estimated][:, columns],
+               [vias[estimated].sum(axis=1), pins[estimated]]))
+    for label, matrix, extra in bounds:
+        design = np.column_stack([matrix] + extra)
+        start = np.linalg.lstsq(design / measured[:, None], np.ones(len(measured)), rcond=None)[0]
+        best = most_within(design, np.zeros(len(measured)), measured,
+                           least_absolute(design, np.zeros(len(measured)), measured, start), args.tolerance)
+        terms = f" (per via {best[-2]:+.4f} fF, per pin {best[-1]:+.4f} fF)" if extra else ""
+        describe(f"{label}{terms}", design @ best / measured - 1, args.tolerance)
 
     # Resistance: the via resistance is an input of the extraction, so it is
     # taken from the table and only the layers are fitted, on routed lengths.
