@@ -339,7 +339,22 @@ def main():
     for index in columns:
         print(f"  {LAYERS[index]:12s} {estimate_lengths[estimated][:, index].sum():10.0f} "
               f"{route_lengths[estimated][:, index].sum():12.0f} {lengths[estimated][:, index].sum():10.0f}")
+    per_um = measured / lengths[estimated].sum(axis=1)
+    print(f"  extracted capacitance per routed um: median {np.median(per_um):.4f} fF, 10th and 90th percentiles "
+          f"{np.percentile(per_um, 10):.4f} and {np.percentile(per_um, 90):.4f} fF")
+
+    # Each net's total length in the other side's layer shares tells whether
+    # the length or the layer mix of the estimate costs more
+    def shares(matrix):
+        total = matrix.sum(axis=1, keepdims=True)
+        return matrix / np.where(total > 0, total, 1)
+    estimate_used = estimate_lengths[estimated][:, columns]
+    routed_used = lengths[estimated][:, columns]
     bounds = (("global-route wires without pin stubs", route_lengths[estimated][:, columns], []),
+              ("routed length in the estimate's layer shares",
+               routed_used.sum(axis=1, keepdims=True) * shares(estimate_used), []),
+              ("estimated length in the routed layer shares",
+               estimate_used.sum(axis=1, keepdims=True) * shares(routed_used), []),
               ("routed lengths", lengths[estimated][:, columns], []),
               ("routed lengths, vias and pins", lengths[estimated][:, columns],
                [vias[estimated].sum(axis=1), pins[estimated]]))
