@@ -74,7 +74,7 @@ flow's reports and the own checks on that database.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (commit 6474003); the survivor, a drain flag's reset value, is proved to change no output (`make prove-mutants`) | met |
 | scan shift through every chain | simulated | 16 chains (60 bits on `pclk`, 1,011 to 1,025 on `clk`) shift through run L's final netlist (`scan_shift.py`, 177 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
-| capacitance estimate | within 15% on 90% of nets > 20 um | 81.5% of 18,211 nets: run L's global routes re-estimated with the table refitted to sign-off's SS extraction (79.1% with the previous table) | open |
+| capacitance estimate | within 15% on 90% of nets > 20 um | 81.5% of 18,211 nets: run L's global routes re-estimated with the table refitted to sign-off's SS extraction (79.1% with the previous table); no layer table reaches 90% on run L (run record *Layer RC correlation on run L*) | open |
 | stage margins | no endpoint loses more than its stage's margin | run L against sign-off: 164, 129 and 200 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps (post-route median 46.5 ps); the margins are set on the first routed pass with the planned tree | open |
 
 The macro has only a typical timing view, so every timing figure above that
@@ -110,9 +110,11 @@ Every miss stands in `signoff/pending` with its figure. In short:
   46.1 ps of skew and none over 50 (the trunk takes about 227 ps to the
   taps);
 - the capacitance estimate is within 15% on 81.5% of long nets against
-  90%: the global-routing estimate draws a stub from every pin and puts a
-  third more wire on M2 than detailed routing does, which no layer table
-  absorbs;
+  90%, and no layer table does better on run L. The estimate's length per
+  net is what costs the share: the pin stubs account for 1.2 points, and
+  even the routed lengths by layer reach only 89.3% with per-layer values.
+  Passing 90% needs a via and a pin term (90.7% on routed lengths), which
+  OpenROAD's global-routing estimate does not offer;
 - stage margins miss on run L, and are set on the first routed pass with
   the planned tree;
 - one control mutant survives in sign-off's draw: the reset value of a
