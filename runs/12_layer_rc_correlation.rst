@@ -46,8 +46,9 @@ Residual
 
 .. image:: cap_correlation_run_L.png
 
-The picture is written by ``scripts/check_cap_correlation.py``. The residual grows with the estimate's length error and shrinks with the via
-count. From ``scripts/check_cap_correlation.py`` with the committed table::
+The picture and the tables below come from ``scripts/check_cap_correlation.py``
+with the committed table. The residual rises with the estimate's length error
+and falls as the vias per micron rise::
 
     by vias per 10 um of routed wire
     vias               nets   within   median     10th     90th
@@ -71,13 +72,14 @@ The stubs make up 43,340 um of the estimate's 192,159 um on M2, against
 net9341 has 31.0 um of stubs, 21.1 um of M2 wire and 24.5 um of M3 wire,
 where detailed routing used 7.6 um of M2, 24.1 um of M3 and 2.3 um of M4.
 
-Nets with few vias per micron, mostly long straight ones, are estimated high,
-and nets with many vias low. This is not a length error, since the trend stays
-when the layer values weigh the routed lengths instead. The extracted
-capacitance per micron differs between them, because vias and pin landings
-add capacitance that the estimate has no term for. Across the long nets the extracted capacitance per routed micron runs
-from 0.170 to 0.225 fF (10th to 90th percentile, median 0.203), so a net
-whose estimated length is a few percent off is easily pushed past 15%.
+Nets with few vias per micron are estimated high, and nets with many vias
+low. This is not a length error, since the trend stays when the layer values
+weigh the routed lengths instead. The extracted capacitance per micron
+differs between them, because vias and pin landings add capacitance that the
+estimate has no term for. Across the long nets the extracted capacitance per
+routed micron runs from 0.170 to 0.225 fF (10th to 90th percentile, median
+0.203), so a net whose estimated length is a few percent off is easily pushed
+past 15%.
 
 Bounds
 ------
@@ -154,8 +156,8 @@ need an estimate whose length per net follows detailed routing within a few
 percent, and that carries via capacitance and draws no stub to the gcell
 centre. OpenROAD's global-routing estimate offers none of these. A
 ``set_load`` on a net is a figure per net and takes precedence over the net's
-parasitics in OpenSTA, so it cannot serve as a pin term. Even exact routed lengths with via
-and pin terms reach only 90.7% on run L.
+parasitics in OpenSTA, so it cannot serve as a pin term. Even exact routed
+lengths with via and pin terms reach only 90.7% on run L.
 
 Commands
 --------
@@ -163,8 +165,8 @@ Commands
 Run L's ``grt.odb``, ``final_net_layers.tsv`` and sign-off's ``SS.spef`` were
 copied into a build folder of their own. ``write_net_caps`` ran on the saved
 ``grt.odb`` after ``load_stage grt`` and ``estimate_parasitics
--global_routing`` (about 8 min at three threads, a minute more than before
-for the route's wires). The fit and the check are::
+-global_routing`` (about 8 min at three threads, about a minute more than
+before for the route's wires). The fit and the check are::
 
     python3 flow/kit/fit_layer_rc.py --table blocks/voghera_mshr/layer_rc.csv \
       --spef SS.spef --layers final_net_layers.tsv --estimate grt_net_caps.tsv --run L --out layer_rc.csv
