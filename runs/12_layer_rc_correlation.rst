@@ -176,8 +176,10 @@ before for the route's wires). The fit and the check are::
 Not checked
 -----------
 
-- The bounds are fitted on the same nets that they are judged on, so they
-  are optimistic.
+- The bounds are fitted on the nets that they are judged on. Fitted on a
+  random half of run L's long nets (three draws), the estimate's, the routed
+  and the routed with via and pin terms lose at most 0.6 points on the other
+  half (81.0 to 81.6%, 89.0 to 89.2% and 90.3 to 90.4%).
 - The route columns of ``grt_net_caps.tsv`` have been written only on run L's
   saved database, not inside a full global-routing stage.
 - The estimate's resistance is not compared with the extraction. The fit
