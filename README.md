@@ -66,6 +66,7 @@ flow's reports and the own checks on that database.
 | cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | 62,424 at synthesis on run N (run L: 59,837); 81,191 standard cells routed on run L (taps, fill and decap aside) | met |
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run L: core 228.5 x 142.8 um (die 232.8 x 147.2), 53.9% routed. Run N's outline for the revised RTL: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 50.5% at global routing | open: fixed from the first routed pass of the revised RTL |
 | SLVT share | <= 25% of cells | 3.2% of 81,191 (`check_cells.py` on run L's final DEF) | met |
+| power | from the workload run's activity | 74.5 mW for the block, 7.15 W for 96 copies, at TT (run L's database, activity of window A from the RTL of 4b0baa6, `doc/integration.rst`) | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | passes (sign-off), fed over 21 M9 pin shapes per net | met; an estimate, since the macro's power is only the figure given |
 | clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run L: clock slew 172.3 ps at TT, port spread 121 ps at SS (sign-off). The planned tree on run Q's placement (commit 7490a42, `scripts/check_clock_tree.py` on the tree, placement estimates): registers 310.3 to 360.1 ps at SS, skew 38.7 ps, port spread 26.4 ps, slew 40.4 ps at TT (run record *Clock insertion delay*) | open |
 | routing and DRC | no marker | pass (sign-off) | met |
@@ -74,7 +75,7 @@ flow's reports and the own checks on that database.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (commit 6474003); the survivor, a drain flag's reset value, is proved to change no output (`make prove-mutants`) | met |
 | scan shift through every chain | simulated | 16 chains (60 bits on `pclk`, 1,011 to 1,025 on `clk`) shift through run L's final netlist (`scan_shift.py`, 177 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
-| capacitance estimate | within 15% on 90% of nets > 20 um | 81.5% of 18,211 nets: run L's global routes re-estimated with the table refitted to sign-off's SS extraction (79.1% with the previous table) | open |
+| capacitance estimate | within 15% on 90% of nets > 20 um | 81.5% of 18,211 nets: run L's global routes re-estimated with the table refitted to sign-off's SS extraction (79.1% with the previous table); no layer table reaches 90% on run L (run record *Layer RC correlation on run L*) | open |
 | stage margins | no endpoint loses more than its stage's margin | run L against sign-off: 164, 129 and 200 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps (post-route median 46.5 ps); the margins are set on the first routed pass with the planned tree | open |
 
 The macro has only a typical timing view, so every timing figure above that
@@ -113,13 +114,20 @@ Every miss stands in `signoff/pending` with its figure. In short:
   12 to 19 ohm/um at single width. No extraction of the routed trunk exists
   yet (run record *Clock insertion delay*);
 - the capacitance estimate is within 15% on 81.5% of long nets against
-  90%: the global-routing estimate draws a stub from every pin and puts a
-  third more wire on M2 than detailed routing does, which no layer table
-  absorbs;
+  90%, and no layer table does better on run L. The estimate's length per
+  net is what costs the share: the pin stubs account for 1.2 points, and
+  even the routed lengths by layer reach only 89.3% with per-layer values.
+  Passing 90% needs a via and a pin term (90.7% on routed lengths), which
+  OpenROAD's global-routing estimate does not offer;
 - stage margins miss on run L, and are set on the first routed pass with
   the planned tree;
 - one control mutant survives in sign-off's draw: the reset value of a
   drain flag, which `make prove-mutants` proves to change no output.
+- power (74.5 mW, 7.15 W for 96 copies) is taken on run L's database with
+  the activity of the newer RTL, where 485 of 15,397 flops find no RTL bit.
+  It is taken again on the final run. OpenSTA counts every gated clock as
+  running in every cycle, where the workload opens the gates in 10.9% of
+  them, so the clock tree's 9.8 mW is an upper bound.
 
 ## RTL freeze
 
@@ -176,7 +184,8 @@ targets:
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode (`doc/integration.rst`) |
 | `make check-views` | each Liberty model at SS and FF against the block's own timing, within 5 ps |
 | `make check-flow-generic` | `flow/` names nothing of this block |
-| `make power-report` | power at TT by unit, for the block and its 96 copies (`ACTIVITY=` a VCD or SAIF) |
+| `make workload-activity` | the bench's workload run with its dump, and a SAIF of the block over window A (`build/activity/workload.saif`) |
+| `make power-report` | power at TT by unit, for the block and its 96 copies (`ACTIVITY=` a VCD or SAIF, `SCOPE=` the block's instance in it); fails when fewer than 95% of the flops find their RTL bit |
 | `make prove-mutants` | Yosys and ABC equivalence of the block with and without each mutant that no port can see (`tests/cases/mutant_proofs`) |
 | `make check-clock-tree` | insertion delay, skew on register paths, port registers about their mean and clock pin slew at SS, TT and FF, with the tree's power, on the tree stage's database (`check-clock-tree-final` on the final one with its extraction) |
 | `make clock-stages` | insertion delay of the planned tree at SS by depth and kind of cell (wire, cell, fan-out, span, slew, masters) and the path to the latest register, on `clock_tree.odb` or `STAGES_ODB=` |
