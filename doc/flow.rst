@@ -65,7 +65,8 @@ and reports to ``build/BLOCK/reports/``.
      - ``cts.tcl``
      - macro clock pins taken off, planned tree, one buffer beside each
        macro, sizing by arrival, tree builder for the other clocks, chains
-       restitched by leaf, setup and hold repair against the propagated
+       restitched by leaf, electrical repair of the enable nets that the
+       gate copies share, setup and hold repair against the propagated
        clocks
      - ``clock_tree.odb``, ``cts.odb``
    * - ``grt``

@@ -1,0 +1,60 @@
+Run Q: buffered gate-copy enables, first routed pass with the planned tree
+=========================================================================
+
+Run P stopped at the tree stage with -276.3 ps. Every failing endpoint was
+the enable of a gate copy, and the enable came straight from an input port
+through one AND gate. Placement had buffered that net for a single gate, and
+the tree stage then hung one copy of the gate on it for each leaf cluster,
+63 copies on a row of the RX DAT buffer::
+
+     63  132.8  754.7  210.5 1356.2 ^ _073817_/Y (AND2x2_ASAP7_75t_SL)
+                1001.7  242.6 1598.8 ^ u_fabric_if.u_rxdat.g_row[0].u_gate.u_gate_copy_1767/ENA (ICGx5_ASAP7_75t_R)
+                                -276.3   slack (VIOLATED)
+
+The gate's setup time at 1 ns of slew (170.5 ps) was half the loss.
+
+Fix
+---
+
+The tree stage now runs ``repair_design`` once the tree and the scan
+chains are in place, ahead of the setup and hold repair. It buffers the
+enable nets and leaves the clock nets to the tree. On run P's placed
+database it found 91 slew and 24 capacitance misses and inserted 401
+buffers in those 91 nets.
+
+Run Q is ``make cts`` and ``make grt`` at ``THREADS=8`` on run P's placed
+database (RTL 4b0baa6, flow of commit b3ec0b5).
+
+Tree stage
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, placement estimates)
+     - run P
+     - run Q
+   * - worst setup slack after repair
+     - -276.3 ps
+     - +27.8 ps
+   * - total negative slack
+     - -103.9 ns
+     - 0
+   * - hold after repair (5 ps margin)
+     -
+     - +5.0 ps, 1,458 hold buffers
+   * - cell area
+     - 13,246.2 um2
+     - 13,319.5 um2
+   * - utilization
+     - 0.499
+     - 0.501
+
+The worst endpoint is now a fill-buffer macro's ``wdata_in``, behind a
+hold buffer of 170 ps (the macro's input hold is 50 ps at every corner).
+
+``make check-clock-tree`` on run Q's tree stage gives the same tree as run
+P: registers 350.0 to 425.4 ps at SS, skew 61.3 ps on 6 of 30,643 register
+paths, port spread 34.8 ps at SS, clock pin slew 50.4 ps at TT, and the
+tree at 10.9 of 146.0 mW at TT. Insertion delay and skew still miss their
+targets of 350 and 50 ps.
