@@ -58,3 +58,57 @@ P: registers 350.0 to 425.4 ps at SS, skew 61.3 ps on 6 of 30,643 register
 paths, port spread 34.8 ps at SS, clock pin slew 50.4 ps at TT, and the
 tree at 10.9 of 146.0 mW at TT. Insertion delay and skew still miss their
 targets of 350 and 50 ps.
+
+Global routing
+--------------
+
+Global routing needed its overflow passes (the four-pass probe on the same
+database left 198 overflowed gcells, 132 of them on M6, in a column at x 127
+um east of the centre) and ended with none, in 34 minutes. Repair then
+inserted 862 buffers on 630 slew nets, sized 33 cells for setup and put in
+675 hold buffers. The stage took 46 minutes at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, global-route parasitics)
+     - run O (run N's RTL)
+     - run Q
+   * - overflow
+     - 0
+     - 0
+   * - worst setup slack after repair
+     - -200.6 ps
+     - -113.6 ps
+   * - total negative slack
+     - -22.0 ns
+     - -1.5 ns (41 of the 200 worst endpoints)
+   * - worst hold slack
+     - -9.2 ps
+     - -1.1 ps
+   * - cell area
+     - 13,508 um2
+     - 13,623.0 um2
+   * - utilization
+     - 
+     - 0.510
+
+Repair estimates the nets that it changes from Steiner trees, and there it
+closed to +4.4 ps. The re-estimate on the global routes after the last
+incremental route is 118 ps worse. The worst path, from the request skid
+into ``u_alloc.r2_victim_hit``, reads +74.8 ps on placement estimates and
+-113.6 ps on global routes: its data part grows by 106 ps, most of it on one
+AO221 that drives 55 fF over a long route into an OR5 (268 ps), while the
+clock arrives about 70 ps sooner at both ends::
+
+     1   55.45  276.40   96.32  974.59 v _082237_/Y (AO221x2_ASAP7_75t_L)
+     1    0.94   35.50  268.04 1242.63 v _082239_/Y (OR5x1_ASAP7_75t_L)
+
+The trunk reads 63.5 and 48.8 ps on global routes where the clock row of
+the layer table gives 103.3 and 77.0 ps on placement estimates, so the
+registers see the clock at about 300 ps instead of 390 ps. The global-route
+estimate uses the layer rows of M5 to M7, the placement estimate one clock
+row for every clock net.
+
+The next failing endpoints are the snoop pipeline's victim and entry
+compares (``u_snoop.s2_victim_match``, -90.6 ps).

@@ -239,6 +239,18 @@ the tree's second pass; its figures are the flow's estimates.
      - 13,246
      - 0.499
      - Revised RTL with the planned clock tree
+   * - Q
+     - revised, with the free-entry pick as a register
+     - global routing (detailed routing running)
+     - -113.6
+     - -1,500
+     - -1.1
+     - 0
+     - not routed
+     - 235.0 x 146.9
+     - 13,623
+     - 0.510
+     - Run Q
 
 Run C
 -----

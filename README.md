@@ -37,11 +37,10 @@ replays ride on the fill transfers, only fill beats that must wait are
 written into their bank, and R2 acts on a registered entry vector. The
 clock tree is now built as planned, a trunk to sixteen taps with gates and
 leaves below them, and the ECO stage routes incrementally. On the revised
-RTL the bench meets every throughput goal. Run N, the revised RTL with the
-planned tree, reached global routing with setup 244 ps short at SS (run
-record *Revised RTL with the planned clock tree*); it has not been routed
-or judged by sign-off, so the layout figures below are still run L's
-unless named.
+RTL the bench meets every throughput goal. Run Q, the revised RTL with the
+planned tree, reached global routing with no overflow and setup 113.6 ps
+short at SS (run record *Run Q*); it has not been judged by sign-off, so
+the layout figures below are still run L's unless named.
 
 ## Targets and results
 
@@ -54,7 +53,7 @@ flow's reports and the own checks on that database.
 
 | target | specification | measured (run L unless named) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run L: -267.2 ps, 1,651 of 33,025 endpoints, -116 ns in all (sign-off); run N at global routing: -244.0 ps, -34 ns (flow estimate) | open |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run L: -267.2 ps, 1,651 of 33,025 endpoints, -116 ns in all (sign-off); run Q at global routing: -113.6 ps, -1.5 ns (flow estimate) | open |
 | hold at SS, TT and FF, 8 ps uncertainty | >= 0 | -26.0, -34.9 and -39.4 ps; 13, 27 and 119 endpoints (sign-off) | open: the ECO repair was left out |
 | slew | 320 ps | 485 pins over at SS, worst 760 ps; one capacitance miss (sign-off) | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
@@ -85,22 +84,15 @@ passes through a macro is an estimate, and so are power and IR drop.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- setup at SS: run L read -267.2 ps at sign-off. The revised RTL with the
-  planned tree (run N) reads -244.0 ps at global routing. Its worst cone
-  runs from the entry states through the free-entry pick, which synthesis
-  built as a chain of OR gates, to the west subentry macros and the CAM's
-  clock-gate enables, and about 100 ps of it is clock: macro feed buffers
-  and gates hang two levels above the registers (run record *Revised RTL
-  with the planned clock tree*). The pick is now a register (at placement
-  the path to the subentry macros arrives 400 ps earlier), and the tree's
-  second pass puts the gates at the leaf level and the macro feeds 50 ps
-  ahead of the registers; on run N's placement that pass alone reads
-  -200.6 ps at global routing (run O, run record *Clock tree, second
-  pass*), where gate enables are 70 of the 200 worst endpoints. With both
-  (run P) placement reads +61.4 ps, but the tree stage ends at -276.3 ps on
-  gate copies whose enables come from input ports and fan out unbuffered
-  to one copy per leaf cluster; those nets need repair in the tree stage
-  and fewer copies;
+- setup at SS: run L read -267.2 ps at sign-off. Run Q, the revised RTL
+  with the planned tree, reads +27.8 ps after the tree stage's repair and
+  -113.6 ps at global routing (41 of its 200 worst endpoints fail, -1.5 ns
+  in all; run record *Run Q*). Its worst paths run from the request skid
+  into R2's victim hit and into the snoop pipeline's victim and entry
+  compares; repair closes them on Steiner estimates (+4.4 ps) and the
+  global routes add about 110 ps of wire. Run P's loss at the tree stage
+  (-276.3 ps, on unbuffered enables shared by gate copies) is fixed by an
+  electrical repair in that stage;
 - hold, slew, clock slew and port spread are judged on run L, where the
   ECO repair was left out. The ECO stage now routes incrementally: on run
   L's routed database it repaired and routed clean in one attempt
