@@ -72,8 +72,9 @@ and reports to ``build/BLOCK/reports/``.
    * - ``grt``
      - ``grt.tcl``
      - global routing with the block's layer adjustments, one incremental
-       repair session (slew, setup, hold, slew again), estimates for the
-       correlation scripts
+       repair session on Steiner estimates (slew, setup, hold, slew again),
+       a second one that sizes for setup on the global routes, estimates
+       for the correlation scripts
      - ``grt.odb``
    * - ``route``
      - ``route.tcl``

@@ -50,6 +50,17 @@ if {!$quick} {
   global_connect
   est::set_parasitics_src global_routing
   estimate_parasitics -global_routing
+
+  # Setup again by sizing alone, on the global routes. The Steiner estimates
+  # of the session above read long nets short, and sizing changes no net,
+  # so the router only adjusts the routes at the resized pins.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_sizing.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
 }
 
 save_stage grt

@@ -112,3 +112,13 @@ row for every clock net.
 
 The next failing endpoints are the snoop pipeline's victim and entry
 compares (``u_snoop.s2_victim_match``, -90.6 ps).
+
+A probe on run Q's ``grt.odb`` (a scratch session at 3 threads, not part
+of the flow) ran one more incremental session after the stage: setup
+repair by sizing alone with the 20 ps route margin, on global-route
+parasitics. It resized 96 cells and swapped the pins of 13, in 143 s, and
+after the incremental route the worst setup slack read +20.3 ps with no
+negative slack left (hold unchanged at -1.1 ps). The router reported
+congestion after that incremental route, which the probe did not count.
+The global-routing stage now ends with that session (``flow/grt.tcl``);
+run Q itself was routed without it.
