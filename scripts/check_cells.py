@@ -34,7 +34,7 @@ def allowed(master, kit, known):
         return "not a cell of the kit"
     if master in cell_classes(kit):
         return None
-    if master in kit["scan_twins"].values() or master == "ICGx1_ASAP7_75t_R":
+    if master in kit["scan_twins"].values() or master in kit["clock_gates"]:
         return None
     # Delay cells that hold repair alone may place
     if master in kit.get("hold_delay_cells", []):
@@ -95,6 +95,8 @@ def print_setup(kit, dont_use_file):
     for pattern, reason in rows:
         print(f"  {pattern:16}  {reason}")
     print(f"clock buffers: {' '.join(kit['clock_buffers'])} (root {kit['clock_root_buffer']})")
+    print(f"clock balance buffers (planned tree only): {' '.join(kit['clock_balance_buffers'])}")
+    print(f"clock gates: {' '.join(kit['clock_gates'])}")
     print(f"clock inverters: {' '.join(kit['clock_inverters'])}")
     print(f"hold buffers: {' '.join(kit['hold_buffers'])}")
     print(f"hold delay cells (hold repair only): {' '.join(kit['hold_delay_cells'])}")
@@ -109,6 +111,8 @@ def print_use(counts, kit, classes):
     lists = {
         "clock buffers": set(kit["clock_buffers"]) | {kit["clock_root_buffer"]},
         "clock inverters": set(kit["clock_inverters"]),
+        "clock balance buffers": set(kit["clock_balance_buffers"]),
+        "clock gates": set(kit["clock_gates"]),
         "hold buffers": set(kit["hold_buffers"]),
         "hold delay cells": set(kit["hold_delay_cells"]),
         "scan flops": set(kit["scan_twins"].values()),
@@ -161,13 +165,15 @@ def main():
     print_use(counts, kit, classes)
 
     # Clock network
-    clock_cells = set(kit["clock_buffers"]) | set(kit["clock_inverters"]) | {kit["clock_root_buffer"]}
+    clock_gates = set(kit["clock_gates"])
+    clock_cells = (set(kit["clock_buffers"]) | set(kit["clock_inverters"]) | {kit["clock_root_buffer"]}
+                   | set(kit["clock_balance_buffers"]) | clock_gates)
     drivers, nets = clock_drivers(design, masters, clock_ports)
     bad_drivers = {}
     for component, (master, net) in drivers.items():
-        if master not in clock_cells and not master.startswith("ICG"):
+        if master not in clock_cells:
             bad_drivers.setdefault(master, []).append(f"{component} -> {net}")
-    gates = sum(1 for master, _ in drivers.values() if master.startswith("ICG"))
+    gates = sum(1 for master, _ in drivers.values() if master in clock_gates)
     print(f"clock network from {', '.join(clock_ports)}: {len(nets)} nets, {len(drivers) - gates} buffers and inverters, {gates} clock gates")
     for master, where in sorted(bad_drivers.items()):
         failures.append(f"{len(where)} x {master} drive clock nets, not a clock cell ({', '.join(where[:3])})")

@@ -28,6 +28,13 @@ CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx6f_ASAP7_75t_L", "BUFx8_ASAP7_75t_L",
 CLOCK_INVERTERS = ["INVx4_ASAP7_75t_L", "INVx6_ASAP7_75t_L", "INVx8_ASAP7_75t_L",
                    "INVx11_ASAP7_75t_L", "INVx13_ASAP7_75t_L"]
 CLOCK_ROOT_BUFFER = "BUFx16f_ASAP7_75t_L"
+# Smaller buffers that a planned tree's sizing may give its leaves and levels,
+# to slow an early branch down; the tree builder does not pick them.
+CLOCK_BALANCE_BUFFERS = ["BUFx2_ASAP7_75t_L", "BUFx3_ASAP7_75t_L"]
+# Clock gates: ICGx1 in RVT as the RTL names it, and the sizes that a planned
+# tree gives its gates and their copies. The platform's list bars ICG* from
+# repair, so only synthesis and the tree place them.
+CLOCK_GATES = [f"ICGx{size}_ASAP7_75t_{vt}" for vt in ("L", "R") for size in range(1, 6)]
 
 # Buffers that the flow places itself (port and scan-out buffers).
 HOLD_BUFFERS = ["BUFx2_ASAP7_75t_L", "BUFx3_ASAP7_75t_L", "BUFx4_ASAP7_75t_L"]
@@ -246,6 +253,8 @@ def main():
         "clock_buffers": CLOCK_BUFFERS,
         "clock_inverters": CLOCK_INVERTERS,
         "clock_root_buffer": CLOCK_ROOT_BUFFER,
+        "clock_balance_buffers": CLOCK_BALANCE_BUFFERS,
+        "clock_gates": CLOCK_GATES,
         "hold_buffers": HOLD_BUFFERS,
         "hold_delay_cells": HOLD_DELAY_CELLS,
         "scan_twins": {f"{flop}_ASAP7_75t_{VT_SUFFIX[vt]}": f"{twin}_ASAP7_75t_{VT_SUFFIX[vt]}"

@@ -9,7 +9,7 @@ COMPONENTS 14 ;
     - u_big BUFx24_ASAP7_75t_L + PLACED ( 2000 1080 ) N ;
     - u_latch DHLx1_ASAP7_75t_L + PLACED ( 5000 1080 ) N ;
     - u_odd FOOx1_ASAP7_75t_L + PLACED ( 8000 1080 ) N ;
-    - u_clock_buffer BUFx2_ASAP7_75t_L + PLACED ( 1000 2160 ) N ;
+    - u_clock_buffer AND2x2_ASAP7_75t_L + PLACED ( 1000 2160 ) N ;
     - u_gate ICGx1_ASAP7_75t_R + PLACED ( 2000 2160 ) N ;
     - u_flop SDFHx1_ASAP7_75t_L + PLACED ( 4000 2160 ) N ;
     - u_fast0 INVx1_ASAP7_75t_SL + PLACED ( 1000 3240 ) N ;
