@@ -122,3 +122,22 @@ negative slack left (hold unchanged at -1.1 ps). The router reported
 congestion after that incremental route, which the probe did not count.
 The global-routing stage now ends with that session (``flow/grt.tcl``);
 run Q itself was routed without it.
+
+Detailed routing
+----------------
+
+Detailed routing of run Q (``flow/route.tcl``, 8 threads) did not converge
+in the time the session had left, and it was stopped after 33 passes and
+2 h 26 min. The first four passes took 77 minutes and brought the
+violations from 45,455 to 489 (run L: 46,714 to 514). Run L then reached 0
+in four more passes. Run Q stayed between 108 and 174 from the fifth pass
+to the thirty-third, each pass taking 1 to 3.5 minutes::
+
+    45455 10408 8552 489 208 198 180 174 174 174 174 162 150 138 126 126 126
+    169 123 121 121 121 121 121 121 163 110 110 110 108 108 108 108
+
+The router writes its violation report only when it ends, so where these
+violations sit and of what kind they are was not seen. Run Q has no
+routed database, no extraction and no sign-off. The stage margins, the
+routed clock check and the outline, which all wait for a routed pass of
+the revised RTL, stay open.

@@ -241,12 +241,12 @@ the tree's second pass; its figures are the flow's estimates.
      - Revised RTL with the planned clock tree
    * - Q
      - revised, with the free-entry pick as a register
-     - global routing (detailed routing running)
+     - detailed routing, stopped after 33 passes
      - -113.6
      - -1,500
      - -1.1
      - 0
-     - not routed
+     - 108 (unfinished)
      - 235.0 x 146.9
      - 13,623
      - 0.510
