@@ -13,6 +13,8 @@ if {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK)} {
 }
 # The routing layers are those that load_stage gave set_routing_layers; the
 # router no longer takes them as options (DRT-0509).
-detailed_route -output_drc $build/reports/route_drc.rpt \
+# A violation report every five passes shows where a slow run is stuck;
+# the router writes its last report only when it ends.
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter $end_iteration -verbose 1
 save_stage routed
