@@ -39,8 +39,10 @@ clock tree is now built as planned, a trunk to sixteen taps with gates and
 leaves below them, and the ECO stage routes incrementally. On the revised
 RTL the bench meets every throughput goal. Run Q, the revised RTL with the
 planned tree, reached global routing with no overflow and setup 113.6 ps
-short at SS (run record *Run Q*); it has not been judged by sign-off, so
-the layout figures below are still run L's unless named.
+short at SS, and its detailed routing was stopped after 33 passes with 108
+violations left (run record *Run Q*). No run of the revised RTL has been
+routed or judged by sign-off, so the layout figures below are still run L's
+unless named.
 
 ## Targets and results
 
@@ -93,6 +95,11 @@ Every miss stands in `signoff/pending` with its figure. In short:
   global routes add about 110 ps of wire. Run P's loss at the tree stage
   (-276.3 ps, on unbuffered enables shared by gate copies) is fixed by an
   electrical repair in that stage;
+- detailed routing of the revised RTL with the planned tree has not
+  converged: run Q's router stayed between 108 and 174 violations from its
+  fifth pass to its thirty-third, where run L reached none in eight. The
+  router now writes its violation report every five passes, so the next
+  run shows where they sit;
 - hold, slew, clock slew and port spread are judged on run L, where the
   ECO repair was left out. The ECO stage now routes incrementally: on run
   L's routed database it repaired and routed clean in one attempt
