@@ -251,6 +251,18 @@ the tree's second pass; its figures are the flow's estimates.
      - 13,623
      - 0.510
      - Run Q
+   * - R
+     - revised, with the free-entry pick as a register
+     - global routing
+     - +19.8
+     - 0
+     - -3.1
+     - 0
+     - not routed
+     - 235.0 x 146.9
+     - 13,575
+     - 0.509
+     - Run R
 
 Run C
 -----
