@@ -60,8 +60,8 @@ Global routing
 Global routing cleared its overflow in 12 extra passes (run Q: 27) and 13
 minutes; the stage took 30 minutes at 6 threads. The first repair session,
 on Steiner estimates, ends at +20.1 ps. On the global routes that reads
--91.1 ps (288 endpoints under the 20 ps margin, -0.96 ns), the same loss as
-run Q's. The second session resized 147 cells, removed 2 buffers, added 30
+-91.1 ps (288 endpoints under the 20 ps margin, -0.96 ns), close to run
+Q's -113.6 ps. The second session resized 147 cells, removed 2 buffers, added 30
 and swapped the pins of 28, and after the incremental route:
 
 .. list-table::

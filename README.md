@@ -40,7 +40,9 @@ leaves below them, and the ECO stage routes incrementally. On the revised
 RTL the bench meets every throughput goal. Run Q, the revised RTL with the
 planned tree, reached global routing with no overflow and setup 113.6 ps
 short at SS, and its detailed routing was stopped after 33 passes with 108
-violations left (run record *Run Q*). No run of the revised RTL has been
+violations left (run record *Run Q*). Run R, run Q's placement with the
+revised tree and a sizing pass on the global routes, meets setup at global
+routing (+19.8 ps at SS, run record *Run R*). No run of the revised RTL has been
 routed or judged by sign-off, so the layout figures below are still run L's
 unless named.
 
@@ -55,7 +57,7 @@ flow's reports and the own checks on that database.
 
 | target | specification | measured (run L unless named) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run L: -267.2 ps, 1,651 of 33,025 endpoints, -116 ns in all (sign-off); run Q at global routing: -113.6 ps, -1.5 ns (flow estimate) | open |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run L: -267.2 ps, 1,651 of 33,025 endpoints, -116 ns in all (sign-off); run Q at global routing: -113.6 ps, -1.5 ns; run R at global routing: +19.8 ps, no negative slack (flow estimates) | open |
 | hold at SS, TT and FF, 8 ps uncertainty | >= 0 | -26.0, -34.9 and -39.4 ps; 13, 27 and 119 endpoints (sign-off) | open: the ECO repair was left out |
 | slew | 320 ps | 485 pins over at SS, worst 760 ps; one capacitance miss (sign-off) | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
@@ -92,7 +94,10 @@ Every miss stands in `signoff/pending` with its figure. In short:
   in all; run record *Run Q*). Its worst paths run from the request skid
   into R2's victim hit and into the snoop pipeline's victim and entry
   compares; repair closes them on Steiner estimates (+4.4 ps) and the
-  global routes add about 110 ps of wire. Run P's loss at the tree stage
+  global routes add about 110 ps of wire. A second session at global
+  routing now sizes for setup on the global routes: run R reads +19.8 ps
+  there, with no negative slack (run record *Run R*). Run P's loss at the
+  tree stage
   (-276.3 ps, on unbuffered enables shared by gate copies) is fixed by an
   electrical repair in that stage;
 - detailed routing of the revised RTL with the planned tree has not
