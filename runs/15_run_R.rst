@@ -93,3 +93,6 @@ The worst endpoints are now the write data of the fill buffer's valid-bit
 macro (``u_fill_buffer.u_valids.u_ram/wdata_in[6]``, +19.8 ps), at the
 route margin. Detailed routing of run R was started at 12 threads with the
 violation report every five passes.
+
+The placement that runs Q and R share is ``placed_run_Q.png`` in this
+folder (written by ``flow/layout_picture.py`` at the placement stage).
