@@ -71,7 +71,7 @@ flow's reports and the own checks on that database.
 | SLVT share | <= 25% of cells | 3.2% of 81,191 (`check_cells.py` on run L's final DEF) | met |
 | power | from the workload run's activity | 74.5 mW for the block, 7.15 W for 96 copies, at TT (run L's database, activity of window A from the RTL of 4b0baa6, `doc/integration.rst`) | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | passes (sign-off), fed over 21 M9 pin shapes per net | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run L: clock slew 172.3 ps at TT, port spread 121 ps at SS (sign-off). The planned tree on run Q's placement (commit 7490a42, `scripts/check_clock_tree.py` on the tree, placement estimates): registers 310.3 to 360.1 ps at SS, skew 38.7 ps, port spread 26.4 ps, slew 40.4 ps at TT (run record *Clock insertion delay*) | open |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run L: clock slew 172.3 ps at TT, port spread 121 ps at SS (sign-off). The planned tree on run Q's placement after the tree stage's repair (run R, `make check-clock-tree`, placement estimates): registers 313.5 to 367.8 ps at SS, skew 38.7 ps, port spread 26.3 ps, slew 40.4 ps at TT (run records *Clock insertion delay*, *Run R*) | open |
 | routing and DRC | no marker | pass (sign-off) | met |
 | LVS | no class of error beyond a stock block's | pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
@@ -110,9 +110,10 @@ Every miss stands in `signoff/pending` with its figure. In short:
   L's routed database it repaired and routed clean in one attempt
   (L-eco2: setup -171.3 ps, hold -73.4 ps at FF, 98 slew pins at SS, run
   record *Incremental ECO routing*);
-- the planned tree misses insertion delay on placement estimates by
-  10.1 ps: on run Q's placement it reads registers at 310.3 to 360.1 ps at
-  SS against 350, with skew, port spread and clock pin slew within target.
+- the planned tree misses insertion delay on placement estimates: on run
+  Q's placement the tree alone reads registers at 310.3 to 360.1 ps at SS
+  against 350, and 313.5 to 367.8 ps after the tree stage's repair (run R),
+  with skew, port spread and clock pin slew within target.
   88 ps of the latest path is trunk wire at the clock row's 25.4 ohm/um,
   while the trunk routes at double width on M5 to M7, whose layer rows read
   12 to 19 ohm/um at single width. No extraction of the routed trunk exists
