@@ -96,3 +96,7 @@ violation report every five passes.
 
 The placement that runs Q and R share is ``placed_run_Q.png`` in this
 folder (written by ``flow/layout_picture.py`` at the placement stage).
+
+Its first pass ended at 44,932 violations (run Q: 45,455) after 20
+minutes; the run was still in its second pass when this record was
+written.
