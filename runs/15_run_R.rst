@@ -98,5 +98,6 @@ The placement that runs Q and R share is ``placed_run_Q.png`` in this
 folder (written by ``flow/layout_picture.py`` at the placement stage).
 
 Its first pass ended at 44,932 violations (run Q: 45,455) after 20
-minutes; the run was still in its second pass when this record was
-written.
+minutes. The run was stopped in its second pass (17,335 violations at 90%
+of it), 41 minutes in, because it could not reach its five-pass report
+within the session. Run R has no routed database.
