@@ -30,6 +30,15 @@ check-floorplan-bad: $(KIT)/kit.json
 	done < $(BAD_CASE)/expected.txt
 	@echo "check_floorplan.py rejected the bad case for every expected reason"
 
+# The whole sign-off of a rebuild: every stage through the GDS at THREADS,
+# then the machine's sign-off command on the final database with THREADS
+# cores, its figures written to runs/signoff.csv. RELEASE=1 applies the
+# release bars, under which an open item fails.
+RELEASE ?= 0
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) --record $(if $(filter 1,$(RELEASE)),--release)
+
 # Own checks on the routed block
 CHECKS := build/checks
 .PHONY: check-scan-shift check-four-state check-cells check-correlation fit-layer-rc checks-bad own-checks \

@@ -185,6 +185,7 @@ targets:
 | `make ci-flow` | synthesis through global placement, SDC and macro and supply checks, the floorplan check and its bad case |
 | `make model` | the two Murphi models (outside CI) |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global and detailed routing, ECO against the block's own extraction, fill and extraction, GDS; `ROUTE_QUICK=1` bounds the routing passes, `ECO_REPAIR=0` keeps the routed database unrepaired (as run F was built) |
+| `make signoff` | every stage through the GDS at `THREADS`, then `signoff run signoff/voghera_mshr.toml -j THREADS --record` (`RELEASE=1` adds `--release`) |
 | `signoff run signoff/voghera_mshr.toml` | the whole sign-off, both modes, on `build/voghera_mshr/final.odb` and `final.gds`; only SIGNOFF PASS is signed off |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode (`doc/integration.rst`) |
 | `make check-views` | each Liberty model at SS and FF against the block's own timing, within 5 ps |
