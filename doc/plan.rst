@@ -265,7 +265,11 @@ holds one buffer for each of its quarters, so no trunk buffer drives more
 than one arm. The node buffers are BUFx6f, because at the clock wire's
 resistance the input capacitance that a node puts at the end of the arm
 above costs more than a stronger driver gains. The trunk nets carry a rule
-of double width and spacing on M5 to M7. A region gets one tap buffer (BUFx16f)
+of double spacing at the layers' own width on M5 to M7. The plan's double
+width is not a width that these layers allow: their width tables step from
+0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on M6 and M7, and at twice
+the width run Q's detailed routing kept 108 to 174 "Rect Only" violations on
+M5 from its fifth pass to its 33rd, all the violations it had left. A region gets one tap buffer (BUFx16f)
 for every 8 branches, all at the region's centre. Below the taps every
 register sees the same two cells: a branch buffer, and then a leaf buffer
 or, for a gated register, its clock gate, each leaf serving up to 16

@@ -47,20 +47,35 @@ foreach clock_name $clock(trunk_clocks) {
   repair_leaf_slew $clock_name
 }
 
-# Trunk wires at double width and spacing
+# Trunk wires under a non-default rule: the layer's width and spacing times
+# the block's factors (clock(trunk_ndr_width_factor), default 1, and
+# clock(trunk_ndr_spacing_factor), default 2). A width factor must give a
+# width that the layer's width table (LEF58_WIDTHTABLE) allows: the detailed
+# router does not repair the "Rect Only" violations where an off-table width
+# meets vias and wires of the default width.
 set tech [ord::get_db_tech]
+set width_factor 1.0
+set spacing_factor 2.0
+if {[info exists clock(trunk_ndr_width_factor)]} {
+  set width_factor $clock(trunk_ndr_width_factor)
+}
+if {[info exists clock(trunk_ndr_spacing_factor)]} {
+  set spacing_factor $clock(trunk_ndr_spacing_factor)
+}
 set widths {}
 set spacings {}
 foreach layer_name $clock(trunk_ndr_layers) {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron]}]
-  lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
+  set units [$tech getDbUnitsPerMicron]
+  set width [expr {$width_factor * [$layer getWidth] / $units}]
+  lappend widths $layer_name $width
+  lappend spacings $layer_name [expr {$spacing_factor * [$layer getSpacing] / $units}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "cts: [llength $trunk_nets] trunk nets at double width and spacing on $clock(trunk_ndr_layers)"
+puts "cts: [llength $trunk_nets] trunk nets at $width_factor times width and $spacing_factor times spacing on $clock(trunk_ndr_layers)"
 
 # Other clocks from the tree builder
 # No non-default rule on their root nets. While any overflow is left, global

@@ -23,7 +23,14 @@ set clock(tap_cell) BUFx16f_ASAP7_75t_L
 # the farthest branch still took 35 ps, because the taps stand at the
 # region centre.
 set clock(tap_fanout) 8
+# Trunk nets keep the layers' own width at twice their spacing. Twice the
+# width is not a width that M5 to M7 allow (their width tables step from
+# 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on M6 and M7), and with it
+# run Q's detailed routing kept 108 to 174 "Rect Only" violations on M5 from
+# its fifth pass to its 33rd.
 set clock(trunk_ndr_layers) {M5 M6 M7}
+set clock(trunk_ndr_width_factor) 1
+set clock(trunk_ndr_spacing_factor) 2
 set clock(route_layers) {M5 M7}
 
 # Below each tap: branch buffers, then a leaf buffer or a clock gate for up

@@ -115,9 +115,11 @@ Every miss stands in `signoff/pending` with its figure. In short:
   against 350, and 313.5 to 367.8 ps after the tree stage's repair (run R),
   with skew, port spread and clock pin slew within target.
   88 ps of the latest path is trunk wire at the clock row's 25.4 ohm/um,
-  while the trunk routes at double width on M5 to M7, whose layer rows read
-  12 to 19 ohm/um at single width. No extraction of the routed trunk exists
-  yet (run record *Clock insertion delay*);
+  where the layer rows of M5 to M7 read 12 to 19 ohm/um. From run S the
+  trunk keeps the layers' own width at double spacing, because double width
+  is not in the width tables of M5 to M7 and left run Q's detailed routing
+  stuck on "Rect Only" violations on M5. No extraction of the routed trunk
+  exists yet (run record *Clock insertion delay*);
 - the capacitance estimate is within 15% on 81.5% of long nets against
   90%, and no layer table does better on run L. The estimate's length per
   net is what costs the share: the pin stubs account for 1.2 points, and
