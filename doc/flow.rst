@@ -247,7 +247,10 @@ Settings
 tree of ``flow/clock_trunk.tcl``: the grid of taps (``tap_grid``), the trunk
 cells and their layers (``root_cell``, ``trunk_cells`` by depth from the
 centre, ``tap_cell``, ``tap_fanout``, ``repeater_distance_um``,
-``trunk_ndr_layers``, ``route_layers``), the buffer levels between tap and
+``trunk_ndr_layers``, ``route_layers``; the trunk rule's width and spacing
+as factors of each layer's own, ``trunk_ndr_width_factor`` and
+``trunk_ndr_spacing_factor``, 1 and 2 unless set, where a width must be one
+that the layer's width table allows), the buffer levels between tap and
 leaf (``tap_levels``, a list of ``branch`` and ``level``, top first, each
 with its cell, fan-out and span as ``KIND_cell``, ``KIND_fanout`` and
 ``KIND_span_um``), the leaf cells (``leaf_*``), the clock
