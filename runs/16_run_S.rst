@@ -48,3 +48,17 @@ sizing session on the global routes took the worst setup slack from
 -113.6 ps to +20.1 ps (TNS 0, on ``u_snoop.s2_entry_match[10]``), at
 13,592.4 um2 and a utilization of 0.509. Hold repair at this stage added
 618 buffers.
+
+Detailed routing
+----------------
+
+Detailed routing ended with no violation after six passes: 43,777
+violations after the first, then 9,710, 7,984, 227, 1 and 0. The stage took
+93 minutes at 8 threads, with a peak of 18.8 GB. Run Q, with the
+twice-wide trunk, had 489 left after five passes and never cleared its
+"Rect Only" markers. Wire length is 1,265,930 um, with 1,220,938 vias.
+
+On the flow's own extraction of the routed database (the ECO stage's
+first reading, both corners in one session) setup reads -20.0 ps and hold
+-2.2 ps, with 800 slew misses and no capacitance miss; the ECO stage
+repairs from there.
