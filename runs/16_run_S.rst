@@ -62,3 +62,118 @@ On the flow's own extraction of the routed database (the ECO stage's
 first reading, both corners in one session) setup reads -20.0 ps and hold
 -2.2 ps, with 800 slew misses and no capacitance miss; the ECO stage
 repairs from there.
+
+Sign-off of the routed database before the ECO stage
+-----------------------------------------------------
+
+To read the losses early, a copy of the routed database went through the
+final stage without the ECO repair (``make gds ECO_REPAIR=0 THREADS=4``,
+``-o`` on the routed database) and ``signoff run --only
+parasitics,corners,slack,electrical,clocks -j 4`` in a folder of its own;
+such a run is no sign-off. Its slack and electrical groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, before the ECO stage)
+     - run L (no ECO repair)
+     - run S (no ECO repair)
+   * - setup at SS, ``func``
+     - -267.2 ps, 1,651 endpoints
+     - -20.0 ps, 91 of 37,893 endpoints, -0.58 ns in all
+   * - hold at SS, TT, FF
+     - -26.0, -34.9, -39.4 ps
+     - -9.5, -1.9, -0.8 ps (1, 1 and 3 endpoints)
+   * - slew pins over 320 ps at SS, TT, FF
+     - 485, 142, 89
+     - 758, 564, 606
+   * - capacitance misses
+     - 1
+     - 0
+
+The flow's own extraction of the same database read -20.0 ps of setup, so
+at the end of routing the flow and sign-off agree to a tenth of a
+picosecond. The worst setup path runs from ``u_snoop.s2_valid`` into the
+snoop pipeline's entry match; the worst slew pins are the test enables
+(``SE``) of the clock-gate copies, up to 546 ps at TT.
+
+Stage losses
+------------
+
+``flow/signoff_endpoints.tcl`` timed each stage's 200 worst endpoints with
+sign-off's SS extraction of that database, and
+``scripts/check_stage_margins.py`` compared them (loss = stage slack less
+sign-off slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (margin)
+     - median
+     - 90th percentile
+     - worst
+     - over the margin
+   * - placement (60 ps)
+     - 53.4 ps
+     - 76.3 ps
+     - 77.2 ps
+     - 71
+   * - post-clock (40 ps)
+     - 33.8 ps
+     - 52.6 ps
+     - 55.3 ps
+     - 83
+   * - global routing (20 ps)
+     - 18.6 ps
+     - 41.1 ps
+     - 47.3 ps
+     - 83
+
+At placement the loss is the capture clock that the ideal clock does not
+show (median 94.6 ps, against -41.6 ps of data). Margins of the worst loss
+plus 10 ps for run-to-run spread, which no pair of full runs has measured
+yet, would be 90, 70 and 60 ps. The placement stage was run again with
+those margins (``make place THREADS=6`` in a build folder of its own): the
+longest placed path then reads +74.0 ps, and 10 endpoints stay under
+90 ps. Nine of them start at ``u_fill_path.f1_half``, which selects the
+in-flight half of all 32 entries for the fill engine's next pick and then
+passes six levels of five-input ORs (about 440 ps at SS); the tenth starts at
+the RX DAT row pointer (+88.7 ps). By the plan's rule, the RTL of that cone
+changes before the margins are fixed, so the setup file keeps 60, 40 and
+20 ps for now.
+
+Capacitance correlation
+-----------------------
+
+On the same database, 14,871 of 18,705 nets longer than 20 um (79.5%) are
+estimated within 15% of sign-off's SS extraction (run L: 81.5% with the
+refitted table). Nets of 21 to 50 pins reach 47.4% and nets of more than
+50 pins 11.4%, with the estimate up to 175% high (M3, the scan-enable
+nets of the gate copies); clock nets reach 45.9%.
+
+ECO stage and final database
+----------------------------
+
+The ECO stage read its own extraction (-20.0 ps setup, -2.2 ps hold, 800
+slew misses), tightened 2,265 minimum port delays by 20 ps (hold then
+-22.2 ps), and repaired to +0.1 ps setup and +10.0 ps hold on estimates,
+with 70 slew misses left. It changed 961 cells, and 1,804 nets were routed
+again in one attempt with no violation (39 minutes). The stage took 49
+minutes, and the final stage 6.5 minutes. ``make gds THREADS=8`` took 210
+minutes from the empty build folder.
+
+On the final database the flow reads -18.2 ps of setup and +5.6 ps of
+hold, with 425 slew misses. 370 of them are the test-enable pins of clock
+gate copies (up to 673 ps at SS): each gate's copies share one test-enable
+net, which a single buffer drives across the copies' leaf clusters (49
+pins on one BUFx16f for ``u_cam.g_victim[25]``), and the ECO's
+``repair_design`` did not split them.
+
+Utilization, by ``final_area.txt`` (standard cells without fill, decap and
+taps, plus the macros, over the core): 13,713.2 um2 of cells and
+3,979.4 um2 of macros in a core of 34,518.0 um2, 0.513. The outline of run
+N (core 235.0 x 146.9 um, 1.6:1, die 239.3 x 151.2 um, 36,187 um2) is
+therefore within one point of 52% and stays. ``check_cells.py``: no cell
+outside its lists, SLVT 1,898 of 77,033 standard cells (2.5%).
+
+``routed_run_S.png`` in this folder is the final database.
