@@ -163,7 +163,7 @@ minutes, and the final stage 6.5 minutes. ``make gds THREADS=8`` took 210
 minutes from the empty build folder.
 
 On the final database the flow reads -18.2 ps of setup and +5.6 ps of
-hold, with 425 slew misses. 370 of them are the test-enable pins of clock
+hold, with 425 slew misses. 381 of them are the test-enable pins of clock
 gate copies (up to 673 ps at SS): each gate's copies share one test-enable
 net, which a single buffer drives across the copies' leaf clusters (49
 pins on one BUFx16f for ``u_cam.g_victim[25]``), and the ECO's
