@@ -124,16 +124,12 @@ the netlist's flops find their bit in the activity file, when a flop found by
 its flat name sits on another element's clock, or when the file holds nothing
 under the given scope.
 
-The table gives run L's final database (RTL of fcc9d07) with the workload
-activity from the RTL at commit b8254a4, whose RTL is that of 4b0baa6. Each
-macro counts at its given 2 mW in place of its Liberty power, so every figure
-that includes a macro is an estimate, and so are the block and the processor.
-The RTL has changed since run L, and 485 of run L's 15,397 flops have no bit
-in the newer RTL, so they keep the propagated default. Most of them are the
-single skid register behind ``l2_fill`` (412 flops), now a three-entry skid,
-and the request pipeline's old match and select vectors (64 flops), now
-``r2_hit`` and the registered free entry. Every other flop takes its activity
-from the workload.
+The table gives run S's final database (RTL of 4b0baa6) with the workload
+activity from the same RTL (``make power-report
+ACTIVITY=build/activity/workload.saif SCOPE=voghera_mshr_tb/dut`` on run
+S's build). All 16,600 flops take the activity of their RTL bit. Each macro
+counts at its given 2 mW in place of its Liberty power, so every figure that
+includes a macro is an estimate, and so are the block and the processor.
 
 .. list-table::
    :header-rows: 1
@@ -144,86 +140,84 @@ from the workload.
      - macros
      - total (mW)
    * - ``u_fill_buffer``
-     - 3,875
-     - 2.83
+     - 2,407
+     - 1.52
      - 9
-     - 20.83 (estimate)
+     - 19.52 (estimate)
    * - ``u_victim``
-     - 6,083
-     - 1.81
+     - 5,036
+     - 2.11
      - 4
-     - 9.81 (estimate)
+     - 10.11 (estimate)
    * - ``u_subentry``
-     - 500
-     - 0.35
+     - 445
+     - 0.44
      - 4
-     - 8.35 (estimate)
-   * - clock tree
-     - 2,776
-     - 9.82
-     - 0
-     - 9.82
+     - 8.44 (estimate)
    * - top module (``voghera_mshr``)
-     - 26,017
-     - 9.30
+     - 24,419
+     - 7.81
      - 0
-     - 9.30
+     - 7.81
+   * - clock tree
+     - 678
+     - 7.30
+     - 0
+     - 7.30
    * - ``u_l2_if``
-     - 6,313
-     - 4.69
+     - 7,713
+     - 5.81
      - 0
-     - 4.69
+     - 5.81
    * - ``u_fabric_if``
-     - 4,791
-     - 3.75
+     - 5,324
+     - 4.63
      - 0
-     - 3.75
+     - 4.63
    * - ``u_fill_path``
-     - 7,966
-     - 2.86
+     - 7,883
+     - 3.52
      - 0
-     - 2.86
+     - 3.52
    * - ``u_snoop``
-     - 10,480
-     - 2.31
+     - 10,099
+     - 2.23
      - 0
-     - 2.31
+     - 2.23
    * - ``u_alloc``
-     - 7,252
-     - 1.25
+     - 7,225
+     - 1.45
      - 0
-     - 1.25
-   * - ``u_store_path``, ``u_csr``, ``u_entry_table``, ``u_cam``, APB and resets
-     - 5,138
-     - 1.51
+     - 1.45
+   * - ``u_store_path``, ``u_entry_table``, ``u_csr``, ``u_cam``, APB and resets
+     - 5,804
+     - 1.86
      - 0
-     - 1.51
+     - 1.86
    * - block
-     - 81,191
-     - 40.46
+     - 77,033
+     - 38.67
      - 17
-     - 74.46 (estimate)
+     - 72.67 (estimate)
    * - processor, 96 copies
      -
      -
      -
-     - 7.15 W (estimate)
+     - 6.98 W (estimate)
 
-Of the 40.46 mW in cells, 0.19 mW is leakage and 9.82 mW is the clock tree.
-The macros add 34 mW. A unit is a top-level instance of the RTL. Cells that
-synthesis and repair named afresh join the unit that most of their loads
-belong to, and flops named after a top-level wire (the CAM's address copies,
-for example) count in the top module. With the default activity of the same
-report (every data input toggling in 10% of its clock's cycles, propagated)
-the block draws 101.0 mW and the processor 9.69 W, because the default
-overstates the logic's activity (``u_snoop`` 11.9 mW against 2.3 mW).
+Of the 38.67 mW in cells, 0.18 mW is leakage; the clock group (tree, gates
+and the flops' clock pins) is 10.64 mW, of which the tree's buffers are
+7.30 mW. The macros add 34 mW. A unit is a top-level instance of the RTL.
+Cells that synthesis and repair named afresh join the unit that most of
+their loads belong to (the 143 that reach no unit count in the top
+module), and flops named after a top-level wire (the CAM's address copies, for example) count in the top
+module. On run L's database, with activity of the same RTL, the block read
+74.46 mW and the processor 7.15 W.
 
 Note that OpenSTA gives every pin of the clock network the full activity of
-its clock, gated or not. In window A the 222 clock gates that the newer RTL
-still has pass the clock in 10.9% of the cycles on average, so the clock tree
-and the flops' clock pins are counted as if every gate were open, and both
-are upper bounds. These figures will be taken again on the final run of the
-current RTL.
+its clock, gated or not. In window A the clock gates pass the clock in
+10.9% of the cycles on average, so the clock tree and the flops' clock pins
+are counted as if every gate were open, and both are upper bounds.
 
 Scan
 ----
