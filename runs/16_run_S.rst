@@ -177,3 +177,49 @@ therefore within one point of 52% and stays. ``check_cells.py``: no cell
 outside its lists, SLVT 1,898 of 77,033 standard cells (2.5%).
 
 ``routed_run_S.png`` in this folder is the final database.
+
+Clock tree on the final database
+--------------------------------
+
+``make check-clock-tree-final`` (the flow's extraction of the final
+database, each corner in a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - target
+   * - register arrivals
+     - 287.1 to 367.3 ps
+     - 221.5 to 293.6 ps
+     - 184.4 to 253.3 ps
+     - at most 350 ps at SS
+   * - macro arrivals (mean)
+     - 291.6 ps
+     - 228.8 ps
+     - 194.2 ps
+     -
+   * - skew on register paths
+     - 62.7 ps, 103 of 30,619 over 50
+     - 56.1 ps, 47 over 50
+     - 54.4 ps, 44 over 50
+     - at most 50 ps
+   * - port registers about their mean
+     - 36.0 ps
+     - 33.3 ps
+     - 32.1 ps
+     - within 62.5 ps
+   * - clock pin slew
+     - 58.0 ps
+     - 39.4 ps
+     - 30.5 ps
+     - at most 60 ps at TT
+
+Insertion misses by 17.3 ps on 126 registers over 360 ps at SS, and skew
+misses on CAM address registers (``cam_entry_addr[232]`` at 367.3 ps
+against ``cam_entry_addr[736]``); port spread and clock pin slew meet their
+targets (run L: 121 ps and 172.3 ps at sign-off). The check counts the
+tree at 11.0 of 149.0 mW at TT with the default activity.
