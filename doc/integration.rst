@@ -273,19 +273,23 @@ for the block's own netlist and SPEF only.
 
 ``make check-views`` times the final database again at SS and FF, each in a
 fresh session without derates, and compares every arc of the two models with
-it. On run L all 6,102 arcs of each model lie within 0.01 ps of the block's
-own timing, against the check's limit of 5 ps. At FF the clock to output of
-``l2_req_ready`` is 670 ps, against 1,036 ps at SS, so the fast model does
-not carry the slow corner's figures.
+it. On run S all 6,224 arcs of each model (2,146 setup, 2,144 hold, 1,926
+clock to output and 8 insertion arcs) lie within 0.01 ps of the block's own
+timing, against the check's limit of 5 ps (run L: 6,102 arcs, the same).
+At FF the clock to output of ``l2_req_ready`` is 464 ps, against 758 ps at
+SS, so the fast model does not carry the slow corner's figures.
 
 Read together in OpenSTA, the netlist, the SS SPEF and ``voghera_mshr_func.sdc``
 give setup -267.22 ps and hold -26.00 ps at SS on run L, the figures of
 sign-off, with no warning on the constraints. With
 ``voghera_mshr_shift.sdc`` they give +580.49 and +7.73 ps at SS.
 
-The clock insertion spreads widely on run L. At SS without derates, ``clk``
-reaches its registers between 334 and 614 ps after the port (the slow model
-of ``make views``), because setup, hold and the clock tree are still open
+On run S, at SS without derates, ``clk`` reaches its registers and macros
+between 235 and 334 ps after the port on a rising edge (the slow model of
+``make views``), and between 156 and 234 ps at FF; ``pclk`` between 99 and
+135 ps at SS. On run L the spread at SS was 334 to 614 ps. The project's
+clock check reads run S's registers at 287.1 to 367.3 ps at SS with its own
+session (run record *Run S*), and insertion and skew are still open
 (``signoff/pending``). The chip's tree should be balanced against the
 models' insertion, never against a single latency.
 
