@@ -30,7 +30,11 @@ takes run N's placement of the revised RTL through the second pass of the
 planned tree and global routing, each stage's openroad command run directly;
 its figures are the flow's estimates. Run P is ``make place`` and ``make
 cts`` at ``THREADS=8`` on the RTL of 4b0baa6 (the pick as a register) with
-the tree's second pass; its figures are the flow's estimates.
+the tree's second pass; its figures are the flow's estimates. Run S is
+``make gds THREADS=8`` from an empty build folder on a clean checkout
+(stage inputs of commit 948685d, RTL of 4b0baa6), judged whole by
+``signoff run signoff/voghera_mshr.toml -j 8 --record``; its timing, slew,
+DRC and area figures are sign-off's (``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +267,18 @@ the tree's second pass; its figures are the flow's estimates.
      - 13,575
      - 0.509
      - Run R
+   * - S
+     - revised, with the free-entry pick as a register
+     - GDS and sign-off
+     - -18.2
+     - -307
+     - +5.6
+     - 0
+     - 0
+     - 235.0 x 146.9
+     - 13,713
+     - 0.513
+     - Run S
 
 Run C
 -----
