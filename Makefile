@@ -137,6 +137,8 @@ pick-assert-bad:
 checks-bad: $(KIT)/kit.json eco-route-bad pick-assert-bad
 	$(call expect_reject,scan_shift,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift/broken_chain.v \
 	  --top scan_case --chains tests/cases/scan_shift/scan_chains.txt --kit $(KIT)/kit.json --out $(CHECKS)/scan_shift_bad)
+	$(call expect_reject,scan_shift,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift/broken_chain_statetable.v \
+	  --top scan_case --chains tests/cases/scan_shift/scan_chains.txt --kit $(KIT)/kit.json --out $(CHECKS)/scan_shift_bad_statetable)
 	$(call expect_reject,four_state,$(PYTHON) scripts/four_state.py --top stuck_valid \
 	  --sources tests/cases/four_state/stuck_valid.sv --models "" --out $(CHECKS)/four_state_bad)
 	$(call expect_reject,check_cells,$(PYTHON) scripts/check_cells.py --def tests/cases/check_cells/bad_cells.def --kit $(KIT)/kit.json)

@@ -129,6 +129,49 @@ def liberty_expression(text):
     return result
 
 
+def statetable_model(name, state):
+    """A Liberty statetable as a level-sensitive always block: each row sets
+    the internal nodes to L or H where its inputs match, N keeps them. Edges
+    and other next values are not modelled, and fail."""
+    if len(state["vars"]) != 2 or "table" not in state:
+        raise CheckError(f"{name}: statetable without inputs, nodes and table")
+    inputs = state["vars"][0].split()
+    nodes = state["vars"][1].split()
+    table = re.sub(r"\\\s*\n|\s+", " ", state["table"])
+    rows = [row.strip() for row in table.split(",") if row.strip()]
+    if not inputs or not nodes or not rows:
+        raise CheckError(f"{name}: empty statetable")
+    lines = [f"  reg {', '.join(nodes)};", "  always @* begin"]
+    keyword = "if"
+    for row in rows:
+        fields = [field.split() for field in row.split(":")]
+        if len(fields) != 3 or len(fields[0]) != len(inputs) or len(fields[1]) != len(nodes) \
+                or len(fields[2]) != len(nodes):
+            raise CheckError(f"{name}: unparsed statetable row '{row}'")
+        terms = []
+        for pin, level in zip(inputs, fields[0]):
+            if level in ("L", "H"):
+                terms.append(f"{pin} === 1'b{0 if level == 'L' else 1}")
+            elif level != "-":
+                raise CheckError(f"{name}: statetable input level '{level}' is not modelled")
+        for node, level in zip(nodes, fields[1]):
+            if level in ("L", "H"):
+                terms.append(f"{node} === 1'b{0 if level == 'L' else 1}")
+            elif level != "-":
+                raise CheckError(f"{name}: statetable state level '{level}' is not modelled")
+        actions = []
+        for node, level in zip(nodes, fields[2]):
+            if level in ("L", "H"):
+                actions.append(f"{node} = 1'b{0 if level == 'L' else 1};")
+            elif level != "N":
+                raise CheckError(f"{name}: statetable next value '{level}' is not modelled")
+        condition = " && ".join(terms) if terms else "1'b1"
+        lines.append(f"    {keyword} ({condition}) begin {' '.join(actions)} end")
+        keyword = "else if"
+    lines.append("  end")
+    return lines
+
+
 def cell_model(name, cell):
     pins = cell["pins"]
     inputs = [pin for pin, info in pins.items() if info.get("direction") == "input"]
@@ -136,6 +179,9 @@ def cell_model(name, cell):
     lines = [f"module {name} ({', '.join(inputs + outputs)});"]
     lines += [f"  input {pin};" for pin in inputs] + [f"  output {pin};" for pin in outputs]
     for state in cell["state"]:
+        if state["kind"] == "statetable":
+            lines += statetable_model(name, state)
+            continue
         first, second = state["vars"]
         lines.append(f"  reg {first}, {second};")
         if state["kind"] == "ff":
