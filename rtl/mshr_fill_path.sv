@@ -149,6 +149,8 @@ module mshr_fill_path
 
   // return engine
   logic [MSHR_ENTRIES-1:0]   in_flight [2];
+  logic [MSHR_ENTRIES-1:0]   engine_flight [2];
+  logic [MSHR_ENTRIES-1:0]   f1_flight [2];
   logic [MSHR_ENTRIES-1:0]   first_ready;
   logic [MSHR_ENTRIES-1:0]   second_ready;
   logic [MSHR_ENTRIES-1:0]   engine_ready;
@@ -300,8 +302,7 @@ module mshr_fill_path
     logic second;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
-      assign in_flight[h][e] = (engine_valid && engine_entry == ENTRY_W'(e) && engine_half == 1'(h))
-                            || (f1_valid && f1_engine && f1_select[e] && f1_half == 1'(h));
+      assign in_flight[h][e] = (engine_valid && engine_flight[h][e]) || f1_flight[h][e];
     end
 
     assign first = first_half[e];
@@ -358,6 +359,22 @@ module mshr_fill_path
       engine_comp <= |(engine_grant & dataless);
       engine_landed <= |(engine_grant & entry_landed);
       engine_grant_resp <= pick_resp;
+      // The pick's entry and half, decoded, for the next picks. The half of
+      // entry e is its first half unless that half is not ready.
+      engine_flight[0] <= engine_grant & ~(first_half ^ ~first_ready);
+      engine_flight[1] <= engine_grant & (first_half ^ ~first_ready);
+    end
+  end
+
+  // The engine's beat in F1, decoded: a register of its own, so that the
+  // next pick does not wait for F1's entry and half to be decoded.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f1_flight[0] <= '0;
+      f1_flight[1] <= '0;
+    end else begin
+      f1_flight[0] <= engine_issue ? engine_flight[0] : '0;
+      f1_flight[1] <= engine_issue ? engine_flight[1] : '0;
     end
   end
 

@@ -130,17 +130,53 @@ sign-off slack):
      - 83
 
 At placement the loss is the capture clock that the ideal clock does not
-show (median 94.6 ps, against -41.6 ps of data). Margins of the worst loss
-plus 10 ps for run-to-run spread, which no pair of full runs has measured
-yet, would be 90, 70 and 60 ps. The placement stage was run again with
-those margins (``make place THREADS=6`` in a build folder of its own): the
-longest placed path then reads +74.0 ps, and 10 endpoints stay under
-90 ps. Nine of them start at ``u_fill_path.f1_half``, which selects the
-in-flight half of all 32 entries for the fill engine's next pick and then
-passes six levels of five-input ORs (about 440 ps at SS); the tenth starts at
-the RX DAT row pointer (+88.7 ps). By the plan's rule, the RTL of that cone
-changes before the margins are fixed, so the setup file keeps 60, 40 and
-20 ps for now.
+show (median 94.6 ps, against -41.6 ps of data).
+
+The same comparison against the whole sign-off of the final database (after
+the ECO stage, ``runs/stage_margins_run_S.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (margin)
+     - median
+     - 90th percentile
+     - worst
+     - over the margin
+   * - placement (60 ps)
+     - 53.3 ps
+     - 71.3 ps
+     - 72.9 ps
+     - 66
+   * - post-clock (40 ps)
+     - 33.4 ps
+     - 47.4 ps
+     - 50.1 ps
+     - 73
+   * - global routing (20 ps)
+     - 18.0 ps
+     - 36.0 ps
+     - 51.5 ps
+     - 92
+
+The margins are set from these: the worst loss plus 10 ps for run-to-run
+spread, which no pair of full runs has measured yet, rounded up to 5 ps,
+which gives 85, 65 and 65 ps. Two placement runs (``make place``, each in a
+build folder of its own) judged whether the RTL closes with them:
+
+- run S's RTL placed with margins of 90, 70 and 60 ps (from the losses
+  before the ECO stage) kept its longest path at +74.0 ps, and 10 endpoints
+  under 90 ps. Nine start at ``u_fill_path.f1_half``, which selects the
+  in-flight half of all 32 entries for the fill engine's next pick and then
+  passes six levels of five-input ORs (about 440 ps at SS); the tenth starts
+  at the RX DAT row pointer (+88.7 ps);
+- with the engine's in-flight masks as registers (README, *RTL freeze*) and
+  the margins of 85, 65 and 65 ps, the longest placed path reads +85.7 ps,
+  from the RX DAT row pointer into the fill buffer's valid-bit macro, with
+  no endpoint under 85 ps, at 12,238.0 um2 of cells (run S: 12,204.1).
+
+The setup file now holds 85, 65 and 65 ps. Run S itself was built with 60,
+40 and 20 ps.
 
 Capacitance correlation
 -----------------------

@@ -65,15 +65,18 @@ set block(scan_chain_clocks) {pclk clk}
 # (run record Rebuild, run L).
 set block(place_density) 0.43
 
-# Setup margins by stage, each covering what that stage cannot see yet.
-# Placement (60 ps): no clock tree, so about 30 ps of register skew, plus
-# wire detour and legalisation, about 5% of a 600 ps logic path.
-# Post-clock (40 ps): detour and coupling of real routes, and via resistance.
-# Post-route (20 ps): the difference between the flow's extraction and the
-# sign-off extraction, which is expected to stay within about 25 ps.
-set block(setup_margin_place_ps) 60
-set block(setup_margin_cts_ps) 40
-set block(setup_margin_route_ps) 20
+# Setup margins by stage: the worst loss of the stage's 200 worst endpoints
+# to sign-off's extracted SS timing on run S, the first full pass with the
+# planned tree (final database after the ECO stage), plus 10 ps for
+# run-to-run spread, which no pair of full runs has measured yet, rounded up
+# to 5 ps. Run S ran with 60, 40 and 20 ps (run record Run S).
+# Placement: median loss 53.3 ps, worst 72.9 ps, mostly the capture clock
+# that the ideal clock does not show (median 94.3 ps).
+# Post-clock: median 33.4 ps, worst 50.1 ps.
+# Post-route (global routing): median 18.0 ps, worst 51.5 ps.
+set block(setup_margin_place_ps) 85
+set block(setup_margin_cts_ps) 65
+set block(setup_margin_route_ps) 65
 set block(hold_margin_ps) 10
 set block(max_utilisation) 0.70
 # Hold buffers, as a share of the instances; the fakeregfile inputs need

@@ -153,6 +153,18 @@ reasons for the changes below, and the RTL is frozen again at commit 4b0baa6, wh
 | The lowest free entry is a register whose next value is formed both for an allocation and for none, so R2 allocates from flops; assertions check that the fill path frees at most one entry a cycle and only one in use | 8846740, 3789694 | run N: the free-entry pick, mapped as a chain of OR gates, set the worst paths at global routing (-244.0 ps into the subentry macros and the CAM gate enables) |
 | A dropped first half of an L2 snoop data answer drops its second half too | 1311aed | bench run `snoop_reuse`: the second half answered a snoop forwarded between the halves with the same id |
 
+After that freeze one change followed, from run S's stage margins (run
+record *Run S*):
+
+| change | reason |
+|---|---|
+| The fill engine's in-flight masks are registers: the pick's entry and half, decoded when the pick is loaded, and the engine's beat in F1, loaded from them when the beat issues. | run S's losses ask for a placement margin of 85 ps. Placed with a margin of 90 ps, run S's RTL kept its longest path at +74.0 ps, from `u_fill_path.f1_half` through the decode of all 32 entries and six levels of five-input ORs into the engine's next pick. With the change and the 85 ps margin the longest placed path is +85.7 ps, into the fill buffer's valid-bit macro, and no endpoint is under 85 ps (`make place THREADS=6`) |
+
+With the change the bench passes with every run (`signoff run --only
+lock,design,bench,coverage`, 16 of 16 bench items, 100% line and branch
+coverage) and `--only mutants` passes (a drain flag's reset value survives,
+as before). Run S was built on 4b0baa6's RTL, before the change.
+
 On 4b0baa6's RTL the bench passes with every run (`signoff run --only
 lock,design,bench`, 16 of 16 items), as do line and branch coverage (100%
 and 100% on the pick's commit 3789694), the reference model's tests and the
