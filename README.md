@@ -8,133 +8,110 @@ them in one cycle, and merges L2 store data into the fabric's fills. It is one
 flat block on ASAP7 at 800 MHz, with 17 `fakeregfile_64x64` macros, built by
 the make-driven Tcl flow library in `flow/`.
 
-![routed block, run L](runs/routed.png)
+![routed block, run S](runs/routed_run_S.png)
 
-The block has been taken from RTL to GDS twice. Run F (RTL of commit
-f55b046) was the first. Run L (run table and run record *Rebuild* in `runs/`) is
-the rebuild with every fix that run F's sign-off asked for: `make gds
-THREADS=8` on commit fcc9d07 from synthesis through detailed routing, then
-the final stage on its routed database with the ECO repair left out (`make
-gds ECO_REPAIR=0 THREADS=4` on commit f3de2de, whose flow differs from
-fcc9d07 only in the ECO stage). `signoff run signoff/voghera_mshr.toml
---record` has judged run L whole, in both modes (`func` and `shift`). It
-is not signed off: setup, hold, slew and the clock tree miss, and every
-such item stands in `signoff/pending` with its figure. Routing, DRC, LVS,
-the power grid and IR drop, structure, crossings, the netlist against the
-RTL (`rtl`), equivalence and the gate simulation pass. The sign-off run
-ended in SIGNOFF FAIL: rtl, structure, crossings and IR failed only because
-their pending rows from run F were still listed, and those rows are now
-removed; slack, clocks, electrical and three throughput goals stay open.
+The block has been taken from RTL to GDS three times: run F (RTL of
+f55b046), run L (the rebuild after run F's sign-off, run record
+*Rebuild*), and run S, the revised RTL (4b0baa6) with the planned clock
+tree (run table and run record *Run S* in `runs/`). Run S is `make gds
+THREADS=8` from an empty build folder on a clean checkout, with the stage
+inputs of commit 948685d (tag `run_S_inputs`), then `signoff run
+signoff/voghera_mshr.toml -j 8 --record` on its final database, which
+`make signoff THREADS=8` runs in one go. The rebuild took 210 minutes to
+GDS. Detailed routing ended clean in six passes once the clock trunk's
+wires kept their layers' own width (twice the width is not a width that
+M5 to M7 allow, and left run Q's router stuck on "Rect Only" markers).
 
-Run L places at a density just above the cells' mean, so that the logic
-covers the core. At the earlier 0.50 a fifth of the core stayed empty and
-global routing of the packed north band overflowed (116 gcells after 50
-passes). Run L's global routing cleared all overflow in 18 passes, and
-detailed routing ended with no violation.
+Run S's sign-off ended in SIGNOFF FAIL with 25 groups passed: setup
+misses by 18.2 ps at SS in `func` (53 endpoints), and 393 pins at SS
+exceed the slew limit, nearly all of them the test enables of clock-gate
+copies (both open, in `signoff/pending`). Hold is met at every corner in
+both modes, and routing, DRC, LVS, IR drop, the power grid, structure,
+crossings, the netlist against the RTL, equivalence, the gate simulation,
+the bench with all seven throughput and latency goals, coverage and
+mutants pass. The clock group's own items (clock pin slew, port registers
+about their mean) pass too; it failed only on its pending row from run L,
+which is now removed.
 
-Since run L the RTL has been revised from its reports (see *RTL freeze*):
-replays ride on the fill transfers, only fill beats that must wait are
-written into their bank, and R2 acts on a registered entry vector. The
-clock tree is now built as planned, a trunk to sixteen taps with gates and
-leaves below them, and the ECO stage routes incrementally. On the revised
-RTL the bench meets every throughput goal. Run Q, the revised RTL with the
-planned tree, reached global routing with no overflow and setup 113.6 ps
-short at SS, and its detailed routing was stopped after 33 passes with 108
-violations left (run record *Run Q*). Run R, run Q's placement with the
-revised tree and a sizing pass on the global routes, meets setup at global
-routing (+19.8 ps at SS, run record *Run R*). No run of the revised RTL has been
-routed or judged by sign-off, so the layout figures below are still run L's
-unless named.
+Since run S, the fill engine's in-flight masks are registers and the
+setup margins are set from run S's losses (*RTL freeze*, run record *Run
+S*); the next full run takes both. Layout figures below are run S's unless
+named.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` and
-`--only mutants` on the revised RTL (commit 1462985, RTL of 1311aed), and
-coverage from the bench's commit 5a13337. Layout figures come from run L: timing, slew,
-clocks, IR, DRC and LVS from `signoff run signoff/voghera_mshr.toml
+Bench, coverage and mutant figures come from run S's sign-off (RTL of
+4b0baa6), which ran every group. Layout figures come from run S: timing,
+slew, IR, DRC and LVS from `signoff run signoff/voghera_mshr.toml -j 8
 --record` on its final database (`runs/signoff.csv`), the rest from the
 flow's reports and the own checks on that database.
 
-| target | specification | measured (run L unless named) | status |
+| target | specification | measured (run S unless named) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run L: -267.2 ps, 1,651 of 33,025 endpoints, -116 ns in all (sign-off); run Q at global routing: -113.6 ps, -1.5 ns; run R at global routing: +19.8 ps, no negative slack (flow estimates) | open |
-| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | -26.0, -34.9 and -39.4 ps; 13, 27 and 119 endpoints (sign-off) | open: the ECO repair was left out |
-| slew | 320 ps | 485 pins over at SS, worst 760 ps; one capacitance miss (sign-off) | open |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run S: -18.2 ps in `func`, 53 of 37,893 endpoints, -0.31 ns in all, from the request skid into R2's victim hit; `shift` met (sign-off). Run L: -267.2 ps | open |
+| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | run S: met at every corner in both modes (sign-off). Run L: -39.4 ps at FF | met |
+| slew | 320 ps | run S: 393, 376 and 404 pins over at SS, TT and FF, worst 671 ps at SS, nearly all test enables of clock-gate copies; no capacitance miss (sign-off) | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
 | fill latency | <= 6 cycles | 4 (bench run `latency`) | met |
 | requests per 1000 cycles | >= 1000 | 1000 (bench run `workload`: every path offered its rate at once, 40-cycle fabric round trip) | met |
 | snoops per 1000 cycles | >= 1000 | 1000 (`workload`) | met |
 | fill lines per 1000 cycles | >= 500 | 500 (`workload`, its window B with a data flit due every cycle) | met |
 | victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with 16% L2 data answers and 8% victim-buffer answers (`shared`) 257 write-backs, 159 and 84; the first pass's mix (`stress`) 967 requests and 496 fill lines | met |
-| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | 62,424 at synthesis on run N (run L: 59,837); 81,191 standard cells routed on run L (taps, fill and decap aside) | met |
-| outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run L: core 228.5 x 142.8 um (die 232.8 x 147.2), 53.9% routed. Run N's outline for the revised RTL: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 50.5% at global routing | open: fixed from the first routed pass of the revised RTL |
-| SLVT share | <= 25% of cells | 3.2% of 81,191 (`check_cells.py` on run L's final DEF) | met |
-| power | from the workload run's activity | 74.5 mW for the block, 7.15 W for 96 copies, at TT (run L's database, activity of window A from the RTL of 4b0baa6, `doc/integration.rst`) | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
-| static IR drop | 2.5% per rail, 2 mW per macro | passes (sign-off), fed over 21 M9 pin shapes per net | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run L: clock slew 172.3 ps at TT, port spread 121 ps at SS (sign-off). The planned tree on run Q's placement after the tree stage's repair (run R, `make check-clock-tree`, placement estimates): registers 313.5 to 367.8 ps at SS, skew 38.7 ps, port spread 26.3 ps, slew 40.4 ps at TT (run records *Clock insertion delay*, *Run R*) | open |
-| routing and DRC | no marker | pass (sign-off) | met |
-| LVS | no class of error beyond a stock block's | pass (sign-off) | met |
+| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run S: 62,709 at synthesis (sign-off's count; run L: 59,837), 77,033 standard cells routed (taps, fill and decap aside) | met |
+| outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run S: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 51.3% routed (cells without fill, decap and taps, plus macros, over the core) | met |
+| SLVT share | <= 25% of cells | run S: 2.5% of 77,033 (`check_cells.py` on the final DEF) | met |
+| power | from the workload run's activity | run S: 72.67 mW for the block, 6.98 W for 96 copies, at TT, all 16,600 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); sign-off's power group reads 144.5 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
+| static IR drop | 2.5% per rail, 2 mW per macro | run S: passes (sign-off) | met; an estimate, since the macro's power is only the figure given |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run S: sign-off's clock group passes (clock pin slew and port registers about their mean, both modes; run L: 172.3 ps and 121 ps). The project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 287.1 to 367.3 ps at SS, skew 62.7 ps at SS (103 of 30,619 register paths over 50 ps), port spread 36.0 ps, clock pin slew 39.4 ps at TT | open: insertion and skew |
+| routing and DRC | no marker | run S: pass (sign-off) | met |
+| LVS | no class of error beyond a stock block's | run S: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (commit 6474003); the survivor, a drain flag's reset value, is proved to change no output (`make prove-mutants`) | met |
-| scan shift through every chain | simulated | 16 chains (60 bits on `pclk`, 1,011 to 1,025 on `clk`) shift through run L's final netlist (`scan_shift.py`, 177 s) | met |
+| mutants | 85% of 30, 70% of 20 in control | run S's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
+| scan shift through every chain | simulated | run S: 16 chains (60 bits on `pclk`, 1,094 to 1,103 on `clk`) shift through the final netlist (`make check-scan-shift`, 272 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
-| capacitance estimate | within 15% on 90% of nets > 20 um | 81.5% of 18,211 nets: run L's global routes re-estimated with the table refitted to sign-off's SS extraction (79.1% with the previous table); no layer table reaches 90% on run L (run record *Layer RC correlation on run L*) | open |
-| stage margins | no endpoint loses more than its stage's margin | run L against sign-off: 164, 129 and 200 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps (post-route median 46.5 ps); the margins are set on the first routed pass with the planned tree | open |
+| capacitance estimate | within 15% on 90% of nets > 20 um | run S: 76.9% of 19,007 nets against sign-off's SS extraction (79.5% before the ECO stage; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
+| stage margins | no endpoint loses more than its stage's margin | run S against sign-off: 66, 73 and 92 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps (worst 72.9, 50.1 and 51.5 ps); the margins are now 85, 65 and 65 ps from these losses, and the RTL closes placement with them (run record *Run S*) | open until a full run with the new margins |
 
 The macro has only a typical timing view, so every timing figure above that
 passes through a macro is an estimate, and so are power and IR drop.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short:
+Every miss stands in `signoff/pending` with its figure. In short, on run S:
 
-- setup at SS: run L read -267.2 ps at sign-off. Run Q, the revised RTL
-  with the planned tree, reads +27.8 ps after the tree stage's repair and
-  -113.6 ps at global routing (41 of its 200 worst endpoints fail, -1.5 ns
-  in all; run record *Run Q*). Its worst paths run from the request skid
-  into R2's victim hit and into the snoop pipeline's victim and entry
-  compares; repair closes them on Steiner estimates (+4.4 ps) and the
-  global routes add about 110 ps of wire. A second session at global
-  routing now sizes for setup on the global routes: run R reads +19.8 ps
-  there, with no negative slack (run record *Run R*). Run P's loss at the
-  tree stage
-  (-276.3 ps, on unbuffered enables shared by gate copies) is fixed by an
-  electrical repair in that stage;
-- detailed routing of the revised RTL with the planned tree has not
-  converged: run Q's router stayed between 108 and 174 violations from its
-  fifth pass to its thirty-third, where run L reached none in eight. The
-  router now writes its violation report every five passes, so the next
-  run shows where they sit;
-- hold, slew, clock slew and port spread are judged on run L, where the
-  ECO repair was left out. The ECO stage now routes incrementally: on run
-  L's routed database it repaired and routed clean in one attempt
-  (L-eco2: setup -171.3 ps, hold -73.4 ps at FF, 98 slew pins at SS, run
-  record *Incremental ECO routing*);
-- the planned tree misses insertion delay on placement estimates: on run
-  Q's placement the tree alone reads registers at 310.3 to 360.1 ps at SS
-  against 350, and 313.5 to 367.8 ps after the tree stage's repair (run R),
-  with skew, port spread and clock pin slew within target.
-  88 ps of the latest path is trunk wire at the clock row's 25.4 ohm/um,
-  where the layer rows of M5 to M7 read 12 to 19 ohm/um. From run S the
-  trunk keeps the layers' own width at double spacing, because double width
-  is not in the width tables of M5 to M7 and left run Q's detailed routing
-  stuck on "Rect Only" violations on M5. No extraction of the routed trunk
-  exists yet (run record *Clock insertion delay*);
-- the capacitance estimate is within 15% on 81.5% of long nets against
-  90%, and no layer table does better on run L. The estimate's length per
-  net is what costs the share: the pin stubs account for 1.2 points, and
-  even the routed lengths by layer reach only 89.3% with per-layer values.
-  Passing 90% needs a via and a pin term (90.7% on routed lengths), which
-  OpenROAD's global-routing estimate does not offer;
-- stage margins miss on run L, and are set on the first routed pass with
-  the planned tree;
+- setup at SS: -18.2 ps in `func` on 53 endpoints (-0.31 ns in all), from
+  the request skid `u_l2_if.u_req.skid_valid` into R2's victim hit, the
+  path that led run Q's global routing too. The flow's own extraction reads
+  the same before the ECO stage (-20.0 ps against sign-off's -20.0 ps), and
+  the ECO stage's sizing on Steiner estimates of the changed nets reached
+  +0.1 ps, which routing gave back;
+- slew: 393 pins at SS, nearly all the test enables (`SE`) of clock-gate
+  copies. Each gate's copies share one test-enable net, driven by one
+  buffer across the copies' leaf clusters (49 pins over 87 um on one
+  BUFx16f for `u_cam.g_victim[25]`), and neither the tree stage's nor the
+  ECO stage's `repair_design` split them on routed parasitics. The fix
+  belongs in the tree stage, which buffers each copy's enables;
+- clock tree (project check on the flow's extraction of the final
+  database): insertion 287.1 to 367.3 ps at SS against 350 ps, and skew
+  62.7 ps at SS on 103 of 30,619 register paths against 50 ps; port spread
+  (36.0 ps) and clock pin slew (39.4 ps at TT) are within target;
+- stage margins: of each stage's 200 worst endpoints 66, 73 and 92 lose
+  more than the 60, 40 and 20 ps that run S was built with (worst 72.9,
+  50.1 and 51.5 ps). The setup file now holds 85, 65 and 65 ps from these
+  losses, and one RTL change (*RTL freeze*) lets placement close with
+  them; no full run has used them yet;
+- the capacitance estimate is within 15% on 76.9% of long nets against
+  90%. No layer table reaches 90% with OpenROAD's global-route estimate,
+  which has no via or pin term (90.7% on run L's routed lengths with such
+  terms, run record *Layer RC correlation on run L*); nets with many pins
+  (the test-enable nets above, up to 175% high) and clock nets (45.9%)
+  miss most;
 - one control mutant survives in sign-off's draw: the reset value of a
-  drain flag, which `make prove-mutants` proves to change no output.
-- power (74.5 mW, 7.15 W for 96 copies) is taken on run L's database with
-  the activity of the newer RTL, where 485 of 15,397 flops find no RTL bit.
-  It is taken again on the final run. OpenSTA counts every gated clock as
+  drain flag, which `make prove-mutants` proves to change no output;
+- power (72.67 mW, 6.98 W for 96 copies at TT) counts every gated clock as
   running in every cycle, where the workload opens the gates in 10.9% of
-  them, so the clock tree's 9.8 mW is an upper bound.
+  them, so the clock figures are upper bounds, and each macro at its given
+  2 mW.
 
 ## RTL freeze
 
