@@ -259,3 +259,46 @@ misses on CAM address registers (``cam_entry_addr[232]`` at 367.3 ps
 against ``cam_entry_addr[736]``); port spread and clock pin slew meet their
 targets (run L: 121 ps and 172.3 ps at sign-off). The check counts the
 tree at 11.0 of 149.0 mW at TT with the default activity.
+
+Sign-off
+--------
+
+``signoff run signoff/voghera_mshr.toml -j 8 --record`` on the final
+database and GDS took 79 minutes and ended in SIGNOFF FAIL with 25 groups
+passed (``runs/signoff.csv``):
+
+- open, slack: setup -18.2 ps at SS in ``func`` on 53 of 37,893 endpoints
+  (-0.31 ns in all); ``shift`` meets setup; hold is met at SS, TT and FF in
+  both modes (worst +5.6 ps at FF);
+- open, electrical: 393, 376 and 404 slew pins at SS, TT and FF, worst
+  671 ps at SS, nearly all test enables of clock-gate copies; no
+  capacitance miss;
+- failed, clocks: only on its pending row, left from run L, since every
+  clock item passed (clock pin slew at TT, port registers about their mean
+  at SS, TT and FF); the row is removed;
+- passed: lock, size, coverage, structure, design, bench, placement,
+  crossings, equivalence, LVS, grid, macros, gate simulation, parasitics,
+  corners, power (144.5 mW with its own simulation's activity), IR, DRC,
+  mutants, exceptions, constrained paths, SDC, RTL against the netlist,
+  routing and all seven goals.
+
+``run_S_worst_paths.txt`` in this folder holds the worst setup path at SS
+and the worst hold paths at SS and FF from sign-off's reports. The setup
+path starts at the request skid's valid flop, which selects between the
+skid and the incoming request for R2's victim compare: its select reaches
+the compare through three BUFx16f repeaters (0.27 ns), and the compare's
+result crosses about 0.14 ns of repeated wire before its five-input OR
+tree. Cell delay is 1.18 ns of the 1.25 ns period.
+
+Other checks of the final database
+----------------------------------
+
+- ``make check-views``: the Liberty models at SS and FF against the
+  block's own timing, 6,224 arcs each, none more than 0.01 ps apart (limit
+  5 ps); the views took 17 minutes;
+- ``make check-scan-shift``: 16 chains shift (60 bits on ``pclk``, 1,094
+  to 1,103 on ``clk``), 272 s; the check needed a model of the tree's LVT
+  clock gates, which it now builds from their Liberty statetable;
+- ``make power-report`` with the workload's activity: 72.67 mW for the
+  block and 6.98 W for 96 copies at TT (estimates, ``doc/integration.rst``);
+- ``make check-cells``: pass, SLVT 2.5%.
