@@ -15,10 +15,10 @@ f55b046), run L (the rebuild after run F's sign-off, run record
 *Rebuild*), and run S, the revised RTL (4b0baa6) with the planned clock
 tree (run table and run record *Run S* in `runs/`). Run S is `make gds
 THREADS=8` from an empty build folder on a clean checkout, with the stage
-inputs of commit 948685d (tag `run_S_inputs`), then `signoff run
-signoff/voghera_mshr.toml -j 8 --record` on its final database, which
-`make signoff THREADS=8` runs in one go. The rebuild took 210 minutes to
-GDS. Detailed routing ended clean in six passes once the clock trunk's
+inputs of commit 948685d (tag `run_S_inputs`), followed by `make signoff
+THREADS=8`, which found every stage done and ran `signoff run
+signoff/voghera_mshr.toml -j 8 --record` on the final database. The
+rebuild took 210 minutes to GDS and the sign-off 79. Detailed routing ended clean in six passes once the clock trunk's
 wires kept their layers' own width (twice the width is not a width that
 M5 to M7 allow, and left run Q's router stuck on "Rect Only" markers).
 
