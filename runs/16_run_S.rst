@@ -200,10 +200,11 @@ minutes from the empty build folder.
 
 On the final database the flow reads -18.2 ps of setup and +5.6 ps of
 hold, with 425 slew misses. 381 of them are the test-enable pins of clock
-gate copies (up to 673 ps at SS): each gate's copies share one test-enable
-net, which a single buffer drives across the copies' leaf clusters (49
-pins on one BUFx16f for ``u_cam.g_victim[25]``), and the ECO's
-``repair_design`` did not split them.
+gate copies (up to 673 ps at SS). The scan-enable buffers drive the
+copies' test enables across several leaf clusters: one BUFx16f drives 49
+pins over 87 by 21 um for the copies of ``u_cam.g_victim[24]`` to
+``[26]``. The ECO's ``repair_design`` did not split these nets; why it
+did not is not yet read.
 
 Utilization, by ``final_area.txt`` (standard cells without fill, decap and
 taps, plus the macros, over the core): 13,713.2 um2 of cells and

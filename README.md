@@ -85,12 +85,16 @@ Every miss stands in `signoff/pending` with its figure. In short, on run S:
   the same before the ECO stage (-20.0 ps against sign-off's -20.0 ps), and
   the ECO stage's sizing on Steiner estimates of the changed nets reached
   +0.1 ps, which routing gave back;
-- slew: 393 pins at SS, nearly all the test enables (`SE`) of clock-gate
-  copies. Each gate's copies share one test-enable net, driven by one
-  buffer across the copies' leaf clusters (49 pins over 87 um on one
-  BUFx16f for `u_cam.g_victim[25]`), and neither the tree stage's nor the
-  ECO stage's `repair_design` split them on routed parasitics. The fix
-  belongs in the tree stage, which buffers each copy's enables;
+- slew: 393 pins at SS, 365 of them the test enables (`SE`) of clock-gate
+  copies and 28 logic pins (up to 596 ps). The scan-enable buffers drive
+  the copies' test enables across several leaf clusters: one BUFx16f
+  drives 49 pins over 87 by 21 um for the copies of
+  `u_cam.g_victim[24]` to `[26]`, and the routed net reaches 671 ps at its
+  far pins. Neither the tree stage's nor the ECO stage's `repair_design`
+  split these nets, whose slew met the limit on Steiner estimates. The
+  cause is not yet read in full: the fix may belong in the tree stage,
+  which could buffer the enables per cluster, or in a wire-length bound
+  for repair;
 - clock tree (project check on the flow's extraction of the final
   database): insertion 287.1 to 367.3 ps at SS against 350 ps, and skew
   62.7 ps at SS on 103 of 30,619 register paths against 50 ps; port spread
