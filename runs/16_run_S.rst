@@ -203,8 +203,13 @@ hold, with 425 slew misses. 381 of them are the test-enable pins of clock
 gate copies (up to 673 ps at SS). The scan-enable buffers drive the
 copies' test enables across several leaf clusters: one BUFx16f drives 49
 pins over 87 by 21 um for the copies of ``u_cam.g_victim[24]`` to
-``[26]``. The ECO's ``repair_design`` did not split these nets; why it
-did not is not yet read.
+``[26]``. On the routed database before the ECO stage that pin read
+320 ps on the flow's extraction (296 to 320 ps), on a net of 81 pins
+(``net9501``); on Steiner estimates it read 157 ps. The ECO's
+``repair_design`` split the net with a buffer (``load_slew14632``)
+placed 3.8 um from the old driver, and after incremental routing the 49
+pins behind it read up to 673 ps. Why the split net routes so much
+worse is not yet read.
 
 Utilization, by ``final_area.txt`` (standard cells without fill, decap and
 taps, plus the macros, over the core): 13,713.2 um2 of cells and

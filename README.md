@@ -90,11 +90,12 @@ Every miss stands in `signoff/pending` with its figure. In short, on run S:
   the copies' test enables across several leaf clusters: one BUFx16f
   drives 49 pins over 87 by 21 um for the copies of
   `u_cam.g_victim[24]` to `[26]`, and the routed net reaches 671 ps at its
-  far pins. Neither the tree stage's nor the ECO stage's `repair_design`
-  split these nets, whose slew met the limit on Steiner estimates. The
-  cause is not yet read in full: the fix may belong in the tree stage,
-  which could buffer the enables per cluster, or in a wire-length bound
-  for repair;
+  far pins. Before the ECO stage the same pin read 320 ps on the flow's
+  extraction, at the limit, on a net of 81 pins; the ECO's `repair_design`
+  split that net with a buffer placed beside the old driver, and the
+  rerouted part reads twice the slew. The cause of the rise is not yet
+  read. The fix may belong in the tree stage, which could buffer the
+  enables per cluster, or in how repair places its buffers;
 - clock tree (project check on the flow's extraction of the final
   database): insertion 287.1 to 367.3 ps at SS against 350 ps, and skew
   62.7 ps at SS on 103 of 30,619 register paths against 50 ps; port spread
