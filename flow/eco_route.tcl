@@ -1,4 +1,5 @@
-# Pin access and detailed routing for the ECO stage
+# Procedures of the ECO stage: pin access, detailed routing, and the split of
+# spread nets
 
 # Vertices and via sites of a wire, one {layer x y} for each
 proc wire_points {wire} {
@@ -320,4 +321,133 @@ proc route_keeping_routes {route_args max_attempts unfinished_db} {
     }
     set last_message $message
   }
+}
+
+# Spread nets
+# Pins over the slew threshold on the present parasitics, as the slew
+# report lists them. Any line that is neither a heading nor a pin
+# stops the stage.
+proc slew_pins_over {threshold_ps report} {
+  # The design limit counts beside the Liberty limits, and the tightest one
+  # holds; a design limit far above them lifts the threshold again.
+  set_max_transition $threshold_ps [current_design]
+  report_check_types -max_slew -violators -format end > $report
+  set_max_transition 1e6 [current_design]
+  return [read_slew_report $report]
+}
+
+proc read_slew_report {report} {
+  set pins {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+      close $handle
+      fail "eco: unparsed line in $report: $line"
+    }
+  }
+  close $handle
+  return $pins
+}
+
+# A net whose loads spread over more than the split span, with a load over
+# the threshold, gets a buffer for each square of that span that holds some
+# of its loads, at their centre; the loads in the driver's own square stay.
+# Repair would buffer such a net from its Steiner tree, which is shorter and
+# lighter than the route: on run S it placed one buffer beside the driver of
+# 49 test enables spread over 88 um, whose 301 um of routed wire then gave
+# them a slew of 673 ps against an estimate under the limit.
+# The timer's object for a database name, which keeps its escapes
+proc timer_object {command name} {
+  set object [sta::$command [string map {\\ {}} $name]]
+  if {$object eq "NULL"} {
+    fail "eco: the timer holds no object named $name"
+  }
+  return $object
+}
+
+proc split_spread_nets {pins span_um buffer_cell} {
+  global db_block
+  set dbu [$db_block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin $pins {
+    # The database keeps escaped names; the timer's pin leads to the term
+    set term NULL
+    set sta_pin [sta::find_pin $pin]
+    if {$sta_pin ne "NULL"} {
+      set term [sta::sta_to_db_pin $sta_pin]
+    }
+    if {$term eq "NULL"} {
+      set port [get_ports -quiet $pin]
+      if {[llength $port] == 1} {
+        set term [sta::sta_to_db_port $port]
+      }
+    }
+    if {$term eq "NULL"} {
+      fail "eco: slew report names $pin, which the database does not hold"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set buffers 0
+  set split 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      if {[$iterm isOutputSignal]} {
+        set driver $point
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] {*}$point]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        set driver [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      continue
+    }
+    lassign $driver xd yd
+    set squares [dict create]
+    foreach load $loads {
+      lassign $load inst mterm x y
+      set square [list [expr {round(($x - $xd) / $span_um)}] [expr {round(($y - $yd) / $span_um)}]]
+      if {$square ne {0 0}} {
+        dict lappend squares $square $load
+      }
+    }
+    if {![dict size $squares]} {
+      continue
+    }
+    incr split
+    foreach square [lsort [dict keys $squares]] {
+      set group [dict get $squares $square]
+      set sx 0.0
+      set sy 0.0
+      set load_pins {}
+      foreach load $group {
+        lassign $load inst mterm x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend load_pins [timer_object find_pin "[$inst getName]/$mterm"]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell $buffer_cell -net [timer_object find_net $name] -load_pins $load_pins \
+        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+        -buffer_name eco_split_$buffers -net_name eco_split_net_$buffers
+      incr buffers
+    }
+  }
+  return [list $split $buffers]
 }

@@ -137,6 +137,11 @@ eco: $(BUILD)/eco.odb
 eco-route-bad: $(KIT)/kit.json
 	$(call expect_reject,eco_route,env CHECKS_DIR=$(CHECKS) $(OPENROAD_RUN) tests/cases/eco_route/run.tcl)
 
+# The ECO stage's slew report reader must stop on a line it cannot read
+.PHONY: eco-split-bad
+eco-split-bad:
+	$(call expect_reject,eco_split,$(OPENROAD_RUN) tests/cases/eco_split/run.tcl)
+
 # Fill, final database, netlist, extraction and reports
 $(STAMPS)/final.sha256: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/correlation.tcl $(OPENROAD_COMMON)

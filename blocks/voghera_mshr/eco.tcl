@@ -5,3 +5,12 @@
 # 21 ps later at the fast corner than sign-off's did (hold -1.8 ps in the flow,
 # -23.0 ps at sign-off), so port paths need about that much more.
 set block(eco_port_hold_margin_ps) 20
+
+# Spread nets: loads over the slew threshold on the routed extraction, on a
+# net that spreads over more than the span, get a buffer for each square of
+# the span. The threshold is the Liberty limit of 320 ps at SS less repair's
+# margin of 20%. A square of 30 um keeps each new net within about 60 um of
+# wire; the run S net that broke the limit spread 88 by 21 um.
+set block(eco_split_slew_ps) 256
+set block(eco_split_span_um) 30.0
+set block(eco_split_buffer) BUFx4f_ASAP7_75t_L
