@@ -82,9 +82,9 @@ and reports to ``build/BLOCK/reports/``.
      - ``routed.odb``
    * - ``eco``
      - ``eco.tcl``, ``eco_extract.tcl``
-     - extraction in its own session, the block's edits, repair against the
-       extracted parasitics, legalisation of changed cells only, rerouting of
-       the nets they touch
+     - extraction in its own session, the block's edits, the split of
+       spread nets, repair against the extracted parasitics, legalisation of
+       changed cells only, rerouting of the nets they touch
      - ``eco.odb``
    * - ``final``
      - ``final.tcl``
@@ -104,6 +104,16 @@ and reports to ``build/BLOCK/reports/``.
 ``checks.tcl`` in every mode. That check fails on a constraint that matches
 nothing, an unconstrained endpoint, a misplaced macro or an unconnected
 supply pin.
+
+The split of spread nets comes before repair. Every pin over
+``block(eco_split_slew_ps)`` on the extraction names its net; a net whose
+loads lie in more than one square of ``block(eco_split_span_um)`` about its
+driver gets one ``block(eco_split_buffer)`` for each other square, at the
+centre of that square's loads, and the loads in the driver's square stay.
+Repair alone buffers a net from its Steiner tree, which runs shorter and
+lighter than the routed wire, and a buffer that it put beside the driver of
+a spread net left its far loads slower than before (run record *Run S*). The report reader stops
+on a line it cannot read (``make eco-split-bad``).
 
 Two switches on make's command line shorten a run. ``ROUTE_QUICK=1`` bounds
 global routing to four congestion passes without repair and detailed routing
@@ -138,8 +148,10 @@ Block files
      - the ``clock()`` settings below
    * - ``blocks/BLOCK/eco.tcl``
      - eco
-     - ``block(eco_port_hold_margin_ps)`` and, if needed, a proc
-       ``eco_edits`` that runs before the ECO repairs
+     - ``block(eco_port_hold_margin_ps)``; the split of spread nets,
+       ``block(eco_split_slew_ps)``, ``block(eco_split_span_um)`` and
+       ``block(eco_split_buffer)``; and, if needed, a proc ``eco_edits``
+       that runs before the ECO repairs
    * - ``blocks/BLOCK/constraints/flow.sdc``
      - every OpenROAD stage
      - the functional constraints with ``scan_en`` left free, so that
