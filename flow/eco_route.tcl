@@ -351,13 +351,6 @@ proc read_slew_report {report} {
   return $pins
 }
 
-# A net whose loads spread over more than the split span, with a load over
-# the threshold, gets a buffer for each square of that span that holds some
-# of its loads, at their centre; the loads in the driver's own square stay.
-# Repair would buffer such a net from its Steiner tree, which is shorter and
-# lighter than the route: on run S it placed one buffer beside the driver of
-# 49 test enables spread over 88 um, whose 301 um of routed wire then gave
-# them a slew of 673 ps against an estimate under the limit.
 # The timer's object for a database name, which keeps its escapes
 proc timer_object {command name} {
   set object [sta::$command [string map {\\ {}} $name]]
@@ -367,6 +360,12 @@ proc timer_object {command name} {
   return $object
 }
 
+# A net whose loads spread over more than the split span, with a load over
+# the threshold, gets a buffer for each square of that span that holds some
+# of its loads, at their centre; the loads in the driver's own square stay.
+# Repair would buffer such a net from its Steiner tree, which is shorter and
+# lighter than the route, and a buffer that it puts beside the driver leaves
+# the far loads behind all of the routed wire.
 proc split_spread_nets {pins span_um buffer_cell} {
   global db_block
   set dbu [$db_block getDbUnitsPerMicron]
