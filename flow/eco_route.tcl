@@ -360,13 +360,13 @@ proc timer_object {command name} {
   return $object
 }
 
-# A net whose loads spread over more than the split span, with a load over
-# the threshold, gets a buffer for each square of that span that holds some
+# A net of at least min_loads loads that spread over more than the split
+# span, with a load over the threshold, gets a buffer for each square of that span that holds some
 # of its loads, at their centre; the loads in the driver's own square stay.
 # Repair would buffer such a net from its Steiner tree, which is shorter and
 # lighter than the route, and a buffer that it puts beside the driver leaves
 # the far loads behind all of the routed wire.
-proc split_spread_nets {pins span_um buffer_cell} {
+proc split_spread_nets {pins span_um buffer_cell min_loads} {
   global db_block
   set dbu [$db_block getDbUnitsPerMicron]
   set nets [dict create]
@@ -414,7 +414,7 @@ proc split_spread_nets {pins span_um buffer_cell} {
         set driver [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
       }
     }
-    if {$driver eq "" || [llength $loads] < 2} {
+    if {$driver eq "" || [llength $loads] < $min_loads} {
       continue
     }
     lassign $driver xd yd

@@ -14,3 +14,9 @@ set block(eco_port_hold_margin_ps) 20
 set block(eco_split_slew_ps) 256
 set block(eco_split_span_um) 30.0
 set block(eco_split_buffer) BUFx4f_ASAP7_75t_L
+# Only nets of 16 loads or more are split. A trial on run S's routed
+# database that split every spread net (349 nets, 683 buffers) cured the
+# test enables but left 367 logic pins over the limit, against 28 without
+# the split: a flop's weak output then drove the long wire to a far buffer,
+# and the rerouted wires ran about three times their Steiner length.
+set block(eco_split_min_loads) 16
