@@ -106,13 +106,17 @@ nothing, an unconstrained endpoint, a misplaced macro or an unconnected
 supply pin.
 
 The split of spread nets comes before repair. Every pin over
-``block(eco_split_slew_ps)`` on the extraction names its net; a net whose
-loads lie in more than one square of ``block(eco_split_span_um)`` about its
+``block(eco_split_slew_ps)`` on the extraction names its net; a net of at
+least ``block(eco_split_min_loads)`` loads whose loads lie in more than one
+square of ``block(eco_split_span_um)`` about its
 driver gets one ``block(eco_split_buffer)`` for each other square, at the
 centre of that square's loads, and the loads in the driver's square stay.
 Repair alone buffers a net from its Steiner tree, which runs shorter and
 lighter than the routed wire, and a buffer that it put beside the driver of
-a spread net left its far loads slower than before (run record *Run S*). The report reader stops
+a spread net left its far loads slower than before (run record *Run S*).
+A net with few loads is left to repair: split, its driver may be a flop's
+weak output that then drives the long wire to a far buffer (run record
+*Run T*). The report reader stops
 on a line it cannot read (``make eco-split-bad``).
 
 Two switches on make's command line shorten a run. ``ROUTE_QUICK=1`` bounds
@@ -150,7 +154,7 @@ Block files
      - eco
      - ``block(eco_port_hold_margin_ps)``; the split of spread nets,
        ``block(eco_split_slew_ps)``, ``block(eco_split_span_um)`` and
-       ``block(eco_split_buffer)``; and, if needed, a proc ``eco_edits``
+       ``block(eco_split_buffer)`` and ``block(eco_split_min_loads)``; and, if needed, a proc ``eco_edits``
        that runs before the ECO repairs
    * - ``blocks/BLOCK/constraints/flow.sdc``
      - every OpenROAD stage

@@ -214,9 +214,15 @@ module), and flops named after a top-level wire (the CAM's address copies, for e
 module. On run L's database, with activity of the same RTL, the block read
 74.46 mW and the processor 7.15 W.
 
+On run T's final database (RTL of 08a4274), with the activity of that
+RTL's workload run, all 16,728 flops take the activity of their RTL bit and
+the block reads 72.51 mW: 38.51 mW in cells, of which 0.19 mW leakage and
+7.11 mW the tree's buffers, and 34 mW for the macros; the processor reads
+6.96 W (estimates, as above; ``make power-report`` on run T's build).
+
 Note that OpenSTA gives every pin of the clock network the full activity of
-its clock, gated or not. In window A the clock gates pass the clock in
-10.9% of the cycles on average, so the clock tree and the flops' clock pins
+its clock, gated or not. In run S's window A the clock gates pass the clock
+in 10.9% of the cycles on average, so the clock tree and the flops' clock pins
 are counted as if every gate were open, and both are upper bounds.
 
 Scan

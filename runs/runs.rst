@@ -34,7 +34,10 @@ the tree's second pass; its figures are the flow's estimates. Run S is
 ``make gds THREADS=8`` from an empty build folder on a clean checkout
 (stage inputs of commit 948685d, RTL of 4b0baa6), judged whole by
 ``signoff run signoff/voghera_mshr.toml -j 8 --record``; its timing, slew,
-DRC and area figures are sign-off's (``runs/signoff.csv``).
+DRC and area figures are sign-off's (``runs/signoff.csv``). Run T is
+built and judged the same way, on the stage inputs of commit ddac49f (RTL
+of 08a4274, the setup margins from run S's losses and the ECO stage's split
+of spread nets); ``runs/signoff.csv`` now holds its figures.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +282,18 @@ DRC and area figures are sign-off's (``runs/signoff.csv``).
      - 13,713
      - 0.513
      - Run S
+   * - T
+     - revised, with the fill engine's in-flight masks as registers
+     - GDS and sign-off
+     - -25.7
+     - -56
+     - +3.0
+     - 0
+     - 0
+     - 235.0 x 146.9
+     - 13,780
+     - 0.514
+     - Run T
 
 Run C
 -----
