@@ -281,7 +281,8 @@ for the block's own netlist and SPEF only.
 fresh session without derates, and compares every arc of the two models with
 it. On run S all 6,224 arcs of each model (2,146 setup, 2,144 hold, 1,926
 clock to output and 8 insertion arcs) lie within 0.01 ps of the block's own
-timing, against the check's limit of 5 ps (run L: 6,102 arcs, the same).
+timing, against the check's limit of 5 ps (run L: 6,102 arcs, the same;
+run T: 6,224 arcs, the same, ``make check-views`` on run T's build).
 At FF the clock to output of ``l2_req_ready`` is 464 ps, against 758 ps at
 SS, so the fast model does not carry the slow corner's figures.
 

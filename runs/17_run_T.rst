@@ -185,3 +185,57 @@ Every endpoint stays within its stage's margin, the target of the
 requirements' *Stage margins*. The worst loss at placement is a fill bank's
 ``wdata_in`` (52.8 ps of it the capture clock), and at global routing
 ``u_alloc.r2_victim_hit`` (60.1 ps).
+
+``stage_margins_run_T.png`` and ``cap_correlation_run_T.png`` in this
+folder are the two analyses; ``run_T_worst_paths.txt`` holds sign-off's
+worst setup path at SS and worst hold paths at SS and FF.
+
+Sign-off
+--------
+
+``signoff run signoff/voghera_mshr.toml -j 8 --record`` (``make signoff
+THREADS=8``) on the final database and GDS took 95 minutes and ended in
+SIGNOFF FAIL with 25 groups passed (``runs/signoff.csv``):
+
+- open, slack: setup -25.7 ps at SS in ``func`` on 7 of 37,943 endpoints
+  (-55.5 ps in all), the path above; ``shift`` meets setup; hold is met at
+  SS, TT and FF in both modes (worst +3.0 ps at FF, into a fill bank's
+  write data);
+- open, electrical: 50, 42 and 42 slew pins at SS, TT and FF, worst
+  411 ps at SS on ``eco_split_2714629/A``; no capacitance miss;
+- failed, clocks: port registers about their mean at SS in ``func``,
+  ``l2_snp_addr[28]`` at 63.7 ps from the mean against 62.5 ps (3 of 3,829);
+  the other 15 items pass. Run S met this item; it is now in
+  ``signoff/pending``;
+- passed: lock, size, coverage, structure, design, bench (all seven
+  goals), placement, crossings, equiv, lvs, grid, macros, parasitics,
+  gatesim, corners, power (144.3 mW with sign-off's own activity), ir,
+  drc, mutants (one control survivor, the drain flag's reset value, as on
+  run S), exceptions, constrained, sdc, routing and rtl. Synthesis counts
+  62,786 cells.
+
+Views, power and scan on the final database
+-------------------------------------------
+
+``make check-views``: 6,224 arcs of each model at SS and FF within
+0.01 ps of the block's own timing. ``make power-report`` with the activity
+of 08a4274's workload run: 72.51 mW for the block, 6.96 W for 96 copies
+(estimates; each macro at 2 mW). ``make check-scan-shift``: 16 chains shift
+through the final netlist (60 bits on ``pclk``, 1,110 to 1,111 on ``clk``),
+264 s.
+
+What the run decided
+--------------------
+
+- The split of spread nets cures the test enables of clock-gate copies
+  (365 pins to none); the slew class falls from 393 to 50 pins at SS. Of
+  the 50 misses on the flow's extraction, 16 are the inputs of the split's
+  own buffers and 33 logic pins (run S: 28 logic pins).
+- The margins from run S's losses hold: no endpoint loses more than its
+  stage's margin.
+- Setup is set by valid-selected keys broadcast over the CAM, in the snoop
+  pipeline here and in R2's victim compare on run S; the ECO's estimates
+  of rerouted nets gave 36 ps back.
+- The routed clock tree spreads far wider than its estimates (271 to
+  406 ps against 315 to 363 ps at SS), unlike run S's; this now fails one
+  port-register item of sign-off's clock group.

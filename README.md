@@ -8,114 +8,108 @@ them in one cycle, and merges L2 store data into the fabric's fills. It is one
 flat block on ASAP7 at 800 MHz, with 17 `fakeregfile_64x64` macros, built by
 the make-driven Tcl flow library in `flow/`.
 
-![routed block, run S](runs/routed_run_S.png)
+![routed block, run T](runs/routed_run_T.png)
 
-The block has been taken from RTL to GDS three times: run F (RTL of
+The block has been taken from RTL to GDS four times: run F (RTL of
 f55b046), run L (the rebuild after run F's sign-off, run record
-*Rebuild*), and run S, the revised RTL (4b0baa6) with the planned clock
-tree (run table and run record *Run S* in `runs/`). Run S is `make gds
-THREADS=8` from an empty build folder on a clean checkout, with the stage
-inputs of commit 948685d (tag `run_S_inputs`), followed by `make signoff
-THREADS=8`, which found every stage done and ran `signoff run
-signoff/voghera_mshr.toml -j 8 --record` on the final database. The
-rebuild took 210 minutes to GDS and the sign-off 79. Detailed routing ended clean in six passes once the clock trunk's
-wires kept their layers' own width (twice the width is not a width that
-M5 to M7 allow, and left run Q's router stuck on "Rect Only" markers).
+*Rebuild*), run S, the revised RTL (4b0baa6) with the planned clock tree
+(run record *Run S*), and run T, the latest (run table and run record *Run
+T* in `runs/`). Run T is `make gds THREADS=8` from an empty build folder on
+a clean checkout, with the stage inputs of commit ddac49f (RTL of 08a4274,
+setup margins of 85, 65 and 65 ps, and the ECO stage's split of spread
+nets), followed by `make signoff THREADS=8`, which found every stage done
+and ran `signoff run signoff/voghera_mshr.toml -j 8 --record` on the final
+database. The rebuild took 216 minutes to GDS and the sign-off 95.
 
-Run S's sign-off ended in SIGNOFF FAIL with 25 groups passed: setup
-misses by 18.2 ps at SS in `func` (53 endpoints), and 393 pins at SS
-exceed the slew limit, nearly all of them the test enables of clock-gate
-copies (both open, in `signoff/pending`). Hold is met at every corner in
-both modes, and routing, DRC, LVS, IR drop, the power grid, structure,
-crossings, the netlist against the RTL, equivalence, the gate simulation,
-the bench with all seven throughput and latency goals, coverage and
-mutants pass. The clock group's own items (clock pin slew, port registers
-about their mean) pass too; it failed only on its pending row from run L,
-which is now removed.
+Run T's sign-off ended in SIGNOFF FAIL with 25 groups passed. Setup misses by 25.7 ps at
+SS in `func` (7 endpoints), from the snoop pipeline's S2 valid through the
+S1 key's broadcast into the S2 victim match; 50 pins at SS exceed the slew
+limit, none of them now a test enable of a clock-gate copy (run S: 365 of
+393); and the clock group misses one item, a port register 63.7 ps from its
+mean against 62.5 ps, which run S met. All three now stand in `signoff/pending`
+with their figures; the clock row was added after the run, which therefore
+reads FAIL and not OPEN. Hold is met at every corner in both modes, and
+routing, DRC, LVS, IR drop, the power grid, structure, crossings, the netlist against the RTL, equivalence, the gate simulation, the bench with all seven throughput and latency goals, coverage and mutants pass. The stage margins of 85, 65 and 65 ps hold on every
+stage's 200 worst endpoints. The project's clock check shows the routed
+tree's arrivals spread from 271 to 406 ps at SS, where the tree stage's and
+global routing's estimates gave 315 to 363 ps; the cause is not yet read in
+full.
 
-Since run S, the fill engine's in-flight masks are registers and the
-setup margins are set from run S's losses (*RTL freeze*, run record *Run
-S*); the next full run takes both. Layout figures below are run S's unless
-named.
+Layout figures below are run T's unless named.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from run S's sign-off (RTL of
-4b0baa6), which ran every group. Layout figures come from run S: timing,
+Bench, coverage and mutant figures come from run T's sign-off (RTL of
+08a4274), which ran every group. Layout figures come from run T: timing,
 slew, IR, DRC and LVS from `signoff run signoff/voghera_mshr.toml -j 8
 --record` on its final database (`runs/signoff.csv`), the rest from the
 flow's reports and the own checks on that database.
 
-| target | specification | measured (run S unless named) | status |
+| target | specification | measured (run T unless named) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run S: -18.2 ps in `func`, 53 of 37,893 endpoints, -0.31 ns in all, from the request skid into R2's victim hit; `shift` met (sign-off). Run L: -267.2 ps | open |
-| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | run S: met at every corner in both modes (sign-off). Run L: -39.4 ps at FF | met |
-| slew | 320 ps | run S: 393, 376 and 404 pins over at SS, TT and FF, worst 671 ps at SS, nearly all test enables of clock-gate copies; no capacitance miss (sign-off) | open |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run T: -25.7 ps in `func`, 7 of 37,943 endpoints, -55.5 ps in all, from the snoop pipeline's S2 valid through the S1 key's broadcast into the S2 victim match; `shift` met (sign-off). Run S: -18.2 ps on 53 endpoints (-0.31 ns); run L: -267.2 ps | open |
+| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | run T: met at every corner in both modes (sign-off). Run L: -39.4 ps at FF | met |
+| slew | 320 ps | run T: 50, 42 and 42 pins over at SS, TT and FF, worst 411 ps at SS, on logic nets and the inputs of the ECO stage's split buffers; no test enable of a clock-gate copy (run S: 393 pins, 365 of them such enables, up to 671 ps); no capacitance miss (sign-off) | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
 | fill latency | <= 6 cycles | 4 (bench run `latency`) | met |
 | requests per 1000 cycles | >= 1000 | 1000 (bench run `workload`: every path offered its rate at once, 40-cycle fabric round trip) | met |
 | snoops per 1000 cycles | >= 1000 | 1000 (`workload`) | met |
 | fill lines per 1000 cycles | >= 500 | 500 (`workload`, its window B with a data flit due every cycle) | met |
 | victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with 16% L2 data answers and 8% victim-buffer answers (`shared`) 257 write-backs, 159 and 84; the first pass's mix (`stress`) 967 requests and 496 fill lines | met |
-| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run S: 62,709 at synthesis (sign-off's count; run L: 59,837), 77,033 standard cells routed (taps, fill and decap aside) | met |
-| outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run S: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 51.3% routed (cells without fill, decap and taps, plus macros, over the core) | met |
-| SLVT share | <= 25% of cells | run S: 2.5% of 77,033 (`check_cells.py` on the final DEF) | met |
-| power | from the workload run's activity | run S: 72.67 mW for the block, 6.98 W for 96 copies, at TT, all 16,600 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); sign-off's power group reads 144.5 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
-| static IR drop | 2.5% per rail, 2 mW per macro | run S: passes (sign-off) | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run S: sign-off's clock group passes (clock pin slew and port registers about their mean, both modes; run L: 172.3 ps and 121 ps). The project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 287.1 to 367.3 ps at SS, skew 62.7 ps at SS (103 of 30,619 register paths over 50 ps), port spread 36.0 ps, clock pin slew 39.4 ps at TT | open: insertion and skew |
+| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run T: 62,786 at synthesis (sign-off's count; run S: 62,709; run L: 59,837), 77,599 standard cells routed (taps, fill and decap aside) | met |
+| outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run T: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 51.4% routed (cells without fill, decap and taps, plus macros, over the core) | met |
+| SLVT share | <= 25% of cells | run T: 2.9% of 77,599 (`check_cells.py` on the final DEF) | met |
+| power | from the workload run's activity | run T: 72.51 mW for the block, 6.96 W for 96 copies, at TT, all 16,728 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); sign-off's power group reads 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
+| static IR drop | 2.5% per rail, 2 mW per macro | run T: passes (sign-off) | met; an estimate, since the macro's power is only the figure given |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run T: sign-off's clock group fails on one item, the port registers about their mean: `l2_snp_addr[28]` at 63.7 ps from the mean at SS in `func`, against 62.5 ps (3 of 3,829 port registers); its other 15 items pass, clock pin slew among them (run S: all passed). The project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 271.4 to 406.1 ps at SS, skew 103.5 ps at SS (1,343 of 30,908 register paths over 50 ps), port registers up to 77.2 ps from their mean at SS (32 of 3,830 beyond 62.5 ps), clock pin slew 39.3 ps at TT. The tree stage and global routing read 314.8 to 363.1 ps and 40.0 ps; the spread opens in detailed routing. Run S: 287.1 to 367.3 ps, 62.7 ps, 36.0 ps | open: insertion, skew, port spread |
 | routing and DRC | no marker | run S: pass (sign-off) | met |
 | LVS | no class of error beyond a stock block's | run S: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | run S's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
-| scan shift through every chain | simulated | run S: 16 chains (60 bits on `pclk`, 1,094 to 1,103 on `clk`) shift through the final netlist (`make check-scan-shift`, 272 s) | met |
+| mutants | 85% of 30, 70% of 20 in control | run T's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
+| scan shift through every chain | simulated | run T: 16 chains (60 bits on `pclk`, 1,110 to 1,111 on `clk`) shift through the final netlist (`make check-scan-shift`, 264 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
-| capacitance estimate | within 15% on 90% of nets > 20 um | run S: 76.9% of 19,007 nets against sign-off's SS extraction (79.5% before the ECO stage; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
-| stage margins | no endpoint loses more than its stage's margin | run S against sign-off: 66, 73 and 92 of each stage's 200 worst endpoints lose more than 60, 40 and 20 ps (worst 72.9, 50.1 and 51.5 ps); the margins are now 85, 65 and 65 ps from these losses, and the RTL closes placement with them (run record *Run S*) | open until a full run with the new margins |
+| capacitance estimate | within 15% on 90% of nets > 20 um | run T: 76.8% of 19,521 nets against sign-off's SS extraction; 791 nets that the ECO stage made have no estimate and count as outside, and of the rest 80.1% are within (run S 76.9%; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
+| stage margins | no endpoint loses more than its stage's margin | run T against sign-off, margins 85, 65 and 65 ps: no endpoint of each stage's 200 worst over its margin (worst loss 55.5, 58.0 and 60.1 ps; medians 22.4, 0.6 and 2.9 ps). Run S, with 60, 40 and 20 ps: 66, 73 and 92 over | met |
 
 The macro has only a typical timing view, so every timing figure above that
 passes through a macro is an estimate, and so are power and IR drop.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short, on run S:
+Every miss of sign-off stands in `signoff/pending` with its figure. In
+short, on run T:
 
-- setup at SS: -18.2 ps in `func` on 53 endpoints (-0.31 ns in all), from
-  the request skid `u_l2_if.u_req.skid_valid` into R2's victim hit, the
-  path that led run Q's global routing too. The flow's own extraction reads
-  the same before the ECO stage (-20.0 ps against sign-off's -20.0 ps), and
-  the ECO stage's sizing on Steiner estimates of the changed nets reached
-  +0.1 ps, which routing gave back;
-- slew: 393 pins at SS, 365 of them the test enables (`SE`) of clock-gate
-  copies and 28 logic pins (up to 596 ps). The scan-enable buffers drive
-  the copies' test enables across several leaf clusters: one BUFx16f
-  drives 49 pins over 87 by 21 um for the copies of
-  `u_cam.g_victim[24]` to `[26]`, and the routed net reaches 671 ps at its
-  far pins. Before the ECO stage the same pin read 320 ps on the flow's
-  extraction, at the limit, on a net of 81 pins; the ECO's `repair_design`
-  split that net with a buffer placed beside the old driver, and the
-  rerouted part reads twice the slew. The cause of the rise is not yet
-  read. The fix may belong in the tree stage, which could buffer the
-  enables per cluster, or in how repair places its buffers;
+- setup at SS: -25.7 ps in `func` on 7 endpoints (-55.5 ps in all), from
+  `u_snoop.s2_valid`, the select of the snoop pipeline's S1 key, through
+  the key's broadcast to the CAM into `u_snoop.s2_victim_match`. The path
+  read -6.6 ps on the flow's extraction before the ECO stage; the ECO's
+  sizing reached +10.6 ps on Steiner estimates of the changed nets, and
+  their routes gave 36 ps back. Run S's worst path, the request skid's
+  select into R2's victim compare, has the same form: a valid bit that
+  selects a key, and the key's broadcast over the CAM;
+- slew: 50 pins at SS (42 at TT and FF), worst 411 ps, on logic nets and on
+  the inputs of the buffers that the ECO stage's split of spread nets adds.
+  The split cured the test enables of the clock-gate copies (run S: 365
+  pins up to 671 ps, now none); a split of every spread net, tried on run
+  S's routed database, left 367 logic pins over, since weak outputs then
+  drove long rerouted wires, so only nets of 16 loads or more are split
+  (run record *Run T*);
 - clock tree (project check on the flow's extraction of the final
-  database): insertion 287.1 to 367.3 ps at SS against 350 ps, and skew
-  62.7 ps at SS on 103 of 30,619 register paths against 50 ps; port spread
-  (36.0 ps) and clock pin slew (39.4 ps at TT) are within target;
-- stage margins: of each stage's 200 worst endpoints 66, 73 and 92 lose
-  more than the 60, 40 and 20 ps that run S was built with (worst 72.9,
-  50.1 and 51.5 ps). The setup file now holds 85, 65 and 65 ps from these
-  losses, and one RTL change (*RTL freeze*) lets placement close with
-  them; no full run has used them yet;
-- the capacitance estimate is within 15% on 76.9% of long nets against
-  90%. No layer table reaches 90% with OpenROAD's global-route estimate,
-  which has no via or pin term (90.7% on run L's routed lengths with such
-  terms, run record *Layer RC correlation on run L*); nets with many pins
-  (the test-enable nets above, up to 175% high) and clock nets (45.9%)
-  miss most;
-- one control mutant survives in sign-off's draw: the reset value of a
-  drain flag, which `make prove-mutants` proves to change no output;
-- power (72.67 mW, 6.98 W for 96 copies at TT) counts every gated clock as
-  running in every cycle, where the workload opens the gates in 10.9% of
-  them, so the clock figures are upper bounds, and each macro at its given
+  database): insertion 271.4 to 406.1 ps at SS against 350 ps, skew
+  103.5 ps at SS on 1,343 of 30,908 register paths against 50 ps, and port
+  registers up to 77.2 ps from their mean against 62.5 ps (32 of 3,830 at
+  SS). The tree stage and global routing read 314.8 to 363.1 ps and 40.0 ps
+  of skew; the spread opens in detailed routing, with the same tree and
+  about the same clock wire as run S, whose final database read 287.1 to
+  367.3 ps. The cause is not yet read in full;
+- the capacitance estimate is within 15% on 76.8% of long nets against
+  90% (80.1% of the nets that have an estimate). No layer table reaches 90%
+  with OpenROAD's global-route estimate, which has no via or pin term
+  (90.7% on run L's routed lengths with such terms, run record *Layer RC
+  correlation on run L*);
+- power (72.51 mW, 6.96 W for 96 copies at TT) counts every gated clock as
+  running in every cycle, where run S's workload window opened the gates
+  in 10.9% of them, so the clock figures are upper bounds, and each macro at its given
   2 mW.
 
 ## RTL freeze
@@ -145,7 +139,9 @@ record *Run S*):
 With the change the bench passes with every run (`signoff run --only
 lock,design,bench,coverage`, 16 of 16 bench items, 100% line and branch
 coverage) and `--only mutants` passes (a drain flag's reset value survives,
-as before). Run S was built on 4b0baa6's RTL, before the change.
+as before). Run S was built on 4b0baa6's RTL, before the change; run T
+is built on 08a4274's, with it, and its sign-off's rtl, equiv, gatesim,
+bench, coverage and mutants groups pass.
 
 On 4b0baa6's RTL the bench passes with every run (`signoff run --only
 lock,design,bench`, 16 of 16 items), as do line and branch coverage (100%
