@@ -112,6 +112,10 @@ least ``block(eco_split_min_loads)`` loads whose loads lie in more than one
 square of ``block(eco_split_span_um)`` about its
 driver gets one ``block(eco_split_buffer)`` for each other square, at the
 centre of that square's loads, and the loads in the driver's square stay.
+While the driver's net still reaches a load more than twice the span away,
+its loads are split again over squares of twice the span, and so on, with a
+lone load getting its buffer half way from the driver: a single level left
+one driver with wire to every far buffer of its net (run record *Run V*).
 Repair alone buffers a net from its Steiner tree, which runs shorter and
 lighter than the routed wire, and a buffer that it put beside the driver of
 a spread net left its far loads slower than before (run record *Run S*).

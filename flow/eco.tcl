@@ -122,9 +122,9 @@ if {[llength [info procs eco_edits]]} {
 # is the limit less repair's slew margin.
 set over [slew_pins_over $block(eco_split_slew_ps) $build/reports/eco_split_slew.txt]
 lassign [split_spread_nets $over $block(eco_split_span_um) $block(eco_split_buffer) \
-  $block(eco_split_min_loads)] split_nets split_buffers
-puts [format "eco: %d pins over %.0f ps, %d spread nets split by %d buffers" \
-  [llength $over] $block(eco_split_slew_ps) $split_nets $split_buffers]
+  $block(eco_split_min_loads)] split_nets split_buffers split_levels
+puts [format "eco: %d pins over %.0f ps, %d spread nets split by %d buffers, %d further levels" \
+  [llength $over] $block(eco_split_slew_ps) $split_nets $split_buffers $split_levels]
 repair_design -slew_margin 20 -max_utilization [expr {100 * $block(max_utilisation)}]
 repair_timing -setup -setup_margin 0 -max_utilization [expr {100 * $block(max_utilisation)}] \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap

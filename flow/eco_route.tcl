@@ -365,10 +365,11 @@ proc timer_object {command name} {
 # of its loads, at their centre; the loads in the driver's own square stay.
 # Repair would buffer such a net from its Steiner tree, which is shorter and
 # lighter than the route, and a buffer that it puts beside the driver leaves
-# the far loads behind all of the routed wire.
+# the far loads behind all of the routed wire. The driver's net is then split
+# again over squares of twice the span, and so on, while it reaches a load
+# more than twice the span away. Returns the nets split, the buffers added
+# and the further levels.
 proc split_spread_nets {pins span_um buffer_cell min_loads} {
-  global db_block
-  set dbu [$db_block getDbUnitsPerMicron]
   set nets [dict create]
   foreach pin $pins {
     # The database keeps escaped names; the timer's pin leads to the term
@@ -393,27 +394,9 @@ proc split_spread_nets {pins span_um buffer_cell min_loads} {
   }
   set buffers 0
   set split 0
+  set levels 0
   dict for {name net} $nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      if {[$iterm isOutputSignal]} {
-        set driver $point
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] {*}$point]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set box [$bterm getBBox]
-        set driver [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-      }
-    }
+    lassign [net_driver_loads $net] driver loads
     if {$driver eq "" || [llength $loads] < $min_loads} {
       continue
     }
@@ -430,23 +413,95 @@ proc split_spread_nets {pins span_um buffer_cell min_loads} {
       continue
     }
     incr split
-    foreach square [lsort [dict keys $squares]] {
-      set group [dict get $squares $square]
-      set sx 0.0
-      set sy 0.0
-      set load_pins {}
-      foreach load $group {
+    set buffers [split_squares $name $squares $buffer_cell $buffers {}]
+    # Further levels: while the driver's net still reaches a load more than
+    # twice the span away, the loads of each square of twice the span get a
+    # buffer of their own, so that no wire from the driver runs to every far
+    # buffer. A lone load gets a repeater half way.
+    set level_span [expr {2 * $span_um}]
+    while {1} {
+      lassign [net_driver_loads $net] driver loads
+      lassign $driver xd yd
+      set far 0
+      foreach load $loads {
         lassign $load inst mterm x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-        lappend load_pins [timer_object find_pin "[$inst getName]/$mterm"]
+        if {abs($x - $xd) + abs($y - $yd) > 2 * $span_um} {
+          set far 1
+        }
       }
-      set n [llength $group]
-      insert_buffer -buffer_cell $buffer_cell -net [timer_object find_net $name] -load_pins $load_pins \
-        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
-        -buffer_name eco_split_$buffers -net_name eco_split_net_$buffers
-      incr buffers
+      if {!$far} {
+        break
+      }
+      set squares [dict create]
+      foreach load $loads {
+        lassign $load inst mterm x y
+        set square [list [expr {round(($x - $xd) / $level_span)}] [expr {round(($y - $yd) / $level_span)}]]
+        if {$square ne {0 0}} {
+          dict lappend squares $square $load
+        }
+      }
+      if {![dict size $squares]} {
+        break
+      }
+      set buffers [split_squares $name $squares $buffer_cell $buffers $driver]
+      incr levels
+      set level_span [expr {2 * $level_span}]
     }
   }
-  return [list $split $buffers]
+  return [list $split $buffers $levels]
+}
+
+# A net's driver and its loads, each as an instance, a pin and a point in um
+proc net_driver_loads {net} {
+  global db_block
+  set dbu [$db_block getDbUnitsPerMicron]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $point
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] {*}$point]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      set driver [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    }
+  }
+  return [list $driver $loads]
+}
+
+# One buffer for each square's loads, at their centre; with a driver point
+# given, a square of a single load gets its buffer half way from the driver.
+# Returns the count of buffers so far.
+proc split_squares {name squares buffer_cell buffers driver} {
+  foreach square [lsort [dict keys $squares]] {
+    set group [dict get $squares $square]
+    set sx 0.0
+    set sy 0.0
+    set load_pins {}
+    foreach load $group {
+      lassign $load inst mterm x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend load_pins [timer_object find_pin "[$inst getName]/$mterm"]
+    }
+    set n [llength $group]
+    set location [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    if {$n == 1 && [llength $driver]} {
+      lassign $driver xd yd
+      set location [list [expr {($sx + $xd) / 2}] [expr {($sy + $yd) / 2}]]
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [timer_object find_net $name] -load_pins $load_pins \
+      -location $location -buffer_name eco_split_$buffers -net_name eco_split_net_$buffers
+    incr buffers
+  }
+  return $buffers
 }
