@@ -71,12 +71,13 @@ and reports to ``build/BLOCK/reports/``.
      - ``clock_tree.odb``, ``cts.odb``
    * - ``grt``
      - ``grt.tcl``
-     - global routing with the block's layer adjustments, one incremental
-       repair session on Steiner estimates (slew, setup, hold, slew again),
-       a second one that sizes for setup on the global routes, comb guides
-       for trunk nets that the router sent the long way, estimates for the
-       correlation scripts
-     - ``grt.odb``
+     - global routing with the block's layer adjustments, comb guides for
+       trunk nets that the router sent the long way, then (in a second
+       session that reads the saved guides, when the block has a comb) one
+       incremental repair session on Steiner estimates (slew, setup, hold,
+       slew again), a second one that sizes for setup on the global routes,
+       estimates for the correlation scripts
+     - ``grt_routes.odb`` (with a comb), ``grt.odb``
    * - ``route``
      - ``route.tcl``
      - detailed routing
@@ -301,7 +302,10 @@ the targets of ``scripts/check_clock_tree.py`` (``target_*``). That check
 reads the tree stage's database on placement estimates, the global routing
 stage's on its saved global routes (``--global-routes``), which show a
 trunk arm that the router sent the long way round, and the final one on
-its extraction.
+its extraction. The router estimates from its own routes while its session
+lasts, so with comb guides the global routing stage saves its routes and
+repairs in a second session, which reads the saved guides and so sees the
+trunk as detailed routing will lay it.
 
 Kit set-up
 ----------

@@ -1,11 +1,19 @@
 # Global routing, with repair on the routed estimate
+#
+# The stage runs in two sessions when the block gives its clock trunk comb
+# guides: the first routes and replaces the guides of detoured trunk nets,
+# and the second reads the saved guides, so that its repairs see the trunk
+# as detailed routing will lay it. The router keeps its own routes in memory
+# and estimates from them; only a new session reads the guides.
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage cts
+source $::env(BLOCK_DIR)/clock.tcl
+set comb [info exists clock(trunk_guide_layers)]
+set repair_session [expr {[info exists ::env(GRT_SESSION)] && $::env(GRT_SESSION) eq "repair"}]
+load_stage [expr {$repair_session ? "grt_routes" : "cts"}]
 
 # Clock nets that drive only tree cells take the block's clock layers;
 # nets into registers and gates route as signals, from M2 up
-source $::env(BLOCK_DIR)/clock.tcl
 set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $clock(route_layers) -]
 
 foreach {layer adjustment} $block(route_adjustment) {
@@ -16,14 +24,52 @@ foreach {layer adjustment} $block(route_adjustment) {
 set quick [expr {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK)}]
 set congestion_iterations [expr {$quick ? 4 : 50}]
 
-pin_access
-# The router is allowed to finish with overflow so that a congested run still
-# reaches detailed routing and sign-off; the overflow stands in the report.
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $build/reports/grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# Trunk guides
+# The router's congestion passes can send a trunk arm the long way round,
+# which detailed routing then follows. Each trunk net that runs longer than
+# its comb gets the comb's guides instead.
+proc comb_trunk_guides {} {
+  global clock
+  source $::env(FLOW_DIR)/trunk_guides.tcl
+  set trunk_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend trunk_nets $net
+    }
+  }
+  set rebuilt [rebuild_trunk_guides $trunk_nets {*}$clock(trunk_guide_layers) $clock(trunk_guide_detour)]
+  puts "grt: $rebuilt of [llength $trunk_nets] trunk nets take the comb's guides"
+}
+
+if {!$repair_session} {
+  pin_access
+  # The router is allowed to finish with overflow so that a congested run
+  # still reaches detailed routing and sign-off; the overflow stands in the
+  # report.
+  global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  puts "grt: the router's own routes"
+  report_worst_slack -max
+  report_worst_slack -min
+  if {$comb} {
+    comb_trunk_guides
+    save_stage grt_routes
+    set ::env(GRT_SESSION) repair
+    exec [info nameofexecutable] -no_init -no_splash -threads $block(threads) -exit \
+      $::env(FLOW_DIR)/grt.tcl >@ stdout 2>@ stderr
+    exit
+  }
+} else {
+  if {![grt::have_routes]} {
+    fail "grt_routes.odb holds no global routes"
+  }
+  estimate_parasitics -global_routing
+  puts "grt: the saved guides, with the trunk's comb"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Electrical and timing repair in one incremental session. Nets that repair
 # changes are estimated from Steiner trees and every other net keeps its
@@ -63,22 +109,10 @@ if {!$quick} {
   estimate_parasitics -global_routing
 }
 
-# Trunk guides
-# The router's congestion passes can send a trunk arm the long way round,
-# which detailed routing then follows. Each trunk net that runs longer than
-# its comb gets the comb's guides instead. Timing above and the stage's
-# reports below still read the router's own routes.
-if {[info exists clock(trunk_guide_layers)]} {
-  source $::env(FLOW_DIR)/trunk_guides.tcl
-  set trunk_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-      lappend trunk_nets $net
-    }
-  }
-  set rebuilt [rebuild_trunk_guides $trunk_nets {*}$clock(trunk_guide_layers) $clock(trunk_guide_detour)]
-  puts "grt: $rebuilt of [llength $trunk_nets] trunk nets take the comb's guides"
+# The incremental routes above keep the trunk's guides unless a repair
+# touched a trunk net; the check runs again before the guides are saved.
+if {$comb} {
+  comb_trunk_guides
 }
 
 save_stage grt

@@ -19,6 +19,27 @@ proc gcell_rect {xs ys die x0 y0 x1 y1} {
   return $rect
 }
 
+# A pin's place: its first preferred access point, where the router and
+# its estimate take the pin, else the centre of its shapes. A pin that
+# straddles a gcell line can have its access point in the gcell that does
+# not hold its centre.
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  foreach access_point [$iterm getPrefAccessPoints] {
+    lassign [$access_point getPoint] x y
+    set master [$inst getMaster]
+    lassign [$inst getLocation] origin_x origin_y
+    switch [$inst getOrient] {
+      R0 { return [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
+      MX { return [list [expr {$origin_x + $x}] [expr {$origin_y + [$master getHeight] - $y}]] }
+      MY { return [list [expr {$origin_x + [$master getWidth] - $x}] [expr {$origin_y + $y}]] }
+      R180 { return [list [expr {$origin_x + [$master getWidth] - $x}] [expr {$origin_y + [$master getHeight] - $y}]] }
+    }
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Wire length of a net's guides in gcells
 proc guide_length {net} {
   set length 0
@@ -54,9 +75,8 @@ proc rebuild_trunk_guides {nets horizontal vertical factor} {
   foreach net $nets {
     set pins {}
     foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend pins [list [gcell_of $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [gcell_of $ys [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      lassign [pin_point $iterm] x y
+      lappend pins [list [gcell_of $xs $x] [gcell_of $ys $y]]
     }
     set columns [lsort -integer -unique [lmap pin $pins {lindex $pin 0}]]
     set rows [lsort -integer [lmap pin $pins {lindex $pin 1}]]
