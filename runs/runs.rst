@@ -42,7 +42,11 @@ run T's global routes with the comb guides of the trunk (55f6b3e) through
 detailed routing, the ECO stage with its detour factor and the final stage,
 each stage's openroad command run directly on run T's RTL, and is judged by
 ``signoff run --only lock,design,parasitics,slack,electrical,clocks,routing,drc,lvs,corners``;
-its timing and DRC figures are sign-off's, the rest the flow's.
+its timing and DRC figures are sign-off's, the rest the flow's. Run V is
+``make gds THREADS=8`` from an empty build folder on a clean checkout
+(stage inputs of commit 4d77dd2, RTL of 7316d2d), followed by ``make
+signoff THREADS=8``; its row gives the flow's extraction of the final
+database, and its record gives sign-off's figures as far as they were read.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +315,19 @@ its timing and DRC figures are sign-off's, the rest the flow's.
      - 13,808
      - 0.515
      - Run U
+   * - V
+     - 7316d2d: key copies for each CAM half, store slots' valid words,
+       the receiver's pointer copy
+     - GDS and sign-off
+     - -0.7
+     - -0.7
+     - -0.1
+     - 0
+     - 0
+     - 235.0 x 146.9
+     - 13,970
+     - 0.520
+     - Run V
 
 Run C
 -----

@@ -8,69 +8,78 @@ them in one cycle, and merges L2 store data into the fabric's fills. It is one
 flat block on ASAP7 at 800 MHz, with 17 `fakeregfile_64x64` macros, built by
 the make-driven Tcl flow library in `flow/`.
 
-![routed block, run T](runs/routed_run_T.png)
+![routed block, run V](runs/routed_run_V.png)
 
-The block has been taken from RTL to GDS four times: run F (RTL of
+The block has been taken from RTL to GDS five times: run F (RTL of
 f55b046), run L (the rebuild after run F's sign-off, run record
 *Rebuild*), run S, the revised RTL (4b0baa6) with the planned clock tree
-(run record *Run S*), and run T, the latest (run table and run record *Run
-T* in `runs/`). Run T is `make gds THREADS=8` from an empty build folder on
-a clean checkout, with the stage inputs of commit ddac49f (RTL of 08a4274,
-setup margins of 85, 65 and 65 ps, and the ECO stage's split of spread
-nets), followed by `make signoff THREADS=8`, which found every stage done
-and ran `signoff run signoff/voghera_mshr.toml -j 8 --record` on the final
-database. The rebuild took 216 minutes to GDS and the sign-off 95.
+(run record *Run S*), run T (run record *Run T*) and run V, the latest
+(run table and run record *Run V* in `runs/`). Run V is `make gds
+THREADS=8` from an empty build folder on a clean checkout, with the stage
+inputs of commit 4d77dd2 (RTL of 7316d2d, the comb guides of the clock
+trunk, the ECO's detour factor and its split of spread nets by levels),
+followed by `make signoff THREADS=8`. The rebuild took 265 minutes to GDS.
 
-Run T's sign-off ended in SIGNOFF FAIL with 25 groups passed. Setup misses by 25.7 ps at
-SS in `func` (7 endpoints), from the snoop pipeline's S2 valid through the
-S1 key's broadcast into the S2 victim match; 50 pins at SS exceed the slew
-limit, none of them now a test enable of a clock-gate copy (run S: 365 of
-393); and the clock group misses one item, a port register 63.7 ps from its
-mean against 62.5 ps, which run S met. All three now stand in `signoff/pending`
-with their figures; the clock row was added after the run, which therefore
-reads FAIL and not OPEN. Hold is met at every corner in both modes, and
-routing, DRC, LVS, IR drop, the power grid, structure, crossings, the netlist against the RTL, equivalence, the gate simulation, the bench with all seven throughput and latency goals, coverage and mutants pass. The stage margins of 85, 65 and 65 ps hold on every
-stage's 200 worst endpoints. The project's clock check shows the routed
-tree's arrivals spread from 271 to 406 ps at SS, where the tree stage's and
-global routing's estimates gave 315 to 363 ps; the cause is not yet read in
-full.
+On the flow's extraction of run V's final database setup misses by 0.7 ps
+on one endpoint (into a subentry macro's read address, an estimate since
+the macro's view is typical only) and hold by 0.1 ps at FF on one (a store
+slot into a fill bank's write data); 24 pins on 15 nets exceed the slew
+limit, 14 of them long-wire buffers of repair that drive one to six loads
+over 47 to 116 um; utilization is 52.0%. Run T's and run S's worst paths,
+the snoop's and the request skid's key broadcasts into the CAM, are met.
+The project's clock check reads registers 278.3 to 367.2 ps at SS and
+68.7 ps of skew on 51 register paths, behind one gate copy whose branch
+buffer sits away from its tap. The ECO stage has since been changed for
+each of the three misses, and tried on run V's routed database (run
+record *Run V*).
 
-Layout figures below are run T's unless named.
+Run T, the last run with a whole sign-off recorded (`runs/signoff.csv`),
+ended in SIGNOFF FAIL with 25 groups passed: setup -25.7 ps at SS on 7
+endpoints, 50 slew pins, and one port register 63.7 ps from its mean;
+hold, routing, DRC, LVS, IR drop, the power grid, structure, crossings,
+the netlist against the RTL, equivalence, the gate simulation, the bench
+with all seven throughput and latency goals, coverage and mutants passed,
+and the stage margins of 85, 65 and 65 ps held on every stage's 200 worst
+endpoints.
+
+Layout figures below are run V's on the flow's extraction unless named.
 
 ## Targets and results
 
 Bench, coverage and mutant figures come from run T's sign-off (RTL of
-08a4274), which ran every group. Layout figures come from run T: timing,
-slew, IR, DRC and LVS from `signoff run signoff/voghera_mshr.toml -j 8
---record` on its final database (`runs/signoff.csv`), the rest from the
-flow's reports and the own checks on that database. Run U is not a
-rebuild: it takes run T's databases from global routing on, with the
-trunk's comb guides and the ECO's detour factor, and ran sign-off's timing
-and layout groups (`--only lock,design,parasitics,slack,electrical,clocks,routing,drc,lvs,corners`);
+08a4274), which ran every group, and from `signoff run --only
+lock,design,bench,coverage,mutants` on 7316d2d, run V's RTL. Layout figures
+come from run V: the flow's reports on its final database (the flow's own
+extraction) and the own checks on that database. Figures named as run T's
+are from `signoff run signoff/voghera_mshr.toml -j 8 --record` on run T's
+final database (`runs/signoff.csv`). Run U is not a rebuild: it takes run
+T's databases from global routing on, with the trunk's comb guides and the
+ECO's detour factor, and ran sign-off's timing and layout groups (`--only
+lock,design,parasitics,slack,electrical,clocks,routing,drc,lvs,corners`);
 its figures are named as run U's.
 
 | target | specification | measured (run T unless named) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run T: -25.7 ps in `func`, 7 of 37,943 endpoints, -55.5 ps in all, from the snoop pipeline's S2 valid through the S1 key's broadcast into the S2 victim match; `shift` met (sign-off). Run U (run T from global routing with the trunk's comb guides and the ECO's detour factor, sign-off's timing and layout groups): -1.6 ps on 1 endpoint, the request skid's select into R2's victim compare. Run S: -18.2 ps on 53 endpoints (-0.31 ns); run L: -267.2 ps | open |
-| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | run T: met at every corner in both modes (sign-off). Run U: met, worst +6.6 ps at FF. Run L: -39.4 ps at FF | met |
-| slew | 320 ps | run T: 50, 42 and 42 pins over at SS, TT and FF, worst 411 ps at SS, on logic nets and the inputs of the ECO stage's split buffers; no test enable of a clock-gate copy (run S: 393 pins, 365 of them such enables, up to 671 ps); no capacitance miss (sign-off). Run U: 5 pins at every corner, worst 447.8 ps at SS, all inputs of split buffers | open |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run V (flow extraction): -0.7 ps in `func` on 1 endpoint, the data receiver's `read_row[4]` into `u_subentry.g_sram[0]`'s read address (an estimate: the macro's view is typical only); run T's and run S's worst paths are met. Run T (sign-off): -25.7 ps on 7 of 37,943 endpoints; `shift` met. Run U (sign-off): -1.6 ps on 1 endpoint. Run L: -267.2 ps | open |
+| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | run V (flow extraction): -0.1 ps at FF on 1 endpoint, a store slot into a fill bank's write data. Run T and run U (sign-off): met at every corner in both modes (run U worst +6.6 ps at FF). Run L: -39.4 ps at FF | open |
+| slew | 320 ps | run V (flow extraction): 24 pins on 15 nets, worst 488.7 ps, 14 of the nets driven by long-wire buffers of repair over 47 to 116 um; no capacitance miss; no input of a split buffer. Run U (sign-off): 5 pins, all inputs of split buffers; run T: 50 pins at SS | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
 | fill latency | <= 6 cycles | 4 (bench run `latency`) | met |
 | requests per 1000 cycles | >= 1000 | 1000 (bench run `workload`: every path offered its rate at once, 40-cycle fabric round trip) | met |
 | snoops per 1000 cycles | >= 1000 | 1000 (`workload`) | met |
 | fill lines per 1000 cycles | >= 500 | 500 (`workload`, its window B with a data flit due every cycle) | met |
 | victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with 16% L2 data answers and 8% victim-buffer answers (`shared`) 257 write-backs, 159 and 84; the first pass's mix (`stress`) 967 requests and 496 fill lines | met |
-| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run T: 62,786 at synthesis (sign-off's count; run S: 62,709; run L: 59,837), 77,599 standard cells routed (taps, fill and decap aside) | met |
-| outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run T: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 51.4% routed (cells without fill, decap and taps, plus macros, over the core) | met |
-| SLVT share | <= 25% of cells | run T: 2.9% of 77,599 (`check_cells.py` on the final DEF) | met |
+| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run V: 63,906 at synthesis (Yosys; run T 62,803), 78,945 standard cells routed (taps, fill and decap aside); run T: 62,786 by sign-off's count | met |
+| outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run V: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run T 51.4%) | met |
+| SLVT share | <= 25% of cells | run V: 2.6% of 78,945 (`check_cells.py` on the final DEF) | met |
 | power | from the workload run's activity | run T: 72.51 mW for the block, 6.96 W for 96 copies, at TT, all 16,728 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); sign-off's power group reads 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | run T: passes (sign-off) | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run T: sign-off's clock group fails on one item, the port registers about their mean: `l2_snp_addr[28]` at 63.7 ps from the mean at SS in `func`, against 62.5 ps (3 of 3,829 port registers); its other 15 items pass, clock pin slew among them (run S: all passed). The project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 271.4 to 406.1 ps at SS, skew 103.5 ps at SS (1,343 of 30,908 register paths over 50 ps), port registers up to 77.2 ps from their mean at SS (32 of 3,830 beyond 62.5 ps), clock pin slew 39.3 ps at TT. The tree stage and global routing read 314.8 to 363.1 ps and 40.0 ps; the spread opens in detailed routing. Run S: 287.1 to 367.3 ps, 62.7 ps, 36.0 ps. Run U: sign-off's clock group passes every item; the project's check on its final database reads 271.3 to 347.7 ps at SS, skew 52.5 ps on 2 of 30,906 paths, port registers within 33.3 ps of their mean, clock pin slew 39.1 ps at TT | open: skew on 2 paths (run U) |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run V, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 278.3 to 367.2 ps at SS (363 over 340 ps, 24 over 360), skew 68.7 ps at SS (51 of 30,923 register paths over 50 ps), port registers within 43.5 ps of their mean, clock pin slew 38.1 ps at TT; the latest registers hang on one gate copy of `u_fill_path.u_f2_gate` whose branch buffer sits 13 um east and 15 um south of its tap. The tree stage read 310.5 to 364.1 ps and 40.2 ps. Run U (run T's tree with the comb): 271.3 to 347.7 ps, 52.5 ps on 2 paths; sign-off's clock group passed every item on run U, and on run T failed one port register at 63.7 ps from its mean | open: insertion and skew (run V) |
 | routing and DRC | no marker | run S: pass (sign-off) | met |
 | LVS | no class of error beyond a stock block's | run S: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | run T's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
-| scan shift through every chain | simulated | run T: 16 chains (60 bits on `pclk`, 1,110 to 1,111 on `clk`) shift through the final netlist (`make check-scan-shift`, 264 s) | met |
+| scan shift through every chain | simulated | run V: 16 chains (60 bits on `pclk`, 1,112 on each of 15 `clk` chains) shift through the final netlist (`make check-scan-shift`, 285 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
 | capacitance estimate | within 15% on 90% of nets > 20 um | run T: 76.8% of 19,521 nets against sign-off's SS extraction; 791 nets that the ECO stage made have no estimate and count as outside, and of the rest 80.1% are within (run S 76.9%; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
 | stage margins | no endpoint loses more than its stage's margin | run T against sign-off, margins 85, 65 and 65 ps: no endpoint of each stage's 200 worst over its margin (worst loss 55.5, 58.0 and 60.1 ps; medians 22.4, 0.6 and 2.9 ps). Run S, with 60, 40 and 20 ps: 66, 73 and 92 over | met |
@@ -81,40 +90,46 @@ passes through a macro is an estimate, and so are power and IR drop.
 ## Open items
 
 Every miss of sign-off stands in `signoff/pending` with its figure. In
-short:
+short, on the flow's extraction of run V's final database:
 
-- setup at SS: run U misses by 1.6 ps on one endpoint, from the request
-  skid's `skid_valid` through the key's broadcast into R2's victim compare
-  (`u_alloc.r2_victim_hit`); run T, the last full rebuild, by 25.7 ps on 7
-  endpoints through the snoop pipeline's S1 key into its victim match. The
-  RTL now selects both keys from registers and gives each half of the CAM
-  its own copy (RTL freeze, below), and no full run has built it yet. Run
-  U's setup before its ECO stage was -19.1 ps against run T's -6.6 ps,
-  because the global routing stage repairs against the router's own routes
-  of the trunk, before the comb guides replace them; the stage's repairs
-  should see the comb;
-- slew: run U leaves 5 pins at every corner, worst 447.8 ps at SS, all of
-  them inputs of the ECO's split buffers, where one driver reaches its far
-  buffers over a long net (run T: 50 pins, worst 411 ps, logic nets among
-  them);
-- clock tree: run T's spread came from global routing, which sent two of
-  the four quadrant arms of the trunk the long way round (130 and 171 um
-  for 96 um) through M5 and M6 at 77 to 100% of their capacity; the comb
-  guides route every arm at 96 to 98 um. On run U's final database the
-  project's check reads registers 271.3 to 347.7 ps at SS, port registers
-  within 33.3 ps of their mean and clock pin slew 39.1 ps at TT, all met,
-  and skew 52.5 ps on 2 of 30,906 register paths, into the forwarding
-  registers behind `u_snoop.g_fwd`'s gate copies, which are the latest
-  registers from the tree stage on (run record *Run U*);
+- setup at SS: -0.7 ps on one endpoint, the data receiver's `read_row[4]`
+  through the row decode and six buffers on the wire to the west edge into
+  a subentry macro's read address, whose clock arrives 93 ps ahead of the
+  launching register (the early feed that covers the macros' input hold).
+  The ECO's sizing repaired to +1.9 ps on estimates and the changed nets'
+  routes gave back 2.6 ps (run U: 2.8 ps);
+- hold at FF: -0.1 ps on one endpoint, a store slot into a fill bank's
+  write data through a long-wire buffer of the ECO's repair. The ECO
+  repaired hold to +10.0 ps on estimates that scale every changed net by
+  the detour factor of 1.5, which reads a hold path slower than a short
+  route lays it;
+- slew: 24 pins on 15 nets, worst 488.7 ps. 14 nets are driven by
+  long-wire buffers of repair with one to six loads over 47 to 116 um;
+  these are the pins that the ECO's repair left over the limit on its own
+  estimates, since repair does not buffer a net whose estimate reads the
+  wire as short enough. The split of spread nets by levels cured run U's
+  five misses on the split buffers' inputs;
+- clock tree: registers up to 367.2 ps at SS against 350 ps and 68.7 ps
+  of skew on 51 register paths. The latest registers are the fill buffer's
+  write data behind one gate copy of `u_fill_path.u_f2_gate`, fed by a
+  branch buffer 13 um east and 15 um south of its tap, away from the gate
+  copy; the tree stage's estimate read 364.1 ps already (run record *Run
+  V*);
+- the global routing stage repairs on the router's own routes of the
+  trunk, where two arms run the long way; read with the comb that detailed
+  routing lays, run V's stage ends at +41.9 ps of setup against its margin
+  of 65 ps. The stage now repairs in a second session that reads the saved
+  guides; a trial on run V's tree reached +65.1 ps (run record *Run V*);
+  no full run has used it yet;
 - the capacitance estimate is within 15% on 76.8% of long nets against
-  90% on run T (80.1% of the nets that have an estimate). No layer table reaches 90%
-  with OpenROAD's global-route estimate, which has no via or pin term
-  (90.7% on run L's routed lengths with such terms, run record *Layer RC
-  correlation on run L*);
-- power (72.51 mW, 6.96 W for 96 copies at TT, run T) counts every gated clock as
-  running in every cycle, where run S's workload window opened the gates
-  in 10.9% of them, so the clock figures are upper bounds, and each macro at its given
-  2 mW.
+  90% on run T (80.1% of the nets that have an estimate). No layer table
+  reaches 90% with OpenROAD's global-route estimate, which has no via or
+  pin term (90.7% on run L's routed lengths with such terms, run record
+  *Layer RC correlation on run L*);
+- power (72.51 mW, 6.96 W for 96 copies at TT, run T) counts every gated
+  clock as running in every cycle, where run S's workload window opened
+  the gates in 10.9% of them, so the clock figures are upper bounds, and
+  each macro at its given 2 mW.
 
 ## RTL freeze
 
