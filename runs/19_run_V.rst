@@ -157,7 +157,10 @@ Utilization, by ``final_area.txt``: 13,970.4 um2 of cells and 3,979.4 um2
 of macros in a core of 34,518.0 um2, 0.520. ``check_cells.py``: no cell
 outside its lists, SLVT 2,032 of 78,945 standard cells (2.6%).
 ``make check-scan-shift``: 16 chains shift through the final netlist
-(285 s). ``routed_run_V.png`` in this folder is the final database.
+(285 s). ``make power-report`` with the workload run's activity (every one
+of the 16,744 flops carries its RTL bit's activity): 73.04 mW for the
+block at TT, 39.04 mW of it in cells (7.38 mW the clock tree) and 34.0 mW
+in the 17 macros at their given 2 mW, an estimate; 7.01 W for 96 copies. ``routed_run_V.png`` in this folder is the final database.
 
 Clock tree on the final database
 --------------------------------
@@ -200,6 +203,75 @@ other fill-buffer write-data registers behind the same gate copy) hang on
 (89.7, 20.8): the branch buffer sits 13 um east and 15 um south of its
 tap, away from the gate copy it feeds, so the branch runs out and back. The
 worst skew pairs them with the F3 stage's ``fill_data`` registers under
-another tap. The tree stage's estimate already read 364.1 ps. Run U's
+another tap. The tree stage's estimate already read 364.1 ps. The branch
+buffer drives eight gate copies and eight registers spread over 16 um
+along the south edge; how much of the late arrival is this detour and how
+much the gate copy's own load is not yet read. Run U's
 final database (run T's tree) read 271.3 to 347.7 ps and 52.5 ps.
 The tree is 10.9 mW of 150.0 mW at TT (7.3%).
+
+Correlation and stage margins
+-----------------------------
+
+Against sign-off's SS extraction of the final database
+(``check_cap_correlation.py``): 74.6% of 19,553 nets longer than 20 um
+within 15% (run T 76.8%). 1,201 of them, mostly the nets that the ECO stage
+made, have no estimate and count as outside; of the rest 79.5% are within.
+Nets of 21 to 50 pins reach 34.5% and of 51 pins or more 3.6%.
+
+``flow/signoff_endpoints.tcl`` and ``scripts/check_stage_margins.py`` on
+each stage's 200 worst endpoints (loss = stage slack less sign-off slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - median loss
+     - worst loss
+     - endpoints over the margin
+   * - placement
+     - 85 ps
+     - 2.0 ps
+     - 90.1 ps
+     - 3
+   * - post-clock
+     - 65 ps
+     - -6.9 ps
+     - 76.9 ps
+     - 1
+   * - global routing
+     - 65 ps
+     - 12.3 ps
+     - 66.8 ps
+     - 1
+
+The check fails. Over their margins are, at placement, a fill bank's
+``ren_in`` (90.1 ps, 84.9 of it the capture clock), a replay-queue slot
+(88.6 ps, 101.2 the clock) and the subentry macro's ``raddr_in[5]`` (86.2
+ps); after the tree and at global routing only that read address (76.9
+and 66.8 ps). The macros' clock pins are fed early to cover their input
+hold, and placement reads the clocks as ideal, so paths into the macros
+lose most of that lead between placement and sign-off. The read address
+is the worst endpoint at sign-off (-0.7 ps).
+
+``stage_margins_run_V.png`` and ``cap_correlation_run_V.png`` in this
+folder are the two analyses; ``run_V_worst_paths.txt`` holds sign-off's
+worst setup path at SS and worst hold paths at SS and FF.
+
+Sign-off
+--------
+
+``signoff run signoff/voghera_mshr.toml -j 8 --record`` (``make signoff
+THREADS=8``) on the final database and GDS. Its groups of timing and
+electrical rules agree with the flow's extraction to the tenth of a
+picosecond:
+
+- slack (open): setup -0.691 ps at SS in ``func`` on 1 of 38,082
+  endpoints, the subentry macro's read address; hold -0.104 ps at FF in
+  ``func`` and ``shift`` on one endpoint, the fill bank's write data;
+  setup at TT and FF and hold at SS and TT pass;
+- electrical (open): 24, 23 and 22 slew pins at SS, TT and FF in both
+  modes, worst 488.7 ps, the nets above;
+- parasitics, corners, design, bench, coverage, structure, placement,
+  crossings, equivalence, grid, LVS and macros pass.

@@ -28,8 +28,8 @@ limit, 14 of them long-wire buffers of repair that drive one to six loads
 over 47 to 116 um; utilization is 52.0%. Run T's and run S's worst paths,
 the snoop's and the request skid's key broadcasts into the CAM, are met.
 The project's clock check reads registers 278.3 to 367.2 ps at SS and
-68.7 ps of skew on 51 register paths, behind one gate copy whose branch
-buffer sits away from its tap. The ECO stage has since been changed for
+68.7 ps of skew on 51 register paths; the latest registers sit behind
+one gate copy whose branch buffer sits away from its tap. The ECO stage has since been changed for
 each of the three misses, and tried on run V's routed database (run
 record *Run V*).
 
@@ -72,9 +72,9 @@ its figures are named as run U's.
 | cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run V: 63,906 at synthesis (Yosys; run T 62,803), 78,945 standard cells routed (taps, fill and decap aside); run T: 62,786 by sign-off's count | met |
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run V: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run T 51.4%) | met |
 | SLVT share | <= 25% of cells | run V: 2.6% of 78,945 (`check_cells.py` on the final DEF) | met |
-| power | from the workload run's activity | run T: 72.51 mW for the block, 6.96 W for 96 copies, at TT, all 16,728 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); sign-off's power group reads 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
+| power | from the workload run's activity | run V: 73.04 mW for the block, 7.01 W for 96 copies, at TT, all 16,744 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); run T: 72.51 mW, and sign-off's power group read 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | run T: passes (sign-off) | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run V, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 278.3 to 367.2 ps at SS (363 over 340 ps, 24 over 360), skew 68.7 ps at SS (51 of 30,923 register paths over 50 ps), port registers within 43.5 ps of their mean, clock pin slew 38.1 ps at TT; the latest registers hang on one gate copy of `u_fill_path.u_f2_gate` whose branch buffer sits 13 um east and 15 um south of its tap. The tree stage read 310.5 to 364.1 ps and 40.2 ps. Run U (run T's tree with the comb): 271.3 to 347.7 ps, 52.5 ps on 2 paths; sign-off's clock group passed every item on run U, and on run T failed one port register at 63.7 ps from its mean | open: insertion and skew (run V) |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run V, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 278.3 to 367.2 ps at SS (363 over 340 ps, 24 over 360), skew 68.7 ps at SS (51 of 30,923 register paths over 50 ps), port registers within 43.5 ps of their mean, clock pin slew 38.1 ps at TT; the latest registers hang on one gate copy of `u_fill_path.u_f2_gate` whose branch buffer sits 13 um east and 15 um south of its tap, 19 um from the copy; the cause is not yet read in full. The tree stage read 310.5 to 364.1 ps and 40.2 ps. Run U (run T's tree with the comb): 271.3 to 347.7 ps, 52.5 ps on 2 paths; sign-off's clock group passed every item on run U, and on run T failed one port register at 63.7 ps from its mean | open: insertion and skew (run V) |
 | routing and DRC | no marker | run S: pass (sign-off) | met |
 | LVS | no class of error beyond a stock block's | run S: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
@@ -113,8 +113,8 @@ short, on the flow's extraction of run V's final database:
   of skew on 51 register paths. The latest registers are the fill buffer's
   write data behind one gate copy of `u_fill_path.u_f2_gate`, fed by a
   branch buffer 13 um east and 15 um south of its tap, away from the gate
-  copy; the tree stage's estimate read 364.1 ps already (run record *Run
-  V*);
+  copy; the tree stage's estimate read 364.1 ps already, and the cause is
+  not yet read in full (run record *Run V*);
 - the global routing stage repairs on the router's own routes of the
   trunk, where two arms run the long way; read with the comb that detailed
   routing lays, run V's stage ends at +41.9 ps of setup against its margin
@@ -126,7 +126,7 @@ short, on the flow's extraction of run V's final database:
   reaches 90% with OpenROAD's global-route estimate, which has no via or
   pin term (90.7% on run L's routed lengths with such terms, run record
   *Layer RC correlation on run L*);
-- power (72.51 mW, 6.96 W for 96 copies at TT, run T) counts every gated
+- power (73.04 mW, 7.01 W for 96 copies at TT, run V) counts every gated
   clock as running in every cycle, where run S's workload window opened
   the gates in 10.9% of them, so the clock figures are upper bounds, and
   each macro at its given 2 mW.
