@@ -131,7 +131,19 @@ block runs longer than a first route, so with ``block(eco_wire_scale)`` set
 the ECO multiplies the signal wire's resistance and capacitance per micron
 by that factor before it repairs. The block sets 1.5 from run T, where the
 rerouted nets ran 2.37 times their bounding box at the 90th percentile
-against 1.57 for first routes.
+against 1.57 for first routes. Hold is repaired with the signal wire back
+at the kit's table, since the factor reads a hold path slower than a short
+route lays it (run record *Run V*: +10.0 ps on the scaled estimate, -0.1 ps
+routed).
+
+After ``repair_design`` the ECO reads the pins still over
+``block(eco_split_slew_ps)`` on its estimates: repair leaves a net whose
+estimate reads its wire as short enough for its driver, and such nets
+routed up to 489 ps (run record *Run V*). Their nets are split as above
+whatever their load count, with a lone load's buffer half way from the
+driver, and ``repair_design`` runs again. Setup is then sized to
+``block(eco_setup_margin_ps)`` (0 when unset), which covers what the
+changed nets' routes give back.
 
 Two switches on make's command line shorten a run. ``ROUTE_QUICK=1`` bounds
 global routing to four congestion passes without repair and detailed routing
@@ -169,7 +181,8 @@ Block files
      - ``block(eco_port_hold_margin_ps)``; the split of spread nets,
        ``block(eco_split_slew_ps)``, ``block(eco_split_span_um)`` and
        ``block(eco_split_buffer)`` and ``block(eco_split_min_loads)``; the detour
-       factor ``block(eco_wire_scale)``; and, if needed, a proc ``eco_edits``
+       factor ``block(eco_wire_scale)``; the sizing's setup margin
+       ``block(eco_setup_margin_ps)``; and, if needed, a proc ``eco_edits``
        that runs before the ECO repairs
    * - ``blocks/BLOCK/constraints/flow.sdc``
      - every OpenROAD stage

@@ -367,9 +367,10 @@ proc timer_object {command name} {
 # lighter than the route, and a buffer that it puts beside the driver leaves
 # the far loads behind all of the routed wire. The driver's net is then split
 # again over squares of twice the span, and so on, while it reaches a load
-# more than twice the span away. Returns the nets split, the buffers added
-# and the further levels.
-proc split_spread_nets {pins span_um buffer_cell min_loads} {
+# more than twice the span away. With lone_half_way a lone load gets its
+# buffer half way from the driver at the first level too. Returns the nets
+# split, the buffers added and the further levels.
+proc split_spread_nets {pins span_um buffer_cell min_loads {lone_half_way 0}} {
   set nets [dict create]
   foreach pin $pins {
     # The database keeps escaped names; the timer's pin leads to the term
@@ -413,7 +414,11 @@ proc split_spread_nets {pins span_um buffer_cell min_loads} {
       continue
     }
     incr split
-    set buffers [split_squares $name $squares $buffer_cell $buffers {}]
+    set first_driver {}
+    if {$lone_half_way} {
+      set first_driver $driver
+    }
+    set buffers [split_squares $name $squares $buffer_cell $buffers $first_driver]
     # Further levels: while the driver's net still reaches a load more than
     # twice the span away, the loads of each square of twice the span get a
     # buffer of their own, so that no wire from the driver runs to every far

@@ -26,3 +26,8 @@ set block(eco_split_min_loads) 16
 # 1.57 for the first routes of the same block, and the ECO's estimates of
 # them were 36 ps better than their routes on the worst path.
 set block(eco_wire_scale) 1.5
+
+# Setup margin of the ECO's sizing. The routes of the changed nets gave back
+# 2.6 ps on run V (+1.9 ps on estimates, -0.7 ps on the final extraction)
+# and 2.8 ps on run U.
+set block(eco_setup_margin_ps) 5
