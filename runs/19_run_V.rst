@@ -210,6 +210,36 @@ much the gate copy's own load is not yet read. Run U's
 final database (run T's tree) read 271.3 to 347.7 ps and 52.5 ps.
 The tree is 10.9 mW of 150.0 mW at TT (7.3%).
 
+ECO changes after run V: trial on run V's routed database
+---------------------------------------------------------
+
+The three misses each have a cause in the ECO stage, and b06f7da changes
+it for each:
+
+- slew: after ``repair_design`` the pins still over 256 ps on the ECO's
+  estimates name their nets, which are split whatever their load count
+  (a lone load's buffer half way from the driver), and ``repair_design``
+  runs again;
+- hold: repaired with the signal wire at the kit's table rather than the
+  detour factor, which reads a hold path slower than a short route lays it;
+- setup: sized to ``block(eco_setup_margin_ps)``, 5 ps, from the 2.6 ps
+  that run V's changed nets gave back (run U 2.8 ps).
+
+Trial: ``flow/eco.tcl`` of b06f7da on run V's routed database at 7
+threads. On its estimates, 132 pins over 256 ps after repair led to 34
+nets split by 42 buffers (4 further levels), and repair ended at setup
++5.3 ps, hold +10.0 ps and no slew miss (run V's stage: +1.9 ps, +10.0 ps
+on the scaled estimate, 24 slew misses); 1,893 cells changed and 2,931
+nets were routed again. TRIAL_ROUTED
+
+Views
+-----
+
+``make check-views``: each Liberty model at SS and FF, written in a
+session of its own corner, against the block's own timing in a session of
+that corner: 2,146 setup, 2,144 hold and 1,926 clock-to-output arcs and
+the insertion delays at each corner, none more than 0.01 ps apart (PASS).
+
 Correlation and stage margins
 -----------------------------
 

@@ -30,8 +30,9 @@ the snoop's and the request skid's key broadcasts into the CAM, are met.
 The project's clock check reads registers 278.3 to 367.2 ps at SS and
 68.7 ps of skew on 51 register paths; the latest registers sit behind
 one gate copy whose branch buffer sits away from its tap. The ECO stage has since been changed for
-each of the three misses, and tried on run V's routed database (run
-record *Run V*).
+each of the three misses (b06f7da), and on run V's routed database its
+repair ends with no slew miss, +5.3 ps of setup and +10.0 ps of hold on
+its estimates (run record *Run V*); no full run has used it yet.
 
 Run T, the last run with a whole sign-off recorded (`runs/signoff.csv`),
 ended in SIGNOFF FAIL with 25 groups passed: setup -25.7 ps at SS on 7
@@ -97,18 +98,22 @@ short, on the flow's extraction of run V's final database:
   a subentry macro's read address, whose clock arrives 93 ps ahead of the
   launching register (the early feed that covers the macros' input hold).
   The ECO's sizing repaired to +1.9 ps on estimates and the changed nets'
-  routes gave back 2.6 ps (run U: 2.8 ps);
+  routes gave back 2.6 ps (run U: 2.8 ps); the ECO now sizes to a margin
+  of 5 ps (b06f7da);
 - hold at FF: -0.1 ps on one endpoint, a store slot into a fill bank's
   write data through a long-wire buffer of the ECO's repair. The ECO
   repaired hold to +10.0 ps on estimates that scale every changed net by
   the detour factor of 1.5, which reads a hold path slower than a short
-  route lays it;
+  route lays it; the ECO now repairs hold on the unscaled wire (b06f7da);
 - slew: 24 pins on 15 nets, worst 488.7 ps. 14 nets are driven by
   long-wire buffers of repair with one to six loads over 47 to 116 um;
   these are the pins that the ECO's repair left over the limit on its own
   estimates, since repair does not buffer a net whose estimate reads the
   wire as short enough. The split of spread nets by levels cured run U's
-  five misses on the split buffers' inputs;
+  five misses on the split buffers' inputs, and the ECO now splits the
+  nets that repair leaves over the threshold too (b06f7da), which ends
+  with no slew miss on its estimates of run V's routed database; the
+  routed result is not read yet;
 - clock tree: registers up to 367.2 ps at SS against 350 ps and 68.7 ps
   of skew on 51 register paths. The latest registers are the fill buffer's
   write data behind one gate copy of `u_fill_path.u_f2_gate`, fed by a
