@@ -230,7 +230,8 @@ threads. On its estimates, 132 pins over 256 ps after repair led to 34
 nets split by 42 buffers (4 further levels), and repair ended at setup
 +5.3 ps, hold +10.0 ps and no slew miss (run V's stage: +1.9 ps, +10.0 ps
 on the scaled estimate, 24 slew misses); 1,893 cells changed and 2,931
-nets were routed again. TRIAL_ROUTED
+nets were routed again. The trial was stopped during its detailed
+routing, so it gives no routed figure.
 
 Views
 -----
