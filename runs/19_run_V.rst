@@ -304,5 +304,12 @@ picosecond:
   setup at TT and FF and hold at SS and TT pass;
 - electrical (open): 24, 23 and 22 slew pins at SS, TT and FF in both
   modes, worst 488.7 ps, the nets above;
-- parasitics, corners, design, bench, coverage, structure, placement,
-  crossings, equivalence, grid, LVS and macros pass.
+- lock, size, design, bench, coverage, structure, placement, crossings,
+  equivalence, grid, LVS, macros, parasitics, corners, gatesim, power,
+  DRC, mutants and IR drop pass.
+
+The groups exceptions, clocks, constrained, sdc, routing and rtl had not
+ended when the sign-off run was stopped, 80 minutes in (run T's took up
+to 94 minutes), so this run has no verdict line and wrote nothing to
+``runs/signoff.csv``; the figures above are read from its log. Its clock
+group is therefore not read on run V.

@@ -46,7 +46,8 @@ its timing and DRC figures are sign-off's, the rest the flow's. Run V is
 ``make gds THREADS=8`` from an empty build folder on a clean checkout
 (stage inputs of commit 4d77dd2, RTL of 7316d2d), followed by ``make
 signoff THREADS=8``; its row gives the flow's extraction of the final
-database, and its record gives sign-off's figures as far as they were read.
+database, which sign-off's timing and electrical groups matched; its
+sign-off was stopped before six of its groups ended (run record *Run V*).
 
 .. list-table::
    :header-rows: 1
