@@ -21,8 +21,8 @@ trunk, the ECO's detour factor and its split of spread nets by levels),
 followed by `make signoff THREADS=8`. The rebuild took 265 minutes to GDS.
 Its sign-off was stopped after 80 minutes with six groups (exceptions,
 clocks, constrained, sdc, routing, rtl) not ended, so it has no verdict
-line; the groups that ended agree with the figures below, and every other
-one passed.
+line; its timing and electrical groups agree with the figures below, and
+the other 19 groups that ended passed.
 
 On the flow's extraction of run V's final database setup misses by 0.7 ps
 on one endpoint (into a subentry macro's read address, an estimate since
