@@ -63,7 +63,7 @@ ECO's detour factor, and ran sign-off's timing and layout groups (`--only
 lock,design,parasitics,slack,electrical,clocks,routing,drc,lvs,corners`);
 its figures are named as run U's.
 
-| target | specification | measured (run T unless named) | status |
+| target | specification | measured (run V unless named) | status |
 |---|---|---|---|
 | core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run V (flow extraction): -0.7 ps in `func` on 1 endpoint, the data receiver's `read_row[4]` into `u_subentry.g_sram[0]`'s read address (an estimate: the macro's view is typical only); run T's and run S's worst paths are met. Run T (sign-off): -25.7 ps on 7 of 37,943 endpoints; `shift` met. Run U (sign-off): -1.6 ps on 1 endpoint. Run L: -267.2 ps | open |
 | hold at SS, TT and FF, 8 ps uncertainty | >= 0 | run V (flow extraction): -0.1 ps at FF on 1 endpoint, a store slot into a fill bank's write data. Run T and run U (sign-off): met at every corner in both modes (run U worst +6.6 ps at FF). Run L: -39.4 ps at FF | open |
@@ -78,16 +78,16 @@ its figures are named as run U's.
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run V: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run T 51.4%) | met |
 | SLVT share | <= 25% of cells | run V: 2.6% of 78,945 (`check_cells.py` on the final DEF) | met |
 | power | from the workload run's activity | run V: 73.04 mW for the block, 7.01 W for 96 copies, at TT, all 16,744 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); run T: 72.51 mW, and sign-off's power group read 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
-| static IR drop | 2.5% per rail, 2 mW per macro | run T: passes (sign-off) | met; an estimate, since the macro's power is only the figure given |
+| static IR drop | 2.5% per rail, 2 mW per macro | run V: passes (sign-off's ir group); run T: passes | met; an estimate, since the macro's power is only the figure given |
 | clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run V, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 278.3 to 367.2 ps at SS (363 over 340 ps, 24 over 360), skew 68.7 ps at SS (51 of 30,923 register paths over 50 ps), port registers within 43.5 ps of their mean, clock pin slew 38.1 ps at TT; the latest registers hang on one gate copy of `u_fill_path.u_f2_gate` whose branch buffer sits 13 um east and 15 um south of its tap, 19 um from the copy; the cause is not yet read in full. The tree stage read 310.5 to 364.1 ps and 40.2 ps. Run U (run T's tree with the comb): 271.3 to 347.7 ps, 52.5 ps on 2 paths; sign-off's clock group passed every item on run U, and on run T failed one port register at 63.7 ps from its mean | open: insertion and skew (run V) |
-| routing and DRC | no marker | run S: pass (sign-off) | met |
-| LVS | no class of error beyond a stock block's | run S: pass (sign-off) | met |
+| routing and DRC | no marker | run V: DRC passes (sign-off); its routing group had not ended when the run was stopped; run U: both pass | met for DRC; routing not read on run V |
+| LVS | no class of error beyond a stock block's | run V: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | run T's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
 | scan shift through every chain | simulated | run V: 16 chains (60 bits on `pclk`, 1,112 on each of 15 `clk` chains) shift through the final netlist (`make check-scan-shift`, 285 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
-| capacitance estimate | within 15% on 90% of nets > 20 um | run T: 76.8% of 19,521 nets against sign-off's SS extraction; 791 nets that the ECO stage made have no estimate and count as outside, and of the rest 80.1% are within (run S 76.9%; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
-| stage margins | no endpoint loses more than its stage's margin | run T against sign-off, margins 85, 65 and 65 ps: no endpoint of each stage's 200 worst over its margin (worst loss 55.5, 58.0 and 60.1 ps; medians 22.4, 0.6 and 2.9 ps). Run S, with 60, 40 and 20 ps: 66, 73 and 92 over | met |
+| capacitance estimate | within 15% on 90% of nets > 20 um | run V: 74.6% of 19,553 nets against sign-off's SS extraction; 1,201 nets, mostly the ECO stage's, have no estimate and count as outside, and of the rest 79.5% are within (run T 76.8%; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
+| stage margins | no endpoint loses more than its stage's margin | run V against sign-off, margins 85, 65 and 65 ps: 3, 1 and 1 of each stage's 200 worst endpoints over their margin (worst loss 90.1, 76.9 and 66.8 ps), all paths into macros whose early clock feed placement does not see; run T: none over | open |
 
 The macro has only a typical timing view, so every timing figure above that
 passes through a macro is an estimate, and so are power and IR drop.
