@@ -283,8 +283,9 @@ The check fails. Over their margins are, at placement, a fill bank's
 ps); after the tree and at global routing only that read address (76.9
 and 66.8 ps). The macros' clock pins are fed early to cover their input
 hold, and placement reads the clocks as ideal, so paths into the macros
-lose most of that lead between placement and sign-off. The read address
-is the worst endpoint at sign-off (-0.7 ps).
+lose most of that lead between placement and sign-off. The replay-queue
+slot is a register whose capture clock placement also read early. The read
+address is the worst endpoint at sign-off (-0.7 ps).
 
 ``stage_margins_run_V.png`` and ``cap_correlation_run_V.png`` in this
 folder are the two analyses; ``run_V_worst_paths.txt`` holds sign-off's

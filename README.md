@@ -87,7 +87,7 @@ its figures are named as run U's.
 | scan shift through every chain | simulated | run V: 16 chains (60 bits on `pclk`, 1,112 on each of 15 `clk` chains) shift through the final netlist (`make check-scan-shift`, 285 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
 | capacitance estimate | within 15% on 90% of nets > 20 um | run V: 74.6% of 19,553 nets against sign-off's SS extraction; 1,201 nets, mostly the ECO stage's, have no estimate and count as outside, and of the rest 79.5% are within (run T 76.8%; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
-| stage margins | no endpoint loses more than its stage's margin | run V against sign-off, margins 85, 65 and 65 ps: 3, 1 and 1 of each stage's 200 worst endpoints over their margin (worst loss 90.1, 76.9 and 66.8 ps), all paths into macros whose early clock feed placement does not see; run T: none over | open |
+| stage margins | no endpoint loses more than its stage's margin | run V against sign-off, margins 85, 65 and 65 ps: 3, 1 and 1 of each stage's 200 worst endpoints over their margin (worst loss 90.1, 76.9 and 66.8 ps): at placement two macro inputs and a replay-queue slot, then only the subentry macro's read address, most of each loss the capture clock (the macros' early clock feed, which placement does not see); run T: none over | open |
 
 The macro has only a typical timing view, so every timing figure above that
 passes through a macro is an estimate, and so are power and IR drop.
