@@ -266,6 +266,11 @@ Settings
      - global placement
      - target density
      - 0.43
+   * - ``macro_clock_pins``, ``ideal_macro_latency_ps``
+     - global placement, place
+     - the macros' clock pins, and their clock latency while clocks are ideal
+       (the lead that the tree gives them; the tree stage sets none)
+     - ``rclk wclk``, -25
    * - ``setup_margin_place_ps``, ``setup_margin_cts_ps``,
        ``setup_margin_route_ps``
      - place, cts, grt

@@ -37,10 +37,33 @@ proc load_stage {name} {
   read_sdc $block(sdc)
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
+  } elseif {$name ne "placed" && [info exists block(ideal_macro_latency_ps)]} {
+    # Not for the tree stage: a pin latency would keep those pins ideal
+    # after it propagates the clocks
+    ideal_macro_latency
   }
   source $kit(layer_rc)
   set_dont_use $kit(dont_use)
   set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
+}
+
+# Before the tree the macros' clock pins get the lead that the block's tree
+# gives them, so that paths into and out of the macros are timed as after it
+proc ideal_macro_latency {} {
+  global block kit
+  set pins {}
+  foreach master $kit(macros) {
+    foreach cell [get_cells -quiet -filter "ref_name == $master"] {
+      foreach name $block(macro_clock_pins) {
+        lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name == $name"]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    fail "no macro clock pins for the ideal latency"
+  }
+  set_clock_latency $block(ideal_macro_latency_ps) $pins
+  puts "ideal clock latency $block(ideal_macro_latency_ps) ps on [llength $pins] macro clock pins"
 }
 
 # Hold repair with the kit's delay cells freed for it alone, so that setup

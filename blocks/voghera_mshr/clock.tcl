@@ -88,7 +88,7 @@ set clock(buffer_distance_um) 60
 # stage less than the registers. Sizing aims it 50 ps ahead of the median
 # register, which is the macro's input hold. A direct register transfer into
 # the macro then needs no hold buffer, and its setup loses only those 50 ps.
-set clock(macro_clock_pins) {rclk wclk}
+set clock(macro_clock_pins) $block(macro_clock_pins)
 set clock(macro_clock) clk
 set clock(macro_buffer) BUFx8_ASAP7_75t_L
 set clock(macro_feed) branch

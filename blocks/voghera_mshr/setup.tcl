@@ -65,6 +65,14 @@ set block(scan_chain_clocks) {pclk clk}
 # (run record Rebuild, run L).
 set block(place_density) 0.43
 
+# Before the tree, placement times the macros' clock pins at the lead that
+# the tree gives them. On run V's final database they came 25 ps before the
+# registers' mean at SS (288.7 against 313.9 ps), and 27 ps on the tree stage's estimates,
+# and placement, which saw them on time, lost most of its margin on paths
+# into them (clock part of the loss 85 to 92 ps).
+set block(macro_clock_pins) {rclk wclk}
+set block(ideal_macro_latency_ps) -25
+
 # Setup margins by stage: the worst loss of the stage's 200 worst endpoints
 # to sign-off's extracted SS timing on run S, the first full pass with the
 # planned tree (final database after the ECO stage), plus 10 ps for
