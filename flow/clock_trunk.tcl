@@ -209,7 +209,8 @@ proc region_centre {column0 row0 column1 row1} {
 # H-tree over the block of grid cells [column0, column1) x [row0, row1):
 # at its centre one buffer for each quarter (half once one side is a single
 # cell) drives that quarter's centre. A single cell gets as many tap buffers
-# at its centre as its loads need, each for a group of neighbours. The buffers of each depth take their
+# as its loads need, each at the centre of a group of neighbours that spans
+# at most clock(tap_span_um), when the block sets it. The buffers of each depth take their
 # own cell, the last of the list for any deeper node. Returns the input pins
 # that the parent net must drive, none when no register lies below.
 proc htree {column0 row0 column1 row1 {depth 0}} {
@@ -219,11 +220,14 @@ proc htree {column0 row0 column1 row1 {depth 0}} {
     if {![dict exists $trunk(tap_loads) $key]} {
       return {}
     }
-    lassign [region_centre $column0 $row0 $column1 $row1] x y
     lassign $trunk(core) core_x0 core_y0 core_x1 core_y1
+    set span [expr {$core_x1 - $core_x0 + $core_y1 - $core_y0}]
+    if {[info exists clock(tap_span_um)]} {
+      set span [expr {round($clock(tap_span_um) * [$::db_block getDbUnitsPerMicron])}]
+    }
     set inputs {}
-    foreach group [split_points [dict get $trunk(tap_loads) $key] $clock(tap_fanout) \
-                     [expr {$core_x1 - $core_x0 + $core_y1 - $core_y0}]] {
+    foreach group [split_points [dict get $trunk(tap_loads) $key] $clock(tap_fanout) $span] {
+      lassign [centroid $group] x y
       lappend inputs [tree_cell tap $clock(tap_cell) [lmap point $group {lindex $point 0}] $x $y]
     }
     return $inputs

@@ -20,9 +20,18 @@ set clock(tap_cell) BUFx16f_ASAP7_75t_L
 # A tap buffer drives at most eight branches. Without the level buffers a
 # region holds up to 26 branches of twelve, and one tap for them all took up
 # to 57 ps with 27 ps of wire after it. At twelve branches a tap, the wire to
-# the farthest branch still took 35 ps, because the taps stand at the
-# region centre.
+# the farthest branch still took 35 ps, with the taps at the region centre.
 set clock(tap_fanout) 8
+# Each tap buffer stands at the centre of its branches, which span at most
+# 40 um, so the long wire is on the trunk arm, under its rule and guides.
+# On run V all of a region's taps stood at its centre. A tap whose branches
+# lay together 20 to 38 um east of it took 39 ps of routed wire to them at
+# SS (slew 122 ps), and another, whose branches spanned 54 um, had 147 um of
+# net. Their registers were the block's latest, up to 367 ps. On run V's
+# placement and global routes the latest register came 17 ps earlier and
+# the worst skew on a path fell from 60.3 to 49.1 ps at SS (tree trial, run
+# record Run W).
+set clock(tap_span_um) 40
 # Trunk nets keep the layers' own width at twice their spacing. Twice the
 # width is not a width that M5 to M7 allow (their width tables step from
 # 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on M6 and M7), and with it
