@@ -297,7 +297,8 @@ tree of ``flow/clock_trunk.tcl``: the grid of taps (``tap_grid``), the trunk
 cells and their layers (``root_cell``, ``trunk_cells`` by depth from the
 centre, ``tap_cell``, ``tap_fanout``, ``tap_span_um`` (the span of the
 branches of one tap buffer, which stands at their centre),
-``repeater_distance_um``,
+``repeater_distance_um``, ``trunk_kinds`` (the levels whose nets take the
+trunk's rule and comb guides, ``root trunk`` unless set),
 ``trunk_ndr_layers``, ``route_layers``; the trunk rule's width and spacing
 as factors of each layer's own, ``trunk_ndr_width_factor`` and
 ``trunk_ndr_spacing_factor``, 1 and 2 unless set, where a width must be one

@@ -417,7 +417,11 @@ proc build_clock_trunk {clock_name} {
   puts [format "clock tree %s: %d root, %d trunk, %d tap, %d branch, %d level and %d leaf cells, %d gate copies of %d gates" \
     $clock_name $trunk(count,root) $trunk(count,trunk) $trunk(count,tap) $trunk(count,branch) $trunk(count,level) \
     $trunk(count,leaf) $trunk(count,gate) [dict size $gates]]
-  return [concat $trunk(nets,root) $trunk(nets,trunk)]
+  set kinds {root trunk}
+  if {[info exists clock(trunk_kinds)]} {
+    set kinds $clock(trunk_kinds)
+  }
+  return [concat {*}[lmap kind $kinds {set trunk(nets,$kind)}]]
 }
 
 # Register clock pins below a tree cell, by name

@@ -67,7 +67,10 @@ has the non-default rule and the comb guides.
 Trial: ``flow/cts.tcl`` of 54650a5 on run V's ``placed.odb`` at 4 threads,
 then the first session of the global routing stage (route and comb guides,
 no repair) at 3 threads; the same session on run V's own tree for
-comparison. ``scripts/check_clock_tree.py`` on the saved global routes:
+comparison. A second trial did the same with the tap nets in the trunk
+(``trunk_kinds``), so that they take its rule and, when they run long,
+the comb's guides. ``scripts/check_clock_tree.py`` on the saved global
+routes:
 
 .. list-table::
    :header-rows: 1
@@ -75,31 +78,49 @@ comparison. ``scripts/check_clock_tree.py`` on the saved global routes:
    * - global routes of the tree, SS unless named
      - run V's tree
      - trial tree
+     - tap nets in the trunk
    * - register arrivals
      - 286.1 to 369.4 ps, mean 319.1 ps
      - 284.3 to 352.7 ps, mean 320.0 ps
+     - 284.8 to 351.0 ps, mean 320.0 ps
    * - worst skew on a register path
      - 60.3 ps, 15 paths over 50 ps
      - 49.1 ps, none over 50 ps
+     - 49.4 ps, none over 50 ps
    * - worst skew at FF
      - 45.4 ps
      - 39.0 ps
+     - 31.2 ps
    * - port registers about their mean
      - 35.5 ps
      - 36.7 ps
+     - 36.4 ps
    * - clock pin slew at TT
      - 40.7 ps
+     - 44.5 ps
      - 44.5 ps
    * - tap buffers
      - 54
      - 75
+     - 75
    * - first global route, overflow, wire
      - 37 minutes, none, 1,453,579 um
      - 25 minutes, none, 1,441,675 um
+     - 23 minutes, none, 1,441,702 um
 
 On the tree stage's placement estimates the trial reads as run V did
 (latest register 366.0 against 364.1 ps, skew 38.5 against 40.2 ps): the
 gain is in the routed shape of the tap nets, which the Steiner estimate
-does not show. The trial's latest register is still 2.7 ps over the
-target. Its tap net (``clknet_clk_tap_15``, four branches within 20 um)
-got 109 um of M5 guides and 28 ps of wire to its latest branch.
+does not show. The first trial's latest register was still 2.7 ps over
+the target. Its tap net (``clknet_clk_tap_15``, four branches within
+20 um) ran 139 um on the router's route, with 28 ps of wire to its latest
+branch. As a trunk net it took the comb (41.6 um), its wire fell to 3 ps,
+and those registers came at 314.9 ps. Six of the 96 trunk nets took the
+comb, two of them tap nets.
+
+The latest registers of the second trial (351.0 ps) are the write-back
+data flit behind a gate copy of ``u_victim.u_wb_data_gate`` (ICGx2, eight
+registers), whose branch buffer the tree's sizing had stepped down to
+BUFx4 on placement estimates: on the global routes it takes 60 ps, and
+the clock pins see 60 ps of slew at SS. Sizing reads the tree on
+placement estimates only; the global routes can read it later.

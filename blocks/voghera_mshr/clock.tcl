@@ -32,6 +32,11 @@ set clock(tap_fanout) 8
 # the worst skew on a path fell from 60.3 to 49.1 ps at SS (tree trial, run
 # record Run W).
 set clock(tap_span_um) 40
+# The tap nets belong to the trunk too, so they take its rule and, when
+# they run long, the comb's guides. On the global routes of the tap trial
+# one tap net whose branches lie within 20 um ran 139 um, with 28 ps of wire
+# to its latest branch; with the comb that wire took 3 ps (run record Run W).
+set clock(trunk_kinds) {root trunk tap}
 # Trunk nets keep the layers' own width at twice their spacing. Twice the
 # width is not a width that M5 to M7 allow (their width tables step from
 # 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on M6 and M7), and with it
