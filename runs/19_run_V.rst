@@ -307,10 +307,13 @@ picosecond:
   modes, worst 488.7 ps, the nets above;
 - lock, size, design, bench, coverage, structure, placement, crossings,
   equivalence, grid, LVS, macros, parasitics, corners, gatesim, power,
-  DRC, mutants and IR drop pass.
+  DRC, mutants and IR drop pass;
+- clocks (16 of 16 items), constrained, exceptions and sdc pass, 80.2 to
+  80.3 minutes in, as the run was being stopped. An earlier version of
+  this record counted these four as not ended, since its log had been read
+  before those lines were written.
 
-The groups exceptions, clocks, constrained, sdc, routing and rtl had not
-ended when the sign-off run was stopped, 80 minutes in (run T's took up
-to 94 minutes), so this run has no verdict line and wrote nothing to
-``runs/signoff.csv``; the figures above are read from its log. Its clock
-group is therefore not read on run V.
+The routing and rtl groups had not ended when the sign-off run was
+stopped (run T's took up to 94 minutes), so this run has no verdict line
+and wrote nothing to ``runs/signoff.csv``; the figures above are read from
+its log.

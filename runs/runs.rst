@@ -47,7 +47,8 @@ its timing and DRC figures are sign-off's, the rest the flow's. Run V is
 (stage inputs of commit 4d77dd2, RTL of 7316d2d), followed by ``make
 signoff THREADS=8``; its row gives the flow's extraction of the final
 database, which sign-off's timing and electrical groups matched; its
-sign-off was stopped before six of its groups ended (run record *Run V*).
+sign-off was stopped before two of its groups (routing, rtl) ended (run
+record *Run V*).
 
 .. list-table::
    :header-rows: 1

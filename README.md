@@ -19,10 +19,10 @@ THREADS=8` from an empty build folder on a clean checkout, with the stage
 inputs of commit 4d77dd2 (RTL of 7316d2d, the comb guides of the clock
 trunk, the ECO's detour factor and its split of spread nets by levels),
 followed by `make signoff THREADS=8`. The rebuild took 265 minutes to GDS.
-Its sign-off was stopped after 80 minutes with six groups (exceptions,
-clocks, constrained, sdc, routing, rtl) not ended, so it has no verdict
-line; its timing and electrical groups agree with the figures below, and
-the other 19 groups that ended passed.
+Its sign-off was stopped 80 minutes in, with the routing and rtl groups
+not ended, so it has no verdict line; its timing and electrical groups
+agree with the figures below, and the other 23 groups, the clock group
+among them, passed.
 
 On the flow's extraction of run V's final database setup misses by 0.7 ps
 on one endpoint (into a subentry macro's read address, an estimate since
@@ -79,7 +79,7 @@ its figures are named as run U's.
 | SLVT share | <= 25% of cells | run V: 2.6% of 78,945 (`check_cells.py` on the final DEF) | met |
 | power | from the workload run's activity | run V: 73.04 mW for the block, 7.01 W for 96 copies, at TT, all 16,744 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); run T: 72.51 mW, and sign-off's power group read 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | run V: passes (sign-off's ir group); run T: passes | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run V, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 278.3 to 367.2 ps at SS (363 over 340 ps, 24 over 360), skew 68.7 ps at SS (51 of 30,923 register paths over 50 ps), port registers within 43.5 ps of their mean, clock pin slew 38.1 ps at TT; the latest registers hang on one gate copy of `u_fill_path.u_f2_gate` whose branch buffer sits 13 um east and 15 um south of its tap, 19 um from the copy; the cause is not yet read in full. The tree stage read 310.5 to 364.1 ps and 40.2 ps. Run U (run T's tree with the comb): 271.3 to 347.7 ps, 52.5 ps on 2 paths; sign-off's clock group passed every item on run U, and on run T failed one port register at 63.7 ps from its mean | open: insertion and skew (run V) |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run V, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 278.3 to 367.2 ps at SS (363 over 340 ps, 24 over 360), skew 68.7 ps at SS (51 of 30,923 register paths over 50 ps), port registers within 43.5 ps of their mean, clock pin slew 38.1 ps at TT; the latest registers hang on one gate copy of `u_fill_path.u_f2_gate` whose branch buffer sits 13 um east and 15 um south of its tap, 19 um from the copy; the cause is not yet read in full. The tree stage read 310.5 to 364.1 ps and 40.2 ps. Run U (run T's tree with the comb): 271.3 to 347.7 ps, 52.5 ps on 2 paths; sign-off's clock group passed every item on run V and run U, and on run T failed one port register at 63.7 ps from its mean | open: insertion and skew (run V) |
 | routing and DRC | no marker | run V: DRC passes (sign-off); its routing group had not ended when the run was stopped; run U: both pass | met for DRC; routing not read on run V |
 | LVS | no class of error beyond a stock block's | run V: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
