@@ -124,3 +124,47 @@ registers), whose branch buffer the tree's sizing had stepped down to
 BUFx4 on placement estimates: on the global routes it takes 60 ps, and
 the clock pins see 60 ps of slew at SS. Sizing reads the tree on
 placement estimates only; the global routes can read it later.
+
+The next run's stages through global routing: trial on run V's scan database
+----------------------------------------------------------------------------
+
+The flow of 9c46015 (the macros' clock lead at placement, tap buffers at
+their branches' centre, tap nets in the trunk) ran global placement,
+placement, the tree stage and global routing on run V's ``scan.odb``,
+each openroad command run directly at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run V
+     - trial
+   * - placement, setup on estimates (margin 85 ps)
+     - +85.5 ps
+     - +84.4 ps
+   * - tree stage, setup after repair (margin 65 ps), hold buffers
+     - -9.7 ps, 1,234
+     - +65.0 ps, 1,015
+   * - global routing: extra passes, overflow, trunk nets with the comb
+     - 24, none, 2 of 21
+     - 18, none, 6 of 96
+   * - global routing, saved database read afresh: setup, hold
+     - +41.9 ps, -3.7 ps
+     - +60.8 ps, +10.3 ps
+   * - utilization after global routing
+     - 0.514
+     - 0.513
+
+``scripts/check_clock_tree.py`` on the trial's global routes passes every
+target: registers 284.3 to 343.5 ps at SS (mean 318.0 ps), worst skew on a
+register path 38.9, 26.8 and 24.5 ps at SS, TT and FF, port registers
+within 34.7 ps of their mean, clock pin slew 44.5 ps at TT.
+
+The stage's own last setup repair read +30.8 ps with 25 endpoints under
+the margin, against +60.8 ps on the saved database. Within the session,
+after the second electrical repair and its incremental routing, the
+estimate lost the routes of two comb nets to three pins (EST-0026 on
+``clknet_clk_trunk_5`` and ``clknet_clk_trunk_1``), so that repair read a
+quarter of the tree wrongly. The saved guides reach those pins, and a fresh
+estimate has no such warning. Run W's global routing (one comb net) shows
+no EST-0026. The cause within the session is not read yet.
