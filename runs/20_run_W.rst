@@ -168,3 +168,209 @@ estimate lost the routes of two comb nets to three pins (EST-0026 on
 quarter of the tree wrongly. The saved guides reach those pins, and a fresh
 estimate has no such warning. Run W's global routing (one comb net) shows
 no EST-0026. The cause within the session is not read yet.
+
+Synthesis, placement and tree stage
+-----------------------------------
+
+These stages had run V's inputs and gave run V's results to the figure:
+63,906 cells at synthesis, +85.5 ps at placement against its margin of
+85 ps, and after the tree -9.7 ps of setup, hold +5.0 ps and 1,234 hold
+buffers. ``make gds`` took 281 minutes (run V 265): the tree stage 22,
+global routing 53, detailed routing 125 and the ECO stage 62.
+
+Global routing
+--------------
+
+The first global route ended with no overflow after 23 extra passes
+(M5 35%, M6 44% of capacity used). One trunk arm ran the long way and took
+the comb's guides (``clknet_clk_trunk_10``, 145.9 um for 98.0 um, as on
+run V). The repairs then ran in the second session on the saved guides,
+so they saw the comb: 669 buffers of electrical repair, setup repair to
++65.2 ps, 646 hold buffers, 757 more buffers of electrical repair, and a
+last setup repair that ended at +58.5 ps with three endpoints under the
+margin of 65 ps (one of them the output ``fab_txreq_flitv``).
+Utilization 0.513. No EST-0026 warning was written.
+
+Detailed routing took 14 passes and 125 minutes (run V 9 and 108): 65,137,
+19,076, 16,790, 1,530, 411, 158, 67, 51, 49, 49, 28, 18, 18 and 0
+violations.
+
+ECO stage
+---------
+
+On the flow's extraction of the routed database setup read +31.3 ps (run
+V -10.7 ps), hold -2.4 ps, with 571 slew and no capacitance misses. The
+port budgets were tightened by 20 ps (hold -21.9 ps); 3,422 pins over
+256 ps led to 56 nets split by 309 buffers with 53 further levels;
+electrical repair inserted 1,017 buffers in 408 nets; 89 pins were left
+over the threshold and 13 of their nets were split by 15 buffers; setup
+needed no repair; hold took 334 buffers. On the ECO's estimates: setup
++32.0 ps, hold +10.0 ps, no slew miss. 1,782 cells changed and 2,706 nets
+were routed again. The incremental global route ended with congestion
+(GRT-0115, with ``-allow_congestion``); detailed routing was clean in one
+attempt, 8 passes and 46 minutes.
+
+Final database, flow's extraction
+---------------------------------
+
+Setup +31.5 ps at SS (worst a fill bank's ``ren_in``), hold +7.0 ps: both
+are met. Eight pins on eight nets break the slew limit of 320 ps at SS,
+the worst at 1,109.6 ps. Seven of the nets have one or two loads within
+19 to 39 um (half-perimeter) and were routed over 233 to 466 um; they
+are long-wire and split buffers of the ECO's repair (BUFx4f and BUFx6f),
+all in the block's centre between x = 84 and 132 um and y = 63 and 102 um,
+the CAM's region. The eighth, a BUFx16f split driver with 53 loads over
+82 um, reads 327.2 ps at a split buffer's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - loads
+     - half-perimeter (um)
+     - routed (um)
+     - slew at SS (ps)
+   * - ``net15438``
+     - ``wire15471`` (BUFx4f)
+     - 2
+     - 25.5
+     - 462.4
+     - 1,109.6
+   * - ``net15477``
+     - ``wire15510`` (BUFx6f)
+     - 2
+     - 25.4
+     - 447.5
+     - 1,068.4
+   * - ``net15681``
+     - ``wire15714`` (BUFx4f)
+     - 1
+     - 25.4
+     - 444.8
+     - 984.7
+   * - ``net15570``
+     - ``load_slew15603`` (BUFx4f)
+     - 2
+     - 18.8
+     - 466.4
+     - 969.5
+   * - ``eco_split_net_20114682``
+     - ``eco_split_20114715`` (BUFx4f)
+     - 1
+     - 39.4
+     - 332.5
+     - 669.7
+   * - ``net15155``
+     - ``wire15188`` (BUFx4f)
+     - 1
+     - 27.1
+     - 274.0
+     - 525.2
+   * - ``net15466``
+     - ``wire15499`` (BUFx4f)
+     - 1
+     - 26.7
+     - 232.8
+     - 364.9
+
+The cause is the ECO's incremental global route: it ended with congestion
+in the centre, where the repair had put most of its 1,017 buffers, and
+sent these nets the long way; the ECO estimated every changed net at 1.5
+times its Steiner wire and so did not see the detours. The stage has no
+check of the rerouted nets' lengths before detailed routing.
+
+Utilization, by ``final_area.txt``: 13,961.3 um2 of cells and 3,979.4 um2
+of macros in a core of 34,518.0 um2, 0.520. ``routed_run_W.png`` in this
+folder is the final database.
+
+Clock tree on the final database
+--------------------------------
+
+``make check-clock-tree-final`` (flow extraction) fails on insertion and
+skew, on run V's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run W
+     - run V
+     - target
+   * - register arrivals at SS
+     - 284.6 to 359.2 ps, mean 314.9 ps
+     - 278.3 to 367.2 ps
+     - at most 350 ps
+   * - skew on register paths, SS / TT / FF
+     - 53.7 (8 paths over 50) / 44.9 / 41.2 ps
+     - 68.7 (51 over) / 64.1 / 55.8 ps
+     - at most 50 ps
+   * - port registers about their mean
+     - 34.2 ps
+     - 43.5 ps
+     - within 62.5 ps
+   * - clock pin slew at TT
+     - 38.7 ps
+     - 38.1 ps
+     - at most 60 ps
+
+The latest registers are those of run V: the fill buffer's write data
+behind ``u_fill_path.u_f2_gate.u_gate_copy_1307``. Its branch buffer
+``clkbuf_clk_branch_218`` takes the clock 25.5 ps after its tap buffer's
+output (slew 84.3 ps) and drives eight gate copies in 57.3 ps; the gate
+copy's output reaches 358.3 ps at SS. That tap buffer
+(``clkbuf_clk_tap_12``) stood at its region's centre and drove branches
+spread over 54 um; the trials above move the tap buffers to their
+branches' centre and route their nets as trunk nets.
+
+Own checks
+----------
+
+``check_cells.py``: no cell outside its lists, SLVT 2,025 of 78,822
+standard cells (2.6%). ``make check-scan-shift``: 16 chains shift through
+the final netlist (279 s). ``make power-report`` with the workload run's
+activity: 73.00 mW for the block at TT, 39.00 mW of it in cells (7.37 mW
+the clock tree) and 34.0 mW in the 17 macros at their given 2 mW, an
+estimate; 7.01 W for 96 copies.
+
+Stage margins and capacitance against sign-off's extraction
+-----------------------------------------------------------
+
+``flow/signoff_endpoints.tcl`` on sign-off's SS extraction and
+``scripts/check_stage_margins.py`` pass: no endpoint of any stage's 200
+worst loses more than its stage's margin (``stage_margins_run_W.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, margin
+     - median loss
+     - 99th percentile
+     - worst loss, run W
+     - worst loss, run V
+   * - placement, 85 ps
+     - 23.1 ps
+     - 57.7 ps
+     - 65.3 ps
+     - 90.1 ps
+   * - tree stage, 65 ps
+     - -4.9 ps
+     - 26.8 ps
+     - 42.5 ps
+     - 76.9 ps
+   * - global routing, 65 ps
+     - 1.2 ps
+     - 36.8 ps
+     - 42.2 ps
+     - 66.8 ps
+
+Placement's losses are still mostly the clock (median 56.3 ps), which the
+macros' clock lead of 5083e48 addresses for the next run. Run W's
+placement and tree stage are run V's, so the gain is in sign-off's slack:
+the three endpoints over their margin on run V are met with 31.5 to 52.6 ps to spare on
+run W.
+
+``scripts/check_cap_correlation.py`` fails: 70.2% of the 19,613 nets longer
+than 20 um are within 15% of the extraction (``cap_correlation_run_W.png``);
+1,180 nets that the ECO stage made have no estimate and count as outside,
+and 74.7% of the rest are within (run V 74.6% and 79.5%).

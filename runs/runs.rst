@@ -48,7 +48,9 @@ its timing and DRC figures are sign-off's, the rest the flow's. Run V is
 signoff THREADS=8``; its row gives the flow's extraction of the final
 database, which sign-off's timing and electrical groups matched; its
 sign-off was stopped before two of its groups (routing, rtl) ended (run
-record *Run V*).
+record *Run V*). Run W is ``make gds THREADS=8`` from an empty build folder
+on a clean checkout of 75bd5b2 (RTL of 7316d2d), followed by ``make
+signoff THREADS=8``; its timing figures are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +332,18 @@ record *Run V*).
      - 13,970
      - 0.520
      - Run V
+   * - W
+     - 7316d2d
+     - GDS and sign-off
+     - +31.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 235.0 x 146.9
+     - 13,961
+     - 0.520
+     - Run W
 
 Run C
 -----

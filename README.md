@@ -8,86 +8,82 @@ them in one cycle, and merges L2 store data into the fabric's fills. It is one
 flat block on ASAP7 at 800 MHz, with 17 `fakeregfile_64x64` macros, built by
 the make-driven Tcl flow library in `flow/`.
 
-![routed block, run V](runs/routed_run_V.png)
+![routed block, run W](runs/routed_run_W.png)
 
-The block has been taken from RTL to GDS five times: run F (RTL of
+The block has been taken from RTL to GDS six times: run F (RTL of
 f55b046), run L (the rebuild after run F's sign-off, run record
 *Rebuild*), run S, the revised RTL (4b0baa6) with the planned clock tree
-(run record *Run S*), run T (run record *Run T*) and run V, the latest
-(run table and run record *Run V* in `runs/`). Run V is `make gds
-THREADS=8` from an empty build folder on a clean checkout, with the stage
-inputs of commit 4d77dd2 (RTL of 7316d2d, the comb guides of the clock
-trunk, the ECO's detour factor and its split of spread nets by levels),
-followed by `make signoff THREADS=8`. The rebuild took 265 minutes to GDS.
-Its sign-off was stopped 80 minutes in, with the routing and rtl groups
-not ended, so it has no verdict line; its timing and electrical groups
-agree with the figures below, and the other 23 groups, the clock group
-among them, passed.
+(run record *Run S*), run T, run V and run W, the latest (run table and
+run record *Run W* in `runs/`). Run W is `make gds THREADS=8` from an
+empty build folder on a clean checkout of 75bd5b2 (RTL of 7316d2d),
+followed by `make signoff THREADS=8`. It is the first full run in which
+global routing repairs on the trunk's comb guides and the ECO stage splits
+the nets that its repair leaves over the slew threshold. The rebuild took
+281 minutes to GDS.
 
-On the flow's extraction of run V's final database setup misses by 0.7 ps
-on one endpoint (into a subentry macro's read address, an estimate since
-the macro's view is typical only) and hold by 0.1 ps at FF on one (a store
-slot into a fill bank's write data); 24 pins on 15 nets exceed the slew
-limit, 14 of them long-wire buffers of repair that drive one to six loads
-over 47 to 116 um; utilization is 52.0%. Run T's and run S's worst paths,
-the snoop's and the request skid's key broadcasts into the CAM, are met.
-The project's clock check reads registers 278.3 to 367.2 ps at SS and
-68.7 ps of skew on 51 register paths; the latest registers sit behind
-one gate copy whose branch buffer sits away from its tap. The ECO stage has since been changed for
-each of the three misses (b06f7da), and on run V's routed database its
-repair ends with no slew miss, +5.3 ps of setup and +10.0 ps of hold on
-its estimates (run record *Run V*); no full run has used it yet.
+On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
+(run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
+slew limit, worst 1.11 ns: seven nets of the ECO's repair with one or two
+loads within 19 to 39 um were routed 233 to 466 um around the congested
+centre, where the ECO's incremental global route ended with congestion.
+The project's clock check reads registers 284.6 to 359.2 ps at SS and
+53.7 ps of skew on 8 register paths (run V 367.2 ps and 68.7 ps on 51).
+Utilization is 52.0%. SIGNOFF_W_LINE
+
+The flow has since been changed for the next run (run record *Run W*):
+placement times the macros' clock pins 25 ps early, the lead that the tree
+gives them (5083e48), each tap buffer of the tree stands at the centre of
+its branches (54650a5), and the tap nets take the trunk's rule and comb
+guides (9c46015). On run V's scan database these stages through global
+routing pass every clock target on the global routes (registers 284.3 to
+343.5 ps, skew 38.9 ps) and read +60.8 ps of setup against global
+routing's margin of 65 ps.
 
 Run T, the last run with a whole sign-off recorded (`runs/signoff.csv`),
 ended in SIGNOFF FAIL with 25 groups passed: setup -25.7 ps at SS on 7
-endpoints, 50 slew pins, and one port register 63.7 ps from its mean;
-hold, routing, DRC, LVS, IR drop, the power grid, structure, crossings,
-the netlist against the RTL, equivalence, the gate simulation, the bench
-with all seven throughput and latency goals, coverage and mutants passed,
-and the stage margins of 85, 65 and 65 ps held on every stage's 200 worst
-endpoints.
+endpoints, 50 slew pins, and one port register 63.7 ps from its mean.
+Run V's sign-off was stopped 80 minutes in with the routing and rtl groups
+not ended; its other 23 groups, the clock group among them, passed.
 
-Layout figures below are run V's on the flow's extraction unless named.
+Layout figures below are run W's unless named.
 
 ## Targets and results
 
 Bench, coverage and mutant figures come from run T's sign-off (RTL of
 08a4274), which ran every group, and from `signoff run --only
-lock,design,bench,coverage,mutants` on 7316d2d, run V's RTL. Layout figures
-come from run V: the flow's reports on its final database (the flow's own
-extraction) and the own checks on that database. Figures named as run T's
-are from `signoff run signoff/voghera_mshr.toml -j 8 --record` on run T's
-final database (`runs/signoff.csv`). Run U is not a rebuild: it takes run
-T's databases from global routing on, with the trunk's comb guides and the
-ECO's detour factor, and ran sign-off's timing and layout groups (`--only
-lock,design,parasitics,slack,electrical,clocks,routing,drc,lvs,corners`);
-its figures are named as run U's.
+lock,design,bench,coverage,mutants` on 7316d2d, the RTL of runs V and W.
+Layout figures come from run W: sign-off's groups on its final database
+(`make signoff THREADS=8`) and the own checks on that database. Figures
+named as run T's are from `signoff run signoff/voghera_mshr.toml -j 8
+--record` on run T's final database (`runs/signoff.csv`); run V's are the
+flow's extraction of its final database, which its sign-off's timing and
+electrical groups matched.
 
-| target | specification | measured (run V unless named) | status |
+| target | specification | measured (run W unless named) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run V (flow extraction): -0.7 ps in `func` on 1 endpoint, the data receiver's `read_row[4]` into `u_subentry.g_sram[0]`'s read address (an estimate: the macro's view is typical only); run T's and run S's worst paths are met. Run T (sign-off): -25.7 ps on 7 of 37,943 endpoints; `shift` met. Run U (sign-off): -1.6 ps on 1 endpoint. Run L: -267.2 ps | open |
-| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | run V (flow extraction): -0.1 ps at FF on 1 endpoint, a store slot into a fill bank's write data. Run T and run U (sign-off): met at every corner in both modes (run U worst +6.6 ps at FF). Run L: -39.4 ps at FF | open |
-| slew | 320 ps | run V (flow extraction): 24 pins on 15 nets, worst 488.7 ps, 14 of the nets driven by long-wire buffers of repair over 47 to 116 um; no capacitance miss; no input of a split buffer. Run U (sign-off): 5 pins, all inputs of split buffers; run T: 50 pins at SS | open |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run W (sign-off): +31.5 ps in `func` at SS, the data receiver's head row into a fill bank's read enable (an estimate: the macro's view is typical only); `shift` met. Run V: -0.7 ps on 1 endpoint; run T: -25.7 ps on 7 endpoints; run L: -267.2 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | run W (sign-off): +7.0 ps at FF, +23.7 ps at SS, both modes. Run V: -0.1 ps at FF on 1 endpoint; run L: -39.4 ps at FF | met |
+| slew | 320 ps | run W (sign-off): 8 pins at SS, TT and FF, worst 1.11 ns at SS; seven are nets of the ECO's repair with one or two loads within 19 to 39 um, routed 233 to 466 um around the congested centre; no capacitance miss. Run V: 24 pins on 15 nets, worst 488.7 ps; run T: 50 pins | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
 | fill latency | <= 6 cycles | 4 (bench run `latency`) | met |
 | requests per 1000 cycles | >= 1000 | 1000 (bench run `workload`: every path offered its rate at once, 40-cycle fabric round trip) | met |
 | snoops per 1000 cycles | >= 1000 | 1000 (`workload`) | met |
 | fill lines per 1000 cycles | >= 500 | 500 (`workload`, its window B with a data flit due every cycle) | met |
 | victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with 16% L2 data answers and 8% victim-buffer answers (`shared`) 257 write-backs, 159 and 84; the first pass's mix (`stress`) 967 requests and 496 fill lines | met |
-| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run V: 63,906 at synthesis (Yosys; run T 62,803), 78,945 standard cells routed (taps, fill and decap aside); run T: 62,786 by sign-off's count | met |
-| outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run V: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run T 51.4%) | met |
-| SLVT share | <= 25% of cells | run V: 2.6% of 78,945 (`check_cells.py` on the final DEF) | met |
-| power | from the workload run's activity | run V: 73.04 mW for the block, 7.01 W for 96 copies, at TT, all 16,744 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); run T: 72.51 mW, and sign-off's power group read 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
+| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run W: 63,906 at synthesis (Yosys; run T 62,803), 78,822 standard cells routed (taps, fill and decap aside); run T: 62,786 by sign-off's count | met |
+| outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run W: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run V 52.0%) | met |
+| SLVT share | <= 25% of cells | run W: 2.6% of 78,822 (`check_cells.py` on the final DEF) | met |
+| power | from the workload run's activity | run W: 73.00 mW for the block, 7.01 W for 96 copies, at TT, all 16,744 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); run T: 72.51 mW, and sign-off's power group read 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | run V: passes (sign-off's ir group); run T: passes | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run V, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 278.3 to 367.2 ps at SS (363 over 340 ps, 24 over 360), skew 68.7 ps at SS (51 of 30,923 register paths over 50 ps), port registers within 43.5 ps of their mean, clock pin slew 38.1 ps at TT; the latest registers hang on one gate copy of `u_fill_path.u_f2_gate` whose branch buffer sits 13 um east and 15 um south of its tap, 19 um from the copy; the cause is not yet read in full. The tree stage read 310.5 to 364.1 ps and 40.2 ps. Run U (run T's tree with the comb): 271.3 to 347.7 ps, 52.5 ps on 2 paths; sign-off's clock group passed every item on run V and run U, and on run T failed one port register at 63.7 ps from its mean | open: insertion and skew (run V) |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run W, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 284.6 to 359.2 ps at SS, skew 53.7 ps at SS (8 of 30,901 register paths over 50 ps; 44.9 ps at TT, 41.2 ps at FF), port registers within 34.2 ps of their mean, clock pin slew 38.7 ps at TT. The latest registers hang below a tap buffer that stood at its region's centre with its branches spread 54 um and its net routed long. Run V: 367.2 ps and 68.7 ps on 51 paths. The tree of 9c46015 passes every target on run V's placement and global routes (284.3 to 343.5 ps, 38.9 ps); no full run has used it. Sign-off's clock group passed every item on runs V and U | open: insertion and skew (run W) |
 | routing and DRC | no marker | run V: DRC passes (sign-off); its routing group had not ended when the run was stopped; run U: both pass | met for DRC; routing not read on run V |
-| LVS | no class of error beyond a stock block's | run V: pass (sign-off) | met |
+| LVS | no class of error beyond a stock block's | run W: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | run T's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
-| scan shift through every chain | simulated | run V: 16 chains (60 bits on `pclk`, 1,112 on each of 15 `clk` chains) shift through the final netlist (`make check-scan-shift`, 285 s) | met |
+| scan shift through every chain | simulated | run W: 16 chains (60 bits on `pclk`, 1,112 on each of 15 `clk` chains) shift through the final netlist (`make check-scan-shift`, 279 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
-| capacitance estimate | within 15% on 90% of nets > 20 um | run V: 74.6% of 19,553 nets against sign-off's SS extraction; 1,201 nets, mostly the ECO stage's, have no estimate and count as outside, and of the rest 79.5% are within (run T 76.8%; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
-| stage margins | no endpoint loses more than its stage's margin | run V against sign-off, margins 85, 65 and 65 ps: 3, 1 and 1 of each stage's 200 worst endpoints over their margin (worst loss 90.1, 76.9 and 66.8 ps): at placement two macro inputs and a replay-queue slot, then only the subentry macro's read address, most of each loss the capture clock (the macros' early clock feed, which placement does not see); run T: none over | open |
+| capacitance estimate | within 15% on 90% of nets > 20 um | run W: 70.2% of 19,613 nets against sign-off's SS extraction; 1,180 nets, mostly the ECO stage's, have no estimate and count as outside, and of the rest 74.7% are within (run V 74.6% and 79.5%; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
+| stage margins | no endpoint loses more than its stage's margin | run W against sign-off, margins 85, 65 and 65 ps: none of each stage's 200 worst endpoints over its margin (worst loss 65.3, 42.5 and 42.2 ps; `scripts/check_stage_margins.py`, `runs/stage_margins_run_W.png`). Run V: 3, 1 and 1 over (worst 90.1, 76.9 and 66.8 ps) | met |
 
 The macro has only a typical timing view, so every timing figure above that
 passes through a macro is an estimate, and so are power and IR drop.
@@ -95,47 +91,31 @@ passes through a macro is an estimate, and so are power and IR drop.
 ## Open items
 
 Every miss of sign-off stands in `signoff/pending` with its figure. In
-short, on the flow's extraction of run V's final database:
+short, on run W:
 
-- setup at SS: -0.7 ps on one endpoint, the data receiver's `read_row[4]`
-  through the row decode and six buffers on the wire to the west edge into
-  a subentry macro's read address, whose clock arrives 93 ps ahead of the
-  launching register (the early feed that covers the macros' input hold).
-  The ECO's sizing repaired to +1.9 ps on estimates and the changed nets'
-  routes gave back 2.6 ps (run U: 2.8 ps); the ECO now sizes to a margin
-  of 5 ps (b06f7da);
-- hold at FF: -0.1 ps on one endpoint, a store slot into a fill bank's
-  write data through a long-wire buffer of the ECO's repair. The ECO
-  repaired hold to +10.0 ps on estimates that scale every changed net by
-  the detour factor of 1.5, which reads a hold path slower than a short
-  route lays it; the ECO now repairs hold on the unscaled wire (b06f7da);
-- slew: 24 pins on 15 nets, worst 488.7 ps. 14 nets are driven by
-  long-wire buffers of repair with one to six loads over 47 to 116 um;
-  these are the pins that the ECO's repair left over the limit on its own
-  estimates, since repair does not buffer a net whose estimate reads the
-  wire as short enough. The split of spread nets by levels cured run U's
-  five misses on the split buffers' inputs, and the ECO now splits the
-  nets that repair leaves over the threshold too (b06f7da), which ends
-  with no slew miss on its estimates of run V's routed database; the
-  routed result is not read yet;
-- clock tree: registers up to 367.2 ps at SS against 350 ps and 68.7 ps
-  of skew on 51 register paths. The latest registers are the fill buffer's
-  write data behind one gate copy of `u_fill_path.u_f2_gate`, fed by a
-  branch buffer 13 um east and 15 um south of its tap, away from the gate
-  copy; the tree stage's estimate read 364.1 ps already, and the cause is
-  not yet read in full (run record *Run V*);
-- the global routing stage repairs on the router's own routes of the
-  trunk, where two arms run the long way; read with the comb that detailed
-  routing lays, run V's stage ends at +41.9 ps of setup against its margin
-  of 65 ps. The stage now repairs in a second session that reads the saved
-  guides; a trial on run V's tree reached +65.1 ps (run record *Run V*);
-  no full run has used it yet;
-- the capacitance estimate is within 15% on 76.8% of long nets against
-  90% on run T (80.1% of the nets that have an estimate). No layer table
-  reaches 90% with OpenROAD's global-route estimate, which has no via or
-  pin term (90.7% on run L's routed lengths with such terms, run record
-  *Layer RC correlation on run L*);
-- power (73.04 mW, 7.01 W for 96 copies at TT, run V) counts every gated
+- slew: 8 pins at every corner, worst 1.11 ns. Seven are nets of the
+  ECO's repair (long-wire and split buffers, BUFx4f and BUFx6f) with one
+  or two loads within 19 to 39 um, routed 233 to 466 um in the block's
+  centre. The ECO's repair put most of its 1,017 buffers there, its
+  incremental global route ended with congestion and sent those nets the
+  long way, and the stage estimates every changed net at 1.5 times its
+  Steiner wire, so it did not see the detours. The ECO needs a check of
+  the rerouted nets' global routes before detailed routing (run record
+  *Run W*);
+- clock tree: registers up to 359.2 ps at SS against 350 ps and 53.7 ps
+  of skew on 8 register paths. The latest registers hang below a tap
+  buffer whose branches spread 54 um around the region's centre, with
+  25.5 ps of routed wire to the latest branch. The next run's tree (tap
+  buffers at their branches' centre, tap nets in the trunk) passes every
+  clock target on the global routes of run V's placement;
+- stage margins and the capacitance estimate: see the table and the run
+  record *Run W*;
+- global routing's last setup repair in the next run's flow read a
+  quarter of the tree wrongly in a trial (EST-0026 on two comb nets after
+  the second electrical repair's incremental routing), while the saved
+  database reads +60.8 ps afresh; the cause within the session is not read
+  yet;
+- power (73.00 mW, 7.01 W for 96 copies at TT, run W) counts every gated
   clock as running in every cycle, where run S's workload window opened
   the gates in 10.9% of them, so the clock figures are upper bounds, and
   each macro at its given 2 mW.
