@@ -28,7 +28,10 @@ loads within 19 to 39 um were routed 233 to 466 um around the congested
 centre, where the ECO's incremental global route ended with congestion.
 The project's clock check reads registers 284.6 to 359.2 ps at SS and
 53.7 ps of skew on 8 register paths (run V 367.2 ps and 68.7 ps on 51).
-Utilization is 52.0%. SIGNOFF_W_LINE
+Utilization is 52.0%. Run W's sign-off had not ended when these figures
+were recorded: its slack group passes every timing item and fails only on
+the pending row for setup, which is now removed; electrical is open on the
+slew pins; the groups that had ended besides passed (run record *Run W*).
 
 The flow has since been changed for the next run (run record *Run W*):
 placement times the macros' clock pins 25 ps early, the lead that the tree
