@@ -374,3 +374,24 @@ run W.
 than 20 um are within 15% of the extraction (``cap_correlation_run_W.png``);
 1,180 nets that the ECO stage made have no estimate and count as outside,
 and 74.7% of the rest are within (run V 74.6% and 79.5%).
+
+Sign-off
+--------
+
+``signoff run signoff/voghera_mshr.toml -j 8 --record`` (``make signoff
+THREADS=8``) on the final database and GDS. The groups below are read from
+its log as they ended; the lines of the groups still running when this
+record was written are not read here.
+
+- slack (fail): every timing item passes, setup +31.5 ps at SS and hold
+  +7.0 ps at FF in both modes. Its one failure is ``fail pending/*:
+  nothing fails under the pending row voghera_mshr:slack: remove the
+  row``; the row is removed;
+- electrical (open): 8 slew pins at SS, TT and FF in both modes, worst
+  1.11 ns at ``_074553_/C2``, the nets above;
+- lock, size, structure, coverage, bench, placement, design, crossings,
+  equivalence, LVS, grid, parasitics, corners, macros, gatesim, power,
+  mutants, DRC and IR drop pass.
+
+``run_W_worst_paths.txt`` in this folder holds sign-off's worst setup path
+at SS and hold paths at SS and FF.

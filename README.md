@@ -77,9 +77,9 @@ electrical groups matched.
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run W: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run V 52.0%) | met |
 | SLVT share | <= 25% of cells | run W: 2.6% of 78,822 (`check_cells.py` on the final DEF) | met |
 | power | from the workload run's activity | run W: 73.00 mW for the block, 7.01 W for 96 copies, at TT, all 16,744 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); run T: 72.51 mW, and sign-off's power group read 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
-| static IR drop | 2.5% per rail, 2 mW per macro | run V: passes (sign-off's ir group); run T: passes | met; an estimate, since the macro's power is only the figure given |
+| static IR drop | 2.5% per rail, 2 mW per macro | run W: passes (sign-off's ir group); runs V and T: pass | met; an estimate, since the macro's power is only the figure given |
 | clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run W, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 284.6 to 359.2 ps at SS, skew 53.7 ps at SS (8 of 30,901 register paths over 50 ps; 44.9 ps at TT, 41.2 ps at FF), port registers within 34.2 ps of their mean, clock pin slew 38.7 ps at TT. The latest registers hang below a tap buffer that stood at its region's centre with its branches spread 54 um and its net routed long. Run V: 367.2 ps and 68.7 ps on 51 paths. The tree of 9c46015 passes every target on run V's placement and global routes (284.3 to 343.5 ps, 38.9 ps); no full run has used it. Sign-off's clock group passed every item on runs V and U | open: insertion and skew (run W) |
-| routing and DRC | no marker | run V: DRC passes (sign-off); its routing group had not ended when the run was stopped; run U: both pass | met for DRC; routing not read on run V |
+| routing and DRC | no marker | run W: DRC passes (sign-off); its routing group had not ended when these figures were recorded; run U: both pass | met for DRC; routing not read on runs V and W |
 | LVS | no class of error beyond a stock block's | run W: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | run T's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
