@@ -331,7 +331,9 @@ standard cells (2.6%). ``make check-scan-shift``: 16 chains shift through
 the final netlist (279 s). ``make power-report`` with the workload run's
 activity: 73.00 mW for the block at TT, 39.00 mW of it in cells (7.37 mW
 the clock tree) and 34.0 mW in the 17 macros at their given 2 mW, an
-estimate; 7.01 W for 96 copies.
+estimate; 7.01 W for 96 copies. ``make check-views``: the Liberty views at
+SS and FF match the block's own timing on the final database, with no
+difference over 5 ps.
 
 Stage margins and capacitance against sign-off's extraction
 -----------------------------------------------------------
