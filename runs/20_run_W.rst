@@ -381,9 +381,9 @@ Sign-off
 --------
 
 ``signoff run signoff/voghera_mshr.toml -j 8 --record`` (``make signoff
-THREADS=8``) on the final database and GDS. The groups below are read from
-its log as they ended; the lines of the groups still running when this
-record was written are not read here.
+THREADS=8``) on the final database and GDS took 83 minutes and ended in
+``SIGNOFF FAIL voghera_mshr (not signed off): 26 passed; failed: slack;
+open: electrical``. Its figures are in ``runs/signoff.csv``.
 
 - slack (fail): every timing item passes, setup +31.5 ps at SS and hold
   +7.0 ps at FF in both modes. Its one failure is ``fail pending/*:
@@ -393,7 +393,8 @@ record was written are not read here.
   1.11 ns at ``_074553_/C2``, the nets above;
 - lock, size, structure, coverage, bench, placement, design, crossings,
   equivalence, LVS, grid, parasitics, corners, macros, gatesim, power,
-  mutants, DRC and IR drop pass.
+  mutants, DRC, IR drop, exceptions, clocks (16 of 16 items), constrained,
+  sdc, routing, rtl and goals pass.
 
 ``run_W_worst_paths.txt`` in this folder holds sign-off's worst setup path
 at SS and hold paths at SS and FF.

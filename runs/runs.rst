@@ -50,7 +50,7 @@ database, which sign-off's timing and electrical groups matched; its
 sign-off was stopped before two of its groups (routing, rtl) ended (run
 record *Run V*). Run W is ``make gds THREADS=8`` from an empty build folder
 on a clean checkout of 75bd5b2 (RTL of 7316d2d), followed by ``make
-signoff THREADS=8``; its timing figures are sign-off's.
+signoff THREADS=8``; its figures are sign-off's (``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1

@@ -15,16 +15,16 @@ voghera_mshr,bench_stress_snoop_per_kcycle,1000
 voghera_mshr,bench_stress_victim_path_lines_per_kcycle,500
 voghera_mshr,bench_stress_writeback_lines_per_kcycle,402.8
 voghera_mshr,bench_victim_lines_per_kcycle,500
-voghera_mshr,cell_area_um2,13780.1
+voghera_mshr,cell_area_um2,13961.3
 voghera_mshr,core_area_um2,34518
 voghera_mshr,die_area_um2,36186.4
 voghera_mshr,excepted_endpoints,232
 voghera_mshr,exceptions,18
-voghera_mshr,hold_slack_ns,0.003021
+voghera_mshr,hold_slack_ns,0.007024
 voghera_mshr,max_delays_ns,11.25
 voghera_mshr,period_ns,1.25
-voghera_mshr,power_mw,144.333
-voghera_mshr,setup_slack_ns,-0.025713
-voghera_mshr,synth_cells,62786
-voghera_mshr,timed_endpoints,77818
-voghera_mshr,wire_length_um,1.29907e+06
+voghera_mshr,power_mw,144.806
+voghera_mshr,setup_slack_ns,0.031538
+voghera_mshr,synth_cells,63889
+voghera_mshr,timed_endpoints,78096
+voghera_mshr,wire_length_um,1.27116e+06

@@ -28,10 +28,10 @@ loads within 19 to 39 um were routed 233 to 466 um around the congested
 centre, where the ECO's incremental global route ended with congestion.
 The project's clock check reads registers 284.6 to 359.2 ps at SS and
 53.7 ps of skew on 8 register paths (run V 367.2 ps and 68.7 ps on 51).
-Utilization is 52.0%. Run W's sign-off had not ended when these figures
-were recorded: its slack group passes every timing item and fails only on
-the pending row for setup, which is now removed; electrical is open on the
-slew pins; the groups that had ended besides passed (run record *Run W*).
+Utilization is 52.0%. Run W's whole sign-off (`runs/signoff.csv`) ended
+in SIGNOFF FAIL with 26 groups passed: its slack group passes every timing
+item and fails only on the pending row for setup, which is now removed,
+and electrical is open on the slew pins (run record *Run W*).
 
 The flow has since been changed for the next run (run record *Run W*):
 placement times the macros' clock pins 25 ps early, the lead that the tree
@@ -42,24 +42,20 @@ routing pass every clock target on the global routes (registers 284.3 to
 343.5 ps, skew 38.9 ps) and read +60.8 ps of setup against global
 routing's margin of 65 ps.
 
-Run T, the last run with a whole sign-off recorded (`runs/signoff.csv`),
-ended in SIGNOFF FAIL with 25 groups passed: setup -25.7 ps at SS on 7
-endpoints, 50 slew pins, and one port register 63.7 ps from its mean.
-Run V's sign-off was stopped 80 minutes in with the routing and rtl groups
+Run T's whole sign-off ended in SIGNOFF FAIL with 25 groups passed: setup
+-25.7 ps at SS on 7 endpoints, 50 slew pins, and one port register 63.7 ps
+from its mean. Run V's sign-off was stopped 80 minutes in with the routing and rtl groups
 not ended; its other 23 groups, the clock group among them, passed.
 
 Layout figures below are run W's unless named.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from run T's sign-off (RTL of
-08a4274), which ran every group, and from `signoff run --only
-lock,design,bench,coverage,mutants` on 7316d2d, the RTL of runs V and W.
-Layout figures come from run W: sign-off's groups on its final database
-(`make signoff THREADS=8`) and the own checks on that database. Figures
-named as run T's are from `signoff run signoff/voghera_mshr.toml -j 8
---record` on run T's final database (`runs/signoff.csv`); run V's are the
-flow's extraction of its final database, which its sign-off's timing and
+Figures come from run W (RTL of 7316d2d): `signoff run
+signoff/voghera_mshr.toml -j 8 --record` on its final database (`make
+signoff THREADS=8`, `runs/signoff.csv`) and the own checks on that
+database. Run T's are from its own whole sign-off; run V's are the flow's
+extraction of its final database, which its sign-off's timing and
 electrical groups matched.
 
 | target | specification | measured (run W unless named) | status |
@@ -79,7 +75,7 @@ electrical groups matched.
 | power | from the workload run's activity | run W: 73.00 mW for the block, 7.01 W for 96 copies, at TT, all 16,744 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); run T: 72.51 mW, and sign-off's power group read 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | run W: passes (sign-off's ir group); runs V and T: pass | met; an estimate, since the macro's power is only the figure given |
 | clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run W, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 284.6 to 359.2 ps at SS, skew 53.7 ps at SS (8 of 30,901 register paths over 50 ps; 44.9 ps at TT, 41.2 ps at FF), port registers within 34.2 ps of their mean, clock pin slew 38.7 ps at TT. The latest registers hang below a tap buffer that stood at its region's centre with its branches spread 54 um and its net routed long. Run V: 367.2 ps and 68.7 ps on 51 paths. The tree of 9c46015 passes every target on run V's placement and global routes (284.3 to 343.5 ps, 38.9 ps); no full run has used it. Sign-off's clock group passed every item on runs V and U | open: insertion and skew (run W) |
-| routing and DRC | no marker | run W: DRC passes (sign-off); its routing group had not ended when these figures were recorded; run U: both pass | met for DRC; routing not read on runs V and W |
+| routing and DRC | no marker | run W: both pass (sign-off); run U: both pass | met |
 | LVS | no class of error beyond a stock block's | run W: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | run T's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
