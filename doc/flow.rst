@@ -84,10 +84,12 @@ and reports to ``build/BLOCK/reports/``.
      - ``routed.odb``
    * - ``eco``
      - ``eco.tcl``, ``eco_extract.tcl``
-     - extraction in its own session, the block's edits, the split of
-       spread nets, repair against the extracted parasitics, legalisation of
-       changed cells only, rerouting of the nets they touch
-     - ``eco.odb``
+     - rounds, each a session of its own: extraction (in a further
+       session), the block's edits (first round), the split of spread nets,
+       repair against the extracted parasitics, legalisation of changed
+       cells only, rerouting of the nets they touch; a later round repairs
+       what the routes of the one before broke
+     - ``eco_roundN.odb``, ``eco.odb``
    * - ``final``
      - ``final.tcl``
      - filler cells, final database, DEF and netlist, extraction, final
@@ -145,6 +147,18 @@ driver, and ``repair_design`` runs again. Setup is then sized to
 ``block(eco_setup_margin_ps)`` (0 when unset), which covers what the
 changed nets' routes give back.
 
+The ECO runs in rounds, at most ``block(eco_rounds)`` (1 when unset). Each
+round runs ``eco.tcl`` again in a session of its own, reads an extraction of
+its input (``routed.odb``, then the round before's ``eco_roundN.odb``) and
+writes ``eco_roundN.odb``. Its incremental global route can send a changed
+net a long way round a congested region, and the estimates did not see it:
+on run W, seven nets of the repair with one or two loads within 39 um ran
+233 to 466 um and broke the slew limit at sign-off (run record *Run W*). A
+round after the first changes nothing, and the rounds end, when its input
+meets every slew and capacitance limit and has no negative setup or hold
+slack (with the port margin) on the extraction; otherwise it repairs those
+routes as read. ``eco.odb`` is the last round's result.
+
 Two switches on make's command line shorten a run. ``ROUTE_QUICK=1`` bounds
 global routing to four congestion passes without repair and detailed routing
 to ten passes, and leaves the ECO repair out unless the block has edits of
@@ -182,8 +196,9 @@ Block files
        ``block(eco_split_slew_ps)``, ``block(eco_split_span_um)`` and
        ``block(eco_split_buffer)`` and ``block(eco_split_min_loads)``; the detour
        factor ``block(eco_wire_scale)``; the sizing's setup margin
-       ``block(eco_setup_margin_ps)``; and, if needed, a proc ``eco_edits``
-       that runs before the ECO repairs
+       ``block(eco_setup_margin_ps)``; the most rounds
+       ``block(eco_rounds)``; and, if needed, a proc ``eco_edits`` that runs
+       before the first round's repairs
    * - ``blocks/BLOCK/constraints/flow.sdc``
      - every OpenROAD stage
      - the functional constraints with ``scan_en`` left free, so that

@@ -1,27 +1,87 @@
-# ECO on the routed database: repair against the flow's own extraction, then
-# route again only what the repair changed
+# ECO on the routed database, in rounds. Each round runs this script again
+# in a session of its own (ECO_ROUND set): it repairs against an extraction
+# of its input and routes again only what it changed. The routes of the
+# changed nets can run longer than the estimates that the repair made of
+# them, so a further round reads them extracted and repairs what they broke;
+# it changes nothing when its input meets every slew, capacitance, setup and
+# hold limit. The block sets the most rounds in block(eco_rounds) (1 when
+# unset).
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source [file join $::env(BLOCK_DIR) eco.tcl]
 
-proc keep_routed {reason} {
-  global build
-  puts "eco: repair left out ($reason)"
-  file copy -force $build/routed.odb $build/eco.odb.tmp
-  file rename -force $build/eco.odb.tmp $build/eco.odb
-  # file copy keeps the routed database's date, which would leave the copy
-  # older than its stamp, and make would run the stage again
-  file mtime $build/eco.odb [clock seconds]
-  exit
+if {![info exists ::env(ECO_ROUND)]} {
+  proc keep_database {name reason} {
+    global build
+    puts "eco: $reason, eco.odb is $name.odb"
+    file copy -force $build/$name.odb $build/eco.odb.tmp
+    file rename -force $build/eco.odb.tmp $build/eco.odb
+    # file copy keeps the source's date, which would leave the copy older
+    # than its stamp, and make would run the stage again
+    file mtime $build/eco.odb [clock seconds]
+    exit
+  }
+
+  # ECO_REPAIR=0 on make's command line keeps the routed database as it is
+  if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+    keep_database routed "repair left out (ECO_REPAIR=0)"
+  }
+  if {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK) && ![llength [info procs eco_edits]]} {
+    keep_database routed "repair left out (quick run)"
+  }
+
+  set rounds [expr {[info exists block(eco_rounds)] ? $block(eco_rounds) : 1}]
+  if {![string is integer -strict $rounds] || $rounds < 1} {
+    fail "block(eco_rounds) is $rounds, not a count of one or more"
+  }
+  # Results of an earlier run of the stage would be read as this run's
+  foreach old [glob -nocomplain $build/eco_round*.result $build/eco_round*.odb] {
+    file delete -force $old
+  }
+  set input routed
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set start [clock seconds]
+    set ::env(ECO_ROUND) $round
+    set ::env(ECO_INPUT) $input
+    exec [info nameofexecutable] -no_init -no_splash -threads $block(threads) -exit \
+      [info script] >@ stdout 2>@ stderr
+    set result_file $build/eco_round$round.result
+    if {![file exists $result_file]} {
+      fail "eco round $round ended without a result"
+    }
+    set handle [open $result_file]
+    set result [string trim [read $handle]]
+    close $handle
+    puts [format "eco: round %d of at most %d, %s, %d s" $round $rounds $result \
+      [expr {[clock seconds] - $start}]]
+    if {$result eq "clean"} {
+      keep_database $input "round $round changed nothing"
+    }
+    if {$result ne "changed" || ![file exists $build/eco_round$round.odb]} {
+      fail "eco round $round: result '$result' without its database"
+    }
+    set input eco_round$round
+  }
+  keep_database $input "the last round ($rounds) changed the block; final extracts and reports it"
 }
 
-# ECO_REPAIR=0 on make's command line keeps the routed database as it is
-if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
-  keep_routed "ECO_REPAIR=0"
-}
-if {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK) && ![llength [info procs eco_edits]]} {
-  keep_routed "quick run"
+# One round. ECO_ROUND is its number and ECO_INPUT names its input database
+# in the build folder (routed, or the previous round's result). It writes
+# eco_roundN.odb and, in eco_roundN.result, "changed" or "clean": clean when
+# it changed nothing, and for a round after the first also when its input
+# already meets every limit on the extraction.
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+set result_file $build/eco_round$round.result
+file delete -force $result_file
+proc round_result {result} {
+  global result_file round
+  set handle [open $result_file w]
+  puts $handle $result
+  close $handle
+  puts "eco round $round: $result"
+  exit
 }
 
 # Parasitics
@@ -31,11 +91,11 @@ if {[info exists ::env(ROUTE_QUICK)] && $::env(ROUTE_QUICK) && ![llength [info p
 set start [clock seconds]
 exec [info nameofexecutable] -no_init -no_splash -threads $block(threads) -exit \
   [file join $::env(FLOW_DIR) eco_extract.tcl] >@ stdout 2>@ stderr
-load_stage routed
+load_stage $input
 source $::env(BLOCK_DIR)/clock.tcl
 set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $clock(route_layers) -]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/routed.spef
+  read_spef -corner $corner $build/$input.spef
 }
 puts [format "eco: extraction and load, %d s" [expr {[clock seconds] - $start}]]
 
@@ -71,6 +131,17 @@ close $handle
 set hold_ports [sta::worst_slack_cmd min]
 puts [format "eco: %d minimum port delays tightened by %.0f ps, hold %.1f ps" \
   $tightened $port_margin [expr {$hold_ports * 1e12}]]
+
+# A later round repairs only what the routes of the round before left
+if {$round > 1} {
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  if {!$slew_misses && !$cap_misses && $setup_before >= 0 && $hold_ports >= 0} {
+    round_result clean
+  }
+  puts [format "eco round %d: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps with the port margin" \
+    $round $slew_misses $cap_misses [expr {$setup_before * 1e12}] [expr {$hold_ports * 1e12}]]
+}
 
 # Every cell's footprint and place. A swap between threshold flavours keeps
 # the footprint and the pin shapes, so such a cell counts as unchanged.
@@ -114,13 +185,14 @@ if {[info exists block(eco_wire_scale)]} {
 # longer than their estimates. Setup is repaired by sizing alone, because
 # buffers and clones that setup repair adds on long nets were estimated up to
 # 150 ps better than they routed.
-# The block's own edits come first, so that the repairs see them
-if {[llength [info procs eco_edits]]} {
+# The block's own edits come first, in the first round, so that the repairs
+# see them
+if {$round == 1 && [llength [info procs eco_edits]]} {
   eco_edits
 }
 # Spread nets are split before repair, on the extracted slews; the threshold
 # is the limit less repair's slew margin.
-set over [slew_pins_over $block(eco_split_slew_ps) $build/reports/eco_split_slew.txt]
+set over [slew_pins_over $block(eco_split_slew_ps) $build/reports/eco_round${round}_split_slew.txt]
 lassign [split_spread_nets $over $block(eco_split_span_um) $block(eco_split_buffer) \
   $block(eco_split_min_loads)] split_nets split_buffers split_levels
 puts [format "eco: %d pins over %.0f ps, %d spread nets split by %d buffers, %d further levels" \
@@ -130,7 +202,7 @@ repair_design -slew_margin 20 -max_utilization [expr {100 * $block(max_utilisati
 # reads the wire as short enough: a strong driver and one or a few far
 # loads. Their nets are split whatever their load count, and a lone load
 # gets its buffer half way, so that each piece of wire is about half as long.
-set over [slew_pins_over $block(eco_split_slew_ps) $build/reports/eco_repeat_slew.txt]
+set over [slew_pins_over $block(eco_split_slew_ps) $build/reports/eco_round${round}_repeat_slew.txt]
 lassign [split_spread_nets $over $block(eco_split_span_um) $block(eco_split_buffer) 1 1] \
   repeated_nets repeated_buffers repeated_levels
 puts [format "eco: %d pins over %.0f ps after repair, %d nets split by %d buffers, %d further levels" \
@@ -195,7 +267,7 @@ dict for {name net} $touched {
 }
 puts "eco: $changed new, resized or moved cells, [dict size $touched] nets to reroute"
 if {!$changed} {
-  keep_routed "nothing changed"
+  round_result clean
 }
 # A few gcells over capacity are left to the detailed router, as in the
 # first routing (GRT-0116 stopped the stage otherwise).
@@ -240,11 +312,12 @@ puts [format "eco: pin access, %d wires ending away from an access point dropped
 
 # Detailed routing
 set start [clock seconds]
-set attempts [route_keeping_routes [list -output_drc $build/reports/eco_drc.rpt \
-  -droute_end_iter $block(route_end_iteration) -no_pin_access -verbose 1] 4 $build/eco_unfinished.odb]
+set attempts [route_keeping_routes [list -output_drc $build/reports/eco_round${round}_drc.rpt \
+  -droute_end_iter $block(route_end_iteration) -no_pin_access -verbose 1] 4 $build/eco_round${round}_unfinished.odb]
 puts [format "eco: detailed routing, %d attempts, %d violations, %d s" \
   $attempts [detailed_route_num_drvs] [expr {[clock seconds] - $start}]]
 global_connect
 
 # Saved before any extraction in this session
-save_stage eco
+save_stage eco_round$round
+round_result changed

@@ -31,3 +31,13 @@ set block(eco_wire_scale) 1.5
 # 2.6 ps on run V (+1.9 ps on estimates, -0.7 ps on the final extraction)
 # and 2.8 ps on run U.
 set block(eco_setup_margin_ps) 5
+
+# Rounds of the ECO. On run W one round left 8 pins over the slew limit at
+# sign-off (worst 1.11 ns): seven nets of its own repair, with one or two
+# loads within 39 um, that its incremental global route sent 233 to 466 um
+# round the congested centre. A further round reads such routes extracted:
+# one more round on run W's ECO result (the flow's extraction, 4 threads)
+# left no slew or capacitance miss, with setup +30.2 ps and hold +7.6 ps
+# against +31.5 ps and +7.0 ps before. A third round is allowed for routes
+# that the second one sends the long way.
+set block(eco_rounds) 3
