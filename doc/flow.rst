@@ -53,8 +53,9 @@ and reports to ``build/BLOCK/reports/``.
      - ``scan.odb``
    * - ``global_place``
      - ``global_place.tcl``
-     - timing-driven global placement, chains stitched in placement order by
-       clock domain, port buffers, legalisation
+     - timing-driven global placement, tie cells split again beside their
+       loads, chains stitched in placement order by clock domain, port
+       buffers, legalisation
      - ``global_place.odb``, ``.def``
    * - ``place``
      - ``place.tcl``
