@@ -75,10 +75,11 @@ and reports to ``build/BLOCK/reports/``.
      - global routing with the block's layer adjustments, comb guides for
        trunk nets that the router sent the long way, then (in a second
        session that reads the saved guides, when the block has a comb) one
-       incremental repair session on Steiner estimates (slew, setup, hold,
-       slew again), a second one that sizes for setup on the global routes,
-       estimates for the correlation scripts
-     - ``grt_routes.odb`` (with a comb), ``grt.odb``
+       incremental repair on Steiner estimates (slew, setup, hold, slew
+       again); a third session, on the saved guides, sizes for setup on the
+       global routes; a fourth reads the saved guides for the reports and
+       the estimates of the correlation scripts
+     - ``grt_routes.odb`` (with a comb), ``grt_repaired.odb``, ``grt.odb``
    * - ``route``
      - ``route.tcl``
      - detailed routing

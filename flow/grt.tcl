@@ -1,16 +1,35 @@
 # Global routing, with repair on the routed estimate
 #
-# The stage runs in two sessions when the block gives its clock trunk comb
-# guides: the first routes and replaces the guides of detoured trunk nets,
-# and the second reads the saved guides, so that its repairs see the trunk
-# as detailed routing will lay it. The router keeps its own routes in memory
-# and estimates from them; only a new session reads the guides.
+# The stage runs in sessions (GRT_SESSION). The first routes; when the block
+# gives its clock trunk comb guides, it replaces the guides of detoured
+# trunk nets and saves them, and the repair session reads them, so that its
+# repairs see the trunk as detailed routing will lay it. The router keeps
+# its own routes in memory and estimates from them; only a new session
+# reads the guides. An incremental route reroutes the nets that cross
+# overflowed gcells even when nothing changed, and a rerouted net with
+# comb guides lost its route to some of its pins (EST-0026), so that the
+# estimates of the session read part of the tree wrongly. The sizing and
+# the reports therefore run each in a session of its own, on the saved
+# guides.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 set comb [info exists clock(trunk_guide_layers)]
-set repair_session [expr {[info exists ::env(GRT_SESSION)] && $::env(GRT_SESSION) eq "repair"}]
-load_stage [expr {$repair_session ? "grt_routes" : "cts"}]
+set session [expr {[info exists ::env(GRT_SESSION)] ? $::env(GRT_SESSION) : "route"}]
+if {$session ni {route repair sizing report}} {
+  fail "unknown GRT_SESSION $session"
+}
+set repair_session [expr {$session eq "repair"}]
+load_stage [dict get {route cts repair grt_routes sizing grt_repaired report grt} $session]
+
+# Runs the stage's next session and ends this one
+proc next_session {name} {
+  global block
+  set ::env(GRT_SESSION) $name
+  exec [info nameofexecutable] -no_init -no_splash -threads $block(threads) -exit \
+    $::env(FLOW_DIR)/grt.tcl >@ stdout 2>@ stderr
+  exit
+}
 
 # Clock nets that drive only tree cells take the block's clock layers;
 # nets into registers and gates route as signals, from M2 up
@@ -42,7 +61,15 @@ proc comb_trunk_guides {} {
   puts "grt: $rebuilt of [llength $trunk_nets] trunk nets take the comb's guides"
 }
 
-if {!$repair_session} {
+if {$session in {sizing report}} {
+  if {![grt::have_routes]} {
+    fail "the $session session's database holds no global routes"
+  }
+  estimate_parasitics -global_routing
+  puts "grt: the saved guides ($session session)"
+  report_worst_slack -max
+  report_worst_slack -min
+} elseif {!$repair_session} {
   pin_access
   # The router is allowed to finish with overflow so that a congested run
   # still reaches detailed routing and sign-off; the overflow stands in the
@@ -56,10 +83,7 @@ if {!$repair_session} {
   if {$comb} {
     comb_trunk_guides
     save_stage grt_routes
-    set ::env(GRT_SESSION) repair
-    exec [info nameofexecutable] -no_init -no_splash -threads $block(threads) -exit \
-      $::env(FLOW_DIR)/grt.tcl >@ stdout 2>@ stderr
-    exit
+    next_session repair
   }
 } else {
   if {![grt::have_routes]} {
@@ -77,7 +101,7 @@ if {!$repair_session} {
 # With global-route parasitics for changed nets too, each repeater makes the
 # router run its congestion passes again for its nets, and at 60,000 cells
 # the first repair_design had not finished its first row after an hour.
-if {!$quick} {
+if {!$quick && $session in {route repair}} {
   est::set_parasitics_src placement
   global_route -start_incremental
   repair_design -max_utilization [expr {100 * $block(max_utilisation)}]
@@ -94,12 +118,18 @@ if {!$quick} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_final.rpt
   check_placement -verbose
   global_connect
-  est::set_parasitics_src global_routing
-  estimate_parasitics -global_routing
+  if {$comb} {
+    comb_trunk_guides
+  }
+  save_stage grt_repaired
+  next_session sizing
+}
 
+if {!$quick && $session eq "sizing"} {
   # Setup again by sizing alone, on the global routes. The Steiner estimates
-  # of the session above read long nets short, and sizing changes no net,
+  # of the repair session read long nets short, and sizing changes no net,
   # so the router only adjusts the routes at the resized pins.
+  est::set_parasitics_src global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
@@ -109,13 +139,16 @@ if {!$quick} {
   estimate_parasitics -global_routing
 }
 
-# The incremental routes above keep the trunk's guides unless a repair
-# touched a trunk net; the check runs again before the guides are saved.
-if {$comb} {
-  comb_trunk_guides
+if {$session ne "report"} {
+  # The incremental routes above keep the trunk's guides unless a repair
+  # touched a trunk net; the check runs again before the guides are saved.
+  if {$comb} {
+    comb_trunk_guides
+  }
+  save_stage grt
+  next_session report
 }
 
-save_stage grt
 set stage grt
 source $::env(FLOW_DIR)/report.tcl
 
