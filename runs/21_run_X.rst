@@ -1,0 +1,118 @@
+Run X: full rebuild with the tree's tap changes, the macros' clock lead in placement and the ECO in rounds
+=========================================================================================================
+
+Run X is ``make gds THREADS=8`` from an empty build folder on a clean
+checkout of 6e233d6 (RTL of 7316d2d), brought to 4ae15b2 before its ECO
+stage began, followed by ``make signoff THREADS=8``. 4ae15b2 changes only
+the ECO stage's inputs (``flow/eco.tcl``, ``flow/eco_extract.tcl``, the
+block's ``eco.tcl``) and ``doc/flow.rst``, so every stage ran with the
+inputs of 4ae15b2. It is the first full run with placement's clock lead on
+the macros (5083e48), the tap buffers at their branches' centre (54650a5),
+the tap nets in the trunk (9c46015) and the ECO in rounds (4ae15b2). It does
+not have the tie split of 344a832.
+
+ECO in rounds: trial on run W's ECO result
+------------------------------------------
+
+Run W's ECO stage repaired against the extraction of its routed database in
+one round, and left 8 pins over the 320 ps slew limit at sign-off (worst
+1.11 ns). Seven were nets of its own repair, with one or two loads within 19
+to 39 um: its incremental global route ended with congestion (GRT-0115)
+after the repair had put most of its 1,017 buffers in the block's centre,
+and sent them 233 to 466 um round it. The repair estimates changed nets at
+1.5 times their Steiner wire, so it could not see such detours.
+
+The ECO stage now runs in rounds (4ae15b2): each round is a session of its
+own that extracts its input, repairs and routes again what it changed; a
+round after the first reads the routes of the round before as extracted,
+and changes nothing when its input meets every slew and capacitance limit
+and has no negative setup or hold slack (with the port margin). The block
+allows three rounds (``block(eco_rounds)``).
+
+Trial: run W's ``eco.odb`` taken as the routed database of a build folder
+of its own, ``flow/eco.tcl`` of 6e233d6 (one round) and then
+``flow/final.tcl``, each openroad command run directly at 4 threads. That
+round is what a second round of 4ae15b2 does. Then ``signoff run
+signoff/voghera_mshr.toml --only electrical`` on its final database, with
+an ``--out`` of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - run W (one round)
+     - trial (one more round)
+   * - slew misses on the flow's final extraction (SS)
+     - 8, worst 1.11 ns
+     - 0
+   * - capacitance misses
+     - 0
+     - 0
+   * - sign-off's electrical group
+     - fails on the 8 slew pins
+     - every item passes but the stale pending row (13 of 14)
+   * - setup, flow's final extraction (SS)
+     - +31.5 ps
+     - +30.2 ps
+   * - hold, flow's final extraction (FF)
+     - +7.0 ps
+     - +7.6 ps
+   * - the round's repair
+     - 324 split buffers, 1,017 buffers, 334 hold buffers
+     - 26 split buffers, 76 buffers, 21 hold buffers; 228 nets rerouted
+   * - incremental global route
+     - ended with congestion (GRT-0115)
+     - no congestion warning
+   * - time of the round
+     - 62 min at 8 threads (detailed routing 45)
+     - 71 min at 4 threads (detailed routing 58)
+
+The detailed router's first pass runs over the whole block however few
+nets are open, so a round costs about the same routing time whatever it
+changed.
+
+Tie cells beside their loads: trial on run W's scan database
+-------------------------------------------------------------
+
+Of the 571 slew misses on run W's routed extraction (the ECO's count), 72
+were output ports (``fab_txrsp_flit`` 44, ``fab_txdat_flit`` 18,
+``fab_txreq_flit`` 10), up to 1.23 ns. The two read in full,
+``fab_txrsp_flit[51]`` and ``[23]``, were driven straight by a tie cell at
+the block's west edge, about 325 um of wire away (84 fF). The
+floorplan splits the tie cells before the pins have their places; global
+placement's ``remove_buffers`` then joins the output ports to those tie
+cells, and global placement runs with ``-skip_io``, so nothing pulled the
+ties towards their ports: 76 tie-driven ports stood over 50 um from their
+tie on run W's and run X's placement. Global placement now splits the ties
+again after it has placed the cells, one beside each load (344a832).
+
+Trial: ``flow/global_place.tcl`` and ``flow/place.tcl`` of 344a832 on run
+W's ``scan.odb``, at 2 threads: no tie-driven port over 50 um from its tie
+(76 before); 550 tie cells as before; the placed worst slack is +84.42 ps,
+as on run X's placement at 8 threads. Run X does not have this change.
+
+Global routing's estimates within a session
+-------------------------------------------
+
+Run X's global routing reported +42.15 ps of setup at SS in its own
+session (``grt_setup.txt``), while its saved ``grt.odb``, read afresh with
+``estimate_parasitics -global_routing``, reads +65.03 ps and -2.89 ps of
+hold, with no warning. Read on run X's ``grt_routes.odb``: a
+``global_route -start_incremental`` and ``-end_incremental`` with nothing
+changed between them rerouted two nets of the trunk with comb guides and
+lost their routes to two pins (EST-0026 on ``clkbuf_clk_trunk_1/Y`` in
+``clknet_clk_trunk_1``, and ``clkbuf_clk_branch_225/A`` in
+``clknet_clk_tap_15``), so every estimate after the stage's first
+incremental route read part of the tree wrongly. The router's incremental
+mode also reroutes nets that cross overflowed gcells, by its change notes;
+that this is why these two nets were rerouted is not checked.
+
+Global routing now sizes and reports each in a session of its own, on the
+saved guides (cc00512). Trial: ``flow/grt.tcl`` of cc00512 from its repair
+session on, on run X's ``grt_routes.odb`` at 4 threads: the sizing session
+starts from +2.21 ps on the saved guides, its own incremental route again
+loses the two pins, and the report session reads the saved ``grt.odb`` at
++59.80 ps and -2.89 ps (run X's saved database +65.03 ps and -2.89 ps,
+made at 8 threads). The repair itself is not improved by this; the stage's
+reports and the estimates of the correlation scripts now read what
+detailed routing is given.
