@@ -33,14 +33,24 @@ in SIGNOFF FAIL with 26 groups passed: its slack group passes every timing
 item and fails only on the pending row for setup, which is now removed,
 and electrical is open on the slew pins (run record *Run W*).
 
-The flow has since been changed for the next run (run record *Run W*):
+The flow has since been changed (run records *Run W* and *Run X*):
 placement times the macros' clock pins 25 ps early, the lead that the tree
 gives them (5083e48), each tap buffer of the tree stands at the centre of
 its branches (54650a5), and the tap nets take the trunk's rule and comb
 guides (9c46015). On run V's scan database these stages through global
 routing pass every clock target on the global routes (registers 284.3 to
 343.5 ps, skew 38.9 ps) and read +60.8 ps of setup against global
-routing's margin of 65 ps.
+routing's margin of 65 ps. The ECO stage now runs in rounds (4ae15b2): one
+more round on run W's ECO result left no slew or capacitance miss, and
+sign-off's electrical group passes every item on it (setup +30.2 ps, hold
++7.6 ps on the flow's extraction). Run X, a full rebuild with all four
+changes, is under way. Since run X began, global placement splits the tie
+cells again beside their loads (344a832: 76 output ports stood over 50 um
+from their tie cell, whose wires broke the slew limit at routing), and
+global routing sizes and reports on the saved guides in sessions of their
+own (cc00512: its incremental routes lost two trunk pins within the
+session, so its own report read +42.15 ps where its saved database reads
++65.03 ps).
 
 Run T's whole sign-off ended in SIGNOFF FAIL with 25 groups passed: setup
 -25.7 ps at SS on 7 endpoints, 50 slew pins, and one port register 63.7 ps
@@ -98,9 +108,10 @@ short, on run W:
   centre. The ECO's repair put most of its 1,017 buffers there, its
   incremental global route ended with congestion and sent those nets the
   long way, and the stage estimates every changed net at 1.5 times its
-  Steiner wire, so it did not see the detours. The ECO needs a check of
-  the rerouted nets' global routes before detailed routing (run record
-  *Run W*);
+  Steiner wire, so it did not see the detours. The ECO now runs in rounds,
+  a further round repairing the routes of the one before as extracted;
+  one more round on run W's ECO result passed sign-off's electrical items
+  (run record *Run X*), and no full run has used it yet;
 - clock tree: registers up to 359.2 ps at SS against 350 ps and 53.7 ps
   of skew on 8 register paths. The latest registers hang below a tap
   buffer whose branches spread 54 um around the region's centre, with
@@ -109,11 +120,14 @@ short, on run W:
   clock target on the global routes of run V's placement;
 - stage margins and the capacitance estimate: see the table and the run
   record *Run W*;
-- global routing's last setup repair in the next run's flow read a
-  quarter of the tree wrongly in a trial (EST-0026 on two comb nets after
-  the second electrical repair's incremental routing), while the saved
-  database reads +60.8 ps afresh; the cause within the session is not read
-  yet;
+- global routing's estimates within its session read part of the tree
+  wrongly: an incremental route, even with nothing changed, rerouted two
+  comb trunk nets and lost their routes to two pins (EST-0026), so run X's
+  stage report read +42.15 ps where its saved database reads +65.03 ps.
+  Sizing and reports now run in sessions of their own on the saved guides
+  (cc00512); the sizing's own incremental routes can still lose them
+  while it runs, and why the router reroutes those nets is not read (run
+  record *Run X*);
 - power (73.00 mW, 7.01 W for 96 copies at TT, run W) counts every gated
   clock as running in every cycle, where run S's workload window opened
   the gates in 10.9% of them, so the clock figures are upper bounds, and
