@@ -116,3 +116,99 @@ loses the two pins, and the report session reads the saved ``grt.odb`` at
 made at 8 threads). The repair itself is not improved by this; the stage's
 reports and the estimates of the correlation scripts now read what
 detailed routing is given.
+
+Run X so far
+------------
+
+Times at 8 threads: synthesis 171 s, placement 388 s, tree 1,134 s, global
+routing 2,508 s, detailed routing 8,278 s; the ECO's first round 5,046 s
+(its detailed routing 3,796 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, flow's estimate or extraction at SS
+     - run W
+     - run X
+   * - placed, worst setup (placement estimate)
+     - 
+     - +84.42 ps
+   * - tree stage, worst setup
+     - -9.71 ps
+     - +64.58 ps
+   * - global routing, its own session's report
+     - +58.51 ps
+     - +42.15 ps
+   * - global routing's saved database, read afresh
+     - 
+     - +65.03 ps, hold -2.89 ps
+   * - routed, before the ECO (extraction)
+     - +31.3 ps, 571 slew misses
+     - +18.3 ps, hold -2.1 ps, 533 slew misses
+   * - the ECO's first round: repair
+     - 324 split buffers, 1,017 buffers, 334 hold buffers
+     - 349 split buffers, 1,007 buffers, 356 hold buffers
+   * - after the first round (extraction)
+     - +31.5 ps, 8 slew misses
+     - -62.9 ps, hold +9.4 ps, 25 slew and 1 capacitance misses
+
+The first round's incremental global route ended with congestion
+(GRT-0115) as on run W. Its worst path after routing starts at
+``cam_entry_addr[531]``, whose flop drives 82.8 fF to a long-wire buffer
+that the round added (``wire15216``): 1.08 ns of slew and 353 ps at the
+flop, so the round's route took that net the long way, as it did the slew
+nets of run W. The second round repairs it: 40 split buffers, 96 buffers of
+``repair_design`` and 17 hold buffers, 154 changed cells in all; on its
+estimates setup +8.0 ps by sizing, hold +10.0 ps, 1 slew miss. Its routing and any third round had not
+ended when this record was written.
+
+The project's clock check (``scripts/check_clock_tree.py``) on run X's
+tree and global routes, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - tree database (placement estimate)
+     - global routing's database (global routes)
+   * - registers
+     - 307.1 to 366.0 ps (target 350)
+     - 289.5 to 358.9 ps
+   * - worst skew on a register path
+     - 38.5 ps
+     - 48.5 ps
+   * - port registers about their mean (clk)
+     - 39.0 ps (bound 62.5 ps)
+     - 34.2 ps
+   * - clock pin slew at TT
+     - 41.9 ps
+     - 44.5 ps
+   * - verdict
+     - FAIL (insertion)
+     - FAIL (insertion)
+
+On the global routes 273 registers read over 340 ps, spread over some 20
+branch buffers, each 340 to 351 ps, but for twelve registers below one
+gate copy of ``u_fill_path.u_f2_gate`` (up to 358.9 ps). Their branch
+net (``clknet_clk_branch_218``, 8 loads, 122 um of global route, mostly
+on M4 and M5) reaches that gate 14 um from its buffer with 33.9 ps of
+wire and 109 ps of slew, where its other loads take 3 to 4 ps. The branch
+nets route as signals, without the trunk's rule or comb.
+
+Branch nets in the trunk: trial on run X's placement
+----------------------------------------------------
+
+Trial: ``clock(trunk_kinds)`` of ``{root trunk tap branch}``, so that the
+377 branch nets also take the trunk's rule and, when they run long, the
+comb's guides; ``flow/cts.tcl`` and ``flow/grt.tcl`` of cc00512 on run X's
+``placed.odb`` at 4 threads. The tree database's check equals run X's
+(366.0 ps; the placement estimate does not see the rule). On the global
+routes the check meets every target: registers 282.8 to 343.5 ps at SS,
+worst skew 40.2 ps, port registers within 36.1 ps of their mean, clock
+pin slew 44.5 ps at TT. Global routing's report session reads +65.10 ps
+of setup and +0.45 ps of hold. 29 of 473 trunk nets took the comb's
+guides after the first route and 18 at the end. But the saved guides miss
+twelve gate clock pins of the branch nets (EST-0026 in the report session,
+on ``clknet_clk_branch_180``, ``_372`` and others), so the check's arrivals
+at those gates are read without their last wire, and detailed routing has
+not been tried. The change is not in the flow.
