@@ -212,3 +212,57 @@ twelve gate clock pins of the branch nets (EST-0026 in the report session,
 on ``clknet_clk_branch_180``, ``_372`` and others), so the check's arrivals
 at those gates are read without their last wire, and detailed routing has
 not been tried. The change is not in the flow.
+
+Run X to GDS
+------------
+
+The ECO's second round took 3,422 s; the third and last 2,654 s. Each
+round's extraction, read by the next round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup
+     - hold
+     - slew misses
+     - capacitance misses
+     - the next round's changes
+   * - routing
+     - +18.3 ps
+     - -2.1 ps
+     - 533
+     - 0
+     - 1,726 cells
+   * - round 1
+     - -62.9 ps
+     - +9.4 ps
+     - 25
+     - 1
+     - 154 cells
+   * - round 2
+     - -2.4 ps
+     - +9.8 ps
+     - 1
+     - 0
+     - 17 cells
+   * - round 3 (the final stage's extraction)
+     - +6.06 ps
+     - +10.01 ps
+     - 1 (``eco_split_6814253/A``, 366.9 ps)
+     - 0
+     - 
+
+Setup and hold are the worst over the slow and fast corners, hold without
+the ECO's port margin. The third round's repair left that pin over the limit on its own estimate
+too, so a fourth round would have had the same pin to mend; the block
+allows three. ``make gds`` ended 400 minutes after it began (ECO 185
+minutes, final 333 s). On the final database: utilization 0.520, SLVT
+2.6% of 78,629 cells (``make check-cells`` passes), and the project's
+clock check (``make check-clock-tree-final``) meets every target for the
+first time on a final database: registers 281.9 to 345.5 ps at SS, worst
+skew 41.9 ps, port registers within 31.1 ps of their mean, clock pin slew
+40.2 ps at TT. Run X's sign-off (``make signoff THREADS=8``) began when
+GDS was written and had not ended when this record was written.
+
+.. image:: routed_run_X.png

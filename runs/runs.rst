@@ -53,8 +53,9 @@ on a clean checkout of 75bd5b2 (RTL of 7316d2d), followed by ``make
 signoff THREADS=8``; its figures are sign-off's (``runs/signoff.csv``).
 Run X is ``make gds THREADS=8`` from an empty build folder on a clean
 checkout of 6e233d6, brought to 4ae15b2 before its ECO stage (which changes
-only that stage's inputs); its row gives the extraction of the ECO's first
-round, read by the second, while the run goes on (run record *Run X*).
+only that stage's inputs); its row gives the flow's extraction of its final
+database; its sign-off had not ended when the row was written (run record
+*Run X*).
 
 .. list-table::
    :header-rows: 1
@@ -350,15 +351,15 @@ round, read by the second, while the run goes on (run record *Run X*).
      - Run W
    * - X
      - 7316d2d
-     - ECO, second round
-     - -62.9
-     - 
-     - +9.4
+     - GDS (sign-off not ended)
+     - +6.1
+     - 0
+     - +10.0
      - 0
      - 0
      - 235.0 x 146.9
-     - 
-     - 
+     - 13,955
+     - 0.520
      - Run X
 
 Run C

@@ -44,17 +44,16 @@ routing's margin of 65 ps. The ECO stage now runs in rounds (4ae15b2): one
 more round on run W's ECO result left no slew or capacitance miss, and
 sign-off's electrical group passes every item on it (setup +30.2 ps, hold
 +7.6 ps on the flow's extraction). Run X, a full rebuild with all four
-changes, is under way (run record *Run X*): its tree stage read +64.6 ps
-(run W -9.7 ps), its saved global routes +65.0 ps, its routed database
-+18.3 ps with 533 slew misses before the ECO. The ECO's first round left
--62.9 ps and 25 slew misses: as on run W, its incremental route sent some
-of its new nets the long way, one of them a flop's net into a long-wire
-buffer (1.08 ns of slew). The second round, repairing those routes as
-extracted, was routing when this was written. The project's clock check
-reads the latest register at 358.9 ps on its global routes (twelve
-registers behind one branch net that the router took the long way; a
-trial that puts the branch nets in the trunk met every clock target on
-the global routes, but its saved guides miss twelve gate pins). Since run X began, global placement splits the tie
+changes, reached GDS in 400 minutes (run record *Run X*). On the flow's
+extraction of its final database setup is +6.1 ps and hold +10.0 ps, one
+pin is over the slew limit (366.9 ps, the input of a split buffer that the
+ECO's third and last round could not mend on its own estimate), and the
+project's clock check meets every target on a final database for the
+first time (registers 281.9 to 345.5 ps at SS, skew 41.9 ps). Its ECO took
+three rounds: the first left -62.9 ps and 25 slew misses, since its
+incremental route sent some new nets the long way, and the second and
+third repaired those routes as extracted. Its sign-off had not ended when
+this was written. Since run X began, global placement splits the tie
 cells again beside their loads (344a832: 76 output ports stood over 50 um
 from their tie cell, whose wires broke the slew limit at routing), and
 global routing sizes and reports on the saved guides in sessions of their
