@@ -66,8 +66,8 @@ Victim credits
 The L2 controller starts with 32 victim credits after ``rst_n``. It offers a
 victim only while it holds one, spends one on the victim's first transfer,
 and gets one back for each pulse on ``l2_vic_credit``. Snoop answers with data
-on the same channel need no credit. The L2 must answer a forwarded snoop only
-after every earlier victim of the same line has been accepted.
+on the same channel need no credit. The order of victims and answers to
+forwarded snoops is given in *Voghera-MSHR interface*, Snoop forward channel.
 
 Pins and power
 --------------
@@ -86,7 +86,7 @@ Pins and power
      - M4, M6
    * - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_*``
      - south, near the middle
-     - M5
+     - M5 and M7, alternating
 
 Signals use M1 to M7 inside the block. ``VDD`` and ``VSS`` are pins on the
 block's M8 and M9 mesh, and the chip grid connects to them from above. The

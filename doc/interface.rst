@@ -85,11 +85,13 @@ Both resets may be asserted alone or together, at any time, including in any
 cycle of an APB access that is crossing between the clocks.
 
 When only ``presetn`` is asserted, the core domain keeps running and keeps
-its registers (entry limit, counters). When only ``rst_n`` is asserted, the
-APB side keeps its state, answers accesses to ``ID`` and ``CONFIG`` as
-usual, and answers every other access with ``apb_pslverr`` high and
-``apb_prdata`` zero until four ``pclk`` cycles after the core domain leaves
-reset.
+its registers (entry limit, counters). A write that is crossing when
+``presetn`` falls may or may not take effect. When only ``rst_n`` is
+asserted, the APB side keeps its state, answers accesses to ``ID`` and
+``CONFIG`` as usual, and answers every other access with ``apb_pslverr``
+high and ``apb_prdata`` zero while the core domain is in reset. An access
+that starts four or more ``pclk`` cycles after the core domain leaves reset
+is answered normally, and one that starts earlier may get either answer.
 
 L2 channels
 -----------
@@ -165,7 +167,7 @@ searched:
      - replay
      - replay
    * - a snoop of the line that the block answered from a crossing victim,
-       whose forwarded copy the L2 has not yet answered
+       whose L2 answer the block has not yet taken in
      - replay
      - replay
 
@@ -183,9 +185,10 @@ offered at the last transfer have been searched.
 The L2's answer to a snoop that a crossing victim has answered is dropped,
 so a read sent before that answer could bring in a dirty copy whose data the
 dropped answer would lose. Such requests are therefore replayed until the
-answer arrives. The forwarded-snoop table is read as it stands at the start of
-the request's search cycle, so an L2 answer taken in that cycle still holds
-the request. A snoop forwarded in the request's search cycle cannot yet have
+block has taken the answer in. The forwarded-snoop table is read as it stands
+at the start of the request's search cycle (see Races), so an L2 answer taken
+in at the edge that takes the request still holds the request, and one taken
+in a cycle earlier does not. A snoop forwarded in the request's search cycle cannot yet have
 been answered from a victim and does not hold it.
 
 ``l2_req_ready`` is low while every miss entry is in use or may be taken by a
@@ -352,7 +355,7 @@ Victim and snoop data channel (L2 to block)
      - handshake
    * - ``l2_vic_addr``
      - 42
-     - line address
+     - line address of a victim; ignored on snoop answers
    * - ``l2_vic_beat``
      - 1
      - which half of the line
@@ -408,10 +411,11 @@ Snoop forward channel (block to L2)
      - 4
      - forwarded snoop number, 0 to 14; the L2 returns it in its answer
 
-At most 15 forwarded snoops are outstanding. The L2 answers each exactly once,
-either dataless on ``l2_snprsp_*`` or with data on ``l2_vic_*``. It answers a
+At most 15 forwarded snoops are outstanding. Forwards leave in any order, not
+in that of the snoops' arrival. The L2 answers each exactly once, either
+dataless on ``l2_snprsp_*`` or with data on ``l2_vic_*``. It answers a
 forwarded snoop only after every victim of the same line that it offered
-earlier has been accepted.
+earlier has been accepted (its first transfer taken).
 
 Snoop answer channel (L2 to block)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,6 +625,13 @@ Transactions
      - a snoop on RX SNP
      -
 
+Victims in sending start their write-backs in round-robin order after the
+last one picked. The next is picked when the one before it has read its
+second half from the victim buffer, which can be before that one's first beat
+leaves. Which free victim entry a victim takes, and the order in which
+CompAcks and reads waiting for TX REQ credits leave, are free. Beats of
+different lines may interleave on TX DAT.
+
 SnpRespData always carries all byte enables set. CopyBackWrData carries Resp UD_PD and all byte enables set, unless a snoop
 has hit the victim. After a non-invalidating snoop it carries Resp SC with all
 byte enables set, and after an invalidating one (SnpUnique, SnpCleanInvalid,
@@ -637,8 +648,10 @@ Snoops
 ------
 
 Every snoop is searched against all miss entries, all victims, the victim
-pipeline and the request that is being written. The outcome depends on what
-it matches:
+pipeline and the request that is being written. The home sends no second
+snoop of a line before the block has answered the first, and none between its
+CompDBIDResp for the line's WriteBackFull and the last CopyBackWrData beat, as
+the CHI hazard rules require. The outcome depends on what the snoop matches:
 
 .. list-table::
    :header-rows: 1
@@ -646,9 +659,11 @@ it matches:
    * - match
      - outcome
    * - a victim whose line has not been invalidated by an earlier snoop
-     - answered from the victim buffer: SnpRespData with Resp I_PD for an
-       invalidating snoop and SC_PD for any other; if an earlier snoop has
-       already taken the dirty data, Resp I or SC without PD
+     - answered from the victim buffer with SnpRespData, Resp I_PD for
+       SnpUnique and SnpCleanInvalid and SC_PD for a non-invalidating snoop.
+       SnpMakeInvalid is answered with SnpResp I, without data, and
+       invalidates the victim. If an earlier snoop has already taken the
+       dirty data, the Resp is I or SC without PD.
    * - a victim invalidated by an earlier snoop
      - SnpResp I
    * - a miss entry whose first data beat or completion has arrived, and not
@@ -666,14 +681,19 @@ Races
 ~~~~~
 
 The block orders a request and a snoop by the cycle in which each is
-searched. A request and a snoop searched in the same cycle are ordered snoop
-first. The snoop therefore does not see the entry that the request allocates,
-and is forwarded.
+searched. A request is searched in the cycle that begins at the edge that
+takes it on ``l2_req_*``, and a snoop in the cycle that begins at the edge
+that samples ``fab_rxsnp_flitv``, unless either waits behind an earlier one.
+A request and a snoop searched in the same cycle are ordered snoop first. The
+snoop therefore does not see the entry that the request allocates, and is
+forwarded.
 
 A victim and a forwarded snoop of the same line can cross. If the victim is
-accepted while the L2 has not yet answered a forwarded snoop of that line, or
-while the snoop is still being searched, the block answers the snoop from the
-victim buffer, as above. The L2 will answer the forwarded snoop after the
+accepted before the block has taken in the L2's answer to a forwarded snoop
+of that line, or while the snoop is still being searched, the block answers
+the snoop from the victim buffer, as above. A dataless answer is taken in
+only when TX RSP lane 1 has room, so while lane 1 waits for a credit, a victim
+accepted after the L2's answer still crosses it. The L2 will answer the forwarded snoop after the
 victim (with Resp I, since it no longer holds the line), and the block drops
 that answer. The answer from the victim buffer waits until the victim's data
 has been written, so it is never stale.
@@ -722,8 +742,9 @@ cases.
 APB registers
 -------------
 
-APB3 with ``apb_pstrb``. ``apb_pready`` may be low for several ``pclk``
-cycles while an access crosses to the core domain. Accesses to unmapped
+APB3 with ``apb_pstrb``. ``apb_pready`` may be low for up to four ``pclk``
+cycles while an access crosses to the core domain, and for up to three when
+the access does not follow another one directly. Accesses to unmapped
 addresses complete without error, reads give zero and writes are ignored.
 Writes apply only the byte lanes that ``apb_pstrb`` enables. Addresses are
 byte addresses, 32-bit aligned.
@@ -760,7 +781,9 @@ byte addresses, 32-bit aligned.
      - RO
      - 0
      - [6:0] miss entries in use, [13:8] victim entries in use, [17:14]
-       forwarded snoops outstanding
+       forwarded-snoop ids in use, from the decision to forward until the
+       block has taken in the L2's answer (for a data answer, its second
+       half)
    * - 0x010
      - ``ERR_DAT``
      - RW
@@ -790,41 +813,46 @@ byte addresses, 32-bit aligned.
      - miss entry i (0 to 63): [2:0] state (0 free, 1 read pending, 2 upgrade
        pending, 3 fill received, 4 snoop deferred), [3] returned, [5:4] read
        sent (0 ReadShared, 1 ReadUnique, 2 MakeReadUnique), [9:6] sub-entries,
-       [13:10] pending stores, [14] a store has been written; a returned
-       entry keeps state 3 with bit 3 set
+       [13:10] pending stores, [14] a store has been written. A returned
+       entry keeps state 3 with bit 3 set. A free entry reads 0 in every
+       field.
    * - 0x404 + 16i
      - ``ENTRY_ADDR_LO[i]``
      - RO
-     - 0
-     - line address bits 31:0; kept after the entry is freed
+     - none
+     - line address bits 31:0, undefined until the entry is first allocated
+       and kept after the entry is freed
    * - 0x408 + 16i
      - ``ENTRY_ADDR_HI[i]``
      - RO
-     - 0
-     - [9:0] line address bits 41:32
+     - none
+     - [9:0] line address bits 41:32, undefined until the entry is first
+       allocated
    * - 0x800 + 16j
      - ``VICTIM_STATE[j]``
      - RO
      - 0
      - victim entry j (0 to 31): [1:0] state (0 free, 1 waiting for
        CompDBIDResp, 2 sending), [3:2] snoop effect (0 none, 1 shared,
-       2 invalidated), [4] half 0 written, [5] half 1 written
+       2 invalidated), [4] half 0 written, [5] half 1 written. A free
+       entry reads 0 in every field.
    * - 0x804 + 16j
      - ``VICTIM_ADDR_LO[j]``
      - RO
-     - 0
-     - line address bits 31:0
+     - none
+     - line address bits 31:0, undefined until the entry is first allocated
    * - 0x808 + 16j
      - ``VICTIM_ADDR_HI[j]``
      - RO
-     - 0
-     - [9:0] line address bits 41:32
+     - none
+     - [9:0] line address bits 41:32, undefined until the entry is first
+       allocated
 
 Entries at or above ``MSHR_ENTRIES`` read as zero. A readback is a snapshot
 taken in one ``clk`` cycle while the access crosses, so fields of one
 register are consistent with each other.
 
 Every access other than to ``ID`` and ``CONFIG`` crosses to the core domain
-through a request and acknowledge handshake. While the core domain is in
-reset such an access completes with ``apb_pslverr`` high, ``apb_prdata``
-zero, and no effect.
+through a request and acknowledge handshake. An access that is answered with
+an error while the core domain is in reset (see Clocks, resets and test) has
+no effect.

@@ -210,15 +210,15 @@ Pins
    * - APB (``apb_*``)
      - 85
      - south, in the centre gap
-     - M5
+     - M5 and M7, alternating
    * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
      - 4
      - south, in the centre gap
-     - M5
+     - M5 and M7, alternating
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
      - south, in the centre gap
-     - M5
+     - M5 and M7, alternating
 
 The west edge has about 2,500 M4 tracks and 1,850 M6 tracks, so the L2 pins
 take roughly one track in four.
@@ -536,10 +536,10 @@ Store, victim and L2 snoop answer
 
 WriteBackFull leaves once both halves are written. CompDBIDResp moves the
 victim to sending, and the two CopyBackWrData beats follow, half 0 first.
-Victims in sending take turns in round-robin order, starting after the last
-one that started. A fixed lowest-first pick starved the high entries for
-thousands of cycles while snoop answers kept TX DAT busy, and requests for
-their lines were replayed all that time.
+Victims in sending take turns in round-robin order (the order is given in
+*Voghera-MSHR interface*, Transactions). A fixed lowest-first pick starved the
+high entries for thousands of cycles while snoop answers kept TX DAT busy, and
+requests for their lines were replayed all that time.
 
 States
 ------
@@ -685,12 +685,11 @@ returned entry, and are replayed. Entry 7 is freed once Q2 has passed R2.
 Victims crossing snoops
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The block keeps the line address of every forwarded snoop that the L2 has not
-answered. A victim in V1 compares with that table and with S1 and S2, and a
-snoop in S1 compares with V0 and V1. On a match the block answers the snoop
-from the victim buffer and drops the L2's own answer. The L2 answers a
-forwarded snoop only after every victim of that line that it offered earlier
-has been accepted.
+The block keeps the line address of every forwarded snoop until it has taken
+in the L2's answer. A victim in V1 compares with that table and with S1 and
+S2, and a snoop in S1 compares with V0 and V1. On a match the block answers
+the snoop from the victim buffer and drops the L2's own answer. The L2's side
+of this rule is given in *Voghera-MSHR interface*, Snoop forward channel.
 
 *Example.* A SnpUnique for X is forwarded with id 3. Before the L2 sees it, the
 L2 evicts X. The victim's first half reaches V1 while id 3 is outstanding, so
@@ -777,8 +776,8 @@ A core reset alone (``rst_n``) clears every table, the link credits, the
 victim credits, the forwarded snoops, the entry limit and the counters. The L2
 controller and the mesh stop's port of this block are reset with it, so both
 ends of every credit loop restart together. The APB side keeps running and
-answers accesses to the core registers with an error until the core domain is
-out of reset.
+answers accesses to the core registers with an error while the core domain is
+in reset, as *Voghera-MSHR interface*, Clocks, resets and test, gives.
 
 An APB reset alone (``presetn``) clears the APB slave and the APB side of the
 handshake. The core keeps running with its registers, and its side of the
