@@ -410,9 +410,9 @@ Snoop
        issued, or a forwarded-snoop id is taken.
    * - S3
      - east or west edge
-     - TX RSP lane 1 register (SnpResp I from an invalidated victim), or the
-       victim-buffer read data. A forwarded snoop is in the ``l2_snp``
-       register at the west edge.
+     - TX RSP lane 1 register (SnpResp I from an invalidated victim or for
+       a SnpMakeInvalid), or the victim-buffer read data. A forwarded snoop
+       is in the ``l2_snp`` register at the west edge.
    * - S4
      - east edge
      - TX DAT register with the first SnpRespData beat

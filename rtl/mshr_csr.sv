@@ -38,7 +38,7 @@ module mshr_csr
   // event counts
   input  logic                                  err_dat_inc,
   input  logic                                  err_rsp_inc,
-  input  logic                                  err_snprsp_inc,
+  input  logic [1:0]                            err_snprsp_inc,
   input  logic                                  replay_inc
 );
 
@@ -67,7 +67,8 @@ module mshr_csr
   logic [1:0]          word;
   logic                write_cycle;
   logic [6:0]          limit_value;
-  logic [COUNTERS-1:0] increment;
+  logic [1:0]          increment [COUNTERS];
+  logic [16:0]         counter_sum [COUNTERS];
   logic [COUNTERS-1:0] clear;
   logic [15:0]         counter [COUNTERS];
   logic [31:0]         term [TERMS];
@@ -142,20 +143,26 @@ module mshr_csr
   end
 
   // Error and replay counters. Any write clears a counter, whatever its data
-  // and strobes. An event in the same cycle as the clear is kept, so the
-  // counter restarts at one.
-  assign increment = {replay_inc, err_snprsp_inc, err_rsp_inc, err_dat_inc};
+  // and strobes. Events in the same cycle as the clear are kept, so the
+  // counter restarts at their number. ERR_SNPRSP can take two in a cycle.
+  assign increment[0] = {1'b0, err_dat_inc};
+  assign increment[1] = {1'b0, err_rsp_inc};
+  assign increment[2] = err_snprsp_inc;
+  assign increment[3] = {1'b0, replay_inc};
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     assign clear[k] = write_cycle && in_registers && register_index == 3'(4 + k);
+    assign counter_sum[k] = {1'b0, counter[k]} + 17'(increment[k]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         counter[k] <= 16'd0;
       end else if (clear[k]) begin
-        counter[k] <= {15'd0, increment[k]};
-      end else if (increment[k] && counter[k] != 16'hFFFF) begin
-        counter[k] <= counter[k] + 16'd1;
+        counter[k] <= 16'(increment[k]);
+      end else if (counter_sum[k][16]) begin
+        counter[k] <= 16'hFFFF;
+      end else begin
+        counter[k] <= counter_sum[k][15:0];
       end
     end
   end

@@ -192,7 +192,7 @@ module mshr_entry_table
     assign entry_defer_op[i*5 +: 5] = deferred_op;
     assign entry_defer_txnid[i*8 +: 8] = deferred_txnid;
     assign entry_state[i*16 +: 16] = {1'b0, landed, pending, sub_count, kind, returned,
-                                      deferred ? ENTRY_SD : state};
+                                      (deferred && !returned) ? ENTRY_SD : state};
   end
 
   // entries in use

@@ -47,10 +47,12 @@ module mshr_snoop
   output logic [7:0]                          s2_answer_txnid,
   output logic [2:0]                          s2_answer_resp,
   output logic [1:0]                          s2_answer_effect,
+  output logic                                s2_invalidate,
   output logic                                cross_answer,
   output logic [7:0]                          cross_answer_txnid,
   output logic [2:0]                          cross_answer_resp,
   output logic [1:0]                          cross_answer_effect,
+  output logic                                cross_invalidate,
 
   // miss entries
   input  logic [MSHR_ENTRIES-1:0]             entry_filled,
@@ -99,7 +101,7 @@ module mshr_snoop
 
   // status
   output logic [3:0]                          fwd_used,
-  output logic                                err_snprsp_inc
+  output logic [1:0]                          err_snprsp_inc
 );
 
   localparam logic [1:0] EFFECT_SHARED = 2'd1;
@@ -130,6 +132,7 @@ module mshr_snoop
   logic                          s2_retry;
   logic [LINE_ADDR_W-1:0]        s2_addr;
   logic [4:0]                    s2_op;
+  logic                          s2_make_invalid;
   logic [7:0]                    s2_txnid;
   logic [MSHR_ENTRIES-1:0]       s2_entry_match;
   logic [VICTIM_ENTRIES-1:0]     s2_victim_match;
@@ -156,6 +159,7 @@ module mshr_snoop
   logic [LINE_ADDR_W-1:0]        fwd_addr [FWD_SNOOPS];
   logic [7:0]                    fwd_txnid [FWD_SNOOPS];
   logic [FWD_SNOOPS-1:0]         fwd_invalidating;
+  logic [FWD_SNOOPS-1:0]         fwd_make_invalid;
   logic [FWD_SNOOPS-1:0]         fwd_grant;
   logic [FWD_ID_W-1:0]           fwd_index;
   logic                          fwd_free_any;
@@ -167,8 +171,16 @@ module mshr_snoop
 
   // crossings with a victim in V1
   logic [FWD_SNOOPS-1:0]         table_cross;
+  logic [FWD_SNOOPS-1:0]         table_cross_data;
   logic [7:0]                    table_cross_txnid;
   logic                          cross_invalidating;
+
+  // SnpResp I owed for a SnpMakeInvalid that a victim crossed
+  logic [FWD_SNOOPS-1:0]         fwd_due;
+  logic                          due_any;
+  logic [FWD_SNOOPS-1:0]         due_grant;
+  logic [7:0]                    due_txnid;
+  logic                          due_send;
 
   // L2 answers
   logic                          rsp_known;
@@ -313,6 +325,7 @@ module mshr_snoop
   always_ff @(posedge s2_gclk) begin
     s2_addr <= s1_addr;
     s2_op <= s1_op;
+    s2_make_invalid <= s1_op == SNP_MAKE_INVALID;
     s2_txnid <= s1_txnid;
     s2_entry_match <= east_entry_match;
     s2_victim_match <= s1_victim_match;
@@ -334,14 +347,16 @@ module mshr_snoop
   assign defer_hit = |(s2_entry_match & entry_filled);
   assign wait_hit = |(s2_entry_match & entry_deferred & ~entry_returned);
 
-  assign answer_dataless = victim_hit && effect == EFFECT_INVALID;
-  assign answer_data = victim_hit && effect != EFFECT_INVALID;
+  // SnpMakeInvalid takes SnpResp I from every victim, and its dirty data is
+  // dropped with the write-back's byte enables.
+  assign answer_dataless = victim_hit && (effect == EFFECT_INVALID || s2_make_invalid);
+  assign answer_data = victim_hit && effect != EFFECT_INVALID && !s2_make_invalid;
   assign do_defer = !victim_hit && defer_hit;
   assign do_forward = !victim_hit && !defer_hit && !wait_hit;
 
-  // An L2 answer waiting for lane 1 goes before a victim's dataless answer.
+  // Lane 1 takes a crossing's SnpResp first, then an L2 answer, then S2.
   assign lane_free = !txrsp_snp_valid || txrsp_snp_ready;
-  assign lane_free_for_s2 = lane_free && !snprsp_valid;
+  assign lane_free_for_s2 = lane_free && !snprsp_valid && !due_any;
   assign snp_free = !snp_valid || snp_ready;
 
   assign s2_proceed = s2_active && ((answer_dataless && lane_free_for_s2)
@@ -357,6 +372,7 @@ module mshr_snoop
   assign s2_answer_resp = (effect == EFFECT_SHARED) ? (invalidating ? RESP_I : RESP_SC)
                                                     : (invalidating ? RESP_I_PD : RESP_SC_PD);
   assign s2_answer_effect = invalidating ? EFFECT_INVALID : EFFECT_SHARED;
+  assign s2_invalidate = s2_proceed && answer_dataless;
 
   mshr_encode #(
     .WIDTH (VICTIM_ENTRIES)
@@ -441,11 +457,15 @@ module mshr_snoop
     end
   end
 
-  assign cross_answer = |table_cross;
+  // A crossed SnpMakeInvalid queues no data answer. It owes SnpResp I on
+  // lane 1 instead, and the victim is invalidated all the same.
+  assign table_cross_data = table_cross & ~fwd_make_invalid;
+  assign cross_answer = |table_cross_data;
   assign cross_answer_txnid = table_cross_txnid;
   assign cross_invalidating = |(table_cross & fwd_invalidating);
   assign cross_answer_resp = cross_invalidating ? RESP_I_PD : RESP_SC_PD;
   assign cross_answer_effect = cross_invalidating ? EFFECT_INVALID : EFFECT_SHARED;
+  assign cross_invalidate = |(table_cross & fwd_make_invalid);
 
   // forwarded-snoop table
   for (genvar i = 0; i < FWD_SNOOPS; i++) begin : g_fwd
@@ -453,6 +473,7 @@ module mshr_snoop
     logic [LINE_ADDR_W-1:0] addr;
     logic [7:0]             txnid;
     logic                   invalidate;
+    logic                   make_invalid;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -469,6 +490,16 @@ module mshr_snoop
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fwd_due[i] <= 1'b0;
+      end else if (table_cross[i] && make_invalid) begin
+        fwd_due[i] <= 1'b1;
+      end else if (due_send && due_grant[i]) begin
+        fwd_due[i] <= 1'b0;
+      end
+    end
+
     mshr_clock_gate u_gate (
       .clk     (clk),
       .en      (fwd_alloc[i]),
@@ -480,11 +511,13 @@ module mshr_snoop
       addr <= s2_addr;
       txnid <= s2_txnid;
       invalidate <= invalidating;
+      make_invalid <= s2_make_invalid;
     end
 
     assign fwd_addr[i] = addr;
     assign fwd_txnid[i] = txnid;
     assign fwd_invalidating[i] = invalidate;
+    assign fwd_make_invalid[i] = make_invalid;
   end
 
   always_comb begin
@@ -512,7 +545,10 @@ module mshr_snoop
                              || (victims_hidden == 3'd1 && vic_valid && !vic_snoop && !vic_beat
                                  && vic_addr != rsp_line))
                          && !(v1_first && v1_addr == rsp_line);
-  assign snprsp_ready = lane_free && rsp_victim_clear;
+  // L2 answers on either channel wait while a crossing's SnpResp is owed,
+  // because that answer reads its TxnID from a table entry that an L2 answer
+  // would release for reuse.
+  assign snprsp_ready = lane_free && rsp_victim_clear && !due_any;
   assign rsp_take = snprsp_valid && snprsp_ready;
   assign rsp_send = rsp_take && rsp_known && !rsp_answered;
 
@@ -523,7 +559,7 @@ module mshr_snoop
   assign dat_known = dat_id_known && !(vic_beat && dat_dropping);
   assign dat_answered = fwd_answered[vic_snp_id];
   assign dat_txnid = fwd_txnid[vic_snp_id];
-  assign vic_snoop_ready = !txdat_l2snp_valid || txdat_l2snp_ready;
+  assign vic_snoop_ready = (!txdat_l2snp_valid || txdat_l2snp_ready) && !due_any;
   assign dat_take = vic_valid && vic_snoop && vic_snoop_ready;
   assign dat_send = dat_take && dat_known && !dat_answered;
 
@@ -540,21 +576,40 @@ module mshr_snoop
     end
   end
 
+  // both channels can drop an answer in one cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      err_snprsp_inc <= 1'b0;
+      err_snprsp_inc <= 2'd0;
     end else begin
-      err_snprsp_inc <= (rsp_take && !rsp_known) || (dat_take && !dat_known && !vic_beat);
+      err_snprsp_inc <= 2'(rsp_take && !rsp_known) + 2'(dat_take && !dat_known && !vic_beat);
+    end
+  end
+
+  // SnpResp I owed to crossed SnpMakeInvalid snoops
+  assign due_any = |fwd_due;
+  assign due_send = due_any && lane_free;
+
+  mshr_pick #(
+    .WIDTH (FWD_SNOOPS)
+  ) u_due_pick (
+    .request (fwd_due),
+    .grant   (due_grant)
+  );
+
+  always_comb begin
+    due_txnid = '0;
+    for (int i = 0; i < FWD_SNOOPS; i++) begin
+      due_txnid = due_txnid | ({8{due_grant[i]}} & fwd_txnid[i]);
     end
   end
 
   // TX RSP lane 1 register
-  assign lane_load = rsp_send || (s2_proceed && answer_dataless);
+  assign lane_load = due_send || rsp_send || (s2_proceed && answer_dataless);
 
   always_comb begin
     lane_flit = '0;
     lane_flit[RSP_OPCODE_LSB +: 5] = RSP_SNP_RESP;
-    lane_flit[RSP_TXNID_LSB +: 8] = rsp_send ? rsp_txnid : s2_txnid;
+    lane_flit[RSP_TXNID_LSB +: 8] = due_send ? due_txnid : rsp_send ? rsp_txnid : s2_txnid;
     lane_flit[RSP_RESP_LSB +: 3] = rsp_send ? snprsp_resp : RESP_I;
   end
 
@@ -622,8 +677,9 @@ module mshr_snoop
   );
 
   // The pick is registered before the entry's address is read, so the shared
-  // read port is claimed from a flop. The entry leaves SD when it is picked,
-  // and its address and deferred snoop stay put until it is allocated again.
+  // read port is claimed from a flop. The entry's deferred flag clears when it
+  // is picked, and its address and deferred snoop stay put until it is
+  // allocated again.
   assign replay_pick = !replay_select_valid && !replay_valid && (|replay_candidates);
   assign defer_taken = replay_pick ? replay_grant : '0;
   assign defer_read_select = replay_select_valid ? replay_select : '0;

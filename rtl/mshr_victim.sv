@@ -42,10 +42,12 @@ module mshr_victim
   input  logic [7:0]                           s2_answer_txnid,
   input  logic [2:0]                           s2_answer_resp,
   input  logic [1:0]                           s2_answer_effect,
+  input  logic                                 s2_invalidate,
   input  logic                                 cross_answer,
   input  logic [7:0]                           cross_answer_txnid,
   input  logic [2:0]                           cross_answer_resp,
   input  logic [1:0]                           cross_answer_effect,
+  input  logic                                 cross_invalidate,
   output logic                                 answer_room,
 
   // CompDBIDResp
@@ -572,7 +574,9 @@ module mshr_victim
 
         if (s2_select[j]) begin
           effect[j] <= s2_answer_effect;
-        end else if (cross_answer && v1_select[j]) begin
+        end else if (s2_invalidate && s2_answer_select[j]) begin
+          effect[j] <= 2'd2;
+        end else if ((cross_answer || cross_invalidate) && v1_select[j]) begin
           effect[j] <= cross_answer_effect;
         end
 

@@ -390,10 +390,12 @@ module voghera_mshr #(
   logic [7:0]                s2_answer_txnid;
   logic [2:0]                s2_answer_resp;
   logic [1:0]                s2_answer_effect;
+  logic                      s2_invalidate;
   logic                      cross_answer;
   logic [7:0]                cross_answer_txnid;
   logic [2:0]                cross_answer_resp;
   logic [1:0]                cross_answer_effect;
+  logic                      cross_invalidate;
   logic                      rsp_dbid_ok;
   logic                      snoop_table_hit;
 
@@ -403,7 +405,7 @@ module voghera_mshr #(
   logic [3:0]                fwd_used;
   logic                      err_dat_inc;
   logic                      err_rsp_inc;
-  logic                      err_snprsp_inc;
+  logic [1:0]                err_snprsp_inc;
   logic                      replay_inc;
 
   // APB crossing
@@ -928,10 +930,12 @@ module voghera_mshr #(
     .s2_answer_txnid     (s2_answer_txnid),
     .s2_answer_resp      (s2_answer_resp),
     .s2_answer_effect    (s2_answer_effect),
+    .s2_invalidate       (s2_invalidate),
     .cross_answer        (cross_answer),
     .cross_answer_txnid  (cross_answer_txnid),
     .cross_answer_resp   (cross_answer_resp),
     .cross_answer_effect (cross_answer_effect),
+    .cross_invalidate    (cross_invalidate),
     .answer_room         (answer_room),
     .rxrsp_valid         (rxrsp_take),
     .rxrsp_flit          (rxrsp_flit),
@@ -980,10 +984,12 @@ module voghera_mshr #(
     .s2_answer_txnid     (s2_answer_txnid),
     .s2_answer_resp      (s2_answer_resp),
     .s2_answer_effect    (s2_answer_effect),
+    .s2_invalidate       (s2_invalidate),
     .cross_answer        (cross_answer),
     .cross_answer_txnid  (cross_answer_txnid),
     .cross_answer_resp   (cross_answer_resp),
     .cross_answer_effect (cross_answer_effect),
+    .cross_invalidate    (cross_invalidate),
     .entry_filled        (entry_filled),
     .entry_deferred      (entry_deferred),
     .entry_returned      (entry_returned),
