@@ -82,7 +82,17 @@
       "+test=table",
       "+test=registers",
       "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset",
-      "+test=random +seed=1"
+      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset +seed=2",
+      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset +seed=3",
+      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset +seed=4",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=random +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,6 +8,11 @@ package scoreboard_pkg;
   localparam int ENTRY_SLACK  = 16;
   localparam int VICTIM_SLACK = 32;
 
+  // Cycles from a store's data transfer until it is surely written into the line, when the
+  // store path has not pushed back. A store waits for its request's outcome and then for a
+  // free cycle of its fill buffer bank.
+  localparam int STORE_SLACK  = 10;
+
   typedef enum int { ALLOC, ALLOC_MAYBE, JOIN, CLOSED, VICTIM, FULL, FUZZY } req_kind_e;
   typedef enum int { MUST_MERGE, MUST_REPLAY, EITHER } verdict_e;
 
@@ -190,9 +195,12 @@ package scoreboard_pkg;
     Snoop        snoop_answer_open;
     Snoop        snoops[int];
     Snoop        fwd[int];
+    Snoop        forward_due[$];
+    int          snp_quiet;
     int          victims_done;
     int          credits_back;
     longint      last_return;
+    longint      last_st_held;
     longint      last_l2_answer[line_t];
     bit          bad_answer_open;
 
@@ -276,8 +284,11 @@ package scoreboard_pkg;
       snoop_answer_open = null;
       snoops.delete();
       fwd.delete();
+      forward_due.delete();
+      snp_quiet = 0;
       last_l2_answer.delete();
       bad_answer_open = 0;
+      last_st_held = -1;
       dat_flit_entry.delete();
       dat_flit_half.delete();
       rsp_flit_entry.delete();
@@ -348,6 +359,7 @@ package scoreboard_pkg;
     // CompAck credit is owed nothing, since such a return may wait without limit.
     function void note_owed(Request r);
       Entry e;
+      longint written;
       e = returning(r.addr);
       r.owed = null;
       r.owed_halves = 0;
@@ -360,11 +372,16 @@ package scoreboard_pkg;
           if (reqs[k].st_t > r.owed_store_t) r.owed_store_t = reqs[k].st_t;
         end
       end
+
+      // A half that reached the fill pipeline before the line's stores were written waits for
+      // them, and its return may then follow later replays.
+      written = r.owed_store_t < 0 ? -1 : r.owed_store_t + STORE_SLACK;
+      if (last_st_held >= r.owed_store_t - 4 && r.owed_store_t >= 0) written = NEVER;
       if (e.comp) begin
-        if (e.t_out_comp <= r.t) r.owed_transfers = 2;
+        if (e.t_out_comp <= r.t && e.t_out_comp > written) r.owed_transfers = 2;
       end else begin
         for (int h = 0; h < 2; h++) begin
-          if (e.halves[h] && e.t_out[h] <= r.t) begin
+          if (e.halves[h] && e.t_out[h] <= r.t && e.t_out[h] > written) begin
             r.owed_halves[h] = 1;
             r.owed_transfers++;
           end
@@ -441,7 +458,8 @@ package scoreboard_pkg;
         count_in_use(now, used_sure, used_maybe);
         if (used_sure >= world.limit && !world.limit_unsure) begin
           r.kind = FULL;
-        end else if (used_sure + used_maybe < world.limit && !world.limit_unsure && !r.victim_maybe && e == null) begin
+        end else if (used_sure + used_maybe < world.limit && !world.limit_unsure && !r.victim_maybe && !r.snoop_maybe &&
+                     e == null) begin
           r.kind = ALLOC;
           void'(new_entry(r, 1));
         end else begin
@@ -469,6 +487,7 @@ package scoreboard_pkg;
     function bit snoop_near(line_t a, longint now);
       foreach (snoops[k]) if (snoops[k].addr == a && snoops[k].t <= now + 2) return 1;
       foreach (fwd[k]) if (fwd[k].addr == a) return 1;
+      foreach (forward_due[k]) if (forward_due[k].addr == a) return 1;
       if (last_l2_answer.exists(a)) return last_l2_answer[a] >= now - 4;
       return 0;
     endfunction
@@ -911,9 +930,12 @@ package scoreboard_pkg;
       world.mark("snoop");
       if (snoops.exists(s.txnid)) world.fail($sformatf("bench reused snoop TxnID %0d", s.txnid));
       snoops[s.txnid] = s;
+      // A victim taken at the port can wait in the block's input while the victim path is busy,
+      // and a snoop searched meanwhile is forwarded and then crossed. Only a victim whose
+      // WriteBackFull has gone out is surely in the buffer when the snoop is searched.
       if (vic_line.exists(s.addr)) begin
         v = vic_line[s.addr];
-        s.must_victim = v.t0 <= s.t - 2 && v.t_done == NEVER;
+        s.must_victim = v.t_wb <= s.t - 2 && v.t_done == NEVER;
       end
       e = returning(s.addr);
       if (e != null) begin
@@ -1293,6 +1315,7 @@ package scoreboard_pkg;
                          detail));
       end else if (victim_ok && !relay_ok) begin
         if (s.forwarded && !s.l2_answered) s.crossed = 1;
+        if (!s.forwarded && has_data) forward_due.push_back(s);
         victim_answers++;
         if (has_data) world.mark("victim_answer");
         if (invalidating(s.op)) v.effect = 2;
@@ -1306,13 +1329,32 @@ package scoreboard_pkg;
       snoops.delete(s.txnid);
     endfunction
 
+    // Forwards leave in the order in which their snoops were searched. A crossing victim may
+    // answer a snoop before its forward reaches the port, so answered snoops are candidates too.
     function void forward_offered(l2_sense_t s);
       Snoop sn;
+      Victim v;
+      bit early;
       sn = null;
+      early = 0;
       foreach (snoops[k]) begin
-        if (snoops[k].addr == s.snp_addr && !snoops[k].forwarded && snoops[k].beats == 0) begin
+        if (snoops[k].addr == s.snp_addr && !snoops[k].forwarded) begin
           if (sn == null) sn = snoops[k];
           else if (snoops[k].t < sn.t) sn = snoops[k];
+        end
+      end
+      foreach (forward_due[k]) begin
+        if (forward_due[k].addr == s.snp_addr && (sn == null || forward_due[k].t < sn.t)) begin
+          sn = forward_due[k];
+          early = 1;
+        end
+      end
+      if (sn != null) begin
+        for (int k = 0; k < forward_due.size(); k++) begin
+          if (forward_due[k] == sn || (forward_due[k].t < sn.t && forward_due[k].defer_entry == null)) begin
+            forward_due.delete(k);
+            k--;
+          end
         end
       end
       if (sn == null) begin
@@ -1324,7 +1366,9 @@ package scoreboard_pkg;
       if (fwd.exists(s.snp_id))
         world.fail($sformatf("snoop %0d forwarded with id %0d, which the L2 has not answered", sn.txnid, s.snp_id));
       if (fwd.size() >= FORWARD_IDS) world.fail("more than 15 forwarded snoops outstanding");
-      if (sn.must_victim)
+      v = null;
+      if (vic_line.exists(sn.addr)) v = vic_line[sn.addr];
+      if (sn.must_victim && v != null && v.t_wb <= sn.t - 2 && v.t_done == NEVER)
         world.fail($sformatf("snoop %0d of line %h forwarded, expected an answer from the victim buffer",
                          sn.txnid, sn.addr));
       if (sn.defer_entry != null) begin
@@ -1332,6 +1376,7 @@ package scoreboard_pkg;
           world.fail($sformatf("deferred snoop %0d of line %h forwarded before the line was returned", sn.txnid, sn.addr));
       end
       sn.forwarded = 1;
+      sn.crossed = early;
       sn.fwd_id = s.snp_id;
       sn.t_fwd = world.cycle;
       fwd[s.snp_id] = sn;
@@ -1572,6 +1617,7 @@ package scoreboard_pkg;
         kinds[r.kind.name()]++;
         if (world.verbose) $display("[%0d]   %s is %s%s", world.cycle, key_text(r), r.kind.name(), r.victim_maybe ? " (victim maybe)" : "");
       end
+      if (d.st_valid && !s.st_ready) last_st_held = world.cycle;
       if (d.st_valid && s.st_ready) begin
         if (stores.size() == 0) begin
           world.fail("bench sent store data without a store request");
@@ -1587,6 +1633,17 @@ package scoreboard_pkg;
       end
       if (d.vic_valid && s.vic_ready) vic_taken(d);
       if (s.snp_valid && !(last_ok && last_s.snp_valid && !last_d.snp_ready)) forward_offered(s);
+      // Three idle cycles on l2_snp show that no forward waits in the block, so a snoop answered
+      // from a victim before them will not be forwarded.
+      snp_quiet = s.snp_valid ? 0 : snp_quiet + 1;
+      if (snp_quiet >= 3) begin
+        for (int k = 0; k < forward_due.size(); k++) begin
+          if (forward_due[k].t_resp <= world.cycle - 3) begin
+            forward_due.delete(k);
+            k--;
+          end
+        end
+      end
       if (s.snp_valid && d.snp_ready && fwd.exists(s.snp_id)) fwd[s.snp_id].fwd_taken = 1;
       if (d.snprsp_valid && s.snprsp_ready) l2_answer(d.snprsp_id, 0, d.snprsp_resp, '0);
 

@@ -15,6 +15,7 @@ module voghera_mshr_tb;
   logic presetn;
   real  clk_period;
   real  pclk_phase;
+  real  pclk_period;
 
   // bench-driven values
   l2_drive_t  l2_in;
@@ -415,9 +416,25 @@ module voghera_mshr_tb;
     presetn = 1;
   endtask
 
+  // a reset edge due after the delay, moved off any rising edge of pclk
+  function automatic real clear_of_pclk(real delay);
+    real since;
+    since = $realtime + delay - (pclk_phase + 5.0);
+    since = since - pclk_period * $floor(since / pclk_period);
+    if (since < 0.05 || since > pclk_period - 0.05) return delay + 0.1;
+    return delay;
+  endfunction
+
   // a delay that keeps reset edges away from clock edges
   function automatic real off_edge();
-    return clk_period * (0.3 + 0.4 * real'(world.below(1000)) / 1000.0);
+    return clear_of_pclk(clk_period * (0.3 + 0.4 * real'(world.below(1000)) / 1000.0));
+  endfunction
+
+  // a delay into the clk cycle that starts the given number of cycles after the next rising edge
+  function automatic real core_slot(int later);
+    real next_rise;
+    next_rise = clk_period * ($ceil($realtime / clk_period - 0.5) + 0.5);
+    return clear_of_pclk(next_rise - $realtime + clk_period * (real'(later) + 0.3 + 0.4 * real'(world.below(1000)) / 1000.0));
   endfunction
 
   // ------------------------------------------------------------------
@@ -1933,7 +1950,7 @@ module voghera_mshr_tb;
     world.limit_unsure = 1;
 
     for (int kind = 0; kind < 3; kind++) begin
-      for (real offset = 0.0; offset < took + 5.0; offset += 2.0 * clk_period) begin
+      for (int step = 0; clk_period * step < took + 5.0; step++) begin
         logic [31:0] value;
         bit write;
         realtime began;
@@ -1950,7 +1967,8 @@ module voghera_mshr_tb;
           begin
             @(posedge pclk);
             began = $realtime;
-            #(0.6 + offset);
+            #(0.6);
+            #(core_slot(step));
             case (kind)
               0: core_reset_pulse(40.0);
               1: apb_reset_pulse(40.0);
@@ -2039,7 +2057,7 @@ module voghera_mshr_tb;
   // watchdog allowance of each test, in ns
   function automatic longint test_budget(string name);
     case (name)
-      "reset_cross": return 60_000;
+      "reset_cross": return 120_000;
       "random":      return 70_000;
       default:       return 40_000;
     endcase
@@ -2074,6 +2092,7 @@ module voghera_mshr_tb;
 
   initial begin
     int seed;
+    logic [63:0] clock_hash;
     real period;
     longint limit_ns;
     logic [31:0] got;
@@ -2105,13 +2124,21 @@ module voghera_mshr_tb;
     fabric = new(world);
     board = new(world);
 
-    // pclk at 10 ns with a phase that is no multiple of clk and changes with the seed
-    pclk_phase = 0.37 + 0.731 * real'(seed % 11);
+    // The pclk phase comes from the seed, and pclk runs 1 to 4 ps short of 10 ns, well inside its
+    // setup uncertainty, so that its phase against clk drifts by a whole clk period every 3 to
+    // 12 us. Both come from their own hash of the seed, so the stimulus does not depend on them.
+    clock_hash = mix64(64'(seed) ^ 64'h6A09_E667_F3BC_C908);
+    pclk_phase = real'(clock_hash[31:0] % 10000) / 1000.0;
+    pclk_period = 10.0 - 0.001 * real'(1 + clock_hash[33:32]);
+    $display("clocks: clk %.3f ns, pclk %.3f ns rising first at %.3f ns", clk_period, pclk_period, pclk_phase + 5.0);
     fork
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(pclk_phase);
-        forever #5.0 pclk = ~pclk;
+        forever begin
+          #5.0 pclk = 1;
+          #(pclk_period - 5.0) pclk = 0;
+        end
       end
     join_none
 
