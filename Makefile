@@ -18,31 +18,46 @@ model:
 test:
 	bash scripts/test.sh
 
-# The floorplan check must reject a known bad placement, for each expected reason
+# The floorplan check must reject a known bad placement for each expected
+# reason, and a routed utilisation above and below the target's tolerance
 BAD_CASE := tests/cases/check_floorplan
 check-floorplan-bad: $(KIT)/kit.json
-	@$(PYTHON) scripts/check_floorplan.py --kit $(KIT)/kit.json --def $(BAD_CASE)/bad.def \
-	  --settings $(BAD_CASE)/settings.json > $(BUILD)/check_floorplan_bad.txt 2>&1; status=$$?; \
-	cat $(BUILD)/check_floorplan_bad.txt; \
-	if [ $$status -ne 1 ]; then echo "check_floorplan.py exited $$status on the bad case, expected 1"; exit 1; fi; \
-	while read -r expected; do \
-	  grep -qF -- "$$expected" $(BUILD)/check_floorplan_bad.txt || { echo "missing failure: $$expected"; exit 1; }; \
-	done < $(BAD_CASE)/expected.txt
-	@echo "check_floorplan.py rejected the bad case for every expected reason"
+	$(call expect_reject,check_floorplan,$(PYTHON) scripts/check_floorplan.py --kit $(KIT)/kit.json \
+	  --def $(BAD_CASE)/bad.def --settings $(BAD_CASE)/settings.json)
+	$(call expect_reject,check_floorplan,$(PYTHON) scripts/check_floorplan.py --kit $(KIT)/kit.json --stage final \
+	  --def $(BAD_CASE)/bad.def --settings $(BAD_CASE)/routed_high.json,routed_high_expected.txt)
+	$(call expect_reject,check_floorplan,$(PYTHON) scripts/check_floorplan.py --kit $(KIT)/kit.json --stage final \
+	  --def $(BAD_CASE)/bad.def --settings $(BAD_CASE)/routed_low.json,routed_low_expected.txt)
 
 # The whole sign-off of a rebuild: every stage through the GDS at THREADS,
-# then the machine's sign-off command on the final database with THREADS
-# cores, its figures written to runs/signoff.csv. RELEASE=1 applies the
-# release bars, under which an open item fails.
+# the machine's sign-off command on the final database with THREADS cores
+# (its figures written to runs/signoff.csv), then every own check of the
+# block. Each runs whatever the others gave, its output kept in
+# build/checks/signoff/, and the target fails after the summary when any one
+# failed. RELEASE=1 applies the release bars, under which an open item fails.
 RELEASE ?= 0
+CHECKS := build/checks
+SIGNOFF_LOGS := $(CHECKS)/signoff
+OWN_CHECKS := check-clock-tree-final check-scan-shift check-four-state check-cells check-cap-correlation \
+  check-stage-margins check-views check-floorplan check-utilisation
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(BLOCK).toml -j $(THREADS) --record $(if $(filter 1,$(RELEASE)),--release)
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
+	record() { if [ $$1 -eq 0 ]; then echo "pass  $$2"; else echo "FAIL  $$2"; fi >> $(SIGNOFF_LOGS)/summary.txt; }; \
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) --record $(if $(filter 1,$(RELEASE)),--release) 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/signoff_run.log; record $$? "signoff run"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(SIGNOFF_LOGS)/$$check.log; record $$? $$check; \
+	done; \
+	echo "sign-off of $(BLOCK), logs in $(SIGNOFF_LOGS):"; cat $(SIGNOFF_LOGS)/summary.txt; \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/summary.txt); passed=$$(grep -c '^pass' $(SIGNOFF_LOGS)/summary.txt); \
+	echo "sign-off: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq $(words signoff $(OWN_CHECKS)) ]
 
 # Own checks on the routed block
-CHECKS := build/checks
-.PHONY: check-scan-shift check-four-state check-cells check-correlation fit-layer-rc checks-bad own-checks \
-  check-clock-tree check-clock-tree-grt check-clock-tree-final
+.PHONY: check-scan-shift check-four-state check-cells check-correlation check-cap-correlation check-stage-margins \
+  fit-layer-rc checks-bad own-checks check-clock-tree check-clock-tree-grt check-clock-tree-final check-utilisation \
+  hold-buffers-bad
 
 # Scan shift through every chain of the routed netlist (Icarus)
 check-scan-shift: $(BUILD)/final.odb
@@ -61,9 +76,11 @@ check-cells: $(BUILD)/final.odb
 # sign-off's with SIGNOFF_SPEF=build/signoff/NAME/parasitics/SS.spef
 SIGNOFF_SPEF ?= $(BUILD)/final.spef
 RUN_LABEL ?=
-check-correlation: $(BUILD)/final.odb
+check-correlation: check-cap-correlation check-stage-margins
+check-cap-correlation: $(BUILD)/final.odb
 	$(PYTHON) scripts/check_cap_correlation.py --estimate $(BUILD)/reports/grt_net_caps.tsv --spef $(SIGNOFF_SPEF) \
 	  --routed $(BUILD)/reports/final_net_layers.tsv --picture $(BUILD)/reports/cap_correlation.png --label "$(RUN_LABEL)"
+check-stage-margins: $(BUILD)/final.odb
 	env ENDPOINT_SPEF=$(SIGNOFF_SPEF) $(OPENROAD_RUN) $(FLOW_DIR)/signoff_endpoints.tcl
 	$(PYTHON) scripts/check_stage_margins.py --reports $(BUILD)/reports --setup $(BLOCK_SETUP) \
 	  --table $(BUILD)/reports/stage_losses.tsv --picture $(BUILD)/reports/stage_margins.png --label "$(RUN_LABEL)"
@@ -123,7 +140,16 @@ prove-equivalence-bad:
 	$(call expect_reject,rtl_equivalence,$(PYTHON) scripts/prove_mutant.py --cases $(EQUIVALENCE_CASES) \
 	  --case replay_next --out $(CHECKS)/rtl_equivalence_bad)
 
-own-checks: check-clock-tree-final check-scan-shift check-four-state check-cells check-correlation
+own-checks: $(OWN_CHECKS)
+
+# Routed utilisation of the final database against the block's target
+check-utilisation: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --stage final $(BUILD)
+
+# Hold repair must keep to the hold buffers with the delay cells freed
+# before it, and its cell check must reject a delay cell
+hold-buffers-bad: $(KIT)/kit.json
+	$(call expect_reject,hold_buffers,$(OPENROAD_RUN) tests/cases/hold_buffers/run.tcl)
 
 # Each own check must reject its bad case, for every expected reason
 define expect_reject
@@ -153,7 +179,7 @@ pick-assert-bad:
 	done < $(PICK_CASE)/expected.txt
 	@echo "the free-entry assertions fired on every bad case"
 
-checks-bad: $(KIT)/kit.json eco-route-bad eco-split-bad pick-assert-bad prove-equivalence-bad
+checks-bad: $(KIT)/kit.json eco-route-bad eco-split-bad hold-buffers-bad pick-assert-bad prove-equivalence-bad
 	$(call expect_reject,scan_shift,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift/broken_chain.v \
 	  --top scan_case --chains tests/cases/scan_shift/scan_chains.txt --kit $(KIT)/kit.json --out $(CHECKS)/scan_shift_bad)
 	$(call expect_reject,scan_shift,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift/broken_chain_statetable.v \

@@ -110,6 +110,13 @@ and reports to ``build/BLOCK/reports/``.
 ``checks.tcl`` in every mode. That check fails on a constraint that matches
 nothing, an unconstrained endpoint, a misplaced macro or an unconnected
 supply pin.
+``scripts/check_floorplan.py`` then holds the global placement to the
+floorplan settings: the outline, a utilisation of at most
+``block(placed_max_utilisation)``, the keep-outs, pins, macro rows, scan
+chains and signal layers. ``make check-floorplan`` runs it on the placed
+database. With ``--stage final`` it reads the final database and holds its
+utilisation within ``block(utilisation_tolerance)`` of
+``block(utilisation)`` (``make check-utilisation``).
 
 The split of spread nets comes before repair. Every pin over
 ``block(eco_split_slew_ps)`` on the extraction names its net; a net of at
@@ -253,12 +260,17 @@ Settings
      - floorplan
      - the expected routed cell area and the macros' area, at which
        utilisation and aspect ratio the core is sized
-     - 13,000, 17 x 8.36 x 28.0, 0.52, 1.6
+     - 14,000, 17 x 8.36 x 28.0, 0.52, 1.6
+   * - ``utilisation_tolerance``, ``placed_max_utilisation``
+     - floorplan check
+     - how far the routed utilisation may lie from ``utilisation``, and the
+       bound on the placed utilisation
+     - 0.01, 0.478
    * - ``core_width_um``, ``core_height_um``, ``core_margin_um``
      - floorplan
      - core, derived in ``setup.tcl`` on the row and site grid, and the ring
        between core and die
-     - 228.5 x 142.8, 2.16
+     - 235.0 x 146.9, 2.16
    * - ``row_um``, ``site_um``, ``macro_height_um``, ``macro_grid_um``
      - floorplan, checks
      - row and site pitch, macro height, and the grid that macro corners sit
@@ -298,7 +310,7 @@ Settings
      - hold repair margin, and the limit on hold buffers as a share of the
        instances
      - 10, 25
-   * - ``max_utilisation``, ``slew_margin_percent``
+   * - ``repair_max_utilisation``, ``slew_margin_percent``
      - every repair
      - utilisation that repair may not exceed, slew and load margin of the
        repair after the hold buffers
@@ -370,12 +382,9 @@ RC commands come from the block's committed ``blocks/NAME/layer_rc.csv``.
      - LVT buffers from ``BUFx4`` to ``BUFx16f`` and inverters from ``INVx4``
        to ``INVx13``, root ``BUFx16f``
    * - hold buffers
-     - ``BUFx2`` to ``BUFx4`` in LVT. The flow takes the first for port and
-       scan-out buffers. Hold repair is not held to the list and picks from
-       every cell that is not barred, the delay cells included.
-   * - hold delay cells
-     - ``HB1xp67`` to ``HB4xp67``, barred by the platform's ``*xp*`` and freed
-       for hold repair alone (``repair_hold`` in ``common.tcl``)
+     - ``BUFx2`` to ``BUFx4`` in LVT, the only buffers that hold repair may
+       insert or size. The flow also takes the first for port and scan-out
+       buffers.
    * - Vt rule
      - LVT first, SLVT for repair up to 25% of the standard cells, RVT only
        where the RTL or the SDC names a cell
@@ -383,8 +392,26 @@ RC commands come from the block's committed ``blocks/NAME/layer_rc.csv``.
      - ``DFFHQNx1`` to ``x3`` and their ``SDFH`` twins, with the asynchronous
        reset flops exempt
 
+OpenROAD's ``repair_timing -hold`` picks one buffer, by delay per area,
+from the buffers that are not don't-use, and sizes the buffers it inserts
+among the same. ``repair_hold`` in ``common.tcl`` therefore marks every
+other buffer don't-use for the hold step, sets the kit's don't-use list
+again after it, and fails the stage when the step added any cell outside
+the hold buffers (``make hold-buffers-bad`` shows both on a small case). We
+chose the list from what the platform allows. ``BUFx2`` is its smallest
+buffer and has the most delay per area, ``BUFx3`` and ``BUFx4`` let a
+buffer be sized for a larger load, and LVT is the slowest Vt that repair
+may use, since RVT is barred. The HB delay cells give about 2.7 times the
+delay of a ``BUFx2`` for 1.4 times the area (``HB4xp67`` at FF), but the
+platform's ``*xp*`` bars them and the kit keeps that bar.
+
 Every stage report fails when SLVT passes its share. ``make check-cells``
-prints the lists and holds the routed block to them (``scripts/check_cells.py``).
+prints the lists and holds the routed block to them
+(``scripts/check_cells.py``). It fails on any cell that the don't-use list
+bars (a scan twin, a clock gate, a tap, tie, fill or macro cell excepted),
+on a clock net driven by anything but a clock cell, and on SLVT over its
+share. It also counts hold repair's own cells (``holdN``) by master, since
+a later setup or electrical repair may size one of them.
 
 ``flow/kit/layer_rc.py`` writes a first ``layer_rc.csv`` for a new block from
 the platform's own figures. ``make fit-layer-rc`` refits the signal layers to an extraction of
@@ -458,6 +485,45 @@ derate and no uncertainty, and the top adds its own.
 ``make check-views`` compares each model at SS and FF with the block's own
 timing on the final database, in a fresh session without derates, and fails
 on a difference over 5 ps (``scripts/check_views.py``).
+
+Sign-off
+--------
+
+``make signoff`` rebuilds every stage through the GDS, runs the machine's
+``signoff run`` on the final database with ``--record`` (its figures go to
+``runs/signoff.csv``), and then every own check of the block, each in a make
+call of its own and whatever the ones before it gave. A check that cannot
+run, for want of a tool, a file or a report, fails. Each output is kept in
+``build/checks/signoff/``. The target ends with a line for each of them,
+pass or FAIL, and a count, and fails when any one failed. The block is
+signed off only when ``make signoff`` passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - holds
+   * - ``check-clock-tree-final``
+     - the clock tree targets on the final database and its extraction
+   * - ``check-scan-shift``
+     - shift through every chain of the final netlist
+   * - ``check-four-state``
+     - no control output unknown after reset, on the RTL
+   * - ``check-cells``
+     - the kit's cell lists and the SLVT share
+   * - ``check-cap-correlation``
+     - the global-routing capacitance against the extraction
+   * - ``check-stage-margins``
+     - each stage's setup margin against the extracted final timing
+   * - ``check-views``
+     - the hand-off views against the block's own timing
+   * - ``check-floorplan``
+     - the placed database against the floorplan settings
+   * - ``check-utilisation``
+     - the routed utilisation against the target
+
+``make own-checks`` runs the same checks without the sign-off command, and
+stops at the first that fails.
 
 Starting a block
 ----------------

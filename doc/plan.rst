@@ -132,24 +132,82 @@ the expected routed area:
 
    * - item
      - area (um2)
-   * - standard cells after the clock tree and its hold repair, as measured
-       (run E of the run table: 12,690, of which about 11,500 hold buffers
-       by count), rounded up for routing repair
-     - 13,000
+   * - standard cells of run L's routed block (13,579), plus the fill skid
+       and replay fields (about 650) and the ECO repair (about 200), less
+       about half of the 998 of tree and delay cells, which the planned
+       tree saves, rounded
+     - 14,000
    * - 17 macros of 8.36 x 28 um
      - 3,979
    * - sum over 0.52 utilization
-     - 32,650
+     - 34,576
 
-At 1.6:1 that is a core of 228.5 x 142.8 um (``block(cell_area_um2)`` in the
-block's setup file). The first estimate of 7,000 um2 of cells (a core of
-190 x 119 um) could not hold the netlist, which measured about 10,800 um2
-after placement at 32 entries (run record *First placements*). The second,
-10,600 um2 with a core of 211.7 x 132.3 um, left no room for the hold
-buffers that the clock tree needed, and global routing overflowed in the
-north band (run record *Routing*). The outline is fixed from the routed area
-of the first full pass, and the floorplan target script then holds the
-routed database to the utilization target.
+At 1.6:1 and on the row and site grid that is a core of 235.0 x 146.9 um
+(34,518 um2, ``block(cell_area_um2)`` in the block's setup file). The first
+estimate of 7,000 um2 of cells (a core of 190 x 119 um) could not hold the
+netlist, which measured about 10,800 um2 after placement at 32 entries (run
+record *First placements*). The second, 10,600 um2 with a core of 211.7 x
+132.3 um, left no room for the hold buffers that the clock tree needed, and
+global routing overflowed in the north band (run record *Routing*).
+
+Utilization targets
+~~~~~~~~~~~~~~~~~~~
+
+The routed database must lie within one point of the target, between 0.51
+and 0.53 (``block(utilisation_tolerance)``). One point is 345 um2 of the
+core. The full runs on this outline routed at 0.513 to 0.520 (runs S to X),
+so the tolerance covers their spread, and a block that routes further from
+the target needs a new outline. ``make check-utilisation`` holds
+``final.odb`` to it, and ``make signoff`` runs that check.
+
+The placed database is held to a bound below the routed target, because
+the tree, hold repair and the ECO add cells after placement. Fill, decap and
+taps are not counted, so they add nothing. The full runs read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - run S
+     - run T
+     - runs V and W
+   * - placement (after repair)
+     - 0.469
+     - 0.470
+     - 0.474
+   * - tree stage (tree and its hold repair)
+     - 0.500
+     - 0.499
+     - 0.505
+   * - global routing (repair and hold repair)
+     - 0.509
+     - 0.509
+     - 0.514 and 0.513
+   * - final (ECO)
+     - 0.513
+     - 0.514
+     - 0.520
+   * - growth after placement
+     - 0.044
+     - 0.044
+     - 0.046
+
+Run W's stages up to the tree had run V's inputs and gave its figures (run
+record *Run W*). The hold repair of those runs picked the HB4xp67 delay
+cell, which has the most delay per area of the buffers that were free to
+it. Hold repair is held to the kit's hold buffers, and their BUFx2 gives
+13.3 ps at FF for 0.073 um2 against 35.5 ps for 0.102 um2 (Liberty, at
+20 ps input slew and 1 fF), so each ps of hold takes 1.9 times the area.
+Run W's 2,214 hold cells (1,234 at the tree, 646 in global routing and 334
+in the ECO) took about 226 um2 and would take about 200 um2 more as BUFx2,
+0.006 of the core. With a growth of 0.046 plus 0.006, the placement bound
+is 0.52 + 0.01 - 0.046 - 0.006 = 0.478.
+
+This is ``block(placed_max_utilisation)``. ``scripts/check_floorplan.py``
+holds the global placement to it in ``make ci-flow``, and the placed
+database in ``make check-floorplan``, which ``make signoff`` runs. The global
+placement has not had the placement stage's repair yet, so it reads lower
+than the placed figure.
 
 Macro placement
 ~~~~~~~~~~~~~~~

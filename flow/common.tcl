@@ -66,17 +66,56 @@ proc ideal_macro_latency {} {
   puts "ideal clock latency $block(ideal_macro_latency_ps) ps on [llength $pins] macro clock pins"
 }
 
-# Hold repair with the kit's delay cells freed for it alone, so that setup
-# and electrical repair never place them
+# Hold repair with the kit's hold buffers alone. Repair picks its hold buffer
+# from every buffer that is not don't-use and sizes it among the same, so
+# every other buffer is barred for this step only. The kit's own list is set
+# again after it.
 proc repair_hold {args} {
   global kit
-  set delay_cells [get_lib_cells $kit(hold_delay_cells)]
-  unset_dont_use $delay_cells
+  set others {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer] && [get_property $cell name] ni $kit(hold_buffers)} {
+      lappend others $cell
+    }
+  }
+  set before [instance_names]
+  set_dont_use $others
   set failed [catch {repair_timing -hold {*}$args} message]
-  set_dont_use $delay_cells
+  unset_dont_use $others
+  set_dont_use $kit(dont_use)
   if {$failed} {
     error $message
   }
+  check_hold_cells $before
+}
+
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Every cell that the hold step added must be a hold buffer
+proc check_hold_cells {before} {
+  global kit
+  set outside [dict create]
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    incr added
+    set master [[$inst getMaster] getName]
+    if {$master ni $kit(hold_buffers)} {
+      dict incr outside $master
+    }
+  }
+  if {[dict size $outside]} {
+    fail "hold repair added [join [lmap {master count} $outside {string cat "$count x $master"}] {, }], outside the hold buffers $kit(hold_buffers)"
+  }
+  puts "hold repair: $added cells added, each one of $kit(hold_buffers)"
 }
 
 proc save_stage {name} {

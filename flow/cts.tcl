@@ -112,13 +112,13 @@ if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY)} {
 # 1 ns without repair. repair_design leaves the clock nets alone.
 set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
-repair_design -max_utilization [expr {100 * $block(max_utilisation)}]
+repair_design -max_utilization [expr {100 * $block(repair_max_utilisation)}]
 
 # Timing repair with the post-clock margin, then hold at both corners
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $block(setup_margin_cts_ps) -max_utilization [expr {100 * $block(max_utilisation)}]
-repair_hold -hold_margin $clock(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+repair_timing -setup -setup_margin $block(setup_margin_cts_ps) -max_utilization [expr {100 * $block(repair_max_utilisation)}]
+repair_hold -hold_margin $clock(hold_margin_ps) -max_utilization [expr {100 * $block(repair_max_utilisation)}] \
   -max_buffer_percent $block(max_hold_buffer_percent)
 
 # Hold buffers gather at the macro inputs and the port registers, where the

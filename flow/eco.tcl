@@ -197,7 +197,7 @@ lassign [split_spread_nets $over $block(eco_split_span_um) $block(eco_split_buff
   $block(eco_split_min_loads)] split_nets split_buffers split_levels
 puts [format "eco: %d pins over %.0f ps, %d spread nets split by %d buffers, %d further levels" \
   [llength $over] $block(eco_split_slew_ps) $split_nets $split_buffers $split_levels]
-repair_design -slew_margin 20 -max_utilization [expr {100 * $block(max_utilisation)}]
+repair_design -slew_margin 20 -max_utilization [expr {100 * $block(repair_max_utilisation)}]
 # Pins that repair leaves over the threshold lie on nets whose estimate
 # reads the wire as short enough: a strong driver and one or a few far
 # loads. Their nets are split whatever their load count, and a lone load
@@ -208,10 +208,10 @@ lassign [split_spread_nets $over $block(eco_split_span_um) $block(eco_split_buff
 puts [format "eco: %d pins over %.0f ps after repair, %d nets split by %d buffers, %d further levels" \
   [llength $over] $block(eco_split_slew_ps) $repeated_nets $repeated_buffers $repeated_levels]
 if {$repeated_buffers} {
-  repair_design -slew_margin 20 -max_utilization [expr {100 * $block(max_utilisation)}]
+  repair_design -slew_margin 20 -max_utilization [expr {100 * $block(repair_max_utilisation)}]
 }
 set setup_margin [expr {[info exists block(eco_setup_margin_ps)] ? $block(eco_setup_margin_ps) : 0}]
-repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $block(max_utilisation)}] \
+repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $block(repair_max_utilisation)}] \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 # Hold is repaired on the signal wire as the kit's table gives it: the
 # detour factor adds delay to every changed net, which is pessimistic for
@@ -220,7 +220,7 @@ if {[info exists block(eco_wire_scale)]} {
   set_wire_rc -signal -resistance $resistance -capacitance $capacitance
   puts "eco: hold repaired with the changed nets at the signal wire"
 }
-repair_hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+repair_hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(repair_max_utilisation)}] \
   -max_buffer_percent $block(max_hold_buffer_percent)
 puts [format "eco: after repair (changed nets estimated), setup %.1f ps, hold %.1f ps, %d slew misses, %d s" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \

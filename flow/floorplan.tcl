@@ -85,7 +85,7 @@ foreach {group pattern count rows} $block(macro_groups) {
 }
 set handle [open $build/reports/floorplan_settings.json w]
 puts $handle "{"
-foreach key {aspect core_width_um core_height_um row_um site_um macro_grid_um macro_halo_um max_utilisation} {
+foreach key {aspect core_width_um core_height_um row_um site_um macro_grid_um macro_halo_um utilisation utilisation_tolerance placed_max_utilisation} {
   puts $handle "  \"$key\": $block($key),"
 }
 puts $handle "  \"pin_sides\": \[[join $pin_rules {, }]\],"

@@ -104,16 +104,16 @@ if {$session in {sizing report}} {
 if {!$quick && $session in {route repair}} {
   est::set_parasitics_src placement
   global_route -start_incremental
-  repair_design -max_utilization [expr {100 * $block(max_utilisation)}]
+  repair_design -max_utilization [expr {100 * $block(repair_max_utilisation)}]
   # Progress rows in the log (-verbose)
-  repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}] -verbose
-  repair_hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+  repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(repair_max_utilisation)}] -verbose
+  repair_hold -hold_margin $block(hold_margin_ps) -max_utilization [expr {100 * $block(repair_max_utilisation)}] \
     -max_buffer_percent $block(max_hold_buffer_percent) -verbose
   # Hold buffers are the smallest ones and some land on long nets (over
   # 1 ns of slew at sign-off), so slew and load are repaired once more after
   # them, with a margin for the detour of detailed routing.
   repair_design -slew_margin $block(slew_margin_percent) -cap_margin $block(slew_margin_percent) \
-    -max_utilization [expr {100 * $block(max_utilisation)}]
+    -max_utilization [expr {100 * $block(repair_max_utilisation)}]
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_final.rpt
   check_placement -verbose
@@ -131,7 +131,7 @@ if {!$quick && $session eq "sizing"} {
   # so the router only adjusts the routes at the resized pins.
   est::set_parasitics_src global_routing
   global_route -start_incremental
-  repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(max_utilisation)}] \
+  repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(repair_max_utilisation)}] \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_sizing.rpt

@@ -36,9 +36,6 @@ def allowed(master, kit, known):
         return None
     if master in kit["scan_twins"].values() or master in kit["clock_gates"]:
         return None
-    # Delay cells that hold repair alone may place
-    if master in kit.get("hold_delay_cells", []):
-        return None
     for pattern in kit["dont_use"]:
         if fnmatch.fnmatchcase(master, pattern):
             return f"matches dont_use {pattern}"
@@ -98,8 +95,7 @@ def print_setup(kit, dont_use_file):
     print(f"clock balance buffers (planned tree only): {' '.join(kit['clock_balance_buffers'])}")
     print(f"clock gates: {' '.join(kit['clock_gates'])}")
     print(f"clock inverters: {' '.join(kit['clock_inverters'])}")
-    print(f"hold buffers: {' '.join(kit['hold_buffers'])}")
-    print(f"hold delay cells (hold repair only): {' '.join(kit['hold_delay_cells'])}")
+    print(f"hold buffers (the only buffers of hold repair): {' '.join(kit['hold_buffers'])}")
     rule = kit["vt_rule"]
     limits = ", ".join(f"{vt} at most {share:.0%}" for vt, share in rule["max_share"].items())
     print(f"Vt rule: {rule['first']} first, {' '.join(rule['repair'])} for repair, "
@@ -114,7 +110,6 @@ def print_use(counts, kit, classes):
         "clock balance buffers": set(kit["clock_balance_buffers"]),
         "clock gates": set(kit["clock_gates"]),
         "hold buffers": set(kit["hold_buffers"]),
-        "hold delay cells": set(kit["hold_delay_cells"]),
         "scan flops": set(kit["scan_twins"].values()),
     }
     print("use of the lists (a master can stand in more than one):")
@@ -163,6 +158,20 @@ def main():
         if reason:
             failures.append(f"{counts[master]} x {master}: {reason}")
     print_use(counts, kit, classes)
+
+    # Hold repair's own cells, by their OpenROAD names. The hold step itself
+    # fails on any cell outside the hold buffers, but a later setup or
+    # electrical repair may size one, so another master here is only held to
+    # the don't-use list above.
+    hold = {}
+    for component in design.components.values():
+        if re.fullmatch(r"hold\d+", component.name):
+            hold[component.master] = hold.get(component.master, 0) + 1
+    resized = {master: count for master, count in hold.items() if master not in kit["hold_buffers"]}
+    print(f"hold repair cells: {sum(hold.values())}"
+          + (", " + ", ".join(f"{master} {count}" for master, count in sorted(hold.items())) if hold else ""))
+    if resized:
+        print(f"  {sum(resized.values())} of them on masters outside the hold buffers")
 
     # Clock network
     clock_gates = set(kit["clock_gates"])

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed design to the floorplan and scan targets of its flow settings."""
+"""Holds a placed design to the floorplan and scan targets of its flow settings, and a routed one to its utilisation."""
 
 import argparse
 import json
@@ -74,10 +74,18 @@ def check_outline(design, masters, box, settings, findings):
             macro_area += area
         elif master.kind.startswith("CORE") and not master.kind.startswith(("CORE WELLTAP", "CORE SPACER")):
             cell_area += area
-    utilisation = (cell_area + macro_area) / (width * height)
-    if utilisation > settings["max_utilisation"]:
-        findings.add("utilisation", f"{utilisation:.3f} of the core, above {settings['max_utilisation']}")
-    return utilisation
+    return (cell_area + macro_area) / (width * height)
+
+
+def check_utilisation(utilisation, settings, routed, findings):
+    """The routed database within the tolerance of the target, a placement at or under its bound."""
+    if routed:
+        low = settings["utilisation"] - settings["utilisation_tolerance"]
+        high = settings["utilisation"] + settings["utilisation_tolerance"]
+        if not low <= utilisation <= high:
+            findings.add("utilisation", f"routed {utilisation:.3f} of the core, outside {low:.3f} to {high:.3f}")
+    elif utilisation > settings["placed_max_utilisation"]:
+        findings.add("utilisation", f"{utilisation:.3f} of the core, above the placed bound {settings['placed_max_utilisation']}")
 
 
 def check_keepouts(design, masters, box, settings, findings):
@@ -319,7 +327,8 @@ def check_layers(design, settings, text, findings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", nargs="?", help="a block's build folder, e.g. build/voghera_mshr")
-    parser.add_argument("--stage", default="placed", help="the database to read, placed or global_place")
+    parser.add_argument("--stage", default="placed",
+                        help="the database to read: placed or global_place, or final for the routed utilisation alone")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--settings")
     parser.add_argument("--kit", default="build/kit/kit.json")
@@ -344,14 +353,20 @@ def main():
     box = boxes(design, masters)
 
     findings = Findings()
+    routed = args.stage == "final"
     utilisation = check_outline(design, masters, box, settings, findings)
-    check_keepouts(design, masters, box, settings, findings)
-    check_pins(design, settings, findings)
-    check_macros(design, masters, box, settings, findings)
-    chains, registers = check_scan(design, masters, settings, findings)
-    check_layers(design, settings, text, findings)
-
-    print(f"check_floorplan: {def_file}: utilisation {utilisation:.3f}, {chains} chains, {registers} registers on chains")
+    check_utilisation(utilisation, settings, routed, findings)
+    if routed:
+        print(f"check_floorplan: {def_file}: routed utilisation {utilisation:.3f}, target {settings['utilisation']} "
+              f"within {settings['utilisation_tolerance']}")
+    else:
+        check_keepouts(design, masters, box, settings, findings)
+        check_pins(design, settings, findings)
+        check_macros(design, masters, box, settings, findings)
+        chains, registers = check_scan(design, masters, settings, findings)
+        check_layers(design, settings, text, findings)
+        print(f"check_floorplan: {def_file}: utilisation {utilisation:.3f} (bound {settings['placed_max_utilisation']}), "
+              f"{chains} chains, {registers} registers on chains")
     for item in findings.items:
         print(f"FAIL {item}")
     for rule, count in findings.counts.items():

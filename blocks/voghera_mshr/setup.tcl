@@ -21,6 +21,13 @@ set block(cell_area_um2) 14000
 set block(macro_area_um2) [expr {17 * 8.36 * 28.0}]
 set block(utilisation) 0.52
 set block(aspect) 1.6
+# The routed database must lie within a point of the target, about the
+# spread of runs S to X on this outline (0.513 to 0.520). Placement must stay
+# at or under the target and tolerance less what the tree, hold repair and
+# the ECO add: 0.046 on runs V and W, whose hold repair used HB4xp67 delay
+# cells, and about 0.006 more for the area of BUFx2 hold buffers.
+set block(utilisation_tolerance) 0.01
+set block(placed_max_utilisation) 0.478
 set block(row_um) 0.270
 set block(site_um) 0.054
 set block(macro_height_um) 28.0
@@ -86,7 +93,7 @@ set block(setup_margin_place_ps) 85
 set block(setup_margin_cts_ps) 65
 set block(setup_margin_route_ps) 65
 set block(hold_margin_ps) 10
-set block(max_utilisation) 0.70
+set block(repair_max_utilisation) 0.70
 # Hold buffers, as a share of the instances; the fakeregfile inputs need
 # about 50 ps each, the shift paths a buffer or two
 set block(max_hold_buffer_percent) 25

@@ -36,13 +36,12 @@ CLOCK_BALANCE_BUFFERS = ["BUFx2_ASAP7_75t_L", "BUFx3_ASAP7_75t_L"]
 # repair, so only synthesis and the tree place them.
 CLOCK_GATES = [f"ICGx{size}_ASAP7_75t_{vt}" for vt in ("L", "R") for size in range(1, 6)]
 
-# Buffers that the flow places itself (port and scan-out buffers).
+# The only buffers that hold repair may insert or size. BUFx2 is the smallest
+# buffer that the platform allows and gives the most delay per area, and the
+# larger two let repair size a buffer that drives several loads. LVT is the
+# slowest Vt that repair may use. The flow also takes the first for port and
+# scan-out buffers.
 HOLD_BUFFERS = ["BUFx2_ASAP7_75t_L", "BUFx3_ASAP7_75t_L", "BUFx4_ASAP7_75t_L"]
-# Delay cells, which the platform's *xp* bars, are freed for hold repair only:
-# one HB4xp67 gives the delay of several BUFx2, so hold repair places fewer
-# cells at the macro inputs, where they crowd the routing.
-HOLD_DELAY_CELLS = ["HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L",
-                    "HB3xp67_ASAP7_75t_L", "HB4xp67_ASAP7_75t_L"]
 
 # Scan twins of the flops that synthesis may use.
 SCAN_TWINS = {
@@ -256,7 +255,6 @@ def main():
         "clock_balance_buffers": CLOCK_BALANCE_BUFFERS,
         "clock_gates": CLOCK_GATES,
         "hold_buffers": HOLD_BUFFERS,
-        "hold_delay_cells": HOLD_DELAY_CELLS,
         "scan_twins": {f"{flop}_ASAP7_75t_{VT_SUFFIX[vt]}": f"{twin}_ASAP7_75t_{VT_SUFFIX[vt]}"
                        for flop, twin in SCAN_TWINS.items() for vt in ("LVT", "SLVT")},
         "scan_exempt": [f"{flop}_ASAP7_75t_{VT_SUFFIX[vt]}" for flop in SCAN_EXEMPT for vt in ("LVT", "SLVT")],

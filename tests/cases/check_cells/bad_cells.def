@@ -4,11 +4,14 @@ BUSBITCHARS "[]" ;
 DESIGN bad_cells ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 20000 ) ;
-COMPONENTS 14 ;
+COMPONENTS 17 ;
     - u_rvt INVx1_ASAP7_75t_R + PLACED ( 1000 1080 ) N ;
     - u_big BUFx24_ASAP7_75t_L + PLACED ( 2000 1080 ) N ;
     - u_latch DHLx1_ASAP7_75t_L + PLACED ( 5000 1080 ) N ;
     - u_odd FOOx1_ASAP7_75t_L + PLACED ( 8000 1080 ) N ;
+    - u_delay HB1xp67_ASAP7_75t_L + PLACED ( 10000 1080 ) N ;
+    - hold7 HB4xp67_ASAP7_75t_L + PLACED ( 12000 1080 ) N ;
+    - u_low_flop SDFLx1_ASAP7_75t_L + PLACED ( 14000 1080 ) N ;
     - u_clock_buffer AND2x2_ASAP7_75t_L + PLACED ( 1000 2160 ) N ;
     - u_gate ICGx1_ASAP7_75t_R + PLACED ( 2000 2160 ) N ;
     - u_flop SDFHx1_ASAP7_75t_L + PLACED ( 4000 2160 ) N ;

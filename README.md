@@ -231,8 +231,8 @@ targets:
 | `make ci-flow` | synthesis through global placement, SDC and macro and supply checks, the floorplan check and its bad case |
 | `make model` | the two Murphi models (outside CI) |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global and detailed routing, ECO against the block's own extraction, fill and extraction, GDS; `ROUTE_QUICK=1` bounds the routing passes, `ECO_REPAIR=0` keeps the routed database unrepaired (as run F was built) |
-| `make signoff` | every stage through the GDS at `THREADS`, then `signoff run signoff/voghera_mshr.toml -j THREADS --record` (`RELEASE=1` adds `--release`) |
-| `signoff run signoff/voghera_mshr.toml` | the whole sign-off, both modes, on `build/voghera_mshr/final.odb` and `final.gds`; only SIGNOFF PASS is signed off |
+| `make signoff` | every stage through the GDS at `THREADS`, then `signoff run signoff/voghera_mshr.toml -j THREADS --record` (`RELEASE=1` adds `--release`) and every own check, each whatever the others gave; prints a pass or FAIL line for each and fails when any one failed (logs in `build/checks/signoff/`) |
+| `signoff run signoff/voghera_mshr.toml` | the sign-off command, both modes, on `build/voghera_mshr/final.odb` and `final.gds`; the block is signed off only when it ends in SIGNOFF PASS and `make signoff` passes |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode (`doc/integration.rst`) |
 | `make check-views` | each Liberty model at SS and FF against the block's own timing, within 5 ps |
 | `make check-flow-generic` | `flow/` names nothing of this block |
@@ -242,7 +242,8 @@ targets:
 | `make prove-equivalence` | Yosys and ABC equivalence of the RTL at every port with an earlier commit, by the same method (`tests/cases/rtl_equivalence`); `make prove-equivalence-bad` must see it reject a wrong select flag |
 | `make check-clock-tree` | insertion delay, skew on register paths, port registers about their mean and clock pin slew at SS, TT and FF, with the tree's power, on the tree stage's database (`check-clock-tree-grt` on the global routing stage's with its saved global routes, `check-clock-tree-final` on the final one with its extraction) |
 | `make clock-stages` | insertion delay of the planned tree at SS by depth and kind of cell (wire, cell, fan-out, span, slew, masters) and the path to the latest register, on `clock_tree.odb` or `STAGES_ODB=` |
-| `make own-checks` | the clock tree on the final database, scan shift through every chain, four-state reset, cell lists and SLVT share, capacitance and stage-margin correlation on the routed block |
+| `make own-checks` | the checks of `make signoff` without the command: the clock tree on the final database, scan shift through every chain, four-state reset, cell lists and SLVT share, capacitance correlation, stage margins, the views, the placed floorplan and the routed utilisation |
+| `make check-floorplan`, `check-utilisation` | the placed database against the floorplan settings, with a utilisation of at most 0.478; the final database's utilisation within 0.01 of 0.52 |
 | `make fit-layer-rc` | fits `blocks/voghera_mshr/layer_rc.csv` to the block's own extraction |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
