@@ -28,7 +28,7 @@ Units
      - job
      - zone
    * - ``mshr_l2_if``
-     - registers and skid buffers of every L2 channel
+     - registers and skid buffers of the L2 channels
      - west edge
    * - ``mshr_alloc``
      - request pipeline, merge or allocate, entry limit, replay answers

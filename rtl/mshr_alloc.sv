@@ -37,12 +37,10 @@ module mshr_alloc
   input  logic [MSHR_ENTRIES-1:0]          west_entry_match,
   input  logic [VICTIM_ENTRIES-1:0]        west_victim_match,
 
-  // victim in V0 and victims still behind it in the L2 interface
+  // victim in V0
   input  logic                             vic_valid,
   input  logic                             vic_snoop,
-  input  logic                             vic_beat,
   input  logic [LINE_ADDR_W-1:0]           vic_addr,
-  input  logic [2:0]                       victims_hidden,
 
   // forwarded snoop of the line answered from a victim, registered from R1
   input  logic                             snoop_table_hit,
@@ -108,8 +106,6 @@ module mshr_alloc
 
   logic                      take;
   logic                      v0_victim_hit;
-  logic                      v0_victim_head;
-  logic                      victim_block;
   logic                      replay_room;
   logic [3:0]                replay_count;
   logic [7:0]                claimed;
@@ -169,12 +165,7 @@ module mshr_alloc
   assign west_victim_key = req_victim_key;
   assign take = req_valid && req_ready;
   assign v0_victim_hit = vic_valid && !vic_snoop && vic_addr == req_addr;
-
-  // A victim accepted at the port but not yet visible in V0 could match, so
-  // requests wait until every such victim has reached the CAM or V0.
-  assign v0_victim_head = vic_valid && !vic_snoop && !vic_beat;
-  assign victim_block = victims_hidden > {2'b00, v0_victim_head};
-  assign req_ready = replay_room && outcome_room && !victim_block;
+  assign req_ready = replay_room && outcome_room;
 
   // l2_req_ready is held low while every entry is in use or may be taken by a
   // request already past the port, counting one more for a port that is open

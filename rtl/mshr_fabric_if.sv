@@ -75,6 +75,7 @@ module mshr_fabric_if
   // TX DAT sources
   input  logic         txdat_l2snp_valid,
   output logic         txdat_l2snp_ready,
+  output logic         l2snp_ready_next,
   input  logic [319:0] txdat_l2snp_flit,
 
   input  logic         txdat_vsnp_valid,
@@ -313,6 +314,7 @@ module mshr_fabric_if
   assign l2snp_bypass = send_l2snp && !l2snp_buffered;
   assign l2snp_push = l2snp_fire && !l2snp_bypass;
   assign l2snp_count_next = l2snp_count + 2'(l2snp_push) - 2'(l2snp_pop);
+  assign l2snp_ready_next = l2snp_count_next != 2'd2;
 
   // two-beat buffer, rows written and read in turn
   always_ff @(posedge clk) begin
@@ -353,7 +355,7 @@ module mshr_fabric_if
       prefer_vsnp <= 1'b0;
       txdat_flitv_q <= 1'b0;
     end else begin
-      l2snp_ready_q <= l2snp_count_next != 2'd2;
+      l2snp_ready_q <= l2snp_ready_next;
       if (send_l2snp) begin
         prefer_vsnp <= 1'b1;
       end else if (send_vsnp) begin

@@ -1,11 +1,13 @@
 // West-edge port registers of the L2 channels.
 // Every inbound channel has its input register, whose content the core sees in
-// the next cycle, and one skid entry behind it, so the port ready can come
-// from a flop. The snoop channel ends in an output register with one skid
-// entry. The fill return ends in an output register with three skid entries
-// behind it and no ready toward the core: the fill path sends only what a
-// count of free places allows, and each transfer that the L2 takes returns
-// one place in the next cycle.
+// the next cycle. The request, store and snoop answer channels have one skid
+// entry behind it, so the port ready can come from a flop. The victim channel
+// has none and opens its port only for a cycle in which V0 is sure to be free.
+// The snoop channel ends in an output register with one skid entry. The fill
+// return ends in an output register with three skid entries behind it and no
+// ready toward the core: the fill path sends only what a count of free places
+// allows, and each transfer that the L2 takes returns one place in the next
+// cycle.
 module mshr_l2_if (
   input  logic         clk,
   input  logic         rst,
@@ -88,6 +90,7 @@ module mshr_l2_if (
 
   output logic         vic_valid,
   input  logic         vic_ready,
+  input  logic         vic_ready_next,
   output logic [41:0]  vic_addr,
   output logic         vic_beat,
   output logic         vic_snoop,
@@ -123,7 +126,6 @@ module mshr_l2_if (
 
   localparam int REQ_W = 42 + 2 + 2 + 8 + 6;
   localparam int ST_W = 1 + 32 + 256;
-  localparam int VIC_W = 42 + 1 + 1 + 4 + 3 + 256;
   localparam int SNPRSP_W = 4 + 3;
   localparam int FILL_W = 42 + 1 + 1 + 1 + 3 + 32 + 256 + 4 + 128 + 1 + 42 + 32;
   localparam int SNP_W = 42 + 5 + 4;
@@ -172,20 +174,65 @@ module mshr_l2_if (
   );
 
   // victims and snoop data answers, V0
-  mshr_skid_buffer #(
-    .WIDTH (VIC_W)
-  ) u_vic (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .in_valid  (l2_vic_valid),
-    .in_ready  (l2_vic_ready),
-    .in_data   ({l2_vic_addr, l2_vic_beat, l2_vic_snoop, l2_vic_snp_id, l2_vic_resp, l2_vic_data}),
-    .out_valid (vic_valid),
-    .out_ready (vic_ready),
-    .out_data  ({vic_addr, vic_beat, vic_snoop, vic_snp_id, vic_resp, vic_data}),
-    .out_copy  ()
+  // A victim must never wait in a skid entry behind a transfer that cannot
+  // leave, such as a data answer short of TX DAT credits, because requests and
+  // dataless snoop answers compare only with V0 and V1. The port therefore
+  // opens for a cycle only when V0 will be empty then, or both of its readers
+  // will take what it holds (vic_ready_next).
+  logic vic_valid_q;
+  logic vic_ready_q;
+  logic vic_fire;
+  logic vic_held;
+  logic vic_valid_next;
+  logic vic_gclk;
+
+  assign l2_vic_ready = vic_ready_q && !rst;
+  assign vic_fire = l2_vic_valid && l2_vic_ready;
+  assign vic_held = vic_valid_q && !vic_ready;
+  assign vic_valid_next = vic_fire || vic_held;
+  assign vic_valid = vic_valid_q && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vic_valid_q <= 1'b0;
+      vic_ready_q <= 1'b0;
+    end else begin
+      vic_valid_q <= vic_valid_next;
+      vic_ready_q <= !vic_valid_next || vic_ready_next;
+    end
+  end
+
+  mshr_clock_gate u_vic_gate (
+    .clk     (clk),
+    .en      (vic_fire),
+    .test_en (scan_en),
+    .gclk    (vic_gclk)
   );
+
+  always_ff @(posedge vic_gclk) begin
+    vic_addr <= l2_vic_addr;
+    vic_beat <= l2_vic_beat;
+    vic_snoop <= l2_vic_snoop;
+    vic_snp_id <= l2_vic_snp_id;
+    vic_resp <= l2_vic_resp;
+    vic_data <= l2_vic_data;
+  end
+
+`ifndef SYNTHESIS
+  // V0 takes a transfer only while it is empty or its entry leaves. The check
+  // starts after the first reset, because the registers hold no value before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      v0_kept: assert (!(vic_fire && vic_held));
+    end
+  end
+`endif
 
   // dataless snoop answers
   mshr_skid_buffer #(

@@ -87,7 +87,6 @@ module mshr_snoop
   input  logic [2:0]                          vic_resp,
   input  logic [DATA_W-1:0]                   vic_data,
   output logic                                vic_snoop_ready,
-  input  logic [2:0]                          victims_hidden,
 
   // fabric responses
   output logic                                txrsp_snp_valid,
@@ -494,9 +493,8 @@ module mshr_snoop
     end
   end
 
-  // Dataless L2 answers wait while a victim of the snoop's line may still be
-  // short of its V1 compare with the table. Only the victim in V0 and the one
-  // in V1 are visible, so a victim still behind V0 holds every answer.
+  // Dataless L2 answers wait while a victim of the snoop's line is still short
+  // of its V1 compare with the table, in V0 or in V1.
   assign rsp_known = snprsp_id != 4'(FWD_SNOOPS) && fwd_valid[snprsp_id];
   assign rsp_answered = fwd_answered[snprsp_id];
   assign rsp_txnid = fwd_txnid[snprsp_id];
@@ -508,9 +506,7 @@ module mshr_snoop
     end
   end
 
-  assign rsp_victim_clear = (victims_hidden == '0
-                             || (victims_hidden == 3'd1 && vic_valid && !vic_snoop && !vic_beat
-                                 && vic_addr != rsp_line))
+  assign rsp_victim_clear = !(vic_valid && !vic_snoop && !vic_beat && vic_addr == rsp_line)
                          && !(v1_first && v1_addr == rsp_line);
   assign snprsp_ready = lane_free && rsp_victim_clear;
   assign rsp_take = snprsp_valid && snprsp_ready;

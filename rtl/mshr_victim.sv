@@ -11,9 +11,6 @@ module mshr_victim
   input  logic                                 rst,
   input  logic                                 scan_en,
 
-  // victims accepted at the port
-  input  logic                                 l2_victim_accept,
-
   // V0, from the L2 interface
   input  logic                                 vic_valid,
   input  logic                                 vic_snoop,
@@ -21,10 +18,10 @@ module mshr_victim
   input  logic [LINE_ADDR_W-1:0]               vic_addr,
   input  logic [DATA_W-1:0]                    vic_data,
   output logic                                 vic_victim_ready,
+  output logic                                 victim_ready_next,
   output logic                                 v0_accept,
   output logic                                 v1_first,
   output logic [LINE_ADDR_W-1:0]               v1_addr,
-  output logic [2:0]                           victims_hidden,
 
   // entries and CAM
   output logic [VICTIM_ENTRIES-1:0]            next_victim,
@@ -168,18 +165,16 @@ module mshr_victim
   logic [VICTIM_ENTRIES-1:0]   free_ready;
   logic [VICTIM_ENTRIES-1:0]   free_grant;
 
-  // victims accepted at the port and not yet taken from V0
+  // V0 take
   assign v0_take = vic_valid && !vic_snoop && vic_victim_ready;
   assign v0_accept = v0_take && !vic_beat;
   assign vic_victim_ready = answer_count != 3'(ANSWER_DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      victims_hidden <= '0;
-    end else begin
-      victims_hidden <= victims_hidden + 3'(l2_victim_accept) - 3'(v0_accept);
-    end
-  end
+  // The queue cannot fill in the next cycle when it holds at most one answer,
+  // or at most three with no first half in V1 to cross a snoop, because an S2
+  // answer needs answer_room. Pops are left out so that the bound comes from
+  // registers alone.
+  assign victim_ready_next = answer_count <= 3'd1 || (answer_count < 3'(ANSWER_DEPTH) && !v1_first);
 
   // Once its write-back data has left, a victim no longer answers snoops, so
   // S2 never queues an answer for an entry that is being freed.

@@ -205,6 +205,7 @@ module voghera_mshr #(
   logic [SUB_W-1:0]          fill_rpl_sub;
   logic                      vic_valid;
   logic                      vic_ready;
+  logic                      vic_ready_next;
   logic [LINE_ADDR_W-1:0]    vic_addr;
   logic                      vic_beat;
   logic                      vic_snoop;
@@ -247,6 +248,7 @@ module voghera_mshr #(
   logic [RSP_FLIT_W-1:0]     txrsp_snp_flit;
   logic                      txdat_l2snp_valid;
   logic                      txdat_l2snp_ready;
+  logic                      l2snp_ready_next;
   logic [DAT_FLIT_W-1:0]     txdat_l2snp_flit;
   logic                      txdat_vsnp_valid;
   logic                      txdat_vsnp_ready;
@@ -257,7 +259,6 @@ module voghera_mshr #(
 
   // port-level transfers
   logic                      l2_req_accept;
-  logic                      l2_victim_accept;
   logic                      l2_fill_accept;
 
   // CAM
@@ -374,11 +375,11 @@ module voghera_mshr #(
 
   // victims and snoops
   logic                      vic_victim_ready;
+  logic                      victim_ready_next;
   logic                      vic_snoop_ready;
   logic                      v0_accept;
   logic                      v1_first;
   logic [LINE_ADDR_W-1:0]    v1_addr;
-  logic [2:0]                victims_hidden;
   logic [VICTIM_ENTRIES-1:0] next_victim;
   logic [VICTIM_ENTRIES-1:0] victim_valid;
   logic [VICTIM_ENTRIES-1:0] victim_snoopable;
@@ -418,7 +419,6 @@ module voghera_mshr #(
   logic [MAX_ENTRIES*LINE_ADDR_W-1:0] csr_entry_addr;
 
   assign l2_req_accept = l2_req_valid && l2_req_ready;
-  assign l2_victim_accept = l2_vic_valid && l2_vic_ready && !l2_vic_snoop && !l2_vic_beat;
   assign l2_fill_accept = l2_fill_valid && l2_fill_ready;
 
   // A copy of the RX DAT and RX RSP headers, taken at the ports next to the
@@ -515,6 +515,7 @@ module voghera_mshr #(
     .l2_vic_credit     (l2_vic_credit),
     .vic_valid         (vic_valid),
     .vic_ready         (vic_ready),
+    .vic_ready_next    (vic_ready_next),
     .vic_addr          (vic_addr),
     .vic_beat          (vic_beat),
     .vic_snoop         (vic_snoop),
@@ -588,6 +589,7 @@ module voghera_mshr #(
     .txrsp_snp_flit    (txrsp_snp_flit),
     .txdat_l2snp_valid (txdat_l2snp_valid),
     .txdat_l2snp_ready (txdat_l2snp_ready),
+    .l2snp_ready_next  (l2snp_ready_next),
     .txdat_l2snp_flit  (txdat_l2snp_flit),
     .txdat_vsnp_valid  (txdat_vsnp_valid),
     .txdat_vsnp_ready  (txdat_vsnp_ready),
@@ -650,9 +652,7 @@ module voghera_mshr #(
     .west_victim_match  (west_victim_match),
     .vic_valid          (vic_valid),
     .vic_snoop          (vic_snoop),
-    .vic_beat           (vic_beat),
     .vic_addr           (vic_addr),
-    .victims_hidden     (victims_hidden),
     .snoop_table_hit    (snoop_table_hit),
     .entry_valid        (entry_valid),
     .entry_free         (entry_free),
@@ -898,23 +898,25 @@ module voghera_mshr #(
   );
 
   // victims
+  // The snoop unit takes an L2 data answer whenever the two-beat buffer has
+  // room, so its ready in the next cycle is at least l2snp_ready_next.
   assign vic_ready = vic_snoop ? vic_snoop_ready : vic_victim_ready;
+  assign vic_ready_next = l2snp_ready_next && victim_ready_next;
 
   mshr_victim u_victim (
     .clk                 (clk),
     .rst                 (rst_victim),
     .scan_en             (scan_en),
-    .l2_victim_accept    (l2_victim_accept),
     .vic_valid           (vic_valid),
     .vic_snoop           (vic_snoop),
     .vic_beat            (vic_beat),
     .vic_addr            (vic_addr),
     .vic_data            (vic_data),
     .vic_victim_ready    (vic_victim_ready),
+    .victim_ready_next   (victim_ready_next),
     .v0_accept           (v0_accept),
     .v1_first            (v1_first),
     .v1_addr             (v1_addr),
-    .victims_hidden      (victims_hidden),
     .next_victim         (next_victim),
     .cam_write           (victim_cam_write),
     .cam_read            (victim_cam_read),
@@ -1012,7 +1014,6 @@ module voghera_mshr #(
     .vic_resp            (vic_resp),
     .vic_data            (vic_data),
     .vic_snoop_ready     (vic_snoop_ready),
-    .victims_hidden      (victims_hidden),
     .txrsp_snp_valid     (txrsp_snp_valid),
     .txrsp_snp_ready     (txrsp_snp_ready),
     .txrsp_snp_flit      (txrsp_snp_flit),
