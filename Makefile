@@ -124,8 +124,8 @@ prove-mutants:
 	  $(PYTHON) scripts/prove_mutant.py --case $$case --out $(CHECKS)/mutant_proofs/$$case || status=1; \
 	done; exit $$status
 
-# The RTL against an earlier commit at every port, by the same method; the
-# cases and the commit are in tests/cases/rtl_equivalence/cases.json
+# The RTL at one commit against an earlier one at every port, by the same
+# method; the cases and the commits are in tests/cases/rtl_equivalence/cases.json
 EQUIVALENCE_CASES := tests/cases/rtl_equivalence/cases.json
 EQUIVALENCE_PROOFS := key_copies store_valids rx_head
 .PHONY: prove-equivalence

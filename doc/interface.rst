@@ -693,10 +693,16 @@ accepted before the block has taken in the L2's answer to a forwarded snoop
 of that line, or while the snoop is still being searched, the block answers
 the snoop from the victim buffer, as above. A dataless answer is taken in
 only when TX RSP lane 1 has room, so while lane 1 waits for a credit, a victim
-accepted after the L2's answer still crosses it. The L2 will answer the forwarded snoop after the
-victim (with Resp I, since it no longer holds the line), and the block drops
-that answer. The answer from the victim buffer waits until the victim's data
-has been written, so it is never stale.
+accepted after the L2's answer still crosses it. The L2 will answer the
+forwarded snoop after the victim (with Resp I, since it no longer holds the
+line), and the block drops that answer. The answer from the victim buffer
+waits until the victim's data has been written, so it is never stale.
+
+An accepted victim can wait in the block's input register, behind a snoop
+data answer that waits for a TX DAT credit, and snoops do not see it there.
+A snoop of its line that arrives meanwhile is forwarded and then crosses the
+victim as above, and its forward can reach ``l2_snp`` after the answer from
+the victim buffer has left.
 
 A deferred snoop is searched again when its line has been returned, and if
 the L2 has since evicted the line, it is answered from the victim buffer.

@@ -621,5 +621,7 @@ What the models leave out
   consecutive cycles, and fill beats arrive half 0 first.
 - CompAck is never delayed after the return, as the interface allows.
 - Snoops are of two kinds, one that leaves the line shared and one that
-  invalidates it. SnpCleanInvalid and SnpMakeInvalid are taken as the second.
+  invalidates it. SnpCleanInvalid and SnpMakeInvalid are taken as the second,
+  so the models do not check that SnpMakeInvalid discards a victim's dirty
+  data (*Voghera-MSHR interface*, Snoops).
 - APB, error counters, resets, scan and the TxnIDs are not modelled.

@@ -69,7 +69,10 @@ def stub(source, folder):
 
 def mutate(sources, mutation, folder):
     """Copy the one mutated file into folder and return the new source list."""
-    target = os.path.join(ROOT, mutation["file"])
+    name = os.path.basename(mutation["file"])
+    target = next((s for s in sources if os.path.basename(s) == name), None)
+    if target is None:
+        sys.exit(f"prove_mutant: {mutation['file']} is not among the sources")
     with open(target) as f:
         text = f.read()
     count = text.count(mutation["find"])
@@ -79,7 +82,7 @@ def mutate(sources, mutation, folder):
     copy = os.path.join(folder, os.path.basename(target))
     with open(copy, "w") as f:
         f.write(text.replace(mutation["find"], mutation["replace"]))
-    return [copy if os.path.abspath(s) == target else s for s in sources]
+    return [copy if s == target else s for s in sources]
 
 
 def elaborate(sources, top, include, stubs, json_out, log):
@@ -226,6 +229,10 @@ def main():
         os.makedirs(folder, exist_ok=True)
         return [stub(f, folder) if os.path.splitext(os.path.basename(f))[0] in cut_modules else f for f in files]
 
+    # A case with "at" proves the change as it stood at that commit, since
+    # later changes of behaviour in the kept units would differ from its gold.
+    if "at" in mutation:
+        sources = from_commit(mutation["at"], os.path.join(out, "at"))
     kept = cut_units(sources, out)
     gold = kept
     if "against" in mutation:

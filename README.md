@@ -179,8 +179,10 @@ restructure that leaves every port's behaviour as it was, and
 cycle, to the RTL before it (Yosys miter, ABC from a start of zeros, the
 units that a change leaves alone cut out): the key copies against 923d0bb,
 the store slots' valid words against 75b0392 and the receiver's pointer
-copy against 39ca5a9. `make prove-equivalence-bad` sees the proof reject a select flag
-with a wrong next state.
+copy against 39ca5a9. Each proof takes the RTL as it stood at 7316d2d, since
+later changes of behaviour in the units that it keeps would differ from the
+earlier commit. `make prove-equivalence-bad` sees the proof reject a select
+flag with a wrong next state.
 
 | change | commits | reason |
 |---|---|---|
