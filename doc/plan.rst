@@ -458,8 +458,9 @@ slot is free. The line may be returned when no store of the entry is pending
 and, for the second half, the first half has already been sent. A beat that
 is sent needs only the bank read at F0, which stores do not use, and is never
 written into the fill buffer. Every other beat is written at F2 and waits
-there, and the return engine reads it back later in an F0 slot that no fill
-uses. The engine's beats pass the same decision at F1, and one that finds no
+there, and the return engine reads it back later at F0, in a slot that no
+fill takes or, once it has waited a cycle behind a fill, in the next one. The
+engine's beats pass the same decision at F1, and one that finds no
 west slot is dropped and picked again, since the buffer still holds it. A
 dataless Comp has no F2 merge, and its return reads the stored bytes and the
 byte valids through the return engine.
@@ -737,8 +738,16 @@ bypassed into a fill of its entry and half at F1, so the returned beat never
 lacks its bytes. On run L, where every fill beat was written, fills waited
 behind same-bank stores in 756 of the 7,000 cycles of the workload window.
 
-The return engine reads a bank only in cycles that the fill's read at F0
-leaves free.
+The return engine reads at F0 in every cycle that no fill takes. A stream of
+fills in every cycle would leave it no such cycle, so a pick that has waited
+one cycle behind a fill takes the next F0 slot, and RX DAT waits in its input
+buffer for that cycle. An engine pick therefore waits at most one cycle for
+F0, and while it has halves ready to return it reads in at least every second
+cycle. The hold of RX DAT is a register set in the cycle before, so that the
+decision stays off the paths of the ready and the F0 read address. While the
+L2 is ready, the fill return keeps its rate of one transfer a cycle, because
+the engine's beat takes the return slot that the held fill beat would have
+used.
 
 Victim buffer and TX channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -856,7 +865,7 @@ Sizes and margins
    * - RX DAT credits
      - 6
      - the same four, and two more for the beats that arrive while a fill
-       waits for its bank
+       waits for its bank or for a read of the return engine
 
 .. list-table:: Latencies without contention
    :header-rows: 1

@@ -2,10 +2,11 @@
 // each line to the L2. F0 reads the entry's stored bytes, byte valids and
 // sub-entries, and F1 merges and decides whether the half goes on toward the
 // L2 now or waits. Only a half that waits is written into the fill buffer at
-// F2, and a return engine reads it back later in an F0 slot that no fill
-// uses. Replays ride beside the beats from F2 on. An entry is freed once the
-// L2 has its line, its CompAck is out and every request that was accepted or
-// offered when the L2 took the last transfer has passed R2.
+// F2, and a return engine reads it back later at F0, in a slot that no fill
+// takes or, once a fill has kept it waiting for a cycle, in the next slot.
+// Replays ride beside the beats from F2 on. An entry is freed once the L2 has
+// its line, its CompAck is out and every request that was accepted or offered
+// when the L2 took the last transfer has passed R2.
 module mshr_fill_path
   import mshr_pkg::*;
 #(
@@ -162,6 +163,7 @@ module mshr_fill_path
   logic                      engine_load;
   logic [ENTRY_W-1:0]        engine_entry;
   logic                      engine_issue;
+  logic                      engine_turn;
   logic                      engine_first;
   logic                      engine_half;
   logic                      engine_comp;
@@ -260,10 +262,11 @@ module mshr_fill_path
     assign f2_select[e] = f2_entry == ENTRY_W'(e);
   end
 
-  // A store that has waited holds fills to its bank here, in the RX DAT buffer.
-  // Both channels also wait while an older request is still on its way to R2,
-  // because a first beat or Comp taken now would close its entry too early.
-  assign rxdat_ready = !fill_hold[dat_txnid[0]] && !hold_close;
+  // A store that has waited holds fills to its bank here, in the RX DAT buffer,
+  // and the return engine holds every fill for its turn. Both channels also
+  // wait while an older request is still on its way to R2, because a first
+  // beat or Comp taken now would close its entry too early.
+  assign rxdat_ready = !fill_hold[dat_txnid[0]] && !hold_close && !engine_turn;
   assign dat_take = rxdat_valid && rxdat_ready;
   assign rxrsp_ready = !hold_close;
   assign rsp_take = rxrsp_valid && rxrsp_ready;
@@ -280,7 +283,7 @@ module mshr_fill_path
   assign comp_ok = rsp_take
                 && rxrsp_flit[RSP_OPCODE_LSB +: 5] == RSP_COMP
                 && |(rsp_select & entry_upgrade)
-                && !(dat_take && dat_txnid == rsp_txnid);
+                && !(dat_take && dat_opcode == DAT_COMP_DATA && dat_txnid == rsp_txnid);
   assign comp_close = comp_ok ? rsp_select : '0;
 
   // first data beat or completion closes the merge window
@@ -336,10 +339,21 @@ module mshr_fill_path
     end
   end
 
-  // The engine's pick is registered and issued in the next F0 slot that no
-  // fill takes, which keeps the picker off the memories' address inputs.
+  // The engine's pick is registered, which keeps the picker off the memories'
+  // address inputs, and issues in the next F0 slot that no fill takes. A
+  // stream of fills would leave it no such slot, so a pick that a fill has
+  // kept out for a cycle holds RX DAT back in the next cycle and issues then.
+  // The turn is decided a cycle ahead to keep it off the ready's path.
   assign engine_issue = engine_valid && !dat_take;
   assign engine_load = (|engine_ready) && (!engine_valid || engine_issue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_turn <= 1'b0;
+    end else begin
+      engine_turn <= engine_valid && dat_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
