@@ -203,7 +203,8 @@ never allocates a second entry.
 An entry's merge window closes when its first data beat (or the dataless Comp
 of an upgrade) is taken into the fill pipeline. Without contention that is
 the cycle after ``fab_rxdat_flitv`` (or ``fab_rxrsp_flitv``), but the flit
-may wait in the block's input buffer behind a bank conflict or earlier flits.
+may wait in the block's input buffer behind a bank conflict, a fill buffer
+read for a return that waited, or earlier flits.
 At the ports this gives three cases:
 
 - a request accepted on ``l2_req_*`` one or more cycles before that flit
