@@ -89,6 +89,7 @@ module mshr_snoop
   input  logic [2:0]                          vic_resp,
   input  logic [DATA_W-1:0]                   vic_data,
   output logic                                vic_snoop_ready,
+  output logic                                due_next,
 
   // fabric responses
   output logic                                txrsp_snp_valid,
@@ -584,6 +585,13 @@ module mshr_snoop
   // SnpResp I owed to crossed SnpMakeInvalid snoops
   assign due_any = |fwd_due;
   assign due_send = due_any && lane_free;
+
+  // Whether a SnpResp may still be owed next cycle, for the registered ready
+  // of the victim port. It assumes a crossing whenever a victim's first half
+  // is in V1 while a forwarded SnpMakeInvalid is open, to keep the address
+  // compare off that path.
+  assign due_next = |(fwd_due & ~({FWD_SNOOPS{due_send}} & due_grant))
+                 || (v1_first && |(fwd_valid & fwd_make_invalid & ~fwd_answered));
 
   mshr_pick #(
     .WIDTH (FWD_SNOOPS)
