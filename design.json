@@ -81,7 +81,7 @@
       "+test=victim",
       "+test=table",
       "+test=registers",
-      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset",
+      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset,return_under_data_stream,make_invalid_victim,requests_without_data_credits,comp_beside_unexpected_data,snoop_answer_errors,entry_state_returned",
       "+test=random +seed=1"
     ]
   },

@@ -525,8 +525,10 @@ class VogheraMshr:
 
     def _answer_from_victim(self, victim_index, snoop):
         victim = self.victims[victim_index]
-        if victim.effect == EFFECT_INVALIDATED:
+        if victim.effect == EFFECT_INVALIDATED or snoop.opcode == SNP_MAKE_INVALID:
+            # SnpMakeInvalid discards the dirty data, whatever the victim holds
             self.tx_rsp.append(Flit(SNP_RESP, snoop.txn_id, resp=RESP_I))
+            victim.effect = EFFECT_INVALIDATED
             return
 
         invalidating = snoop.opcode in INVALIDATING_SNOOPS

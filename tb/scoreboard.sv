@@ -190,6 +190,7 @@ package scoreboard_pkg;
     Snoop        snoop_answer_open;
     Snoop        snoops[int];
     Snoop        fwd[int];
+    Snoop        answered_first[$];
     int          victims_done;
     int          credits_back;
     longint      last_return;
@@ -276,6 +277,7 @@ package scoreboard_pkg;
       snoop_answer_open = null;
       snoops.delete();
       fwd.delete();
+      answered_first.delete();
       last_l2_answer.delete();
       bad_answer_open = 0;
       dat_flit_entry.delete();
@@ -1257,7 +1259,7 @@ package scoreboard_pkg;
         if (v.t0 >= s.t_resp || (s.l2_answered && v.t0 >= s.t_l2)) v_late = 1;
       end
       if (v != null && !v_late) begin
-        if (v.effect == 2) begin
+        if (v.effect == 2 || s.op == SNP_MAKE_INVALID) begin
           victim_ok = !has_data && s.resp == RESP_I;
           why = "SnpResp I";
         end else begin
@@ -1293,10 +1295,16 @@ package scoreboard_pkg;
                          detail));
       end else if (victim_ok && !relay_ok) begin
         if (s.forwarded && !s.l2_answered) s.crossed = 1;
+        if (!s.forwarded) begin
+          while (answered_first.size() > 0 && answered_first[0].t_resp < world.cycle - 1000) void'(answered_first.pop_front());
+          answered_first.push_back(s);
+        end
         victim_answers++;
         if (has_data) world.mark("victim_answer");
         if (invalidating(s.op)) v.effect = 2;
         else if (v.effect == 0) v.effect = 1;
+        // SnpMakeInvalid discards the victim's dirty data
+        if (s.op == SNP_MAKE_INVALID) world.latest.delete(s.addr);
         if (world.latency_run && !s.forwarded) latency("snoop answered from a victim", s.t_resp - s.t - 1, 4);
       end else if (relay_ok && world.latency_run && s.forwarded) begin
         latency("forwarded snoop", (s.t_fwd - s.t - 1) + (s.t_resp - s.t_l2 - 1), 5);
@@ -1313,6 +1321,27 @@ package scoreboard_pkg;
         if (snoops[k].addr == s.snp_addr && !snoops[k].forwarded && snoops[k].beats == 0) begin
           if (sn == null) sn = snoops[k];
           else if (snoops[k].t < sn.t) sn = snoops[k];
+        end
+      end
+      // A victim that crossed the snoop in the search can answer it, or start to, before its
+      // forward reaches l2_snp.
+      if (sn == null) begin
+        foreach (snoops[k]) begin
+          if (snoops[k].addr == s.snp_addr && !snoops[k].forwarded && snoops[k].op == s.snp_op) begin
+            sn = snoops[k];
+            sn.crossed = 1;
+          end
+        end
+      end
+      if (sn == null) begin
+        while (answered_first.size() > 0 && answered_first[0].t_resp < world.cycle - 1000) void'(answered_first.pop_front());
+        foreach (answered_first[i]) begin
+          if (answered_first[i].addr == s.snp_addr && answered_first[i].op == s.snp_op) begin
+            sn = answered_first[i];
+            sn.crossed = 1;
+            answered_first.delete(i);
+            break;
+          end
         end
       end
       if (sn == null) begin

@@ -2002,6 +2002,7 @@ module voghera_mshr_tb;
   endtask
 
   `include "mutant_tests.svh"
+  `include "fault_tests.svh"
 
   // ------------------------------------------------------------------
   // test dispatch: +test takes a comma-separated list, run in order with a drain between
@@ -2026,6 +2027,12 @@ module voghera_mshr_tb;
       "snoop_reuse":  test_snoop_reuse();
       "snprsp_first_half": test_snprsp_first_half();
       "txreq_after_reset": test_txreq_after_reset();
+      "return_under_data_stream":      test_return_under_data_stream();
+      "make_invalid_victim":           test_make_invalid_victim();
+      "requests_without_data_credits": test_requests_without_data_credits();
+      "comp_beside_unexpected_data":   test_comp_beside_unexpected_data();
+      "snoop_answer_errors":           test_snoop_answer_errors();
+      "entry_state_returned":          test_entry_state_returned();
       "random": begin
         for (int flavour = 0; flavour < 3; flavour++) begin
           test_random(flavour);
@@ -2041,6 +2048,12 @@ module voghera_mshr_tb;
     case (name)
       "reset_cross": return 60_000;
       "random":      return 70_000;
+      "return_under_data_stream":      return 40_000;
+      "make_invalid_victim":           return 10_000;
+      "requests_without_data_credits": return 10_000;
+      "comp_beside_unexpected_data":   return 10_000;
+      "snoop_answer_errors":           return 10_000;
+      "entry_state_returned":          return 20_000;
       default:       return 40_000;
     endcase
   endfunction

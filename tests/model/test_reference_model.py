@@ -327,7 +327,8 @@ def test_unexpected_flits_counted(model):
      (RESP_SC, ALL_BYTES)),
     ([SNP_SHARED, SNP_CLEAN_INVALID], [(SNP_RESP_DATA, RESP_SC_PD), (SNP_RESP_DATA, RESP_I)],
      (RESP_I, 0)),
-    ([SNP_MAKE_INVALID, SNP_SHARED], [(SNP_RESP_DATA, RESP_I_PD), (SNP_RESP, RESP_I)],
+    ([SNP_MAKE_INVALID, SNP_SHARED], [(SNP_RESP, RESP_I), (SNP_RESP, RESP_I)], (RESP_I, 0)),
+    ([SNP_SHARED, SNP_MAKE_INVALID], [(SNP_RESP_DATA, RESP_SC_PD), (SNP_RESP, RESP_I)],
      (RESP_I, 0)),
     ([], [], (RESP_UD_PD, ALL_BYTES)),
 ])
@@ -431,6 +432,19 @@ def test_victim_crossing_forwarded_snoop(model):
     assert model.l2_snoop_response(0, RESP_I)
     assert not model.tx_rsp
     assert model.read_register(REG_ERR_SNPRSP) == 0
+
+
+def test_make_invalid_crossing_victim_answered_without_data(model):
+    model.snoop(SNP_MAKE_INVALID, 0x21, X)
+    index = model.victim(X, half(0xE0) + half(0xE1))
+    assert not [flit for flit in model.tx_dat if flit.opcode == SNP_RESP_DATA]
+    assert [(flit.opcode, flit.txn_id, flit.resp) for flit in model.tx_rsp] == [(SNP_RESP, 0x21, RESP_I)]
+    assert model.victims[index].effect == EFFECT_INVALIDATED
+
+    assert model.l2_snoop_response(0, RESP_I)
+    assert len(model.tx_rsp) == 1
+    model.rx_rsp(COMP_DBID_RESP, 0x80 + index, dbid=5)
+    assert [(flit.opcode, flit.resp, flit.be) for flit in model.tx_dat] == [(COPY_BACK_WR_DATA, RESP_I, 0)] * 2
 
 
 @pytest.mark.parametrize("op", [LOAD, STORE, UPGRADE])
