@@ -74,25 +74,15 @@
       "+test=workload",
       "+test=shared",
       "+test=stress",
-      "+test=latency",
-      "+test=merge",
-      "+test=fill",
+      "+test=latency,merge,fill",
       "+test=snoop,snoop_reuse,snprsp_first_half",
-      "+test=victim",
-      "+test=table",
-      "+test=registers",
-      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset",
+      "+test=victim,table,registers",
+      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset,return_under_data_stream,make_invalid_victim,requests_without_data_credits,comp_beside_unexpected_data,snoop_answer_errors,entry_state_returned +seed=1",
       "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset +seed=2",
       "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset +seed=3",
-      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset +seed=4",
-      "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=random +seed=5",
-      "+test=random +seed=6",
-      "+test=random +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1279,7 +1279,7 @@ package scoreboard_pkg;
         if (v.t0 >= s.t_resp || (s.l2_answered && v.t0 >= s.t_l2)) v_late = 1;
       end
       if (v != null && !v_late) begin
-        if (v.effect == 2) begin
+        if (v.effect == 2 || s.op == SNP_MAKE_INVALID) begin
           victim_ok = !has_data && s.resp == RESP_I;
           why = "SnpResp I";
         end else begin
@@ -1315,11 +1315,13 @@ package scoreboard_pkg;
                          detail));
       end else if (victim_ok && !relay_ok) begin
         if (s.forwarded && !s.l2_answered) s.crossed = 1;
-        if (!s.forwarded && has_data) forward_due.push_back(s);
+        if (!s.forwarded && (has_data || s.op == SNP_MAKE_INVALID)) forward_due.push_back(s);
         victim_answers++;
         if (has_data) world.mark("victim_answer");
         if (invalidating(s.op)) v.effect = 2;
         else if (v.effect == 0) v.effect = 1;
+        // SnpMakeInvalid discards the victim's dirty data
+        if (s.op == SNP_MAKE_INVALID) world.latest.delete(s.addr);
         if (world.latency_run && !s.forwarded) latency("snoop answered from a victim", s.t_resp - s.t - 1, 4);
       end else if (relay_ok && world.latency_run && s.forwarded) begin
         latency("forwarded snoop", (s.t_fwd - s.t - 1) + (s.t_resp - s.t_l2 - 1), 5);
