@@ -1345,8 +1345,10 @@ package scoreboard_pkg;
           else if (snoops[k].t < sn.t) sn = snoops[k];
         end
       end
+      // A forward carries its snoop's opcode, which tells an answered snoop from a later one
       foreach (forward_due[k]) begin
-        if (forward_due[k].addr == s.snp_addr && (sn == null || forward_due[k].t < sn.t)) begin
+        if (forward_due[k].addr == s.snp_addr && forward_due[k].op == s.snp_op
+            && (sn == null || forward_due[k].t < sn.t)) begin
           sn = forward_due[k];
           early = 1;
         end
