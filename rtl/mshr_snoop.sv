@@ -89,7 +89,6 @@ module mshr_snoop
   input  logic [2:0]                          vic_resp,
   input  logic [DATA_W-1:0]                   vic_data,
   output logic                                vic_snoop_ready,
-  output logic                                due_next,
 
   // fabric responses
   output logic                                txrsp_snp_valid,
@@ -165,6 +164,8 @@ module mshr_snoop
   logic                          fwd_free_any;
   logic [FWD_SNOOPS-1:0]         fwd_alloc;
   logic [FWD_SNOOPS-1:0]         fwd_release;
+  logic [FWD_SNOOPS-1:0]         fwd_answer_end;
+  logic [FWD_SNOOPS-1:0]         fwd_due_end;
 
   // requests behind forwarded snoops
   logic [FWD_SNOOPS-1:0]         request_match;
@@ -177,6 +178,7 @@ module mshr_snoop
 
   // SnpResp I owed for a SnpMakeInvalid that a victim crossed
   logic [FWD_SNOOPS-1:0]         fwd_due;
+  logic [FWD_SNOOPS-1:0]         fwd_late;
   logic                          due_any;
   logic [FWD_SNOOPS-1:0]         due_grant;
   logic [7:0]                    due_txnid;
@@ -542,9 +544,7 @@ module mshr_snoop
 
   assign rsp_victim_clear = !(vic_valid && !vic_snoop && !vic_beat && vic_addr == rsp_line)
                          && !(v1_first && v1_addr == rsp_line);
-  // L2 answers on either channel wait while a crossing's SnpResp is owed,
-  // because that answer reads its TxnID from a table entry that an L2 answer
-  // would release for reuse.
+  // An owed SnpResp goes first on lane 1
   assign snprsp_ready = lane_free && rsp_victim_clear && !due_any;
   assign rsp_take = snprsp_valid && snprsp_ready;
   assign rsp_send = rsp_take && rsp_known && !rsp_answered;
@@ -556,13 +556,25 @@ module mshr_snoop
   assign dat_known = dat_id_known && !(vic_beat && dat_dropping);
   assign dat_answered = fwd_answered[vic_snp_id];
   assign dat_txnid = fwd_txnid[vic_snp_id];
-  assign vic_snoop_ready = (!txdat_l2snp_valid || txdat_l2snp_ready) && !due_any;
+  assign vic_snoop_ready = !txdat_l2snp_valid || txdat_l2snp_ready;
   assign dat_take = vic_valid && vic_snoop && vic_snoop_ready;
   assign dat_send = dat_take && dat_known && !dat_answered;
 
   for (genvar i = 0; i < FWD_SNOOPS; i++) begin : g_release
-    assign fwd_release[i] = (rsp_take && rsp_known && snprsp_id == 4'(i))
-                         || (dat_take && dat_known && vic_beat && vic_snp_id == 4'(i));
+    assign fwd_answer_end[i] = (rsp_take && rsp_known && snprsp_id == 4'(i))
+                            || (dat_take && dat_known && vic_beat && vic_snp_id == 4'(i));
+    assign fwd_due_end[i] = due_send && due_grant[i];
+    assign fwd_release[i] = (fwd_answer_end[i] || fwd_late[i]) && (!fwd_due[i] || fwd_due_end[i]);
+  end
+
+  // An owed SnpResp reads its TxnID from the table, so an entry whose L2 data
+  // answer ends first is released only once that SnpResp has left.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fwd_late <= '0;
+    end else begin
+      fwd_late <= (fwd_late | fwd_answer_end) & ~fwd_release;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -585,13 +597,6 @@ module mshr_snoop
   // SnpResp I owed to crossed SnpMakeInvalid snoops
   assign due_any = |fwd_due;
   assign due_send = due_any && lane_free;
-
-  // Whether a SnpResp may still be owed next cycle, for the registered ready
-  // of the victim port. It assumes a crossing whenever a victim's first half
-  // is in V1 while a forwarded SnpMakeInvalid is open, to keep the address
-  // compare off that path.
-  assign due_next = |(fwd_due & ~({FWD_SNOOPS{due_send}} & due_grant))
-                 || (v1_first && |(fwd_valid & fwd_make_invalid & ~fwd_answered));
 
   mshr_pick #(
     .WIDTH (FWD_SNOOPS)

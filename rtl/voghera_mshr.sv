@@ -377,7 +377,6 @@ module voghera_mshr #(
   logic                      vic_victim_ready;
   logic                      victim_ready_next;
   logic                      vic_snoop_ready;
-  logic                      snoop_due_next;
   logic                      v0_accept;
   logic                      v1_first;
   logic [LINE_ADDR_W-1:0]    v1_addr;
@@ -902,10 +901,9 @@ module voghera_mshr #(
 
   // victims
   // The snoop unit takes an L2 data answer whenever the two-beat buffer has
-  // room and no SnpResp is owed, so its ready in the next cycle is at least
-  // l2snp_ready_next without snoop_due_next.
+  // room, so its ready in the next cycle is at least l2snp_ready_next.
   assign vic_ready = vic_snoop ? vic_snoop_ready : vic_victim_ready;
-  assign vic_ready_next = l2snp_ready_next && victim_ready_next && !snoop_due_next;
+  assign vic_ready_next = l2snp_ready_next && victim_ready_next;
 
   mshr_victim u_victim (
     .clk                 (clk),
@@ -1022,7 +1020,6 @@ module voghera_mshr #(
     .vic_resp            (vic_resp),
     .vic_data            (vic_data),
     .vic_snoop_ready     (vic_snoop_ready),
-    .due_next            (snoop_due_next),
     .txrsp_snp_valid     (txrsp_snp_valid),
     .txrsp_snp_ready     (txrsp_snp_ready),
     .txrsp_snp_flit      (txrsp_snp_flit),
