@@ -176,6 +176,16 @@ package scoreboard_pkg;
     line_data_t  data;
     logic [63:0] be;
     bit          crossed;
+    bit          in_open;
+    longint      t_in;
+  endclass
+
+  // L2 answer between the port and the snoop unit
+  class AnswerIn;
+    Snoop        sn;
+    bit          data;
+    longint      t_port;
+    int          held;
   endclass
 
   class Scoreboard;
@@ -203,6 +213,15 @@ package scoreboard_pkg;
     longint      last_st_held;
     longint      last_l2_answer[line_t];
     bit          bad_answer_open;
+
+    // L2 answers not yet surely taken in, and TX RSP lane 1 and TX DAT credits since reset
+    AnswerIn     answers_in[$];
+    longint      lane_grants;
+    longint      lane_flits;
+    longint      dat_grants;
+    longint      dat_flits;
+    bit          dat_short;
+    bit          victim_dat_sent;
 
     // directed cases: requests held at a last return transfer, and how they were answered
     int          held_at_last;
@@ -288,6 +307,13 @@ package scoreboard_pkg;
       snp_quiet = 0;
       last_l2_answer.delete();
       bad_answer_open = 0;
+      answers_in.delete();
+      lane_grants = 0;
+      lane_flits = 0;
+      dat_grants = 0;
+      dat_flits = 0;
+      dat_short = 0;
+      victim_dat_sent = 0;
       last_st_held = -1;
       dat_flit_entry.delete();
       dat_flit_half.delete();
@@ -488,6 +514,7 @@ package scoreboard_pkg;
       foreach (snoops[k]) if (snoops[k].addr == a && snoops[k].t <= now + 2) return 1;
       foreach (fwd[k]) if (fwd[k].addr == a) return 1;
       foreach (forward_due[k]) if (forward_due[k].addr == a) return 1;
+      foreach (answers_in[k]) if (answers_in[k].sn != null && answers_in[k].sn.addr == a) return 1;
       if (last_l2_answer.exists(a)) return last_l2_answer[a] >= now - 4;
       return 0;
     endfunction
@@ -1210,6 +1237,8 @@ package scoreboard_pkg;
           return;
         end
         s = snoops[txnid];
+        if (!s.l2_answered || !s.l2_data || f[22:20] != s.l2_resp || f[319:64] != s.l2_line[256*half +: 256])
+          victim_dat_sent = 1;
         if (half != s.beats[0]) world.fail($sformatf("SnpRespData of snoop %0d sends half %0d as beat %0d",
                                                  txnid, half, s.beats));
         if (s.beats == 0) begin
@@ -1276,7 +1305,7 @@ package scoreboard_pkg;
 
       victim_ok = 0;
       if (v != null) begin
-        if (v.t0 >= s.t_resp || (s.l2_answered && v.t0 >= s.t_l2)) v_late = 1;
+        if (v.t0 >= s.t_resp || (s.l2_answered && !s.in_open && v.t0 > s.t_in)) v_late = 1;
       end
       if (v != null && !v_late) begin
         if (v.effect == 2 || s.op == SNP_MAKE_INVALID) begin
@@ -1390,16 +1419,80 @@ package scoreboard_pkg;
       Snoop sn;
       if (!fwd.exists(id) || !fwd[id].fwd_taken) begin
         unexpected_snprsp++;
+        answer_arrived(null, 0);
         return;
       end
       sn = fwd[id];
       fwd.delete(id);
-      last_l2_answer[sn.addr] = world.cycle;
+      answer_arrived(sn, 0);
       sn.l2_answered = 1;
       sn.t_l2 = world.cycle;
       sn.l2_data = has_data;
       sn.l2_resp = resp;
       sn.l2_line = d;
+    endfunction
+
+    function void answer_arrived(Snoop sn, bit data);
+      AnswerIn a;
+      a = new();
+      a.sn = sn;
+      a.data = data;
+      a.t_port = world.cycle;
+      a.held = 0;
+      if (sn != null) begin
+        sn.in_open = 1;
+        sn.t_in = NEVER;
+      end
+      answers_in.push_back(a);
+    endfunction
+
+    // Whether a crossed SnpMakeInvalid may owe its SnpResp I in cycle c. The debt starts two
+    // cycles after the victim is taken, at the earliest, and ends when the SnpResp leaves. Only a
+    // snoop forwarded before the victim's first half left the input register can be crossed, and
+    // that half has left by the next cycle when the second half follows directly.
+    function bit resp_may_be_owed(longint c);
+      foreach (snoops[k]) begin
+        Snoop sn;
+        Victim v;
+        longint seen;
+        sn = snoops[k];
+        if (sn.op != SNP_MAKE_INVALID || !sn.forwarded || sn.must_victim || !vic_line.exists(sn.addr)) continue;
+        v = vic_line[sn.addr];
+        seen = v.t1 == v.t0 + 1 ? v.t0 : v.t1;
+        if (v.t0 + 2 > c || sn.t >= seen || v.gone(c)) continue;
+        if (!sn.l2_answered || sn.in_open || v.t0 <= sn.t_in) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Take-in of the L2 answers in cycle c, one a channel in order. We hold an answer over every
+    // cycle in which the block may have refused it, and its take-in cycle is then the port cycle
+    // plus the cycles held. A full TX DAT register needs a cycle before without a TX DAT credit
+    // or with an answer from a victim sent ahead of the L2's.
+    function void answers_take_in(longint c, bit lane_held, bit dat_held);
+      bit owed;
+      bit seen[2];
+      owed = resp_may_be_owed(c);
+      seen[0] = 0;
+      seen[1] = 0;
+      for (int k = 0; k < answers_in.size(); k++) begin
+        AnswerIn a;
+        a = answers_in[k];
+        if (a.t_port > c) continue;
+        if (seen[a.data] || owed || (a.data ? dat_held : lane_held)) begin
+          seen[a.data] = 1;
+          a.held++;
+          continue;
+        end
+        seen[a.data] = 1;
+        if (a.sn != null) begin
+          a.sn.in_open = 0;
+          a.sn.t_in = a.t_port + a.held;
+          last_l2_answer[a.sn.addr] = a.sn.t_in;
+        end
+        answers_in.delete(k);
+        k--;
+      end
     endfunction
 
     // ------------------------------------------------------------------
@@ -1424,7 +1517,7 @@ package scoreboard_pkg;
           sn = snoop_answer_open;
           sn.l2_line[511:256] = d.vic_data;
           fwd.delete(sn.fwd_id);
-          last_l2_answer[sn.addr] = world.cycle;
+          answer_arrived(sn, 1);
           sn.l2_answered = 1;
           sn.l2_data = 1;
           sn.l2_resp = d.vic_resp;
@@ -1657,6 +1750,15 @@ package scoreboard_pkg;
       if (fs.txrsp_flitv[1]) snoop_resp(fs.txrsp_flit[63:32]);
       if (fs.txdat_flitv) tx_dat(fs.txdat_flit);
       if (s.vic_credit) credit_back();
+
+      // credits of the previous cycle, since a flit shows a cycle after its credit is spent
+      if (fs.txrsp_flitv[1]) lane_flits++;
+      if (fs.txdat_flitv) dat_flits++;
+      answers_take_in(world.cycle - 1, lane_grants <= lane_flits, dat_short || victim_dat_sent);
+      dat_short = dat_grants <= dat_flits;
+      victim_dat_sent = 0;
+      if (fd.txrsp_lcrdv[1]) lane_grants++;
+      if (fd.txdat_lcrdv) dat_grants++;
 
       if (fd.rxsnp_flitv) rx_snp(fd.rxsnp_flit);
 
