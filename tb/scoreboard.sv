@@ -1446,8 +1446,9 @@ package scoreboard_pkg;
       answers_in.push_back(a);
     endfunction
 
-    // Whether a crossed SnpMakeInvalid may owe its SnpResp I in cycle c. The debt starts two
-    // cycles after the victim is taken, at the earliest, and ends when the SnpResp leaves. Only a
+    // Whether a crossed SnpMakeInvalid may owe its SnpResp I in cycle c, which holds dataless
+    // answers behind it on lane 1. The debt starts two cycles after the victim is taken, at the
+    // earliest, and ends when the SnpResp leaves. Only a
     // snoop forwarded before the victim's first half left the input register can be crossed, and
     // that half has left by the next cycle when the second half follows directly.
     function bit resp_may_be_owed(longint c);
@@ -1479,7 +1480,7 @@ package scoreboard_pkg;
         AnswerIn a;
         a = answers_in[k];
         if (a.t_port > c) continue;
-        if (seen[a.data] || owed || (a.data ? dat_held : lane_held)) begin
+        if (seen[a.data] || (owed && !a.data) || (a.data ? dat_held : lane_held)) begin
           seen[a.data] = 1;
           a.held++;
           continue;
