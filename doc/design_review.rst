@@ -258,6 +258,51 @@ before they were taken into the plan.
        additions.
      - utilization script on that pass and on the final database
 
+Findings after the RTL
+----------------------
+
+Three more faults of the plan and the interface were found later, each by a
+directed case against the RTL. The fixes changed the plan and the RTL, and
+each case is now a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - With a CompData flit on RX DAT in every cycle (one line every two
+       cycles), the return engine never finds an F0 slot that no fill takes.
+       A line that waited for late store data, or behind one drop of
+       ``l2_fill_ready``, or an upgrade's dataless Comp, returns only when
+       the stream ends, thousands of cycles later, and a deferred snoop of it
+       waits as long.
+     - serious
+     - A pick that a fill has kept out for a cycle holds RX DAT back for the
+       next cycle and reads then, so it waits at most one cycle for F0.
+     - ``return_under_data_stream``
+   * - 24
+     - A SnpMakeInvalid that hits a dirty victim is answered with
+       SnpRespData I_PD, which CHI Table B4.48 does not allow.
+     - serious
+     - SnpResp I without data, and the victim is invalidated. A victim that
+       crosses a forwarded SnpMakeInvalid owes that SnpResp I, and its table
+       entry is kept until it leaves.
+     - ``make_invalid_victim``
+   * - 25
+     - With TX DAT out of credits, a second L2 data answer waits in the
+       victim port's input register and a victim is taken into the skid
+       buffer behind it, where requests and dataless answers cannot compare
+       with it, so every request and dataless answer is held.
+     - serious
+     - The victim port keeps one input register, and its registered ready
+       opens only when that register will be empty or will move on.
+     - ``requests_without_data_credits``
+
 Two smaller points were taken into the plan at the same time: leaf clock
 nets route from M2 up, with only trunks and branches on M5 to M7, and the
 macros' clock pins keep their early feed, which covers the macros' input
