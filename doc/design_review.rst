@@ -258,6 +258,25 @@ before they were taken into the plan.
        additions.
      - utilization script on that pass and on the final database
 
+Two smaller points were taken into the plan at the same time: leaf clock
+nets route from M2 up, with only trunks and branches on M5 to M7, and the
+macros' clock pins keep their early feed, which covers the macros' input
+hold. The bench's fabric model never exceeded a round trip of 14 cycles,
+while 32 entries at one new line every two cycles allow about 50, so the
+``workload`` run now states a round trip of 40 cycles.
+
+One point of the plan's clock tree did not survive layout: the trunk at
+double width and spacing on M6 and M7. Twice the width is not a width that
+ASAP7's M5 to M7 allow (their width tables step from 0.024 to 0.12 um on M5
+and from 0.032 to 0.16 um on M6 and M7), and run Q's detailed routing kept
+108 to 174 "Rect Only" violations on M5 for 29 passes. The trunk now keeps
+the layers' own width at double spacing, and run S routed clean in six
+passes (run record *Run S*).
+
+The outline finding is covered by run S: its final database is at 51.3%
+utilization by the project's script, within one point of 52%, in the
+outline of run N (die 36,187 um2).
+
 Findings after the RTL
 ----------------------
 
@@ -302,22 +321,3 @@ each case is now a bench run.
      - The victim port keeps one input register, and its registered ready
        opens only when that register will be empty or will move on.
      - ``requests_without_data_credits``
-
-Two smaller points were taken into the plan at the same time: leaf clock
-nets route from M2 up, with only trunks and branches on M5 to M7, and the
-macros' clock pins keep their early feed, which covers the macros' input
-hold. The bench's fabric model never exceeded a round trip of 14 cycles,
-while 32 entries at one new line every two cycles allow about 50, so the
-``workload`` run now states a round trip of 40 cycles.
-
-One point of the plan's clock tree did not survive layout: the trunk at
-double width and spacing on M6 and M7. Twice the width is not a width that
-ASAP7's M5 to M7 allow (their width tables step from 0.024 to 0.12 um on M5
-and from 0.032 to 0.16 um on M6 and M7), and run Q's detailed routing kept
-108 to 174 "Rect Only" violations on M5 for 29 passes. The trunk now keeps
-the layers' own width at double spacing, and run S routed clean in six
-passes (run record *Run S*).
-
-The outline finding is covered by run S: its final database is at 51.3%
-utilization by the project's script, within one point of 52%, in the
-outline of run N (die 36,187 um2).
