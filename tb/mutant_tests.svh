@@ -422,3 +422,94 @@
                            got, half1_at));
     settle("first half count");
   endtask
+
+  // ------------------------------------------------------------------
+  // victim port while a crossing fills the answer queue
+
+  // After a core reset the mesh stop grants no TX DAT credit, and SnpShared snoops of four
+  // victims held without CompDBIDResp leave three answers from the victim buffer waiting
+  // behind the first. A snoop of line A is forwarded and held on l2_snp, and the L2 then
+  // evicts A and two more dirty lines back to back. A's half 0 crosses the snoop in V1 and
+  // queues a fourth answer, so the victim transfer taken in that cycle cannot leave the input
+  // register until the credits return, and no further transfer may be taken meanwhile.
+  // Returns whether a transfer was taken two cycles after A's half 0.
+  task automatic crossing_round(int gap, logic [4:0] op, output bit reached);
+    line_t lines[$];
+    line_t held[$];
+    line_t a;
+    longint a_at;
+    int waited;
+    reached = 0;
+
+    // no TX DAT credits
+    settle("crossing fills the answer queue");
+    fabric.tx_max[3] = 0;
+    #(off_edge());
+    core_reset_pulse(40.0);
+    cycles(20);
+    dirty_lines(7, lines);
+    if (fabric.tx_held[3] != 0)
+      world.fail($sformatf("crossing fills the answer queue: bench error, the block holds %0d TX DAT credits", fabric.tx_held[3]));
+
+    // four victims held without CompDBIDResp
+    fabric.wb_hold = 1;
+    for (int i = 0; i < 4; i++) begin
+      held.push_back(lines.pop_front());
+      l2.evict(held[i]);
+    end
+    waited = 0;
+    while ((l2.vic_q.size() != 0 || l2.vic_line != null) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(20);
+
+    // the snoop of A forwarded and held
+    a = lines[0];
+    l2.snp_hold_until = NEVER;
+    fabric.snoop_when_free(a, op, 0);
+    wait_until_forwarded(a, 1, "crossing fills the answer queue");
+
+    // answers from the victim buffer, three of them queued
+    foreach (held[i]) fabric.snoop_when_free(held[i], SNP_SHARED, 0);
+    waited = 0;
+    while ((fabric.later_line.size() != 0 || fabric.snp_q.size() != 0) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(20);
+
+    // A and two more victims back to back
+    l2.vic_gap_once = gap;
+    foreach (lines[i]) l2.evict(lines[i]);
+    a_at = 0;
+    for (int c = 0; c < 80; c++) begin
+      cycles(1);
+      if (l2_in.vic_valid && !l2_in.vic_snoop && l2_vic_ready) begin
+        if (l2_in.vic_addr == a && !l2_in.vic_beat) a_at = world.cycle;
+        if (a_at != 0 && world.cycle == a_at + 2) reached = 1;
+      end
+    end
+    world.note($sformatf("crossing fills the answer queue: gap %0d, op %h, transfer two cycles after half 0 of line %h %0s",
+                         gap, op, a, reached ? "taken" : "not taken"));
+
+    // credits back, then every answer and write-back
+    fabric.tx_max[3] = TX_CREDITS_MAX;
+    fabric.wb_hold = 0;
+    l2.snp_hold_until = 0;
+    settle("crossing fills the answer queue", 6000);
+  endtask
+
+  task automatic test_crossing_fills_answer_queue();
+    logic [4:0] ops[3] = '{SNP_SHARED, SNP_UNIQUE, SNP_CLEAN_INVALID};
+    bit reached;
+    int rounds;
+    quiet_stimulus();
+    rounds = 0;
+    for (int gap = 0; gap <= 2; gap++) begin
+      crossing_round(gap, ops[gap], reached);
+      rounds += reached;
+    end
+    if (rounds == 0)
+      world.fail("crossing fills the answer queue: bench error, no victim transfer was taken two cycles after the crossing half");
+  endtask

@@ -2051,6 +2051,7 @@ module voghera_mshr_tb;
       "comp_beside_unexpected_data":   test_comp_beside_unexpected_data();
       "snoop_answer_errors":           test_snoop_answer_errors();
       "entry_state_returned":          test_entry_state_returned();
+      "crossing_fills_answer_queue":   test_crossing_fills_answer_queue();
       "random": begin
         for (int flavour = 0; flavour < 3; flavour++) begin
           test_random(flavour);
