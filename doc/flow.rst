@@ -59,8 +59,9 @@ and reports to ``build/BLOCK/reports/``.
      - ``global_place.odb``, ``.def``
    * - ``place``
      - ``place.tcl``
-     - electrical and setup repair with the placement margin, legalisation,
-       reports and a picture
+     - one buffer (the kit's macro pin buffer) for the pins that a net has
+       on one macro, four or more, then electrical and setup repair with
+       the placement margin, legalisation, reports and a picture
      - ``placed.odb``, ``.def``
    * - ``cts``
      - ``cts.tcl``

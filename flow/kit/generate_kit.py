@@ -43,6 +43,9 @@ CLOCK_GATES = [f"ICGx{size}_ASAP7_75t_{vt}" for vt in ("L", "R") for size in ran
 # scan-out buffers.
 HOLD_BUFFERS = ["BUFx2_ASAP7_75t_L", "BUFx3_ASAP7_75t_L", "BUFx4_ASAP7_75t_L"]
 
+# driver of the pins that one net has on one macro
+MACRO_PIN_BUFFER = "BUFx12f_ASAP7_75t_L"
+
 # Scan twins of the flops that synthesis may use.
 SCAN_TWINS = {
     "DFFHQNx1": "SDFHx1",
@@ -255,6 +258,7 @@ def main():
         "clock_balance_buffers": CLOCK_BALANCE_BUFFERS,
         "clock_gates": CLOCK_GATES,
         "hold_buffers": HOLD_BUFFERS,
+        "macro_pin_buffer": MACRO_PIN_BUFFER,
         "scan_twins": {f"{flop}_ASAP7_75t_{VT_SUFFIX[vt]}": f"{twin}_ASAP7_75t_{VT_SUFFIX[vt]}"
                        for flop, twin in SCAN_TWINS.items() for vt in ("LVT", "SLVT")},
         "scan_exempt": [f"{flop}_ASAP7_75t_{VT_SUFFIX[vt]}" for flop in SCAN_EXEMPT for vt in ("LVT", "SLVT")],
