@@ -1,0 +1,167 @@
+Run Y: trial of the mended RTL with hold repair on the hold-buffer list
+=======================================================================
+
+Run Y is ``make gds THREADS=12`` from an empty build folder on a clean
+checkout of 1533eb6: the RTL with the return engine's F0 turn, SnpMakeInvalid
+answered with SnpResp I, the victim port without its skid buffer, the Comp
+beside an unexpected flit, two ERR_SNPRSP counts a cycle and ENTRY_STATE of a
+returned entry, and the flow whose hold repair keeps to the hold-buffer list
+(BUFx2, BUFx3 and BUFx4 in LVT) with the delay cells barred. It was started
+to judge the new RTL and the hold-buffer list at placement and global
+routing, and it went on through detailed routing and into the ECO stage
+until the work was landed, so it has no final database or sign-off.
+
+Two RTL commits came after 1533eb6 and are not in run Y: the victim port's
+ready no longer waits for an owed SnpResp I (62033ac, which removes a
+registered term), and an owed SnpResp I holds only its own table entry.
+Both change a few registers in the snoop unit.
+
+Placement, tree and global routing
+----------------------------------
+
+Times at 12 threads: synthesis 68 s, placement 150 s, tree 400 s, global
+routing 727 s (run X at 8 threads: 171, 388, 1,134 and 2,508 s). Synthesis
+gave 63,438 cells (run W 63,906).
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's estimate at SS
+     - run X
+     - run Y
+   * - placed utilization
+     - 
+     - 0.471 (bound 0.478)
+   * - placed, worst setup
+     - +84.42 ps
+     - +75.49 ps
+   * - tree stage, worst setup / hold
+     - +64.58 ps / +5.0 ps
+     - +63.63 ps / +2.48 ps
+   * - tree stage hold buffers
+     - HB delay cells
+     - 1,669, each BUFx2, BUFx3 or BUFx4 (the stage's own check)
+   * - tree stage utilization
+     - 
+     - 0.500
+   * - global routing, saved guides, setup / hold
+     - +65.03 ps / -2.89 ps
+     - +10.44 ps / +6.35 ps
+   * - global routing utilization
+     - 
+     - 0.508
+
+A placement of 84be078 (the RTL of 7316d2d with the same flow) read 0.474,
+so the mended RTL does not grow the placed area. Hold closes with the listed
+buffers at both stages: the tree stage added
+1,669 hold buffers and global routing 640 more, and the stage checks found
+no other cell among them.
+
+Global routing ended with no overflow after 9 extra passes (M2 60.7%, M4
+57.8%, M6 44.1% of capacity used); 7 of 97 trunk nets took the comb's
+guides. Setup on the saved guides with the comb read -47.48 ps before
+repair, against +2.21 ps on run X's. The repair stopped on one endpoint
+(``RSZ-0062``), the fill bank write mask ``u_fill_buffer.g_bank[0].g_sram[0]
+... /wmask_in[47]`` from the RX DAT buffer's head row, and ended at +10.44
+ps, 55 ps under the stage's margin of 65 ps:
+
+::
+
+  Startpoint: u_fabric_if.u_rxdat.g_head.row[0]$_SDFFE_PP1P_
+  Endpoint: u_fill_buffer.g_bank[0].g_sram[0].u_sram.u_ram
+                      332.4  332.4   clock network delay (propagated)
+     ...
+     1   17.3   79.7   47.6 1121.8 v _065965_/Y (AO21x2_ASAP7_75t_SL)
+     ... seven buffers of electrical repair in series ...
+                 8.7    1.1 1398.5 ^ .../wmask_in[47] (fakeregfile_64x64)
+                      241.9 1491.9   clock network delay (propagated)
+                              10.4   slack (MET)
+
+This is the path family that limits every run (run W's sign-off: the same
+head row into that bank's read enable, +31.5 ps), here into the write mask.
+The launching register's clock arrives 90 ps after the bank's (run W: 74 ps).
+The path's last 107 ps are a daisy chain of seven BUFx12f, each driving one
+pin of ``wmask_in[40]`` to ``wmask_in[47]`` and the next buffer, read on the
+global-routing database:
+
+::
+
+  load_slew3571 BUFx6f  (36.0,143.6) -> rebuffer11749/A, load_slew3570/A
+  load_slew3570 BUFx12f (35.9,143.9) -> .../wmask_in[42], load_slew3569/A
+  ...
+  load_slew3565 BUFx12f (35.7,144.2) -> .../wmask_in[47]
+
+The eight pins lie within 0.7 um of each other on the bank's west edge
+(y 143.0 to 143.7 um), 3 um from the NAND2 that drives them, so the chain
+buys no wire. It is already in the placed database, made by placement's
+electrical repair (``repair_design``) on the 8-pin mask net. Why the repair
+chains the loads instead of sizing the driver or driving them from one
+buffer is not read; ``repair_design -buffer_gain`` stops with EST-0104 in
+this OpenROAD (the option is deprecated). The tree stage's worst path has
+the same shape into ``g_sram[3]`` (seven BUFx3 in series, 190 ps).
+
+The project's clock check on the saved global routes
+(``scripts/check_clock_tree.py --global-routes``) meets every target:
+registers 289.6 to 346.6 ps at SS, skew 48.2 ps, port registers within
+31.4 ps of their mean, clock pin slew 46.6 ps at TT.
+
+One buffer for a macro's pins: trial
+------------------------------------
+
+The chains are general: run Y's placed database has 484 ``load_slew``
+buffers that each drive one macro pin and the next buffer of a chain, all
+on nets that drive several pins of one macro. Placement now inserts one
+kit buffer (BUFx12f in LVT) beside each group of four or more pins that a
+net has on one macro, before its electrical repair (409f0b7); 74 groups
+get one.
+
+Trial: run Y's ``global_place.odb`` in a build folder of its own, then
+``place.tcl``, ``cts.tcl`` and ``grt.tcl`` of 409f0b7 run directly at 3
+threads. The same placement without the change, also at 3 threads, gives
+run Y's placed figures exactly, so the columns differ by the change alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's estimate at SS
+     - run Y
+     - trial (409f0b7)
+   * - placed, worst setup
+     - +75.49 ps (a fill path register)
+     - +67.52 ps (a port path, ``l2_fill_ready`` into ``drain``)
+   * - placed, worst macro endpoint
+     - +82.12 ps
+     - +92.79 ps
+   * - tree stage, worst setup / endpoints under 65 ps
+     - +63.63 ps / 11
+     - +64.80 ps / 3
+   * - global routing, saved guides, setup
+     - +10.44 ps
+     - +40.20 ps
+   * - global routing, endpoints of the 200 worst under 65 ps
+     - 45
+     - 35
+   * - global routing, hold
+     - +6.35 ps
+     - -2.29 ps
+   * - global routing utilization
+     - 0.508
+     - 0.506
+
+Setup at global routing gains 30 ps, and the worst path is the same head
+row into the same bank, now with one buffer before the pins. Hold at
+global routing is -2.29 ps, as on run X (-2.89 ps), whose ECO stage closed
+it. Placement's own worst moved to a port path that its setup repair left
+at +67.52 ps; the tree stage's repair recovers it.
+
+Detailed routing
+----------------
+
+ROUTE_PARAGRAPH
+
+Not run
+-------
+
+Run Y has no ECO result, final database, sign-off or own checks on a
+routed block: it was stopped when the work was landed. The full rebuild of
+the landed commit, with ``make signoff``, is the next run.

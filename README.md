@@ -10,11 +10,11 @@ the make-driven Tcl flow library in `flow/`.
 
 ![routed block, run W](runs/routed_run_W.png)
 
-The block has been taken from RTL to GDS six times: run F (RTL of
+The block has been taken from RTL to GDS seven times: run F (RTL of
 f55b046), run L (the rebuild after run F's sign-off, run record
 *Rebuild*), run S, the revised RTL (4b0baa6) with the planned clock tree
-(run record *Run S*), run T, run V and run W, the latest (run table and
-run record *Run W* in `runs/`). Run W is `make gds THREADS=8` from an
+(run record *Run S*), run T, run V, run W and run X (run table and run
+records in `runs/`). Run W, the latest with a whole sign-off, is `make gds THREADS=8` from an
 empty build folder on a clean checkout of 75bd5b2 (RTL of 7316d2d),
 followed by `make signoff THREADS=8`. It is the first full run in which
 global routing repairs on the trunk's comb guides and the ECO stage splits
@@ -60,6 +60,47 @@ global routing sizes and reports on the saved guides in sessions of their
 own (cc00512: its incremental routes lost two trunk pins within the
 session, so its own report read +42.15 ps where its saved database reads
 +65.03 ps).
+
+After run X the RTL, the bench and the flow changed, and no full run has
+used them yet, so the figures below are still those of the RTL of 7316d2d.
+The RTL changes mend six faults, each with a bench run that fails on the
+RTL before it (design review, findings 23 to 25, and *Voghera-MSHR
+interface*):
+
+- the return engine reads within a cycle of waiting at the full fill rate
+  (`return_under_data_stream`);
+- SnpMakeInvalid that hits a victim is answered with SnpResp I and
+  invalidates it (`make_invalid_victim`);
+- a victim is never taken behind an L2 data answer that waits for TX DAT
+  credits, so requests and dataless answers no longer wait for them
+  (`requests_without_data_credits`);
+- a Comp beside an unexpected RX DAT flit of the same TxnID completes its
+  upgrade (`comp_beside_unexpected_data`);
+- ERR_SNPRSP counts two dropped answers in one cycle (`snoop_answer_errors`);
+- ENTRY_STATE keeps state 3 once an entry has returned
+  (`entry_state_returned`).
+
+The bench's checker follows the interface's crossing rule, judges crossings
+and replays from the cycle in which the block takes in each L2 answer, and
+runs the reset line at seeds 1 to 3 and the random run at seeds 2 to 4,
+with the `pclk` phase drifting against `clk` and a reset in every `clk`
+cycle of a crossing access. Hold repair keeps to the hold-buffer list
+(BUFx2, BUFx3 and BUFx4 in LVT, no delay cells), `make signoff` runs every
+own check after the sign-off command, and the placed and routed
+utilization are held to bounds derived from the 52% target (`doc/plan.rst`).
+
+A trial of these changes from synthesis (run Y, `make gds THREADS=12` on
+1533eb6, stopped in the ECO stage when this was written; run record *Run
+Y*) closed hold at the tree stage with 1,669 listed buffers and no delay
+cell, placed at 0.471 against the bound of 0.478, and met every clock
+target on its global routes (registers 289.6 to 346.6 ps at SS, skew
+48.2 ps). Its global routing read +10.44 ps: the worst path ran through a
+chain of seven buffers that placement's electrical repair strung in series
+before eight pins of one fill bank's write mask. Placement now drives the
+pins that a net has on one macro from one buffer (409f0b7); from run Y's
+global placement that reads +40.20 ps at global routing, hold -2.29 ps,
+and meets every clock target there (registers 290.9 to 343.9 ps, skew
+42.4 ps).
 
 Run T's whole sign-off ended in SIGNOFF FAIL with 25 groups passed: setup
 -25.7 ps at SS on 7 endpoints, 50 slew pins, and one port register 63.7 ps
@@ -107,6 +148,11 @@ The macro has only a typical timing view, so every timing figure above that
 passes through a macro is an estimate, and so are power and IR drop.
 
 ## Open items
+
+No full run has used the mended RTL, the hold-buffer list or the macro
+pin buffer yet: run Y stopped in its ECO stage, so every figure of the
+targets table is still from the RTL of 7316d2d, and the rebuild of the
+present commit with `make signoff` is the next run.
 
 Every miss of sign-off stands in `signoff/pending` with its figure. In
 short, on run W:
