@@ -161,8 +161,9 @@ Detailed routing took 35 passes and 7,060 s at 12 threads (run X 8,278 s at
 8 threads; run W 14 passes): 65,410, 20,527, 17,711, 2,692, 1,363, 1,016,
 744, 585, 567, 339, 195, 163, 93, then 80 for three passes, 10 for three,
 and 5 down to 0 over the last sixteen. It ended with no violation. The slow
-tail, a few markers that took twenty passes, was not read; its reports
-are ``route_drc.rpt-*`` of the build folder, which were not kept.
+tail was four markers at pass 20, shorts on M2 and M3 and one M3 spacing
+to a supply net, near (83.6, 84.0) and (99.6 to 100.0, 87.9 to 91.8) um;
+why those spots took twenty passes was not read.
 
 Not run
 -------
