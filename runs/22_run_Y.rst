@@ -8,8 +8,8 @@ beside an unexpected flit, two ERR_SNPRSP counts a cycle and ENTRY_STATE of a
 returned entry, and the flow whose hold repair keeps to the hold-buffer list
 (BUFx2, BUFx3 and BUFx4 in LVT) with the delay cells barred. It was started
 to judge the new RTL and the hold-buffer list at placement and global
-routing, and it went on through detailed routing and into the ECO stage
-until the work was landed, so it has no final database or sign-off.
+routing, and it went on to GDS in 214.6 minutes. It has no sign-off: the
+time left was shorter than a whole sign-off takes.
 
 Two RTL commits came after 1533eb6 and are not in run Y: the victim port's
 ready no longer waits for an owed SnpResp I (62033ac, which removes a
@@ -165,9 +165,92 @@ tail was four markers at pass 20, shorts on M2 and M3 and one M3 spacing
 to a supply net, near (83.6, 84.0) and (99.6 to 100.0, 87.9 to 91.8) um;
 why those spots took twenty passes was not read.
 
+ECO stage
+---------
+
+On the flow's extraction of the routed database the ECO stage read setup
+-1.6 ps, hold +0.1 ps and 823 slew misses (run X +18.3 ps and 533). Its
+first round tightened 2,265 port delays by 20 ps (hold -16.7 ps), repaired
+452 slew violations, left setup at -1.6 ps on 12 endpoints (``RSZ-0062``)
+and repaired hold with 354 hold buffers, every added cell one of the
+listed hold buffers. Its incremental route took one attempt and 1,455 s and ended with no
+violation; the round took 2,127 s (run X's first round 5,046 s at 8
+threads). After it the extraction read -144.1 ps, hold +9.2 ps and 91 slew
+misses. The worst path is the register readback into ``csr_rdata[8]``,
+where a BUFx6f of the round's repair (``wire16109``) drives 71.3 fF and the
+gate behind it takes 466 ps, the same kind of detour that run X's first
+round left (-62.9 ps) and its second round repaired. The second round (1,201 s) repaired 195 cells and
+routed 354 nets again; its own estimate read -1.0 ps and 29 slew misses,
+but its extraction read -183.5 ps and 34 slew misses. The worst path is the
+same net: ``wire16109`` drives six loads that all lie within 14 by 5 um of it
+(x 93.6 to 107.5 um, y 87.5 to 92.6 um), and the routed net reads 72.5 fF
+and about 420 ps of wire to ``_099935_/C1``. Both rounds' incremental
+global routes ended with congestion (``GRT-0115``), as run W's did, and
+the stage estimates changed nets at 1.5 times their Steiner wire, so it
+cannot see such a detour before routing. The third round estimated -0.3 ps
+and, as extracted by the final stage, the block reads -18.9 ps. The ECO
+stage took 4,242 s in all (run X 185 minutes at 8 threads).
+
+Final database
+--------------
+
+On the flow's extraction of the final database (``make gds`` ended
+214.6 minutes after it began):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run X
+     - run Y
+   * - setup WNS / TNS at SS
+     - +6.06 ps / 0
+     - -18.9 ps / -29.5 ps
+   * - hold at FF
+     - +10.01 ps
+     - +9.96 ps
+   * - slew misses
+     - 1
+     - 34, worst 1.28 ns
+   * - capacitance misses
+     - 0
+     - 0
+   * - utilization (``make check-utilisation``)
+     - 0.520
+     - 0.516, pass (0.51 to 0.53)
+   * - cell lists (``make check-cells``)
+     - pass, SLVT 2.6%
+     - pass, SLVT 3.3%; 3,121 hold cells, 3,120 BUFx2 and one BUFx4
+   * - clock check (``make check-clock-tree-final``)
+     - every target met
+     - fails skew: 59.1 ps at SS on 7 of 30,369 register paths
+       (``u_alloc.vic_addr[18]`` to ``cam_victim_addr[396]``); registers
+       262.1 to 328.4 ps at SS, port registers within 31.1 ps, clock pin
+       slew 43.0 ps at TT
+
+The worst setup path runs from the core reset pipeline's second stage
+through the snoop unit's replay logic into ``u_snoop.replay_addr[20]``,
+and ends in three wire buffers of 75 to 79 ps each. The slew misses are
+the detoured nets of the ECO's rounds (``_099935_/C1`` among them, 911 ps).
+The picture is ``routed_run_Y.png``.
+
+The ECO's rounds do not converge here: each round's repair reads its
+changed nets at 1.5 times their Steiner wire, and each incremental global
+route ends with congestion and sends some of them the long way. Run Y's
+placement has the write-mask chains that 409f0b7 removes, so the next run
+will place differently; the ECO's detours are the open cause to read on
+it.
+
+Sign-off's electrical group on the routed database (before the ECO, ``signoff
+run --only electrical`` with an ``--out`` of its own) named its items
+``slew/MODE/CORNER``, ``capacitance/MODE/CORNER`` and ``port_buffers``: 727
+to 790 slew pins over 320 ps in each mode and corner, worst 0.558 ns at the
+scan enables of the fill path's F1 gate copies, no capacitance miss, and
+every port buffered.
+
 Not run
 -------
 
-Run Y has no ECO result, final database, sign-off or own checks on a
-routed block: it was stopped when the work was landed. The full rebuild of
-the landed commit, with ``make signoff``, is the next run.
+Sign-off, scan shift, four-state, the views, power, capacitance correlation
+and stage margins were not run on run Y. The full rebuild of the landed
+commit, with ``make signoff``, is the next run.

@@ -55,7 +55,10 @@ Run X is ``make gds THREADS=8`` from an empty build folder on a clean
 checkout of 6e233d6, brought to 4ae15b2 before its ECO stage (which changes
 only that stage's inputs); its row gives the flow's extraction of its final
 database; its sign-off had not ended when the row was written (run record
-*Run X*).
+*Run X*). Run Y is ``make gds THREADS=12`` from an empty build folder on a
+clean checkout of 1533eb6 (the mended RTL, hold repair on the hold-buffer
+list), without sign-off; its row gives the flow's extraction of its final
+database (run record *Run Y*).
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +364,18 @@ database; its sign-off had not ended when the row was written (run record
      - 13,955
      - 0.520
      - Run X
+   * - Y
+     - 1533eb6
+     - GDS (no sign-off)
+     - -18.9
+     - -29.5
+     - +10.0
+     - 0
+     - 0
+     - 235.0 x 146.9
+     - 13,828
+     - 0.516
+     - Run Y
 
 Run C
 -----

@@ -90,11 +90,15 @@ own check after the sign-off command, and the placed and routed
 utilization are held to bounds derived from the 52% target (`doc/plan.rst`).
 
 A trial of these changes from synthesis (run Y, `make gds THREADS=12` on
-1533eb6, stopped in the ECO stage when this was written; run record *Run
-Y*) closed hold at the tree stage with 1,669 listed buffers and no delay
-cell, placed at 0.471 against the bound of 0.478, and met every clock
-target on its global routes (registers 289.6 to 346.6 ps at SS, skew
-48.2 ps). Its global routing read +10.44 ps: the worst path ran through a
+1533eb6, GDS in 215 minutes, no sign-off; run record *Run Y*) closed hold
+at the tree stage with 1,669 listed buffers and no delay cell, placed at
+0.471 against the bound of 0.478, and met every clock target on its global
+routes (registers 289.6 to 346.6 ps at SS, skew 48.2 ps). On the flow's
+extraction of its final database it reads -18.9 ps of setup, +10.0 ps of
+hold and 34 slew misses, at 0.516 utilization, with 3,121 hold cells that
+are all listed buffers; the clock check fails skew there (59.1 ps on 7
+register paths). Its ECO rounds did not converge: their incremental global
+routes ended with congestion and sent a few repaired nets the long way. Its global routing read +10.44 ps: the worst path ran through a
 chain of seven buffers that placement's electrical repair strung in series
 before eight pins of one fill bank's write mask. Placement now drives the
 pins that a net has on one macro from one buffer (409f0b7); from run Y's
@@ -149,10 +153,11 @@ passes through a macro is an estimate, and so are power and IR drop.
 
 ## Open items
 
-No full run has used the mended RTL, the hold-buffer list or the macro
-pin buffer yet: run Y stopped in its ECO stage, so every figure of the
-targets table is still from the RTL of 7316d2d, and the rebuild of the
-present commit with `make signoff` is the next run.
+No signed-off run has used the mended RTL, the hold-buffer list or the
+macro pin buffer yet: run Y reached GDS without the macro pin buffer and
+without sign-off, so every figure of the targets table is still from the
+RTL of 7316d2d, and the rebuild of the present commit with `make signoff`
+is the next run.
 
 Every miss of sign-off stands in `signoff/pending` with its figure. In
 short, on run W:
