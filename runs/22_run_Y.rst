@@ -248,9 +248,22 @@ to 790 slew pins over 320 ps in each mode and corner, worst 0.558 ns at the
 scan enables of the fill path's F1 gate copies, no capacitance miss, and
 every port buffered.
 
+Three more own checks ran on the final database, against the flow's own
+extraction (``build/voghera_mshr/final.spef``), since there is no
+sign-off extraction:
+
+- ``make check-scan-shift``: pass, every chain shifts through the final
+  netlist (102 s);
+- ``make check-stage-margins``: fails at placement, 3 of its 200 worst
+  endpoints lose more than its 85 ps (worst 97.1 ps, the write mask
+  ``wmask_in[46]`` behind the chain above); the tree stage (worst 64.6 ps
+  of 65) and routing (59.7 ps of 65) have none over;
+- ``make check-cap-correlation``: fails, 67.7% of 19,789 nets longer than
+  20 um within 15% (1,383 nets of the ECO stage have no estimate and count
+  as outside).
+
 Not run
 -------
 
-Sign-off, scan shift, four-state, the views, power, capacitance correlation
-and stage margins were not run on run Y. The full rebuild of the landed
+Sign-off, four-state, the views and power were not run on run Y. The full rebuild of the landed
 commit, with ``make signoff``, is the next run.
