@@ -87,7 +87,7 @@ with the `pclk` phase drifting against `clk` and a reset in every `clk`
 cycle of a crossing access. Hold repair keeps to the hold-buffer list
 (BUFx2, BUFx3 and BUFx4 in LVT, no delay cells), `make signoff` runs every
 own check after the sign-off command, and the placed and routed
-utilization are held to bounds derived from the 52% target (plan, section Utilization targets).
+utilization are held to bounds derived from the 52% target (*Voghera-MSHR plan*, section Utilization targets).
 
 A trial of these changes from synthesis (run Y, `make gds THREADS=12` on
 1533eb6, GDS in 215 minutes, no sign-off; run record *Run Y*) closed hold
