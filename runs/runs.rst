@@ -58,7 +58,10 @@ database; its sign-off had not ended when the row was written (run record
 *Run X*). Run Y is ``make gds THREADS=12`` from an empty build folder on a
 clean checkout of 1533eb6 (the mended RTL, hold repair on the hold-buffer
 list), without sign-off; its row gives the flow's extraction of its final
-database (run record *Run Y*).
+database (run record *Run Y*). Run Z is ``make signoff THREADS=14`` from
+an empty build folder on a clean checkout of 4f9886f; its row gives the
+flow's estimates at global routing, since detailed routing had not ended
+when the row was written (run record *Run Z*).
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +379,18 @@ database (run record *Run Y*).
      - 13,828
      - 0.516
      - Run Y
+   * - Z
+     - 62033ac
+     - detailed routing, stopped in pass 53
+     - +59.6 at global routing
+     - 0 at global routing
+     - +1.4 at global routing
+     - 0
+     - 5 router markers from pass 43 on
+     - 235.0 x 146.9
+     - 13,534 at global routing
+     - 0.507 at global routing
+     - Run Z
 
 Run C
 -----

@@ -10,16 +10,27 @@ the make-driven Tcl flow library in `flow/`.
 
 ![routed block, run W](runs/routed_run_W.png)
 
-The block has been taken from RTL to GDS seven times: run F (RTL of
+The block has been taken from RTL to GDS eight times: run F (RTL of
 f55b046), run L (the rebuild after run F's sign-off, run record
 *Rebuild*), run S, the revised RTL (4b0baa6) with the planned clock tree
-(run record *Run S*), run T, run V, run W and run X (run table and run
-records in `runs/`). Run W, the latest with a whole sign-off, is `make gds THREADS=8` from an
-empty build folder on a clean checkout of 75bd5b2 (RTL of 7316d2d),
-followed by `make signoff THREADS=8`. It is the first full run in which
-global routing repairs on the trunk's comb guides and the ECO stage splits
-the nets that its repair leaves over the slew threshold. The rebuild took
-281 minutes to GDS.
+(run record *Run S*), runs T, V, W and X, and run Y, the first of the
+mended RTL (run table and run records in `runs/`). Run W, the latest with
+a whole sign-off, is `make gds THREADS=8` from an empty build folder on a
+clean checkout of 75bd5b2 (RTL of 7316d2d), followed by `make signoff
+THREADS=8`. The rebuild took 281 minutes to GDS.
+
+Run Z, `make signoff THREADS=14` from an empty build folder on a clean
+checkout of 4f9886f, is the first full run of the present RTL and flow
+(run record *Run Z*). It placed at 0.468 utilization with +82.0 ps of
+setup, and global routing read +59.6 ps of setup and +1.4 ps of hold on
+its saved guides, with no overflow; the project's clock check on those
+routes meets every target (registers 290.5 to 347.2 ps at SS, skew 43.7
+ps). Detailed routing then held five markers at one spot, under a supply
+strap among the CAM's compare gates, from its 43rd pass on, with single
+passes of up to 57 minutes on one processor, and run Z was stopped in its
+53rd pass, 4 hours and 24 minutes after routing began. It has no routed
+database, GDS or sign-off. The sign-off's lock, design, bench, coverage,
+mutants and size groups pass on its checkout.
 
 On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
 (run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
@@ -61,8 +72,9 @@ own (cc00512: its incremental routes lost two trunk pins within the
 session, so its own report read +42.15 ps where its saved database reads
 +65.03 ps).
 
-After run X the RTL, the bench and the flow changed, and no full run has
-used them yet, so the figures below are still those of the RTL of 7316d2d.
+After run X the RTL, the bench and the flow changed. Runs Y and Z use
+them and neither has a sign-off, so the layout figures below are still
+those of the RTL of 7316d2d unless named.
 The RTL changes mend six faults, each with a bench run that fails on the
 RTL before it (design review, findings 23 to 25, and *Voghera-MSHR
 interface*):
@@ -132,17 +144,17 @@ electrical groups matched.
 | requests per 1000 cycles | >= 1000 | 1000 (bench run `workload`: every path offered its rate at once, 40-cycle fabric round trip) | met |
 | snoops per 1000 cycles | >= 1000 | 1000 (`workload`) | met |
 | fill lines per 1000 cycles | >= 500 | 500 (`workload`, its window B with a data flit due every cycle) | met |
-| victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with 16% L2 data answers and 8% victim-buffer answers (`shared`) 257 write-backs, 159 and 84; the first pass's mix (`stress`) 967 requests and 496 fill lines | met |
-| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run W: 63,906 at synthesis (Yosys; run T 62,803), 78,822 standard cells routed (taps, fill and decap aside); run T: 62,786 by sign-off's count | met |
+| victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with L2 data answers and victim-buffer answers (`shared`) 273.7 write-backs, 155 and 71.3 answers and 968.7 snoops per 1000 cycles (run W's RTL: 256.7, 159, 84.3 and 1000); the first pass's mix (`stress`) 952.4 requests and 496.4 fill lines (run W's RTL 967.4 and 496.2). Bench figures of the present RTL: `signoff run --only lock,design,bench,coverage,mutants,size` on a clean checkout of 4f9886f | met |
+| cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run Z: 63,101 at synthesis (Yosys), 63,084 by sign-off's count (its size group). Run W: 63,906 at synthesis, 78,822 standard cells routed (taps, fill and decap aside) | met |
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run W: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run V 52.0%) | met |
 | SLVT share | <= 25% of cells | run W: 2.6% of 78,822 (`check_cells.py` on the final DEF) | met |
 | power | from the workload run's activity | run W: 73.00 mW for the block, 7.01 W for 96 copies, at TT, all 16,744 flops with the activity of their RTL bit (`make power-report`, `doc/integration.rst`); run T: 72.51 mW, and sign-off's power group read 144.3 mW with its own simulation's activity | an estimate, since each macro counts at its given 2 mW and gated clocks count as always on |
 | static IR drop | 2.5% per rail, 2 mW per macro | run W: passes (sign-off's ir group); runs V and T: pass | met; an estimate, since the macro's power is only the figure given |
-| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run W, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 284.6 to 359.2 ps at SS, skew 53.7 ps at SS (8 of 30,901 register paths over 50 ps; 44.9 ps at TT, 41.2 ps at FF), port registers within 34.2 ps of their mean, clock pin slew 38.7 ps at TT. The latest registers hang below a tap buffer that stood at its region's centre with its branches spread 54 um and its net routed long. Run V: 367.2 ps and 68.7 ps on 51 paths. The tree of 9c46015 passes every target on run V's placement and global routes (284.3 to 343.5 ps, 38.9 ps); no full run has used it. Sign-off's clock group passed every item on runs V and U | open: insertion and skew (run W) |
+| clock tree | insertion <= 350 ps at SS, skew <= 50 ps, port registers within 62.5 ps of their mean, clock pin slew <= 60 ps at TT | run W, the project's check on the flow's extraction of the final database (`make check-clock-tree-final`): registers 284.6 to 359.2 ps at SS, skew 53.7 ps at SS (8 of 30,901 register paths over 50 ps; 44.9 ps at TT, 41.2 ps at FF), port registers within 34.2 ps of their mean, clock pin slew 38.7 ps at TT. The latest registers hang below a tap buffer that stood at its region's centre with its branches spread 54 um and its net routed long. Run V: 367.2 ps and 68.7 ps on 51 paths. The tree of 9c46015 is in runs X, Y and Z: run X's final database met every target (281.9 to 345.5 ps, 41.9 ps), run Y's fails skew (59.1 ps on 7 register paths, registers 262.1 to 328.4 ps), and run Z's global routes meet every target (290.5 to 347.2 ps, skew 43.7 ps, `scripts/check_clock_tree.py --global-routes`). Sign-off's clock group passed every item on runs V and U | open: insertion and skew (run W) |
 | routing and DRC | no marker | run W: both pass (sign-off); run U: both pass | met |
 | LVS | no class of error beyond a stock block's | run W: pass (sign-off) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | run T's sign-off: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`); 30 of 30 and 19 of 20 in control on commit 6474003 | met |
+| mutants | 85% of 30, 70% of 20 in control | sign-off's mutants group on 4f9886f: passes, with one control survivor, a drain flag's reset value, which is proved to change no output (`make prove-mutants`) | met |
 | scan shift through every chain | simulated | run W: 16 chains (60 bits on `pclk`, 1,112 on each of 15 `clk` chains) shift through the final netlist (`make check-scan-shift`, 279 s) | met |
 | four-state reset | no control output unknown | 20 of 20 control outputs known (`four_state.py`) | met |
 | capacitance estimate | within 15% on 90% of nets > 20 um | run W: 70.2% of 19,613 nets against sign-off's SS extraction; 1,180 nets, mostly the ECO stage's, have no estimate and count as outside, and of the rest 74.7% are within (run V 74.6% and 79.5%; run L 81.5% with the refitted table); no layer table reaches 90% with OpenROAD's global-route estimate (run record *Layer RC correlation on run L*) | open |
@@ -155,9 +167,17 @@ passes through a macro is an estimate, and so are power and IR drop.
 
 No signed-off run has used the mended RTL, the hold-buffer list or the
 macro pin buffer yet: run Y reached GDS without the macro pin buffer and
-without sign-off, so every figure of the targets table is still from the
-RTL of 7316d2d, and the rebuild of the present commit with `make signoff`
-is the next run.
+without sign-off, and run Z, the rebuild of the present commit with `make
+signoff`, was stopped in detailed routing (its routing tail is open, run
+record *Run Z*). Every layout figure of the targets table is still
+from the RTL of 7316d2d unless named.
+
+Detailed routing's tail is open: on runs Y and Z a few markers at one
+spot held the router for tens of minutes a pass on one processor (run Z:
+five markers under a supply strap from pass 43 on, pass 51 alone 57
+minutes), and run Z was stopped there. A bound on the passes followed by
+routing the marked nets again without their wires would bound the stage;
+it has had no trial yet (run record *Run Z*).
 
 Every miss of sign-off stands in `signoff/pending` with its figure. In
 short, on run W:
