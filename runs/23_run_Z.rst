@@ -130,7 +130,12 @@ Open
   markers with their wires removed (as the ECO stage already does for the
   nets it changes), would keep the stage's time bounded; it needs a trial
   on a routed database before a rebuild uses it.
-- Why the spot under the M5 strap could not be routed is not read beyond
-  the cells and nets named above.
+- Where: run Z's spot and both of run Y's slow spots ((83.6, 84.0) um and
+  (99.6 to 100.0, 87.9 to 91.8) um) lie on one of the M5 strap pairs, a
+  ``VSS`` and a ``VDD`` strap 0.072 um apart every 5.4 um (x 83.40 to 83.71,
+  99.60 to 99.91 and 126.60 to 126.91 um, read on run Z's floorplan
+  database), whose via stacks land on the M2 rails of every row. Whether
+  the stacks are the cause, and why the router could not finish there, is
+  not read.
 - The rebuild with ``make signoff`` is still to be made; none of the
   layout figures of the present RTL past global routing exists.

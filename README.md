@@ -175,7 +175,9 @@ from the RTL of 7316d2d unless named.
 Detailed routing's tail is open: on runs Y and Z a few markers at one
 spot held the router for tens of minutes a pass on one processor (run Z:
 five markers under a supply strap from pass 43 on, pass 51 alone 57
-minutes), and run Z was stopped there. A bound on the passes followed by
+minutes), and run Z was stopped there. All three slow spots of the two
+runs lie on a pair of M5 supply straps, whose via stacks land on every
+row's rails; whether they are the cause is not read. A bound on the passes followed by
 routing the marked nets again without their wires would bound the stage;
 it has had no trial yet (run record *Run Z*).
 
