@@ -117,7 +117,18 @@ figures of the present RTL:
 
 In the ``shared`` mix, where snoops are also answered with data by the L2
 and from the victim buffer, the present RTL carries 968.7 snoops per 1000
-cycles against 1000 before; why is not read. The targets of 1000 requests
+cycles against 1000 before. The ``shared`` run alone, at seeds 1 and 2,
+built by Verilator outside the sign-off with each commit's RTL:
+
+- the bench and RTL of fdd0c8d: 1000.0 and 1000.0;
+- the present bench with the RTL of 267a3c2 (the snoop unit's mend alone
+  on fdd0c8d): 972.0 and 984.0; with 1533eb6's (all three mends): 968.7
+  and 977.3; with 97ef6f8's: 978.7 and 982.0; with 62033ac's: 968.7 and
+  977.3;
+- the present bench fails on the RTL of fdd0c8d, and the bench of fdd0c8d
+  fails on the present RTL, both on the answers to SnpMakeInvalid, so the
+  share of the bench's changes and of the RTL's in the lower rate is not
+  separated, and the cause is not read. The targets of 1000 requests
 and snoops, 500 fill lines and 500 victim lines are measured on
 ``workload``, which still meets them.
 
