@@ -46,7 +46,7 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: FORCE kit synth floorplan scan global_place place ci-flow check-floorplan cts grt route eco final gds views
+.PHONY: FORCE kit synth floorplan scan global_place place ci-flow check-floorplan cts grt droute route eco final gds views
 FORCE:
 
 # Kit
@@ -118,9 +118,14 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.sha256
 	$(call run_stage,grt,$(OPENROAD_RUN) $(FLOW_DIR)/grt.tcl)
 grt: $(BUILD)/grt.odb
 
-# Detailed routing
-$(STAMPS)/route.sha256: $(BUILD)/grt.odb FORCE
-	@$(STAMP) $@ $(BUILD)/grt.odb $(FLOW_DIR)/route.tcl $(OPENROAD_COMMON)
+# Detailed routing: bounded passes, then the remaining markers cleared
+$(STAMPS)/droute.sha256: $(BUILD)/grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/grt.odb $(FLOW_DIR)/droute.tcl $(BLOCK_DIR)/route.tcl $(OPENROAD_COMMON)
+$(BUILD)/droute.odb: $(STAMPS)/droute.sha256
+	$(call run_stage,droute,$(OPENROAD_RUN) $(FLOW_DIR)/droute.tcl)
+droute: $(BUILD)/droute.odb
+$(STAMPS)/route.sha256: $(BUILD)/droute.odb FORCE
+	@$(STAMP) $@ $(BUILD)/droute.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/eco_route.tcl $(BLOCK_DIR)/route.tcl $(OPENROAD_COMMON)
 $(BUILD)/routed.odb: $(STAMPS)/route.sha256
 	$(call run_stage,route,$(OPENROAD_RUN) $(FLOW_DIR)/route.tcl)
 route: $(BUILD)/routed.odb
