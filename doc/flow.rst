@@ -81,10 +81,17 @@ and reports to ``build/BLOCK/reports/``.
        global routes; a fourth reads the saved guides for the reports and
        the estimates of the correlation scripts
      - ``grt_routes.odb`` (with a comb), ``grt_repaired.odb``, ``grt.odb``
+   * - ``droute``
+     - ``droute.tcl``
+     - detailed routing, stopped after ``route_passes`` passes with the
+       markers that are left
+     - ``droute.odb``
    * - ``route``
      - ``route.tcl``
-     - detailed routing
-     - ``routed.odb``
+     - rounds of marker repair: the wires of every net near a marker are
+       dropped and routed again, within a margin that widens each round;
+       the stage fails when markers are left after the last round
+     - ``routed.odb`` (``route_unfinished.odb`` on failure)
    * - ``eco``
      - ``eco.tcl``, ``eco_extract.tcl``
      - rounds, each a session of its own: extraction (in a further
@@ -169,9 +176,20 @@ meets every slew and capacitance limit and has no negative setup or hold
 slack (with the port margin) on the extraction; otherwise it repairs those
 routes as read. ``eco.odb`` is the last round's result.
 
+Detailed routing is bounded. The router's last passes work on the
+remaining markers one window at a time, on one processor, and on run Z they
+worked for 85 minutes on five markers at one spot without clearing them (run
+record *Run Z*). So ``droute`` stops after ``block(route_passes)`` passes,
+and ``route`` drops the wires of every net near a marker (those that the
+marker names, and those with a guide within the margin on the marker's layer
+or a neighbouring one) and routes them again, in up to
+``block(route_repair_rounds)`` rounds whose margin grows by
+``block(route_repair_margin_um)`` each. Its marker reader stops on a line of
+the router's report that it cannot read (``make route-markers-bad``).
+
 Two switches on make's command line shorten a run. ``ROUTE_QUICK=1`` bounds
-global routing to four congestion passes without repair and detailed routing
-to ten passes, and leaves the ECO repair out unless the block has edits of
+global routing to four congestion passes without repair and the first
+detailed routing to ten passes, and leaves the ECO repair out unless the block has edits of
 its own. ``ECO_REPAIR=0`` copies the routed database to ``eco.odb``
 unchanged.
 
@@ -200,6 +218,12 @@ Block files
    * - ``blocks/BLOCK/clock.tcl``
      - cts
      - the ``clock()`` settings below
+   * - ``blocks/BLOCK/route.tcl``
+     - droute, route
+     - the passes of the first detailed route ``block(route_passes)``; the
+       marker repair's rounds ``block(route_repair_rounds)``, the margin
+       that each round adds ``block(route_repair_margin_um)`` and the passes
+       of each round's detailed route ``block(route_repair_passes)``
    * - ``blocks/BLOCK/eco.tcl``
      - eco
      - ``block(eco_port_hold_margin_ps)``; the split of spread nets,
@@ -317,9 +341,9 @@ Settings
        repair after the hold buffers
      - 0.70, 15
    * - ``route_adjustment``, ``route_end_iteration``
-     - grt, route, eco
+     - grt, droute, route, eco
      - share of each layer's tracks kept back for detailed routing, last
-       detailed routing pass
+       pass of the ECO's detailed routing
      - M2 0.35, M3 to M7 0.25, 64
 
 ``clock.tcl`` sets the tree. The clocks in ``trunk_clocks`` get the planned

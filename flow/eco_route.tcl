@@ -1,5 +1,5 @@
-# Procedures of the ECO stage: pin access, detailed routing, and the split of
-# spread nets
+# Procedures of the route and ECO stages: pin access, detailed routing,
+# routing markers, and the split of spread nets
 
 # Vertices and via sites of a wire, one {layer x y} for each
 proc wire_points {wire} {
@@ -321,6 +321,157 @@ proc route_keeping_routes {route_args max_attempts unfinished_db} {
     }
     set last_message $message
   }
+}
+
+# Routing markers
+# The markers of a violation report of the router, one {type nets insts box
+# layer} for each; box is {x1 y1 x2 y2} in microns. A line that the reader
+# does not know stops the stage.
+proc read_route_markers {report} {
+  if {![file isfile $report]} {
+    fail "route: violation report $report is missing"
+  }
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set markers {}
+  set type ""
+  set nets {}
+  set insts {}
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      set nets {}
+      set insts {}
+      continue
+    }
+    if {$type ne "" && [regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+          lappend insts $name
+        } elseif {![regexp {^(obs|pin|bterm|iterm):} $source]} {
+          fail "route: $report line $number: unknown source $source"
+        }
+      }
+      continue
+    }
+    set number_re {(-?[0-9]+(?:\.[0-9]+)?)}
+    if {$type ne "" && [regexp "^\\s+bbox = \\($number_re, $number_re\\) - \\($number_re, $number_re\\) on Layer (\\S+)\$" \
+          $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $type $nets $insts [list $x1 $y1 $x2 $y2] $layer]
+      set type ""
+      continue
+    }
+    fail "route: $report line $number cannot be read: $line"
+  }
+  if {$type ne ""} {
+    fail "route: $report ends inside a marker"
+  }
+  return $markers
+}
+
+# A net or instance as the router names it, brackets escaped
+proc router_named {db_block kind name} {
+  set object [$db_block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$db_block find$kind [string map {\\ {}} $name]]
+  }
+  return $object
+}
+
+# Routing levels of a layer and of its neighbours: a routing layer gives
+# the one below, itself and the one above, a cut layer the two that it joins
+proc near_routing_levels {tech layer_name} {
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    fail "route: a marker lies on layer $layer_name, which the technology does not hold"
+  }
+  set levels {}
+  if {[$layer getRoutingLevel] > 0} {
+    set level [$layer getRoutingLevel]
+    set levels [list [expr {$level - 1}] $level [expr {$level + 1}]]
+  } else {
+    foreach neighbour [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+      if {$neighbour ne "NULL" && [$neighbour getRoutingLevel] > 0} {
+        lappend levels [$neighbour getRoutingLevel]
+      }
+    }
+  }
+  if {![llength $levels]} {
+    fail "route: layer $layer_name joins no routing layer"
+  }
+  return $levels
+}
+
+# Signal nets to route again around markers: those that a marker names, the
+# signal nets of an instance that it names, and every net with a guide
+# within margin_um of it on its layer or a neighbouring one
+proc nets_near_markers {db_block markers margin_um} {
+  set dbu [$db_block getDbUnitsPerMicron]
+  set tech [[$db_block getDataBase] getTech]
+  set margin [expr {round($margin_um * $dbu)}]
+  set boxes {}
+  set chosen [dict create]
+  foreach marker $markers {
+    lassign $marker type nets insts box layer
+    lassign $box x1 y1 x2 y2
+    lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}] \
+      [near_routing_levels $tech $layer]]
+    foreach name $nets {
+      set net [router_named $db_block Net $name]
+      if {$net eq "NULL"} {
+        fail "route: a marker names net $name, which the block does not hold"
+      }
+      if {![$net isSpecial]} {
+        dict set chosen [$net getName] $net
+      }
+    }
+    foreach name $insts {
+      set inst [router_named $db_block Inst $name]
+      if {$inst eq "NULL"} {
+        fail "route: a marker names instance $name, which the block does not hold"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set chosen [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$db_block getNets] {
+    if {[$net isSpecial] || [dict exists $chosen [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set gx1 [$rect xMin]
+      set gy1 [$rect yMin]
+      set gx2 [$rect xMax]
+      set gy2 [$rect yMax]
+      set level [[$guide getLayer] getRoutingLevel]
+      set near 0
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2 levels
+        if {$gx1 <= $bx2 && $bx1 <= $gx2 && $gy1 <= $by2 && $by1 <= $gy2 && $level in $levels} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        dict set chosen [$net getName] $net
+        break
+      }
+    }
+  }
+  return [dict values $chosen]
 }
 
 # Spread nets

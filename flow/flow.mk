@@ -143,6 +143,11 @@ eco-route-bad: $(KIT)/kit.json
 	$(call expect_reject,eco_route,env CHECKS_DIR=$(CHECKS) $(OPENROAD_RUN) tests/cases/eco_route/run.tcl)
 
 # The ECO stage's slew report reader must stop on a line it cannot read
+# The route stage's marker reader must stop on a line it cannot read
+.PHONY: route-markers-bad
+route-markers-bad:
+	$(call expect_reject,route_markers,$(OPENROAD_RUN) tests/cases/route_markers/run.tcl)
+
 .PHONY: eco-split-bad
 eco-split-bad:
 	$(call expect_reject,eco_split,$(OPENROAD_RUN) tests/cases/eco_split/run.tcl)
