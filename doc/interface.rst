@@ -650,9 +650,10 @@ Snoops
 
 Every snoop is searched against all miss entries, all victims, the victim
 pipeline and the request that is being written. The home sends no second
-snoop of a line before the block has answered the first, and none between its
-CompDBIDResp for the line's WriteBackFull and the last CopyBackWrData beat, as
-the CHI hazard rules require. The outcome depends on what the snoop matches:
+snoop of a line before the block has answered the first, none between its
+CompDBIDResp for the line's WriteBackFull and the last CopyBackWrData beat,
+and it completes no request of a line while its snoop of that line waits for
+the block's answer, as the CHI hazard rules require. The outcome depends on what the snoop matches:
 
 .. list-table::
    :header-rows: 1
@@ -752,8 +753,9 @@ APB registers
 -------------
 
 APB3 with ``apb_pstrb``. ``apb_pready`` may be low for up to four ``pclk``
-cycles while an access crosses to the core domain, and for up to three when
-the access does not follow another one directly. Accesses to unmapped
+cycles while an access crosses to the core domain, for up to three when the
+access does not follow another one directly, and for up to six when it starts
+within four ``pclk`` cycles after ``presetn`` rises. Accesses to unmapped
 addresses complete without error, reads give zero and writes are ignored.
 Writes apply only the byte lanes that ``apb_pstrb`` enables. Addresses are
 byte addresses, 32-bit aligned.
