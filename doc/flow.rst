@@ -184,7 +184,8 @@ and ``route`` drops the wires of every net near a marker (those that the
 marker names, and those with a guide within the margin on the marker's layer
 or a neighbouring one) and routes them again, in up to
 ``block(route_repair_rounds)`` rounds whose margin grows by
-``block(route_repair_margin_um)`` each. Its marker reader stops on a line of
+``block(route_repair_margin_um)`` each. The ECO stage bounds its detailed
+route the same way and repairs its markers with the same rounds. Its marker reader stops on a line of
 the router's report that it cannot read (``make route-markers-bad``).
 
 Two switches on make's command line shorten a run. ``ROUTE_QUICK=1`` bounds
@@ -219,7 +220,7 @@ Block files
      - cts
      - the ``clock()`` settings below
    * - ``blocks/BLOCK/route.tcl``
-     - droute, route
+     - droute, route, eco
      - the passes of the first detailed route ``block(route_passes)``; the
        marker repair's rounds ``block(route_repair_rounds)``, the margin
        that each round adds ``block(route_repair_margin_um)`` and the passes
@@ -340,11 +341,18 @@ Settings
      - utilisation that repair may not exceed, slew and load margin of the
        repair after the hold buffers
      - 0.70, 15
-   * - ``route_adjustment``, ``route_end_iteration``
+   * - ``route_adjustment``
      - grt, droute, route, eco
-     - share of each layer's tracks kept back for detailed routing, last
-       pass of the ECO's detailed routing
-     - M2 0.35, M3 to M7 0.25, 64
+     - share of each layer's tracks kept back for detailed routing
+     - M2 0.35, M3 to M7 0.25
+   * - ``route_end_iteration``
+     - none
+     - no longer read: the detailed routes of the droute, route and eco
+       stages take their passes from ``blocks/BLOCK/route.tcl``. The line
+       goes with the next change of ``setup.tcl``, which every OpenROAD
+       stage reads, so that a change of the routing settings alone does not
+       run the stages before routing again
+     - 64
 
 ``clock.tcl`` sets the tree. The clocks in ``trunk_clocks`` get the planned
 tree of ``flow/clock_trunk.tcl``: the grid of taps (``tap_grid``), the trunk

@@ -10,6 +10,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source [file join $::env(BLOCK_DIR) eco.tcl]
+source [file join $::env(BLOCK_DIR) route.tcl]
 
 if {![info exists ::env(ECO_ROUND)]} {
   proc keep_database {name reason} {
@@ -310,12 +311,18 @@ foreach hazard $hazards {
 puts [format "eco: pin access, %d wires ending away from an access point dropped, %d s" \
   $dropped [expr {[clock seconds] - $start}]]
 
-# Detailed routing
+# Detailed routing, bounded as the route stages bound it, then the repair of
+# any markers left
 set start [clock seconds]
 set attempts [route_keeping_routes [list -output_drc $build/reports/eco_round${round}_drc.rpt \
-  -droute_end_iter $block(route_end_iteration) -no_pin_access -verbose 1] 4 $build/eco_round${round}_unfinished.odb]
+  -droute_end_iter $block(route_passes) -no_pin_access -verbose 1] 4 $build/eco_round${round}_unfinished.odb]
 puts [format "eco: detailed routing, %d attempts, %d violations, %d s" \
   $attempts [detailed_route_num_drvs] [expr {[clock seconds] - $start}]]
+if {[detailed_route_num_drvs]} {
+  set rounds [repair_route_markers $build/reports/eco_round${round}_drc.rpt {-no_pin_access} \
+    $build/eco_round${round}_unfinished.odb]
+  puts [format "eco: %d rounds of marker repair, %d s" $rounds [expr {[clock seconds] - $start}]]
+}
 global_connect
 
 # Saved before any extraction in this session

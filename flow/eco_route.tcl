@@ -474,6 +474,67 @@ proc nets_near_markers {db_block markers margin_um} {
   return [dict values $chosen]
 }
 
+# Rounds of marker repair after a bounded detailed route, whose violation
+# report is named: in round N every net near a marker (nets_near_markers,
+# within N times block(route_repair_margin_um)) loses its wires and is
+# routed again in a detailed route of block(route_repair_passes) passes,
+# with the router options given. Markers left after
+# block(route_repair_rounds) rounds stop the stage, with the routes so far
+# in the unfinished database. Returns the rounds run.
+proc repair_route_markers {report route_args unfinished} {
+  global block
+  set db_block [ord::get_db_block]
+  set markers [read_route_markers $report]
+  puts "route: [llength $markers] markers in [file tail $report]"
+  set base [file rootname $report]
+  set rounds 0
+  for {set round 1} {[llength $markers] && $round <= $block(route_repair_rounds)} {incr round} {
+    set start [clock seconds]
+    set margin [expr {$round * $block(route_repair_margin_um)}]
+    foreach marker $markers {
+      lassign $marker type nets insts box layer
+      puts "route: round $round, marker $type on $layer at ([join $box {, }]), [join [concat $nets $insts] { }]"
+    }
+    set dropped 0
+    foreach net [nets_near_markers $db_block $markers $margin] {
+      if {![llength [$net getGuides]]} {
+        puts "route: round $round, [$net getName] has no guides and keeps its wires"
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    if {!$dropped} {
+      write_db $unfinished
+      fail "route: round $round found no wire to route again near [llength $markers] markers"
+    }
+    set round_report ${base}_repair${round}.rpt
+    file delete -force $round_report
+    route_keeping_routes [list -output_drc $round_report -droute_end_iter $block(route_repair_passes) \
+      -verbose 1 {*}$route_args] 3 $unfinished
+    set rounds $round
+    set left [detailed_route_num_drvs]
+    puts [format "route: round %d, margin %.1f um, %d wires routed again, %d markers left, %d s" \
+      $round $margin $dropped $left [expr {[clock seconds] - $start}]]
+    if {$left == 0} {
+      set markers {}
+    } else {
+      set markers [read_route_markers $round_report]
+      if {[llength $markers] != $left} {
+        write_db $unfinished
+        fail "route: the router counts $left markers and its report [file tail $round_report] lists [llength $markers]"
+      }
+    }
+  }
+  if {[llength $markers]} {
+    write_db $unfinished
+    fail "route: [llength $markers] markers left after $block(route_repair_rounds) rounds, routes so far in [file tail $unfinished]"
+  }
+  return $rounds
+}
+
 # Spread nets
 # Pins over the slew threshold on the present parasitics, as the slew
 # report lists them. Any line that is neither a heading nor a pin
