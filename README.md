@@ -144,7 +144,7 @@ electrical groups matched.
 | requests per 1000 cycles | >= 1000 | 1000 (bench run `workload`: every path offered its rate at once, 40-cycle fabric round trip) | met |
 | snoops per 1000 cycles | >= 1000 | 1000 (`workload`) | met |
 | fill lines per 1000 cycles | >= 500 | 500 (`workload`, its window B with a data flit due every cycle) | met |
-| victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with L2 data answers and victim-buffer answers (`shared`) 273.7 write-backs, 155 and 71.3 answers and 968.7 snoops per 1000 cycles (run W's RTL: 256.7, 159, 84.3 and 1000); the first pass's mix (`stress`) 952.4 requests and 496.4 fill lines (run W's RTL 967.4 and 496.2). Bench figures of the present RTL: `signoff run --only lock,design,bench,coverage,mutants,size` on a clean checkout of 4f9886f | met |
+| victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with L2 data answers and victim-buffer answers (`shared`) 273.7 write-backs, 155 and 71.3 answers and 968.7 snoops per 1000 cycles (run W's RTL: 256.7, 159, 84.3 and 1000; with SnpMakeInvalid replaced by SnpUnique in that mix the present RTL carries 1000 snoops too, run record *Run AA*); the first pass's mix (`stress`) 952.4 requests and 496.4 fill lines (run W's RTL 967.4 and 496.2). Bench figures of the present RTL: `signoff run --only lock,design,bench,coverage,mutants,size` on a clean checkout of 4f9886f | met |
 | cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run Z: 63,101 at synthesis (Yosys), 63,084 by sign-off's count (its size group). Run W: 63,906 at synthesis, 78,822 standard cells routed (taps, fill and decap aside) | met |
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run W: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run V 52.0%) | met |
 | SLVT share | <= 25% of cells | run W: 2.6% of 78,822 (`check_cells.py` on the final DEF) | met |
