@@ -180,11 +180,15 @@ Detailed routing is bounded. The router's last passes work on the
 remaining markers one window at a time, on one processor, and on run Z they
 worked for 85 minutes on five markers at one spot without clearing them (run
 record *Run Z*). So ``droute`` stops after ``block(route_passes)`` passes,
-and ``route`` drops the wires of every net near a marker (those that the
-marker names, and those with a guide within the margin on the marker's layer
-or a neighbouring one) and routes them again, in up to
-``block(route_repair_rounds)`` rounds whose margin grows by
-``block(route_repair_margin_um)`` each. The ECO stage bounds its detailed
+and ``route`` drops the wires of the nets at the markers and routes them
+again, in rounds. Round 0 takes only the nets that the markers name; each
+round N after it, up to ``block(route_repair_rounds)``, also takes every net
+with a guide within N times ``block(route_repair_margin_um)`` of a marker on
+the marker's layer or a neighbouring one. Round 0 comes first because a
+round with a margin sends hundreds of nets through the crowded window at
+once: on run AA's first detailed route, the 461 nets within 1 um of its 7
+markers came back with 11,952 markers after the first pass and still 81
+after the eleventh (run record *Run AA*). The ECO stage bounds its detailed
 route the same way and repairs its markers with the same rounds. Its marker reader stops on a line of
 the router's report that it cannot read (``make route-markers-bad``).
 

@@ -410,9 +410,9 @@ proc near_routing_levels {tech layer_name} {
 }
 
 # Signal nets to route again around markers: those that a marker names, the
-# signal nets of an instance that it names, and every net with a guide
-# within margin_um of it on its layer or a neighbouring one
-proc nets_near_markers {db_block markers margin_um} {
+# signal nets of an instance that it names, and (unless named_only) every
+# net with a guide within margin_um of it on its layer or a neighbouring one
+proc nets_near_markers {db_block markers margin_um {named_only 0}} {
   set dbu [$db_block getDbUnitsPerMicron]
   set tech [[$db_block getDataBase] getTech]
   set margin [expr {round($margin_um * $dbu)}]
@@ -446,6 +446,9 @@ proc nets_near_markers {db_block markers margin_um} {
       }
     }
   }
+  if {$named_only} {
+    return [dict values $chosen]
+  }
   foreach net [$db_block getNets] {
     if {[$net isSpecial] || [dict exists $chosen [$net getName]]} {
       continue
@@ -475,12 +478,15 @@ proc nets_near_markers {db_block markers margin_um} {
 }
 
 # Rounds of marker repair after a bounded detailed route, whose violation
-# report is named: in round N every net near a marker (nets_near_markers,
-# within N times block(route_repair_margin_um)) loses its wires and is
-# routed again in a detailed route of block(route_repair_passes) passes,
-# with the router options given. Markers left after
-# block(route_repair_rounds) rounds stop the stage, with the routes so far
-# in the unfinished database. Returns the rounds run.
+# report is named. Round 0 drops the wires of the nets that the markers name
+# and no others; in round N after it, every net near a marker
+# (nets_near_markers, within N times block(route_repair_margin_um)) loses
+# its wires. Each round routes them again in a detailed route of
+# block(route_repair_passes) passes, with the router options given. Markers
+# left after round block(route_repair_rounds) stop the stage, with the
+# routes so far in the unfinished database. Returns the rounds run.
+# Round 0 comes first because a round with a margin sends hundreds of nets
+# through the crowded window at once (doc/flow.rst).
 proc repair_route_markers {report route_args unfinished} {
   global block
   set db_block [ord::get_db_block]
@@ -488,7 +494,7 @@ proc repair_route_markers {report route_args unfinished} {
   puts "route: [llength $markers] markers in [file tail $report]"
   set base [file rootname $report]
   set rounds 0
-  for {set round 1} {[llength $markers] && $round <= $block(route_repair_rounds)} {incr round} {
+  for {set round 0} {[llength $markers] && $round <= $block(route_repair_rounds)} {incr round} {
     set start [clock seconds]
     set margin [expr {$round * $block(route_repair_margin_um)}]
     foreach marker $markers {
@@ -496,7 +502,7 @@ proc repair_route_markers {report route_args unfinished} {
       puts "route: round $round, marker $type on $layer at ([join $box {, }]), [join [concat $nets $insts] { }]"
     }
     set dropped 0
-    foreach net [nets_near_markers $db_block $markers $margin] {
+    foreach net [nets_near_markers $db_block $markers $margin [expr {$round == 0}]] {
       if {![llength [$net getGuides]]} {
         puts "route: round $round, [$net getName] has no guides and keeps its wires"
         continue
@@ -514,7 +520,7 @@ proc repair_route_markers {report route_args unfinished} {
     file delete -force $round_report
     route_keeping_routes [list -output_drc $round_report -droute_end_iter $block(route_repair_passes) \
       -verbose 1 {*}$route_args] 3 $unfinished
-    set rounds $round
+    set rounds [expr {$round + 1}]
     set left [detailed_route_num_drvs]
     puts [format "route: round %d, margin %.1f um, %d wires routed again, %d markers left, %d s" \
       $round $margin $dropped $left [expr {[clock seconds] - $start}]]
@@ -530,7 +536,7 @@ proc repair_route_markers {report route_args unfinished} {
   }
   if {[llength $markers]} {
     write_db $unfinished
-    fail "route: [llength $markers] markers left after $block(route_repair_rounds) rounds, routes so far in [file tail $unfinished]"
+    fail "route: [llength $markers] markers left after round $block(route_repair_rounds), routes so far in [file tail $unfinished]"
   }
   return $rounds
 }

@@ -1,5 +1,6 @@
 # Detailed routing, second part: the markers that the bounded passes left
-# In each round, every net near a marker loses its wires and is routed again
+# Round 0 routes again the nets that the markers name; in each later round,
+# every net near a marker loses its wires and is routed again
 # in a detailed route of block(route_repair_passes) passes; the nets around
 # the marker widen by block(route_repair_margin_um) each round. The stage
 # fails, with the routes so far in route_unfinished.odb, when markers are
