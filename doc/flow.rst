@@ -187,8 +187,10 @@ with a guide within N times ``block(route_repair_margin_um)`` of a marker on
 the marker's layer or a neighbouring one. Round 0 comes first because a
 round with a margin sends hundreds of nets through the crowded window at
 once: on run AA's first detailed route, the 461 nets within 1 um of its 7
-markers came back with 11,952 markers after the first pass and still 81
-after the eleventh (run record *Run AA*). The ECO stage bounds its detailed
+markers came back with 11,952 markers after the first pass and still 52
+after the fifteenth, 46 minutes in, when that trial was stopped; round 0
+then routed the 6 nets that the markers name again and cleared every
+marker in 10 passes and 20 minutes (run record *Run AA*). The ECO stage bounds its detailed
 route the same way and repairs its markers with the same rounds. Its marker reader stops on a line of
 the router's report that it cannot read (``make route-markers-bad``).
 

@@ -61,7 +61,11 @@ list), without sign-off; its row gives the flow's extraction of its final
 database (run record *Run Y*). Run Z is ``make signoff THREADS=14`` from
 an empty build folder on a clean checkout of 4f9886f; its row gives the
 flow's estimates at global routing, since detailed routing had not ended
-when the row was written (run record *Run Z*).
+when the row was written (run record *Run Z*). Run AA goes on from run Z's
+build folder at the stage that changed: ``make droute`` on d095572, then
+``make signoff THREADS=14`` on 68b293f from the route stage on; its row
+gives the flow's extraction of its final database, since its sign-off had
+not ended when the row was written (run record *Run AA*).
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +395,18 @@ when the row was written (run record *Run Z*).
      - 13,534 at global routing
      - 0.507 at global routing
      - Run Z
+   * - AA
+     - 62033ac
+     - GDS (sign-off not ended)
+     - -75.8
+     - not read
+     - +10.0
+     - 0
+     - 0 router markers
+     - 235.0 x 146.9
+     - 13,809
+     - 0.515
+     - Run AA
 
 Run C
 -----

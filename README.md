@@ -8,7 +8,7 @@ them in one cycle, and merges L2 store data into the fabric's fills. It is one
 flat block on ASAP7 at 800 MHz, with 17 `fakeregfile_64x64` macros, built by
 the make-driven Tcl flow library in `flow/`.
 
-![routed block, run W](runs/routed_run_W.png)
+![routed block, run AA](runs/routed_run_AA.png)
 
 The block has been taken from RTL to GDS eight times: run F (RTL of
 f55b046), run L (the rebuild after run F's sign-off, run record
@@ -25,12 +25,18 @@ checkout of 4f9886f, is the first full run of the present RTL and flow
 setup, and global routing read +59.6 ps of setup and +1.4 ps of hold on
 its saved guides, with no overflow; the project's clock check on those
 routes meets every target (registers 290.5 to 347.2 ps at SS, skew 43.7
-ps). Detailed routing then held five markers at one spot, under a supply
-strap among the CAM's compare gates, from its 43rd pass on, with single
-passes of up to 57 minutes on one processor, and run Z was stopped in its
-53rd pass, 4 hours and 24 minutes after routing began. It has no routed
-database, GDS or sign-off. The sign-off's lock, design, bench, coverage,
-mutants and size groups pass on its checkout.
+ps). Its detailed routing held five markers at one spot for hours and
+was stopped. Run AA went on from run Z's build folder at the stage that
+changed (run record *Run AA*): detailed routing in 36 bounded passes (140
+minutes, 7 markers left), then round 0 of the marker repair routed the 6
+nets that the markers name again and left no marker (20 minutes). The
+ECO's three rounds followed, and the final database reached GDS. On the
+flow's extraction of that database setup is -75.8 ps at SS (one path
+group, a request flit register behind three long-wire buffers of the ECO's
+last rounds), hold +10.0 ps, 15 pins over the slew limit (worst 708.7 ps,
+the scan enable of the CAM's clock gate copies), and utilization 0.515.
+Its `make signoff` was still running when this was written, so run AA has
+no sign-off figure yet.
 
 On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
 (run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
@@ -167,19 +173,19 @@ passes through a macro is an estimate, and so are power and IR drop.
 
 No signed-off run has used the mended RTL, the hold-buffer list or the
 macro pin buffer yet: run Y reached GDS without the macro pin buffer and
-without sign-off, and run Z, the rebuild of the present commit with `make
-signoff`, was stopped in detailed routing (its routing tail is open, run
-record *Run Z*). Every layout figure of the targets table is still
-from the RTL of 7316d2d unless named.
+without sign-off, and run AA, the rebuild of the present RTL with bounded
+detailed routing, reached GDS and its `make signoff` had not ended when
+this was written (run record *Run AA*). On the flow's extraction run AA
+misses setup (-75.8 ps) and the slew limit (15 pins). Every layout figure
+of the targets table is still from the RTL of 7316d2d unless named.
 
-Detailed routing's tail is open: on runs Y and Z a few markers at one
-spot held the router for tens of minutes a pass on one processor (run Z:
-five markers under a supply strap from pass 43 on, pass 51 alone 57
-minutes), and run Z was stopped there. All three slow spots of the two
-runs lie on a pair of M5 supply straps, whose via stacks land on every
-row's rails; whether they are the cause is not read. A bound on the passes followed by
-routing the marked nets again without their wires would bound the stage;
-it has had no trial yet (run record *Run Z*).
+Detailed routing is now bounded (run record *Run AA*): `droute` stops
+after 36 passes (140 minutes on run AA, 7 markers left), and `route` then
+routes again only the nets that the markers name (6 nets on run AA, no
+marker left after 20 minutes). Both spots where the markers stayed lie
+on the M3 landings of an M5 `VSS` strap's via stacks; whether a change of
+the grid's via stacks would spare the router that tail has not been
+tried. The ECO stage bounds its own detailed route the same way.
 
 Every miss of sign-off stands in `signoff/pending` with its figure. In
 short, on run W:
