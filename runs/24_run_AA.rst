@@ -77,13 +77,40 @@ Sign-off
 --------
 
 ``make signoff`` began at 08:56 with ``signoff run
-signoff/voghera_mshr.toml -j 14 --record``. When this was written its
-groups lock, size, structure, placement, crossings, bench, design, equiv,
-grid, coverage and mutants had passed (antenna, frozen and rebuilt not
-applicable), and the rest had not ended. The own checks of ``make
-signoff`` were started beside it on the same database (``make CHECKS=
-build/checks_par THREADS=2`` for each), and the clock-tree check, the
-first, had not ended either. Neither result exists for run AA.
+signoff/voghera_mshr.toml -j 14 --record`` (``runs/signoff.csv``), which
+ended at 09:26 in SIGNOFF FAIL with 26 groups passed (clocks, drc, lvs,
+routing, ir, power, gatesim, rtl, equiv, crossings and bench among them;
+antenna, frozen, rebuilt, levels, faults and record not applicable):
+
+- slack fails 1 of 42 items: setup in ``func`` at SS, -75.8 ps, the path
+  above, 6 of 37,399 endpoints missing by 179.1 ps in all; hold and
+  ``shift`` pass;
+- electrical is open on the pending slew row: 15 pins at SS, 8 at TT and
+  7 at FF in both modes, worst 708.7 ps at SS at
+  ``u_cam.g_victim[22].u_gate.u_gate_copy_1833/SE``.
+
+The own checks of ``make signoff`` were run beside the sign-off command on
+the same database, each with ``make CHECKS=build/checks_par THREADS=2``
+(``make signoff`` then ran them again after it; that pass had not ended
+when this was written):
+
+- ``check-clock-tree-final``: FAIL on skew, 51.3 ps at SS between
+  ``u_core_reset.stage2`` and ``u_fabric_if.u_rxrsp.owed[0]``, 9 of 30,364
+  register paths over 50 ps; registers 274.6 to 340.5 ps at SS, port
+  registers within 37.1 ps of their mean;
+- ``check-scan-shift``: PASS (16 chains, 108 s);
+- ``check-four-state``: PASS, 21 of 21 control outputs known;
+- ``check-cells``: PASS, SLVT 1,846 of 79,019 standard cells (2.3%);
+- ``check-cap-correlation``: FAIL, 13,017 of 20,201 long nets within 15%
+  (64.4%, target 90%), 1,433 of them without an estimate (mostly the
+  ECO's split nets);
+- ``check-stage-margins``: FAIL, one endpoint over at placement
+  (``u_alloc.r2_hit[29]``, 86.3 ps against 85) and one at routing
+  (``txreq_rd_flit[37]``, 87.4 ps against 65); the tree stage's worst loss
+  is 54.1 ps;
+- ``check-views``: PASS, no difference over 5 ps;
+- ``check-floorplan`` and ``check-utilisation``: PASS, routed utilization
+  0.515 against 0.52 within 0.01.
 
 The shared mix's snoop rate
 ---------------------------
@@ -146,7 +173,9 @@ marker, so no round needed the marker repair.
 Open
 ----
 
-- The sign-off and the own checks of run AA's final database.
+- Setup at SS (-75.8 ps, 6 endpoints), the slew pins, the clock check's
+  skew (51.3 ps on 9 paths), the capacitance correlation and the stage
+  margins, all on run AA's final database.
 - Setup (-75.8 ps) and slew (15 pins) on the flow's extraction: the
   ECO's rounds leave long-wire buffers on the worst path and the scan
   enable's clock-gate pins over the limit; neither cause has been read

@@ -63,9 +63,9 @@ an empty build folder on a clean checkout of 4f9886f; its row gives the
 flow's estimates at global routing, since detailed routing had not ended
 when the row was written (run record *Run Z*). Run AA goes on from run Z's
 build folder at the stage that changed: ``make droute`` on d095572, then
-``make signoff THREADS=14`` on 68b293f from the route stage on; its row
-gives the flow's extraction of its final database, since its sign-off had
-not ended when the row was written (run record *Run AA*).
+``make signoff THREADS=14`` on 68b293f from the route stage on; its
+timing figures are sign-off's (``runs/signoff.csv``), the rest the flow's
+(run record *Run AA*).
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +397,9 @@ not ended when the row was written (run record *Run AA*).
      - Run Z
    * - AA
      - 62033ac
-     - GDS (sign-off not ended)
+     - sign-off (FAIL: setup, slew)
      - -75.8
-     - not read
+     - -179.1
      - +10.0
      - 0
      - 0 router markers

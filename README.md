@@ -35,8 +35,14 @@ flow's extraction of that database setup is -75.8 ps at SS (one path
 group, a request flit register behind three long-wire buffers of the ECO's
 last rounds), hold +10.0 ps, 15 pins over the slew limit (worst 708.7 ps,
 the scan enable of the CAM's clock gate copies), and utilization 0.515.
-Its `make signoff` was still running when this was written, so run AA has
-no sign-off figure yet.
+Its sign-off (`make signoff THREADS=14`, `runs/signoff.csv`) ended in
+SIGNOFF FAIL with 26 groups passed, DRC, LVS, routing, clocks and IR drop
+among them: slack fails on setup (-75.8 ps at SS, 6 of 37,399 endpoints),
+and electrical is open on the slew pins. Of the own checks, scan shift,
+four-state reset, cell lists, views and utilization pass, and the clock
+check (skew 51.3 ps on 9 register paths), the capacitance correlation
+(64.4%) and the stage margins (one endpoint over at placement and one at
+routing) fail (run record *Run AA*).
 
 On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
 (run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
@@ -174,9 +180,9 @@ passes through a macro is an estimate, and so are power and IR drop.
 No signed-off run has used the mended RTL, the hold-buffer list or the
 macro pin buffer yet: run Y reached GDS without the macro pin buffer and
 without sign-off, and run AA, the rebuild of the present RTL with bounded
-detailed routing, reached GDS and its `make signoff` had not ended when
-this was written (run record *Run AA*). On the flow's extraction run AA
-misses setup (-75.8 ps) and the slew limit (15 pins). Every layout figure
+detailed routing, reached GDS and failed its sign-off on setup (-75.8 ps at SS) and slew
+(15 pins), with the clock check's skew, the capacitance correlation and
+the stage margins failing among the own checks (run record *Run AA*). Every layout figure
 of the targets table is still from the RTL of 7316d2d unless named.
 
 Detailed routing is now bounded (run record *Run AA*): `droute` stops
