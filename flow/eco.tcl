@@ -9,6 +9,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(FLOW_DIR)/eco_guides.tcl
 source [file join $::env(BLOCK_DIR) eco.tcl]
 source [file join $::env(BLOCK_DIR) route.tcl]
 
@@ -274,13 +275,19 @@ if {!$changed} {
 # first routing (GRT-0116 stopped the stage otherwise).
 global_route -end_incremental -allow_congestion
 # Global routing also drops the wires of every net whose cells it saw change
-set unrouted 0
+set unrouted {}
 foreach net [$db_block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+    lappend unrouted $net
   }
 }
-puts "eco: $unrouted nets to route"
+puts "eco: [llength $unrouted] nets to route"
+# Nets that the incremental global route sent the long way get the comb's
+# guides (flow/eco_guides.tcl), when the block sets its layers
+if {[info exists block(eco_guide_layers)]} {
+  rebuild_eco_guides $unrouted {*}$block(eco_guide_layers) $block(eco_guide_detour) $block(eco_guide_extra_um) \
+    $block(eco_guide_halo)
+}
 
 # Pin access
 # The router reuses this pin access (-no_pin_access), so it runs once for

@@ -132,7 +132,7 @@ route: $(BUILD)/routed.odb
 
 # ECO on the routed database
 $(STAMPS)/eco.sha256: $(BUILD)/routed.odb FORCE
-	@$(STAMP) $@ $(BUILD)/routed.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_extract.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(BUILD)/routed.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_guides.tcl $(FLOW_DIR)/trunk_guides.tcl $(FLOW_DIR)/eco_extract.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl $(OPENROAD_COMMON)
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha256
 	$(call run_stage,eco,$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
 eco: $(BUILD)/eco.odb

@@ -41,3 +41,18 @@ set block(eco_setup_margin_ps) 5
 # against +31.5 ps and +7.0 ps before. A third round is allowed for routes
 # that the second one sends the long way.
 set block(eco_rounds) 3
+
+# Guides of the changed nets. On run AA the ECO's incremental global routes
+# sent short nets round the crowded centre: 177 nets of its final database
+# ran over three times their pins' half perimeter plus 20 um, against one
+# on the routed database, up to 357 um for a half perimeter of 36 um. They
+# carried the setup miss (a request flit register's input net behind two
+# long-wire buffers) and the slew misses (the CAM's clock gate copies' scan
+# enables at 708 ps on a net 30 um across). A changed net whose global
+# route runs over 1.5 times its comb plus 10 um gets the comb on M4 and M5,
+# one gcell wider on each side; on run AA's final database that rule takes
+# 829 of 75,793 signal nets, every one of the nets above among them.
+set block(eco_guide_layers) {M4 M5}
+set block(eco_guide_detour) 1.5
+set block(eco_guide_extra_um) 10.0
+set block(eco_guide_halo) 1
