@@ -283,9 +283,9 @@ foreach net [$db_block getNets] {
 }
 puts "eco: [llength $unrouted] nets to route"
 # Nets that the incremental global route sent the long way get the comb's
-# guides (flow/eco_guides.tcl), when the block sets its layers
-if {[info exists block(eco_guide_layers)]} {
-  rebuild_eco_guides $unrouted {*}$block(eco_guide_layers) $block(eco_guide_detour) $block(eco_guide_extra_um) \
+# guides (flow/eco_guides.tcl), when the block sets their top layer
+if {[info exists block(eco_guide_top_layer)]} {
+  rebuild_eco_guides $unrouted $block(eco_guide_top_layer) $block(eco_guide_detour) $block(eco_guide_extra_um) \
     $block(eco_guide_halo)
 }
 

@@ -7,14 +7,15 @@ source $::env(FLOW_DIR)/trunk_guides.tcl
 # detours that relieve the crowd, and short nets come back hundreds of um
 # long, which breaks the slew and setup that the round has just repaired.
 # A changed signal net whose global route runs longer than the given factor
-# times its comb, plus the given length, gets the comb's guides instead: a
-# via stack at each pin up to the comb's top layer, a bar on the horizontal
-# layer along the pins' median row and a column on the vertical layer from
-# each pin's row to the bar, each widened by the given number of gcells on
-# every side. The detailed router then finds its tracks near the pins. Nets
-# with a port, clock nets and nets of one pin keep their guides. Returns the
-# counts of nets read and rebuilt.
-proc rebuild_eco_guides {nets horizontal vertical factor extra_um halo} {
+# times its comb, plus the given length, gets guides along its comb instead:
+# a bar along the pins' median row, a column from each pin's row to the bar
+# and each pin's own gcell, each widened by the given number of gcells on
+# every side, on every routing layer from the second to the given top layer
+# (the first layer only at the pins). The detailed router then picks the
+# layers and tracks itself, near the pins. Nets with a port, clock nets and
+# nets of one pin keep their guides. Returns the counts of nets read and
+# rebuilt.
+proc rebuild_eco_guides {nets top_layer factor extra_um halo} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set grid [$block getGCellGrid]
@@ -26,22 +27,11 @@ proc rebuild_eco_guides {nets horizontal vertical factor extra_um halo} {
   set extra [expr {round($extra_um * $dbu)}]
   set last_x [expr {[llength $xs] - 1}]
   set last_y [expr {[llength $ys] - 1}]
-  # A guide over gcells x0..x1 and y0..y1, widened by the halo
-  set rect [list apply {{xs ys die halo last_x last_y x0 y0 x1 y1} {
-    gcell_rect $xs $ys $die [expr {max(0, $x0 - $halo)}] [expr {max(0, $y0 - $halo)}] \
-      [expr {min($last_x, $x1 + $halo)}] [expr {min($last_y, $y1 + $halo)}]
-  }} $xs $ys $die $halo $last_x $last_y]
-  set bar_layer [$tech findLayer $horizontal]
-  set column_layer [$tech findLayer $vertical]
-  if {$bar_layer eq "NULL" || $column_layer eq "NULL"} {
-    fail "eco guides: no layer $horizontal or $vertical"
+  set top_tech_layer [$tech findLayer $top_layer]
+  if {$top_tech_layer eq "NULL" || [$top_tech_layer getRoutingLevel] < 2} {
+    fail "eco guides: $top_layer is not a routing layer above the first"
   }
-  if {[$bar_layer getDirection] ne "HORIZONTAL" || [$column_layer getDirection] ne "VERTICAL"} {
-    fail "eco guides: $horizontal must run horizontally and $vertical vertically"
-  }
-  set top [expr {max([$bar_layer getRoutingLevel], [$column_layer getRoutingLevel])}]
-  set via_layers [lsort -command {apply {{a b} {expr {[$a getRoutingLevel] - [$b getRoutingLevel]}}}} \
-    [list $bar_layer $column_layer]]
+  set top [$top_tech_layer getRoutingLevel]
   set read 0
   set rebuilt 0
   set routed_total 0
@@ -73,27 +63,36 @@ proc rebuild_eco_guides {nets horizontal vertical factor extra_um halo} {
       continue
     }
 
+    # The comb's parts in gcells: x0 y0 x1 y1, and whether it holds a pin
+    set parts {}
+    foreach pin [lsort -unique $pins] {
+      lassign $pin x y
+      lappend parts [list $x $y $x $y 1]
+      if {$y != $row} {
+        lappend parts [list $x [expr {min($y, $row)}] $x [expr {max($y, $row)}] 0]
+      }
+    }
+    lappend parts [list [lindex $columns 0] $row [lindex $columns end] $row 0]
+
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    foreach pin [lsort -unique $pins] {
-      lassign $pin x y
-      for {set level 1} {$level < $top} {incr level} {
-        set guide [odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] \
-          [{*}$rect $x $y $x $y] 0]
-        if {$level == 1} {
-          $guide setIsConnectedToTerm 1
+    foreach part $parts {
+      lassign $part x0 y0 x1 y1 pin
+      set box [gcell_rect $xs $ys $die [expr {max(0, $x0 - $halo)}] [expr {max(0, $y0 - $halo)}] \
+        [expr {min($last_x, $x1 + $halo)}] [expr {min($last_y, $y1 + $halo)}]]
+      for {set level [expr {$pin ? 1 : 2}]} {$level <= $top} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        if {$level > 1} {
+          odb::dbGuide_create $net $layer $layer $box 0
+        }
+        if {$level < $top} {
+          set guide [odb::dbGuide_create $net $layer [$tech findRoutingLayer [expr {$level + 1}]] $box 0]
+          if {$level == 1} {
+            $guide setIsConnectedToTerm 1
+          }
         }
       }
-      if {$y != $row} {
-        odb::dbGuide_create $net $column_layer $column_layer \
-          [{*}$rect $x [expr {min($y, $row)}] $x [expr {max($y, $row)}]] 0
-        odb::dbGuide_create $net {*}$via_layers [{*}$rect $x $row $x $row] 0
-      }
-    }
-    if {[llength $columns] > 1} {
-      odb::dbGuide_create $net $bar_layer $bar_layer \
-        [{*}$rect [lindex $columns 0] $row [lindex $columns end] $row] 0
     }
     incr rebuilt
     incr routed_total $routed
@@ -101,8 +100,8 @@ proc rebuild_eco_guides {nets horizontal vertical factor extra_um halo} {
     puts [format "eco guides: %s rebuilt, %.1f um of global route for a comb of %.1f um" [$net getName] \
       [expr {double($routed) / $dbu}] [expr {double($comb) / $dbu}]]
   }
-  puts [format "eco guides: %d of %d changed signal nets rebuilt on %s and %s (gcell %.2f um, halo %d), %.1f um of global route for combs of %.1f um" \
-    $rebuilt $read $horizontal $vertical [expr {double($tile) / $dbu}] $halo \
+  puts [format "eco guides: %d of %d changed signal nets rebuilt up to %s (gcell %.2f um, halo %d), %.1f um of global route for combs of %.1f um" \
+    $rebuilt $read $top_layer [expr {double($tile) / $dbu}] $halo \
     [expr {double($routed_total) / $dbu}] [expr {double($comb_total) / $dbu}]]
   return [list $read $rebuilt]
 }

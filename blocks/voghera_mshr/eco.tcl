@@ -49,10 +49,13 @@ set block(eco_rounds) 3
 # carried the setup miss (a request flit register's input net behind two
 # long-wire buffers) and the slew misses (the CAM's clock gate copies' scan
 # enables at 708 ps on a net 30 um across). A changed net whose global
-# route runs over 1.5 times its comb plus 10 um gets the comb on M4 and M5,
-# one gcell wider on each side; on run AA's final database that rule takes
-# 829 of 75,793 signal nets, every one of the nets above among them.
-set block(eco_guide_layers) {M4 M5}
+# route runs over 1.5 times its comb plus 10 um gets guides along the comb,
+# one gcell wider on each side, on M2 to M7; on run AA's final database
+# that rule takes 829 of 75,793 signal nets, every one of the nets above
+# among them. Combs on M4 and M5 alone (run AB's first try) left the
+# detailed router 4,565 markers after six passes, mostly on M2 to M4 at the
+# pins, against 180 for run AA's global routes.
+set block(eco_guide_top_layer) M7
 set block(eco_guide_detour) 1.5
 set block(eco_guide_extra_um) 10.0
 set block(eco_guide_halo) 1
