@@ -49,13 +49,15 @@ set block(eco_rounds) 3
 # carried the setup miss (a request flit register's input net behind two
 # long-wire buffers) and the slew misses (the CAM's clock gate copies' scan
 # enables at 708 ps on a net 30 um across). A changed net whose global
-# route runs over 1.5 times its comb plus 10 um gets guides along the comb,
-# one gcell wider on each side, on M2 to M7; on run AA's final database
-# that rule takes 829 of 75,793 signal nets, every one of the nets above
-# among them. Combs on M4 and M5 alone (run AB's first try) left the
-# detailed router 4,565 markers after six passes, mostly on M2 to M4 at the
-# pins, against 180 for run AA's global routes.
+# route runs over its comb by more than 100 um gets guides along the comb,
+# one gcell wider on each side, on M2 to M7. Run AB's tries with a looser
+# rule (1.5 times the comb plus 10 um: 632 of round 1's 3,220 changed
+# nets) left the detailed router 4,565 markers after six passes with combs
+# on M4 and M5 alone, and 4,826 after six and 2,456 after twelve with the
+# corridor on M2 to M7, mostly shorts and spacings on M2 to M4, against 180
+# after six passes for run AA's global routes; both tries were stopped. The
+# present rule takes 156 of those 632 nets.
 set block(eco_guide_top_layer) M7
-set block(eco_guide_detour) 1.5
-set block(eco_guide_extra_um) 10.0
+set block(eco_guide_detour) 1.0
+set block(eco_guide_extra_um) 100.0
 set block(eco_guide_halo) 1
