@@ -176,6 +176,18 @@ meets every slew and capacitance limit and has no negative setup or hold
 slack (with the port margin) on the extraction; otherwise it repairs those
 routes as read. ``eco.odb`` is the last round's result.
 
+A block may give the changed nets that such a route sends the long way
+guides of their own (``flow/eco_guides.tcl``): with
+``block(eco_guide_top_layer)`` set, a changed signal net whose global route
+runs longer than ``block(eco_guide_detour)`` times its comb plus
+``block(eco_guide_extra_um)`` gets guides along the comb (a bar on the
+pins' median row, a column from each pin to it), widened by
+``block(eco_guide_halo)`` gcells, on every routing layer from the second to
+that top layer. This block leaves it unset: on run AA's routed database
+each form tried left the first round's detailed route 5 to 27
+times the markers of the global route's guides after five or six passes,
+and was stopped (run record *Run AB*).
+
 Detailed routing is bounded. The router's last passes work on the
 remaining markers one window at a time, on one processor, and on run Z they
 worked for 85 minutes on five markers at one spot without clearing them (run

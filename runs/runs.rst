@@ -65,7 +65,10 @@ when the row was written (run record *Run Z*). Run AA goes on from run Z's
 build folder at the stage that changed: ``make droute`` on d095572, then
 ``make signoff THREADS=14`` on 68b293f from the route stage on; its
 timing figures are sign-off's (``runs/signoff.csv``), the rest the flow's
-(run record *Run AA*).
+(run record *Run AA*). Run AB takes a copy of run AA's build folder
+through ``make signoff THREADS=14`` on a24dac1, 4625855 and ebed908; each
+was stopped in the ECO's first detailed route, so its row has no timing or
+area figures (run record *Run AB*).
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +410,18 @@ timing figures are sign-off's (``runs/signoff.csv``), the rest the flow's
      - 13,809
      - 0.515
      - Run AA
+   * - AB
+     - 62033ac
+     - ECO, stopped in its first round's detailed route (three forms)
+     - 
+     - 
+     - 
+     - 
+     - 1,525 to 4,826 router markers when stopped
+     - 235.0 x 146.9
+     - 
+     - 
+     - Run AB
 
 Run C
 -----

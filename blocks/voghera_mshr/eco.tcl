@@ -42,22 +42,28 @@ set block(eco_setup_margin_ps) 5
 # that the second one sends the long way.
 set block(eco_rounds) 3
 
-# Guides of the changed nets. On run AA the ECO's incremental global routes
-# sent short nets round the crowded centre: 177 nets of its final database
-# ran over three times their pins' half perimeter plus 20 um, against one
-# on the routed database, up to 357 um for a half perimeter of 36 um. They
-# carried the setup miss (a request flit register's input net behind two
-# long-wire buffers) and the slew misses (the CAM's clock gate copies' scan
-# enables at 708 ps on a net 30 um across). A changed net whose global
-# route runs over its comb by more than 100 um gets guides along the comb,
-# one gcell wider on each side, on M2 to M7. Run AB's tries with a looser
-# rule (1.5 times the comb plus 10 um: 632 of round 1's 3,220 changed
-# nets) left the detailed router 4,565 markers after six passes with combs
-# on M4 and M5 alone, and 4,826 after six and 2,456 after twelve with the
-# corridor on M2 to M7, mostly shorts and spacings on M2 to M4, against 180
-# after six passes for run AA's global routes; both tries were stopped. The
-# present rule takes 156 of those 632 nets.
-set block(eco_guide_top_layer) M7
-set block(eco_guide_detour) 1.0
-set block(eco_guide_extra_um) 100.0
-set block(eco_guide_halo) 1
+# Guides of the changed nets (flow/eco_guides.tcl) are left unset: the
+# ECO's changed nets keep the incremental global route's guides. On run AA
+# those routes sent short nets round the crowded centre, where the CAM's
+# registers stand: 177 nets of its final database ran over three times
+# their pins' half perimeter plus 20 um, against one on the routed
+# database, up to 357 um for a half perimeter of 36 um, and they carried
+# the setup miss (a request flit register's input net behind two long-wire
+# buffers) and the slew misses (the CAM's clock gate copies' scan enables
+# at 708 ps on a net 30 um across). Run AB tried guides along each such
+# net's comb, one gcell wider on each side, in three forms on run AA's
+# routed database, and each was stopped in the first round's detailed
+# route, which run AA had ended at 180 markers after six passes:
+# - nets over 1.5 times their comb plus 10 um (632 of 3,220 changed nets),
+#   comb on M4 and M5: 4,565 markers after six passes;
+# - the same nets, comb on M2 to M7: 4,826 after six, 2,456 after twelve
+#   (mostly shorts and spacings on M2 to M4);
+# - nets over their comb by more than 100 um (156 nets), comb on M2 to M7:
+#   1,525 after five, against 271 on run AA after five.
+# So the detours seem to go round real want of tracks in the centre; the
+# router's markers were not read by place. The settings of the last form
+# were:
+#   set block(eco_guide_top_layer) M7
+#   set block(eco_guide_detour) 1.0
+#   set block(eco_guide_extra_um) 100.0
+#   set block(eco_guide_halo) 1

@@ -44,6 +44,15 @@ check (skew 51.3 ps on 9 register paths), the capacitance correlation
 (64.4%) and the stage margins (one endpoint over at placement and one at
 routing) fail (run record *Run AA*).
 
+Run AB tried, on run AA's routed database, to give the ECO's changed nets
+that its incremental global route sends the long way guides along their
+comb (`flow/eco_guides.tcl`). On run AA's final database 177 nets run
+more than three times their half perimeter plus 20 um, against one before
+the ECO, and they carry its setup and slew misses. Each of the three forms
+tried left the ECO's first detailed route 5 to 27 times run AA's markers
+after five or six passes, and each was stopped; the guides are left unset
+for this block, so run AA's figures stand (run record *Run AB*).
+
 On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
 (run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
 slew limit, worst 1.11 ns: seven nets of the ECO's repair with one or two
@@ -182,7 +191,9 @@ macro pin buffer yet: run Y reached GDS without the macro pin buffer and
 without sign-off, and run AA, the rebuild of the present RTL with bounded
 detailed routing, reached GDS and failed its sign-off on setup (-75.8 ps at SS) and slew
 (15 pins), with the clock check's skew, the capacitance correlation and
-the stage margins failing among the own checks (run record *Run AA*). Every layout figure
+the stage margins failing among the own checks (run record *Run AA*); run
+AB's guides for the ECO's detoured nets did not route and were stopped
+(run record *Run AB*). Every layout figure
 of the targets table is still from the RTL of 7316d2d unless named.
 
 Detailed routing is now bounded (run record *Run AA*): `droute` stops
