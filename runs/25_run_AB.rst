@@ -85,6 +85,34 @@ the router is not known. The guides are left unset for this block
 (``blocks/voghera_mshr/eco.tcl`` keeps the last form's settings in a
 comment), and the ECO runs as on run AA.
 
+The scan enables before routing
+-------------------------------
+
+On run AA's global-route estimate (``grt.odb``, OpenSTA with the global
+routes' parasitics) 238 scan enable pins are over 256 ps and none over the
+limit, worst 311.5 ps; on the routed extraction 1,093 are over 256 ps and
+563 over 320 ps, worst 524.5 ps. Pin by pin the routed slew is a median
+1.10 times the estimate and 1.39 times at the 90th percentile; the pins
+over the limit after routing read a median 246.5 ps on the estimate, under
+the threshold of the global-route stage's repair (15% under the limit,
+272 ps).
+
+A split of spread nets before routing was tried on run AA's
+``grt_routes.odb`` (the global-route stage's repair session run directly,
+6 threads; the change was not kept): after the stage's last repair, the
+ECO's split (nets of 16 loads or more, 30 um squares, BUFx4f) applied to
+the pins that the repair's estimate read over 230 ps, that is, the limit
+over the 90th percentile above. It split 31 nets by 152 buffers (4,883 pins
+over 230 ps, most of them on nets of fewer loads), and left setup and hold
+at +59.6 and +1.4 ps at global routing and the cell area at 13,552.3 um2
+(13,534.5 before). The scan enable pins over 230 ps on the global-route
+estimate fell from 532 to 308 and those over 256 ps from 238 to 166, but
+the worst, the clock gate copies of ``u_fabric_if.u_rxdat.g_row[3]`` at
+311.0 ps, are on a net of 22 pins driven by a long-wire buffer
+(``wire14542``, BUFx16f) behind another (``wire10870``), which the split
+does not take. Which part of that slew is the wire's and which the
+driver's input was not read.
+
 Open
 ----
 
@@ -95,3 +123,5 @@ Open
   other pins over the limit on the routed database, which make the ECO's
   first round change 2,223 cells in the centre, and the tree's branch that
   clocks ``u_core_reset.stage2`` late. Neither has been changed.
+- The scan enable tree's slew through its chains of long-wire buffers,
+  before routing.
