@@ -77,8 +77,9 @@ and reports to ``build/BLOCK/reports/``.
        trunk nets that the router sent the long way, then (in a second
        session that reads the saved guides, when the block has a comb) one
        incremental repair on Steiner estimates (slew, setup, hold, slew
-       again); a third session, on the saved guides, sizes for setup on the
-       global routes; a fourth reads the saved guides for the reports and
+       again); a third session, on the saved guides, repairs slew and load
+       on the global routes with ``block(grt_route_slew_margin_percent)``
+       when the block sets it, and sizes for setup on them; a fourth reads the saved guides for the reports and
        the estimates of the correlation scripts
      - ``grt_routes.odb`` (with a comb), ``grt_repaired.odb``, ``grt.odb``
    * - ``droute``
@@ -359,18 +360,15 @@ Settings
      - utilisation that repair may not exceed, slew and load margin of the
        repair after the hold buffers
      - 0.70, 15
+   * - ``grt_route_slew_margin_percent``
+     - grt
+     - slew and load margin of the repair on the saved global routes
+       (left out when unset)
+     - 28
    * - ``route_adjustment``
      - grt, droute, route, eco
      - share of each layer's tracks kept back for detailed routing
      - M2 0.35, M3 to M7 0.25
-   * - ``route_end_iteration``
-     - none
-     - no longer read: the detailed routes of the droute, route and eco
-       stages take their passes from ``blocks/BLOCK/route.tcl``. The line
-       goes with the next change of ``setup.tcl``, which every OpenROAD
-       stage reads, so that a change of the routing settings alone does not
-       run the stages before routing again
-     - 64
 
 ``clock.tcl`` sets the tree. The clocks in ``trunk_clocks`` get the planned
 tree of ``flow/clock_trunk.tcl``: the grid of taps (``tap_grid``), the trunk

@@ -131,6 +131,15 @@ if {!$quick && $session eq "sizing"} {
   # so the router only adjusts the routes at the resized pins.
   est::set_parasitics_src global_routing
   global_route -start_incremental
+  # Slew on the global routes first: a net routed longer than its Steiner
+  # tree can leave its far loads over the limit after the repair session.
+  # With block(grt_route_slew_margin_percent) set, repair reads the saved
+  # routes and keeps that margin under the limits; the nets that it
+  # buffers are routed again.
+  if {[info exists block(grt_route_slew_margin_percent)]} {
+    repair_design -slew_margin $block(grt_route_slew_margin_percent) \
+      -cap_margin $block(grt_route_slew_margin_percent) -max_utilization [expr {100 * $block(repair_max_utilisation)}]
+  }
   repair_timing -setup -setup_margin $block(setup_margin_route_ps) -max_utilization [expr {100 * $block(repair_max_utilisation)}] \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   detailed_placement

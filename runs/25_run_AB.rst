@@ -113,6 +113,29 @@ the worst, the clock gate copies of ``u_fabric_if.u_rxdat.g_row[3]`` at
 does not take. Which part of that slew is the wire's and which the
 driver's input was not read.
 
+The same estimate was then read by the repair itself: the global-route
+stage's repair session estimates every net from its Steiner tree, and the
+pins above sit on nets that the global routes lay longer than their trees
+(the worst, from ``wire14542``, reads 101.9 ps of wire delay and 305.8 ps
+of slew at its far pin on the global-route estimate, with 15.7 ps at the
+driver). A ``repair_design`` on the saved global routes, 28% under the
+limits, was added at the start of the stage's sizing session (the limit
+over the 90th percentile above) and tried on run AA's
+``grt_repaired.odb`` (that session and the report session run directly,
+14 threads):
+
+- 852 pins over the margin; 1,417 buffers in 734 nets, 118 cells resized;
+- scan enable pins over 256 ps on the global-route estimate: none (238
+  before), over 230 ps 27 (532), worst 253.7 ps (311.5 ps); no pin over a
+  slew limit (2 before);
+- cell area 13,724.3 um2 (13,534.5), utilization 0.513 at global routing
+  (0.507);
+- setup +29.3 ps and hold -1.4 ps at global routing (+59.6 and +1.4 ps).
+
+That change is kept for the next rebuild (``block(grt_route_slew_margin_percent)``
+= 28); it has not been routed, and what it gives after detailed routing
+and the ECO is not known.
+
 Open
 ----
 
@@ -123,5 +146,6 @@ Open
   other pins over the limit on the routed database, which make the ECO's
   first round change 2,223 cells in the centre, and the tree's branch that
   clocks ``u_core_reset.stage2`` late. Neither has been changed.
-- The scan enable tree's slew through its chains of long-wire buffers,
-  before routing.
+- The repair on the global routes (kept): its effect after detailed
+  routing and the ECO, and the 30 ps of setup and the hold that it costs
+  at global routing.

@@ -100,9 +100,20 @@ set block(max_hold_buffer_percent) 25
 # Slew and load margin of the repair after the hold buffers, in percent of
 # the limits
 set block(slew_margin_percent) 15
+# Slew and load margin of the repair on the saved global routes. On run AA
+# the scan enables' pins routed at a median 1.10 times and at the 90th
+# percentile 1.39 times their slew on the global-route estimate, and 563 of
+# them broke the limit of 320 ps after routing while none did on the
+# estimate; 28% under the limit is the limit over that 90th percentile.
+# Tried on run AA's repaired global routes (its third session alone, 14
+# threads): 852 pins over the margin, 1,417 buffers in 734 nets and 118
+# cells resized; scan enable pins over 256 ps on the global-route estimate
+# fell from 238 to none (worst 253.7 ps against 311.5 ps), cell area rose
+# from 13,534.5 to 13,724.3 um2 (utilization 0.507 to 0.513), and setup and
+# hold at global routing read +29.3 and -1.4 ps against +59.6 and +1.4 ps.
+set block(grt_route_slew_margin_percent) 28
 
 # routing
 # Share of each layer's tracks that global routing keeps back for detailed
 # routing. M2 also carries the cell pins' access, so it keeps back more.
 set block(route_adjustment) {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set block(route_end_iteration) 64

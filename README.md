@@ -51,7 +51,14 @@ more than three times their half perimeter plus 20 um, against one before
 the ECO, and they carry its setup and slew misses. Each of the three forms
 tried left the ECO's first detailed route 5 to 27 times run AA's markers
 after five or six passes, and each was stopped; the guides are left unset
-for this block, so run AA's figures stand (run record *Run AB*).
+for this block, so run AA's figures stand (run record *Run AB*). The
+ECO's load comes from the routed database: 644 pins over the slew limit
+on its extraction, against 2 on the global-route estimate, because the
+global-route stage repaired on Steiner estimates. The global-route stage
+now also repairs slew on its saved routes, 28% under the limit; tried at
+global routing on run AA's database it left no scan enable pin over 256 ps
+(238 before) for 1.4% more cell area and 30 ps less setup there. No run
+has routed it yet.
 
 On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
 (run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
