@@ -68,7 +68,10 @@ timing figures are sign-off's (``runs/signoff.csv``), the rest the flow's
 (run record *Run AA*). Run AB takes a copy of run AA's build folder
 through ``make signoff THREADS=14`` on a24dac1, 4625855 and ebed908; each
 was stopped in the ECO's first detailed route, so its row has no timing or
-area figures (run record *Run AB*).
+area figures (run record *Run AB*). Run AC is ``make signoff THREADS=14``
+from an empty build folder on a clean checkout of ad6da78; its row gives
+the flow's estimates at global routing, since detailed routing had not
+ended when the row was written (run record *Run AC*).
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +425,18 @@ area figures (run record *Run AB*).
      - 
      - 
      - Run AB
+   * - AC
+     - 62033ac
+     - detailed routing, not ended when written
+     - +29.3 at global routing
+     - 
+     - -1.4 at global routing
+     - 0
+     - 
+     - 235.0 x 146.9
+     - 13,724 at global routing
+     - 0.513 at global routing
+     - Run AC
 
 Run C
 -----

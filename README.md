@@ -57,8 +57,11 @@ on its extraction, against 2 on the global-route estimate, because the
 global-route stage repaired on Steiner estimates. The global-route stage
 now also repairs slew on its saved routes, 28% under the limit; tried at
 global routing on run AA's database it left no scan enable pin over 256 ps
-(238 before) for 1.4% more cell area and 30 ps less setup there. No run
-has routed it yet.
+(238 before) for 1.4% more cell area and 30 ps less setup there. Run AC,
+the rebuild of ad6da78 from an empty build folder, reached global routing
+with the same figures (setup +29.3 ps, hold -1.4 ps, utilization 0.513);
+its detailed routing had not ended when this was written (run record
+*Run AC*).
 
 On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
 (run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
