@@ -23,3 +23,21 @@ At global routing (the flow's estimates on the saved guides):
 
 Each figure equals the trial on run AA's repaired routes in run record
 *Run AB*, so the stages before global routing repeated run Z's.
+
+Detailed routing
+----------------
+
+The router's markers after its first fourteen passes, against run AA's
+first detailed route on run Z's global routes (run record *Run AA*):
+
+- run AC: 96,289; 34,468; 30,971; 8,770; 5,177; 3,729; 3,090; 2,544;
+  2,213; 1,690; 1,280; 1,014; 787; 688 (19:51 to 21:25, the last passes
+  about 10 minutes each);
+- run AA: 75,298; 25,876; 24,517; 5,733; 2,635; 1,571; 1,161; 1,000; 776;
+  609; 362; 267; 190; 162.
+
+The stage was stopped there, since its 36 passes could not end within the
+session. Its routing converges more slowly than run AA's: the repair on
+the global routes adds 1,417 buffers before routing, which the router lays
+where run AA's ECO added its own later. Whether it ends with fewer markers
+and a lighter ECO is not known.
