@@ -364,7 +364,7 @@ Settings
      - grt
      - slew and load margin of the repair on the saved global routes
        (left out when unset)
-     - 28
+     - unset
    * - ``route_adjustment``
      - grt, droute, route, eco
      - share of each layer's tracks kept back for detailed routing

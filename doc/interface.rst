@@ -694,10 +694,11 @@ A victim and a forwarded snoop of the same line can cross. If the victim is
 accepted before the block has taken in the L2's answer to a forwarded snoop
 of that line, or while the snoop is still being searched, the block answers
 the snoop from the victim buffer, as above. A dataless answer is taken in
-only when TX RSP lane 1 has room and no SnpResp I owed to a crossed
-SnpMakeInvalid waits for it, and a data answer only when the TX DAT register
-for snoop answers is free. So while lane 1 or TX DAT waits for a credit, a
-victim accepted after the L2's answer still crosses it. The L2 will answer the
+only when TX RSP lane 1 has room and neither a SnpResp I owed to a crossed
+SnpMakeInvalid nor a SnpResp I from the snoop pipeline waits for it, and a
+data answer only when the TX DAT register for snoop answers is free. So while
+lane 1 or TX DAT waits for a credit, or lane 1 carries the pipeline's own
+SnpResp, a victim accepted after the L2's answer still crosses it. The L2 will answer the
 forwarded snoop after the victim (with Resp I, since it no longer holds the
 line), and the block drops that answer. The answer from the victim buffer
 waits until the victim's data has been written, so it is never stale.

@@ -824,10 +824,14 @@ Victim buffer and TX channels
      - reads and WriteBackFull, round robin. After reset a read goes first
        when both wait.
    * - TX RSP
-     - lane 0 carries CompAck and lane 1 SnpResp, each with its own credits
+     - lane 0 carries CompAck and lane 1 SnpResp, each with its own credits.
+       On lane 1 a SnpResp I owed to a crossed SnpMakeInvalid goes first,
+       then S2's SnpResp I, then the L2's dataless answers.
 
 Snoop answers go first because the home waits for them, while a write-back
-only frees a victim entry. The victim path's rate of one line every two
+only frees a victim entry. S2's SnpResp goes ahead of the L2's answers
+because every snoop behind S2 waits with it, while an L2 answer held for a
+cycle leaves in one of lane 1's spare cycles. The victim path's rate of one line every two
 cycles is shared by write-backs and snoop data answers.
 
 Resets

@@ -150,6 +150,7 @@ module mshr_snoop
   logic                          do_forward;
   logic                          lane_free;
   logic                          lane_free_for_s2;
+  logic                          s2_lane;
   logic                          snp_free;
 
   // forwarded snoops
@@ -356,9 +357,12 @@ module mshr_snoop
   assign do_defer = !victim_hit && defer_hit;
   assign do_forward = !victim_hit && !defer_hit && !wait_hit;
 
-  // Lane 1 takes a crossing's SnpResp first, then an L2 answer, then S2.
+  // Lane 1 takes a crossing's SnpResp first, then S2's, then an L2 answer.
+  // S2 goes ahead of the L2 because every snoop behind it waits with it,
+  // while an L2 answer held for a cycle catches up in lane 1's spare cycles.
   assign lane_free = !txrsp_snp_valid || txrsp_snp_ready;
-  assign lane_free_for_s2 = lane_free && !snprsp_valid && !due_any;
+  assign lane_free_for_s2 = lane_free && !due_any;
+  assign s2_lane = s2_active && answer_dataless;
   assign snp_free = !snp_valid || snp_ready;
 
   assign s2_proceed = s2_active && ((answer_dataless && lane_free_for_s2)
@@ -544,8 +548,8 @@ module mshr_snoop
 
   assign rsp_victim_clear = !(vic_valid && !vic_snoop && !vic_beat && vic_addr == rsp_line)
                          && !(v1_first && v1_addr == rsp_line);
-  // An owed SnpResp goes first on lane 1
-  assign snprsp_ready = lane_free && rsp_victim_clear && !due_any;
+  // lane 1 behind an owed SnpResp and S2's
+  assign snprsp_ready = lane_free && rsp_victim_clear && !due_any && !s2_lane;
   assign rsp_take = snprsp_valid && snprsp_ready;
   assign rsp_send = rsp_take && rsp_known && !rsp_answered;
 

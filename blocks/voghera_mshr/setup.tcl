@@ -111,7 +111,11 @@ set block(slew_margin_percent) 15
 # fell from 238 to none (worst 253.7 ps against 311.5 ps), cell area rose
 # from 13,534.5 to 13,724.3 um2 (utilization 0.507 to 0.513), and setup and
 # hold at global routing read +29.3 and -1.4 ps against +59.6 and +1.4 ps.
-set block(grt_route_slew_margin_percent) 28
+# Routed from an empty build folder (run AC), the buffers in the block's
+# centre left 688 markers after 14 passes of detailed routing against 162
+# without them, at 13.5 min a pass against 7.7, so the whole route no longer
+# fits the flow's time. The margin stays unset for this block.
+# set block(grt_route_slew_margin_percent) 28
 
 # routing
 # Share of each layer's tracks that global routing keeps back for detailed
