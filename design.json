@@ -77,7 +77,7 @@
       "+test=latency,merge,fill",
       "+test=snoop,snoop_reuse,snprsp_first_half",
       "+test=registers,victim,table",
-      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset,return_under_data_stream,make_invalid_victim,requests_without_data_credits,comp_beside_unexpected_data,snoop_answer_errors,entry_state_returned,crossing_fills_answer_queue +seed=1",
+      "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset,return_under_data_stream,make_invalid_victim,requests_without_data_credits,comp_beside_unexpected_data,snoop_answer_errors,entry_state_returned,crossing_fills_answer_queue,snoop_rate_with_victim_answers +seed=1",
       "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset +seed=2",
       "+test=reset_core,reset_cross,apb_release,free_pair,engine_order,txreq_after_reset +seed=3",
       "+test=random +seed=2",

@@ -280,7 +280,7 @@ outline of run N (die 36,187 um2).
 Findings after the RTL
 ----------------------
 
-Three more faults of the plan and the interface were found later, each by a
+Four more faults of the plan and the interface were found later, each by a
 directed case against the RTL. The fixes changed the plan and the RTL, and
 each case is now a bench run.
 
@@ -321,3 +321,13 @@ each case is now a bench run.
      - The victim port keeps one input register, and its registered ready
        opens only when that register will be empty or will move on.
      - ``requests_without_data_credits``
+   * - 26
+     - At the rated mix, with one snoop in twelve a SnpMakeInvalid of a
+       waiting victim, the L2's dataless answers keep TX RSP lane 1 and S2's
+       SnpResp I waits behind them, so the snoops behind it wait too and the
+       block carries 669 snoops per 1000 cycles.
+     - serious
+     - S2's SnpResp I takes lane 1 ahead of a dataless L2 answer, which is
+       taken in a cycle later, and the crossing rule counts that cycle as
+       one in which lane 1 has no room.
+     - ``snoop_rate_with_victim_answers``

@@ -574,3 +574,158 @@
       world.fail($sformatf("ENTRY_STATE returned: bench error, %0d reads saw the deferred snoop and %0d the returned bit",
                            deferred_seen, returned_seen));
   endtask
+
+  // ------------------------------------------------------------------
+  // snoop rate with answers from the victim buffer among forwarded snoops
+
+  localparam int MIX_CYCLES  = 1400;
+  localparam int MIX_WARM_UP = 300;
+  localparam int MIX_WINDOW  = 1000;
+
+  // A victim whose second half was taken about 14 cycles ago and whose WriteBackFull waits for
+  // CompDBIDResp, so that a snoop queued now reaches the block about 16 cycles after it.
+  function automatic bit young_victim(output line_t x);
+    longint best, age;
+    best = NEVER;
+    foreach (board.victims[i]) begin
+      Victim v;
+      v = board.victims[i];
+      if (v.t1 == NEVER || v.t_wb == NEVER || v.dbid_seen || v.effect != 0 || !fabric.line_free(v.addr)) continue;
+      age = world.cycle - v.t1;
+      if (age < 10 || age > 20) continue;
+      if ((age > 14 ? age - 14 : 14 - age) < best) begin
+        best = age > 14 ? age - 14 : 14 - age;
+        x = v.addr;
+      end
+    end
+    return best != NEVER;
+  endfunction
+
+  // The rated mix. The L2 offers a request every cycle, a load of a new line and then a load
+  // merging into it, and a victim every other cycle. It offers its answer to a forwarded snoop
+  // from the edge after the one that took the snoop, on l2_vic for a line it holds dirty and on
+  // l2_snprsp otherwise. The home answers each read and WriteBackFull 40 cycles after it and
+  // sends a snoop whenever it holds a credit. Of every twelve snoops, ten name lines that no
+  // cache holds, one a line that the L2 holds dirty, and one is victim_op of a line whose victim
+  // waits in the block for CompDBIDResp.
+  task automatic victim_snoop_mix(logic [4:0] victim_op);
+    line_t dirty[$];
+    HomeSnoop from_victim[$];
+    line_t a, x;
+    longint base, w0, w1, next_at;
+    int slot, used, missed, answers_before, saved_first_min;
+    real snoops, lane_answers;
+    string what, label;
+    logic [2:0] want_resp;
+    int want_beats;
+    if (victim_op == SNP_MAKE_INVALID) begin
+      label = "make_invalid";
+      what = "snoop rate with victim answers (SnpMakeInvalid)";
+      want_resp = RESP_I;
+      want_beats = 0;
+    end else begin
+      label = "unique";
+      what = "snoop rate with victim answers (SnpUnique)";
+      want_resp = RESP_I_PD;
+      want_beats = 2;
+    end
+    quiet_stimulus();
+    dirty_lines(MIX_CYCLES / 12 + 8, dirty);
+
+    saved_first_min = fabric.first_delay_min;
+    fabric.first_delay_min = ROUND_TRIP - 1;
+    fabric.first_delay_max = ROUND_TRIP - 1;
+    fabric.beat_gap_max = 0;
+    fabric.wb_delay_min = ROUND_TRIP - 1;
+    fabric.wb_delay_max = ROUND_TRIP - 1;
+    l2.answer_delay_min = 1;
+    l2.answer_delay_max = 1;
+    l2.vic_gap_max = 0;
+    l2.victim_stream = 1;
+    world.tally_on = 1;
+    answers_before = board.victim_answers;
+
+    // the mix
+    base = world.cycle + 4;
+    w0 = base + MIX_WARM_UP;
+    w1 = w0 + MIX_WINDOW;
+    next_at = base;
+    slot = 0;
+    used = 0;
+    missed = 0;
+    a = '0;
+    while (world.cycle < base + MIX_CYCLES) begin
+
+      // requests, one a cycle
+      while (next_at <= world.cycle + 4) begin
+        if ((next_at - base) % 2 == 0) a = fresh_line();
+        void'(l2.access(a, 0, next_at));
+        next_at++;
+      end
+
+      // snoops, kept two deep
+      while (fabric.snp_q.size() < 2) begin
+        if (slot % 12 == 11 && young_victim(x)) begin
+          fabric.send_snoop(x, victim_op);
+          from_victim.push_back(fabric.snoops[home_snoop(x)]);
+        end else if (slot % 12 == 5 && used < dirty.size()) begin
+          fabric.send_snoop(dirty[used++], SNP_SHARED);
+        end else begin
+          if (slot % 12 == 11 && world.cycle >= base + 60) missed++;
+          fabric.send_snoop(fresh_line(), fabric.pick_snoop_op(world.percent(30)));
+        end
+        slot++;
+      end
+      cycles(1);
+    end
+
+    // drain
+    l2.victim_stream = 0;
+    settle(what, 6000);
+    quiet_stimulus();
+    fabric.first_delay_min = saved_first_min;
+
+    snoops = rate("snoop", w0, w1);
+    lane_answers = rate("dataless_answer", w0, w1);
+    $display("%s: window cycles %0d to %0d, per 1000 cycles: snoops %.1f, lane 1 SnpResps %.1f, L2 data answers %.1f, victim buffer data answers %.1f, write-backs %.1f; %0d snoops of victims in all",
+             what, w0, w1, snoops, lane_answers, rate("l2_data_answer", w0, w1), rate("victim_answer", w0, w1),
+             rate("writeback", w0, w1), from_victim.size());
+    $display("FIGURE snoop_rate_%s_snoop_per_kcycle %.1f", label, snoops);
+    $display("FIGURE snoop_rate_%s_lane1_snpresp_per_kcycle %.1f", label, lane_answers);
+
+    // the load on offer
+    if (missed > 0) world.fail($sformatf("%s: bench error, %0d snoops of a victim found no victim to name", what, missed));
+    if (used < dirty.size() / 2) world.fail($sformatf("%s: bench error, %0d snoops of dirty lines", what, used));
+    if (world.count("req_offered", w0, w1) != MIX_WINDOW)
+      world.fail($sformatf("%s: bench error, a request was offered in %0d of %0d cycles", what, world.count("req_offered", w0, w1), MIX_WINDOW));
+    offered("snoop_idle", w0, w1, what);
+    offered("vic_idle", w0, w1, what);
+    if (world.count("l2_data_answer", w0, w1) == 0) world.fail($sformatf("%s: bench error, the L2 answered no snoop with data", what));
+
+    // one snoop every cycle
+    if (world.count("snoop", w0, w1) != MIX_WINDOW)
+      world.fail($sformatf("%s: %0d snoops arrived in the %0d cycles from %0d, expected one every cycle (lane 1 carried %0d SnpResps)",
+                           what, world.count("snoop", w0, w1), MIX_WINDOW, w0, world.count("dataless_answer", w0, w1)));
+
+    // every snoop of a victim answered from the buffer
+    if (board.victim_answers - answers_before != from_victim.size())
+      world.fail($sformatf("%s: %0d snoops answered from the victim buffer, %0d sent", what, board.victim_answers - answers_before,
+                           from_victim.size()));
+    foreach (from_victim[i]) begin
+      HomeSnoop h;
+      h = from_victim[i];
+      if (fabric.snoops.exists(h.txnid) && fabric.snoops[h.txnid] == h)
+        world.fail($sformatf("%s: snoop %0d of line %h never answered", what, h.txnid, h.addr));
+      else if (h.beats != want_beats || h.resp != want_resp)
+        world.fail($sformatf("%s: snoop %0d of line %h answered with %0d SnpRespData beats and Resp %0d, expected %0d beats and Resp %0d",
+                             what, h.txnid, h.addr, h.beats, h.resp, want_beats, want_resp));
+    end
+
+    world.tally_on = 0;
+    world.events.delete();
+  endtask
+
+  task automatic test_snoop_rate_with_victim_answers();
+    victim_snoop_mix(SNP_MAKE_INVALID);
+    victim_snoop_mix(SNP_UNIQUE);
+  endtask

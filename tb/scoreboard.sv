@@ -1466,14 +1466,31 @@ package scoreboard_pkg;
       return 0;
     endfunction
 
+    // Whether the snoop pipeline may hold a SnpResp of its own for lane 1 in cycle c. That
+    // SnpResp goes ahead of a dataless L2 answer. It answers a snoop that was not forwarded, from
+    // a victim of its line, when the snoop is a SnpMakeInvalid or the victim is already invalid.
+    function bit pipeline_resp_may_wait(longint c);
+      foreach (snoops[k]) begin
+        Snoop sn;
+        Victim v;
+        sn = snoops[k];
+        if (sn.forwarded || sn.t > c || !vic_line.exists(sn.addr)) continue;
+        v = vic_line[sn.addr];
+        if (v.gone(c)) continue;
+        if (sn.op == SNP_MAKE_INVALID || v.effect == 2) return 1;
+      end
+      return 0;
+    endfunction
+
     // Take-in of the L2 answers in cycle c, one a channel in order. We hold an answer over every
     // cycle in which the block may have refused it, and its take-in cycle is then the port cycle
-    // plus the cycles held. A full TX DAT register needs a cycle before without a TX DAT credit
-    // or with an answer from a victim sent ahead of the L2's.
+    // plus the cycles held. A dataless answer waits for lane 1 behind an owed SnpResp and behind
+    // the snoop pipeline's own. A full TX DAT register needs a cycle before without a TX DAT
+    // credit or with an answer from a victim sent ahead of the L2's.
     function void answers_take_in(longint c, bit lane_held, bit dat_held);
       bit owed;
       bit seen[2];
-      owed = resp_may_be_owed(c);
+      owed = resp_may_be_owed(c) || pipeline_resp_may_wait(c);
       seen[0] = 0;
       seen[1] = 0;
       for (int k = 0; k < answers_in.size(); k++) begin

@@ -54,7 +54,9 @@ module voghera_mshr_tb;
   /*verilator tracing_on*/
   bit activity_window;
 
-  voghera_mshr dut (
+  voghera_mshr #(
+    .MSHR_ENTRIES (ENTRIES)
+  ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .pclk              (pclk),
@@ -357,6 +359,7 @@ module voghera_mshr_tb;
     fabric.defer_percent = 0;
     l2.fill_ready_percent = 100;
     l2.snp_ready_percent = 100;
+    l2.answer_delay_min = 0;
     l2.answer_delay_max = 1;
     l2.st_delay_max = 1;
     l2.vic_gap_max = 0;
@@ -364,6 +367,7 @@ module voghera_mshr_tb;
     l2.capacity = 1000;
     fabric.first_delay_max = 0;
     fabric.beat_gap_max = 0;
+    fabric.wb_delay_min = 0;
     fabric.wb_delay_max = 0;
     for (int c = 0; c < 4; c++) fabric.tx_max[c] = TX_CREDITS_MAX;
     fabric.tx_grant_percent = 100;
@@ -2052,6 +2056,7 @@ module voghera_mshr_tb;
       "snoop_answer_errors":           test_snoop_answer_errors();
       "entry_state_returned":          test_entry_state_returned();
       "crossing_fills_answer_queue":   test_crossing_fills_answer_queue();
+      "snoop_rate_with_victim_answers": test_snoop_rate_with_victim_answers();
       "random": begin
         for (int flavour = 0; flavour < 3; flavour++) begin
           test_random(flavour);
@@ -2073,6 +2078,7 @@ module voghera_mshr_tb;
       "comp_beside_unexpected_data":   return 10_000;
       "snoop_answer_errors":           return 10_000;
       "entry_state_returned":          return 20_000;
+      "snoop_rate_with_victim_answers": return 20_000;
       default:       return 40_000;
     endcase
   endfunction
