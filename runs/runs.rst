@@ -71,7 +71,10 @@ was stopped in the ECO's first detailed route, so its row has no timing or
 area figures (run record *Run AB*). Run AC is ``make signoff THREADS=14``
 from an empty build folder on a clean checkout of ad6da78; its row gives
 the flow's estimates at global routing, since detailed routing had not
-ended when the row was written (run record *Run AC*).
+ended when the row was written (run record *Run AC*). Run AD is ``make
+signoff THREADS=13`` from an empty build folder on a clean checkout of
+69e4656; its row gives the flow's estimates at global routing until a
+later stage has ended (run record *Run AD*).
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +440,18 @@ ended when the row was written (run record *Run AC*).
      - 13,724 at global routing
      - 0.513 at global routing
      - Run AC
+   * - AD
+     - 69e4656
+     - detailed routing, not ended when written
+     - +65.2 at global routing
+     - 
+     - +1.4 at global routing
+     - 0
+     - 
+     - 235.0 x 146.9
+     - 13,616 at global routing
+     - 0.510 at global routing
+     - Run AD
 
 Run C
 -----

@@ -59,9 +59,15 @@ now also repairs slew on its saved routes, 28% under the limit; tried at
 global routing on run AA's database it left no scan enable pin over 256 ps
 (238 before) for 1.4% more cell area and 30 ps less setup there. Run AC,
 the rebuild of ad6da78 from an empty build folder, reached global routing
-with the same figures (setup +29.3 ps, hold -1.4 ps, utilization 0.513);
-its detailed routing had not ended when this was written (run record
-*Run AC*).
+with the same figures (setup +29.3 ps, hold -1.4 ps, utilization 0.513),
+but its detailed routing left 688 markers after 14 passes against run AA's
+162, at 13.5 minutes a pass, and was stopped. The margin is left unset for
+this block (run record *Run AC*).
+
+Run AD, `make signoff THREADS=13` from an empty build folder on a clean
+checkout of 69e4656, is the rebuild of the mended RTL (run record *Run
+AD*). Global routing read +65.2 ps of setup and +1.4 ps of hold at 0.510
+utilization; its detailed routing had not ended when this was written.
 
 On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
 (run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
@@ -106,8 +112,8 @@ session, so its own report read +42.15 ps where its saved database reads
 After run X the RTL, the bench and the flow changed. Runs Y and Z use
 them and neither has a sign-off, so the layout figures below are still
 those of the RTL of 7316d2d unless named.
-The RTL changes mend six faults, each with a bench run that fails on the
-RTL before it (design review, findings 23 to 25, and *Voghera-MSHR
+The RTL changes mend seven faults, each with a bench run that fails on the
+RTL before it (design review, findings 23 to 26, and *Voghera-MSHR
 interface*):
 
 - the return engine reads within a cycle of waiting at the full fill rate
@@ -122,6 +128,10 @@ interface*):
 - ERR_SNPRSP counts two dropped answers in one cycle (`snoop_answer_errors`);
 - ENTRY_STATE keeps state 3 once an entry has returned
   (`entry_state_returned`).
+- S2's SnpResp I goes on TX RSP lane 1 ahead of the L2's dataless
+  answers, so a SnpMakeInvalid of a victim no longer stops the snoop
+  pipeline: at the rated mix 1000.0 snoops per 1000 cycles against 669.0
+  (`snoop_rate_with_victim_answers`).
 
 The bench's checker follows the interface's crossing rule, judges crossings
 and replays from the cycle in which the block takes in each L2 answer, and
