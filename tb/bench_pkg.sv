@@ -2,11 +2,7 @@
 package bench_pkg;
 
   // sizes seen at the ports
-`ifdef BENCH_ENTRIES
-  localparam int ENTRIES        = `BENCH_ENTRIES;
-`else
   localparam int ENTRIES        = 32;
-`endif
   localparam int VICTIMS        = 32;
   localparam int SUBS           = 8;
   localparam int FORWARD_IDS    = 15;

@@ -54,9 +54,7 @@ module voghera_mshr_tb;
   /*verilator tracing_on*/
   bit activity_window;
 
-  voghera_mshr #(
-    .MSHR_ENTRIES (ENTRIES)
-  ) dut (
+  voghera_mshr dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .pclk              (pclk),
