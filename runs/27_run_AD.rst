@@ -11,7 +11,8 @@ and records of the later commits do not change the layout.
 
 Stage times: synthesis 74 s (63,412 cells against run Z's 63,101),
 floorplan 9 s, scan 7 s, global placement 39 s, placement 126 s, tree
-386 s, global routing 857 s. Detailed routing began at 22:53.
+386 s, global routing 857 s. Detailed routing began at 22:53 and was
+stopped at 23:35 in its eighth pass.
 
 At global routing (the flow's estimates on the saved guides):
 
@@ -21,3 +22,48 @@ At global routing (the flow's estimates on the saved guides):
 - cell area 13,615.7 um2, utilization 0.510 (run AA 13,534.5 um2 and
   0.507);
 - no congestion warning from the incremental routes.
+
+Detailed routing
+----------------
+
+The router's markers after each pass, against run AA's first detailed
+route on run Z's global routes (run record *Run AA*):
+
+- run AD: 84,530; 33,875; 32,636; 13,947; 10,761; 9,238; 8,545; 8,243;
+- run AA: 75,298; 25,876; 24,517; 5,733; 2,635; 1,571; 1,161; 1,000.
+
+After pass 5, 7,873 of run AD's 9,238 markers lie in one box of the
+block's centre (x 80 to 125 um, y 80 to 110 um), where run AA had 817
+of its 1,571. They are Short (2,791 in all) and end-of-line keep-out and
+spacing errors (4,978) on M2 to M4, between nets of the CAM's key fanout:
+the nets with most markers are the placement repair's BUFx12f and BUFx16f
+outputs into the key's OA222x2 and OA22x2 select gates. With seven passes
+taking 4 to 10 minutes each and the count falling by 4% a pass, the stage
+could not end near run AA's 7 markers, so it was stopped.
+
+The box is fuller than on run AA, but not by much at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run AD, share of the box's area
+     - run AA
+   * - global placement
+     - 0.34
+     - 0.33
+   * - placement (after repair)
+     - 0.50
+     - 0.46
+   * - global routing
+     - 0.55
+     - 0.50
+
+By 5 um bins of the placed database, bins between 0.60 and 0.65 of their
+area held 120 markers each on run AD and 7 on run AA, so density alone
+does not explain the difference. Two placement changes read at the
+placement stage were not kept: routability-driven global placement left
+the global placement unchanged (no congestion crossed its threshold), and
+one more site of padding for every cell in a bin over 0.55 after the
+repair moved cells by at most 4.8 um and left the bins over 0.55 at 48
+against 54.
