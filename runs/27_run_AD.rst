@@ -67,3 +67,27 @@ the global placement unchanged (no congestion crossed its threshold), and
 one more site of padding for every cell in a bin over 0.55 after the
 repair moved cells by at most 4.8 um and left the bins over 0.55 at 48
 against 54.
+
+Further readings on run AD's databases, none kept:
+
+- The global routes ask the same of the box on both runs: the saved
+  guides of 6,409 nets (run AA 6,490) cross it, with 37,318 um of M2
+  guide (37,450), 33,505 um of M3 (34,235) and 24,693 um of M4 (24,422).
+- The box holds other registers on run AD: 268 CAM entry address bits
+  (231 on run AA), 46 ENTRY_STATE snapshot bits (3) and 24 of the L2
+  request port's skid and stage registers (none), where run AA had 37
+  counter bits.
+- Detailed routing of run AD's global routes at 14 threads gave 84,530
+  markers after its first pass, as at 13 threads, so the thread count
+  does not explain the difference.
+- Twice the track reserve on M2 to M5 over the box (0.5) gave global
+  routing 25 and more extra passes at up to two minutes each (run AD's
+  needed 15), and the trial was stopped there.
+- A placement blockage of 30% density over the box emptied it in global
+  placement, which took it for a full blockage, and placement then
+  failed.
+
+Run AD then went on from its own build folder on 3ed15e3 (``make signoff
+THREADS=14``, 00:44): synthesis ran again for the changed design file and
+wrote the same netlist, and the stages through global routing were kept,
+so detailed routing began again at 00:46 on the same global routes.

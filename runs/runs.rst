@@ -73,8 +73,10 @@ from an empty build folder on a clean checkout of ad6da78; its row gives
 the flow's estimates at global routing, since detailed routing had not
 ended when the row was written (run record *Run AC*). Run AD is ``make
 signoff THREADS=13`` from an empty build folder on a clean checkout of
-69e4656; its row gives the flow's estimates at global routing until a
-later stage has ended (run record *Run AD*).
+69e4656; its first detailed route was stopped in its eighth pass with
+8,243 markers, and it went on from its build folder on 3ed15e3 with the
+same global routes. Its row gives the flow's estimates at global routing
+until a later stage has ended (run record *Run AD*).
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +444,7 @@ later stage has ended (run record *Run AD*).
      - Run AC
    * - AD
      - 69e4656
-     - detailed routing, not ended when written
+     - detailed routing, stopped once in its eighth pass (8,243 markers), again under way
      - +65.2 at global routing
      - 
      - +1.4 at global routing
