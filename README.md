@@ -67,7 +67,13 @@ this block (run record *Run AC*).
 Run AD, `make signoff THREADS=13` from an empty build folder on a clean
 checkout of 69e4656, is the rebuild of the mended RTL (run record *Run
 AD*). Global routing read +65.2 ps of setup and +1.4 ps of hold at 0.510
-utilization; its detailed routing had not ended when this was written.
+utilization, as on run AA, but its first detailed route left 8,243
+markers after eight passes against run AA's 1,000, 85% of them in one box
+of the CAM key region, and was stopped. The global routes ask the same of
+that box on both runs, and the box is only a little fuller (0.55 of its
+area at global routing against 0.50). Run AD then went on from its own
+build folder on 3ed15e3 with `make signoff THREADS=14`, the same global
+routes and the same 36 passes; it had not ended when this was written.
 
 On run W setup and hold are met at sign-off in both modes: +31.5 ps at SS
 (run V -0.7 ps) and +7.0 ps at FF (run V -0.1 ps). Eight pins break the
@@ -183,9 +189,9 @@ electrical groups matched.
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
 | fill latency | <= 6 cycles | 4 (bench run `latency`) | met |
 | requests per 1000 cycles | >= 1000 | 1000 (bench run `workload`: every path offered its rate at once, 40-cycle fabric round trip) | met |
-| snoops per 1000 cycles | >= 1000 | 1000 (`workload`) | met |
+| snoops per 1000 cycles | >= 1000 | 1000 (`workload`); 1000 at the rated mix with one snoop in twelve a SnpMakeInvalid of a waiting victim, lane 1 carrying 916 SnpResps (`snoop_rate_with_victim_answers`) | met |
 | fill lines per 1000 cycles | >= 500 | 500 (`workload`, its window B with a data flit due every cycle) | met |
-| victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with L2 data answers and victim-buffer answers (`shared`) 273.7 write-backs, 155 and 71.3 answers and 968.7 snoops per 1000 cycles (run W's RTL: 256.7, 159, 84.3 and 1000; with SnpMakeInvalid replaced by SnpUnique in that mix the present RTL carries 1000 snoops too, run record *Run AA*); the first pass's mix (`stress`) 952.4 requests and 496.4 fill lines (run W's RTL 967.4 and 496.2). Bench figures of the present RTL: `signoff run --only lock,design,bench,coverage,mutants,size` on a clean checkout of 4f9886f | met |
+| victim lines per 1000 cycles | >= 500 | 500 write-back lines (`workload`, snoops answered without data); with L2 data answers and victim-buffer answers (`shared`) 272 write-backs, 156.3 and 71.7 answers and 1000 snoops per 1000 cycles (run W's RTL: 256.7, 159, 84.3 and 1000); the first pass's mix (`stress`) 951.6 requests and 499 fill lines (run W's RTL 967.4 and 496.2). Bench figures of the present RTL: `signoff run --only lock,design,bench,coverage,mutants -j 2` in `.ci/run` on a clean checkout of 475edd5 | met |
 | cells | about 60,000 synthesized at 32 entries (plan, revised size); at most 96,000 (locked limits) | run Z: 63,101 at synthesis (Yosys), 63,084 by sign-off's count (its size group). Run W: 63,906 at synthesis, 78,822 standard cells routed (taps, fill and decap aside) | met |
 | outline | 1.6:1, long axis east-west, 52% utilization; die at most 37,000 um2 | run W: core 235.0 x 146.9 um (die 239.3 x 151.2, 36,187 um2), 52.0% routed (cells without fill, decap and taps, plus macros, over the core; run V 52.0%) | met |
 | SLVT share | <= 25% of cells | run W: 2.6% of 78,822 (`check_cells.py` on the final DEF) | met |
@@ -213,8 +219,18 @@ detailed routing, reached GDS and failed its sign-off on setup (-75.8 ps at SS) 
 (15 pins), with the clock check's skew, the capacitance correlation and
 the stage margins failing among the own checks (run record *Run AA*); run
 AB's guides for the ECO's detoured nets did not route and were stopped
-(run record *Run AB*). Every layout figure
-of the targets table is still from the RTL of 7316d2d unless named.
+(run record *Run AB*). Run AD, the rebuild of the RTL with every mend,
+stopped in its first detailed route with 8,243 markers after eight
+passes, most of them in the CAM key region of the block's centre, where
+run AA's route had 1,000; the cause is not found (run record *Run AD*).
+Every layout figure of the targets table is still from the RTL of 7316d2d
+unless named.
+
+The bench's `registers` run reads the registers as reset leaves them
+without a reset of its own, so it fails when it runs after another test
+in one simulation (`workload,registers` reads REPLAYS 0x3b and an
+ENTRY_STATE of 0x43). Each run line of the bench starts it first, so the
+list passes, and the run has not been given a reset of its own.
 
 Detailed routing is now bounded (run record *Run AA*): `droute` stops
 after 36 passes (140 minutes on run AA, 7 markers left), and `route` then
