@@ -68,8 +68,8 @@ Run AD, `make signoff THREADS=13` from an empty build folder on a clean
 checkout of 69e4656, is the rebuild of the mended RTL (run record *Run
 AD*). Global routing read +65.2 ps of setup and +1.4 ps of hold at 0.510
 utilization, as on run AA, but its first detailed route left 8,243
-markers after eight passes against run AA's 1,000, 85% of them in one box
-of the CAM key region, and was stopped. The global routes ask the same of
+markers after eight passes against run AA's 1,000 and was stopped. After
+five passes 85% of its markers lay in one box of the CAM key region. The global routes ask the same of
 that box on both runs, and the box is only a little fuller (0.55 of its
 area at global routing against 0.50). Run AD then went on from its own
 build folder on 3ed15e3 with `make signoff THREADS=14`, the same global
