@@ -53,7 +53,8 @@ and reports to ``build/BLOCK/reports/``.
      - ``scan.odb``
    * - ``global_place``
      - ``global_place.tcl``
-     - timing-driven global placement, tie cells split again beside their
+     - timing-driven global placement with the ports in view (its
+       electrical repair's buffers kept and spread), tie cells split again beside their
        loads, chains stitched in placement order by clock domain, port
        buffers, legalisation
      - ``global_place.odb``, ``.def``
