@@ -91,3 +91,43 @@ Run AD then went on from its own build folder on 3ed15e3 (``make signoff
 THREADS=14``, 00:44): synthesis ran again for the changed design file and
 wrote the same netlist, and the stages through global routing were kept,
 so detailed routing began again at 00:46 on the same global routes.
+
+The cause found on run AD's scan database is in global placement: with
+``-skip_io`` the placer ran none of its timing-driven passes, and gave
+the same placement with and without ``-timing_driven`` or
+``-routability_driven``. It left the ports out of view and the
+placement repair's buffers to land in spots that it had already filled.
+Without ``-skip_io`` (8cb004e), on the same scan database at one
+thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run AD
+     - without ``-skip_io``
+   * - worst slack after global placement
+     - -74.5 ns
+     - +21.7 ps
+   * - buffers of the placement repair (slew and load)
+     - 7,314 in 2,111 nets
+     - 26 in 13 nets
+   * - cell area after placement
+     - 12,158 um2
+     - 11,495 um2
+   * - CAM key box after placement
+     - 0.470 of its area
+     - 0.395
+   * - wire length (HPWL) after placement
+     - 969.6 mm
+     - 919.7 mm
+   * - worst placement slack (margin 85 ps)
+     - +85.4 ps
+     - +87.0 ps
+
+The placer's timing-driven passes kept their own repair's buffers, 7.8%
+more area, and spread them. Run AE takes that change through the flow
+(run record *Run AE*).
+
+Run AD's second detailed route was stopped at 01:19 in its fourth pass,
+with the same markers as the first (84,530, 33,875, 32,636).
