@@ -77,6 +77,10 @@ signoff THREADS=13`` from an empty build folder on a clean checkout of
 8,243 markers, and it went on from its build folder on 3ed15e3 with the
 same global routes. Its row gives the flow's estimates at global routing
 until a later stage has ended (run record *Run AD*).
+Run AE is ``make signoff THREADS=14`` on a clean checkout of 8cb004e,
+from a copy of run AD's build folder with its stages through the scan
+twins kept; its row gives the flow's estimates at global routing until a
+later stage has ended (run record *Run AE*).
 
 .. list-table::
    :header-rows: 1
@@ -454,6 +458,18 @@ until a later stage has ended (run record *Run AD*).
      - 13,616 at global routing
      - 0.510 at global routing
      - Run AD
+   * - AE
+     - 69e4656
+     - detailed routing with no marker after 10 passes; ECO under way
+     - +65.2 at global routing
+     - 
+     - +3.2 at global routing
+     - 0
+     - 0 router markers
+     - 235.0 x 146.9
+     - 12,610 at global routing
+     - 0.481 at global routing
+     - Run AE
 
 Run C
 -----
