@@ -79,8 +79,8 @@ same global routes. Its row gives the flow's estimates at global routing
 until a later stage has ended (run record *Run AD*).
 Run AE is ``make signoff THREADS=14`` on a clean checkout of 8cb004e,
 from a copy of run AD's build folder with its stages through the scan
-twins kept; its row gives the flow's estimates at global routing until a
-later stage has ended (run record *Run AE*).
+twins kept; its timing figures are sign-off's (``runs/signoff.csv``), the
+rest the flow's (run record *Run AE*).
 
 .. list-table::
    :header-rows: 1
@@ -460,15 +460,15 @@ later stage has ended (run record *Run AE*).
      - Run AD
    * - AE
      - 69e4656
-     - detailed routing with no marker after 10 passes; ECO under way
-     - +65.2 at global routing
-     - 
-     - +3.2 at global routing
+     - sign-off (OPEN: slew)
+     - +12.6
      - 0
-     - 0 router markers
+     - +10.0
+     - 0
+     - 0 router markers, sign-off DRC passes
      - 235.0 x 146.9
-     - 12,610 at global routing
-     - 0.481 at global routing
+     - 12,874
+     - 0.488
      - Run AE
 
 Run C
