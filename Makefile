@@ -179,7 +179,7 @@ pick-assert-bad:
 	done < $(PICK_CASE)/expected.txt
 	@echo "the free-entry assertions fired on every bad case"
 
-checks-bad: $(KIT)/kit.json eco-route-bad eco-split-bad route-markers-bad hold-buffers-bad pick-assert-bad prove-equivalence-bad
+checks-bad: $(KIT)/kit.json eco-route-bad eco-split-bad eco-judge-bad route-markers-bad hold-buffers-bad pick-assert-bad prove-equivalence-bad
 	$(call expect_reject,scan_shift,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift/broken_chain.v \
 	  --top scan_case --chains tests/cases/scan_shift/scan_chains.txt --kit $(KIT)/kit.json --out $(CHECKS)/scan_shift_bad)
 	$(call expect_reject,scan_shift,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift/broken_chain_statetable.v \

@@ -176,7 +176,16 @@ on run W, seven nets of the repair with one or two loads within 39 um ran
 round after the first changes nothing, and the rounds end, when its input
 meets every slew and capacitance limit and has no negative setup or hold
 slack (with the port margin) on the extraction; otherwise it repairs those
-routes as read. ``eco.odb`` is the last round's result.
+routes as read. A round after the first sizes setup to
+``block(eco_late_setup_margin_ps)`` when the block sets it, since it routes
+its changed nets through the regions where the first round's routes went
+the long way. When the last round changes the block, a session of its own
+extracts its result and reads the same figures, since nothing else would
+read that round's routes; ``eco.odb`` is then the best of the databases
+judged (``routed.odb`` and each round's result): first one with no setup or
+hold miss (hold with the port margin), then the fewest slew and capacitance
+misses, then the best setup slack, then the later one. The stage's log
+lists each database's figures and the one kept.
 
 A block may give the changed nets that such a route sends the long way
 guides of their own (``flow/eco_guides.tcl``): with
@@ -251,7 +260,8 @@ Block files
        ``block(eco_split_slew_ps)``, ``block(eco_split_span_um)`` and
        ``block(eco_split_buffer)`` and ``block(eco_split_min_loads)``; the detour
        factor ``block(eco_wire_scale)``; the sizing's setup margin
-       ``block(eco_setup_margin_ps)``; the most rounds
+       ``block(eco_setup_margin_ps)``, and that of the rounds after the
+       first, ``block(eco_late_setup_margin_ps)``; the most rounds
        ``block(eco_rounds)``; and, if needed, a proc ``eco_edits`` that runs
        before the first round's repairs
    * - ``blocks/BLOCK/constraints/flow.sdc``

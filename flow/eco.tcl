@@ -5,11 +5,14 @@
 # them, so a further round reads them extracted and repairs what they broke;
 # it changes nothing when its input meets every slew, capacitance, setup and
 # hold limit. The block sets the most rounds in block(eco_rounds) (1 when
-# unset).
+# unset). When the last round changes the block, its result is extracted and
+# judged in a session of its own (ECO_JUDGE set), and eco.odb is the best of
+# the databases judged: routed.odb and each round's result.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/eco_guides.tcl
+source $::env(FLOW_DIR)/eco_judge.tcl
 source [file join $::env(BLOCK_DIR) eco.tcl]
 source [file join $::env(BLOCK_DIR) route.tcl]
 
@@ -38,23 +41,33 @@ if {![info exists ::env(ECO_ROUND)]} {
     fail "block(eco_rounds) is $rounds, not a count of one or more"
   }
   # Results of an earlier run of the stage would be read as this run's
-  foreach old [glob -nocomplain $build/eco_round*.result $build/eco_round*.odb] {
+  foreach old [glob -nocomplain $build/eco_round*.result $build/eco_round*.figures $build/eco_round*.odb] {
     file delete -force $old
+  }
+  # One session of this script on database $input; returns its result and
+  # adds the figures that it read of its input on the extraction to judged
+  set judged {}
+  proc eco_session {round input judge} {
+    global build block judged
+    set ::env(ECO_ROUND) $round
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_JUDGE) $judge
+    exec [info nameofexecutable] -no_init -no_splash -threads $block(threads) -exit \
+      [info script] >@ stdout 2>@ stderr
+    set file $build/eco_round$round.result
+    if {![file exists $file]} {
+      fail "eco round $round ended without a result"
+    }
+    set handle [open $file]
+    set result [string trim [read $handle]]
+    close $handle
+    lappend judged [read_eco_figures $build/eco_round$round.figures $input]
+    return $result
   }
   set input routed
   for {set round 1} {$round <= $rounds} {incr round} {
     set start [clock seconds]
-    set ::env(ECO_ROUND) $round
-    set ::env(ECO_INPUT) $input
-    exec [info nameofexecutable] -no_init -no_splash -threads $block(threads) -exit \
-      [info script] >@ stdout 2>@ stderr
-    set result_file $build/eco_round$round.result
-    if {![file exists $result_file]} {
-      fail "eco round $round ended without a result"
-    }
-    set handle [open $result_file]
-    set result [string trim [read $handle]]
-    close $handle
+    set result [eco_session $round $input 0]
     puts [format "eco: round %d of at most %d, %s, %d s" $round $rounds $result \
       [expr {[clock seconds] - $start}]]
     if {$result eq "clean"} {
@@ -65,18 +78,41 @@ if {![info exists ::env(ECO_ROUND)]} {
     }
     set input eco_round$round
   }
-  keep_database $input "the last round ($rounds) changed the block; final extracts and reports it"
+  # The last round's routes have not been read extracted: a session judges
+  # them. The routes of a round's changed nets can give back more than its
+  # margin (run AE's third round: +24.1 ps estimated, +12.6 ps extracted), so
+  # eco.odb is the best database judged: first one without a setup or hold
+  # miss (hold with the port margin), then the fewest slew and capacitance
+  # misses, then the best setup slack, then the later one.
+  set start [clock seconds]
+  set result [eco_session [expr {$rounds + 1}] $input 1]
+  if {$result ne "judged"} {
+    fail "eco: the judging session gave '$result'"
+  }
+  puts [format "eco: %s judged, %d s" $input [expr {[clock seconds] - $start}]]
+  foreach figures $judged {
+    lassign $figures name setup hold slew cap
+    puts [format "eco: %s on its extraction: setup %.1f ps, hold %.1f ps with the port margin, %d slew and %d capacitance misses" \
+      $name [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $cap]
+  }
+  keep_database [best_eco_database $judged] "the best of the [llength $judged] databases judged"
 }
 
 # One round. ECO_ROUND is its number and ECO_INPUT names its input database
 # in the build folder (routed, or the previous round's result). It writes
 # eco_roundN.odb and, in eco_roundN.result, "changed" or "clean": clean when
 # it changed nothing, and for a round after the first also when its input
-# already meets every limit on the extraction.
+# already meets every limit on the extraction. In eco_roundN.figures it
+# writes its input's name, worst setup slack and worst hold slack with the
+# port margin (s), and counts of slew and capacitance misses, all on the
+# extraction. With ECO_JUDGE set to 1 it only reads and writes those figures,
+# and its result is "judged".
 set round $::env(ECO_ROUND)
 set input $::env(ECO_INPUT)
+set judge [expr {[info exists ::env(ECO_JUDGE)] && $::env(ECO_JUDGE) eq "1"}]
 set result_file $build/eco_round$round.result
-file delete -force $result_file
+set figures_file $build/eco_round$round.figures
+file delete -force $result_file $figures_file
 proc round_result {result} {
   global result_file round
   set handle [open $result_file w]
@@ -134,10 +170,17 @@ set hold_ports [sta::worst_slack_cmd min]
 puts [format "eco: %d minimum port delays tightened by %.0f ps, hold %.1f ps" \
   $tightened $port_margin [expr {$hold_ports * 1e12}]]
 
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set handle [open $figures_file w]
+puts $handle [list $input $setup_before $hold_ports $slew_misses $cap_misses]
+close $handle
+if {$judge} {
+  round_result judged
+}
+
 # A later round repairs only what the routes of the round before left
 if {$round > 1} {
-  set slew_misses [sta::max_slew_violation_count]
-  set cap_misses [sta::max_capacitance_violation_count]
   if {!$slew_misses && !$cap_misses && $setup_before >= 0 && $hold_ports >= 0} {
     round_result clean
   }
@@ -213,6 +256,12 @@ if {$repeated_buffers} {
   repair_design -slew_margin 20 -max_utilization [expr {100 * $block(repair_max_utilisation)}]
 }
 set setup_margin [expr {[info exists block(eco_setup_margin_ps)] ? $block(eco_setup_margin_ps) : 0}]
+# A round after the first repairs routes through the block's crowded
+# regions, and a block may give it a margin of its own
+if {$round > 1 && [info exists block(eco_late_setup_margin_ps)]} {
+  set setup_margin $block(eco_late_setup_margin_ps)
+}
+puts [format "eco: setup sized to a margin of %.1f ps" $setup_margin]
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $block(repair_max_utilisation)}] \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 # Hold is repaired on the signal wire as the kit's table gives it: the

@@ -132,7 +132,7 @@ route: $(BUILD)/routed.odb
 
 # ECO on the routed database
 $(STAMPS)/eco.sha256: $(BUILD)/routed.odb FORCE
-	@$(STAMP) $@ $(BUILD)/routed.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_guides.tcl $(FLOW_DIR)/trunk_guides.tcl $(FLOW_DIR)/eco_extract.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(BUILD)/routed.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_guides.tcl $(FLOW_DIR)/eco_judge.tcl $(FLOW_DIR)/trunk_guides.tcl $(FLOW_DIR)/eco_extract.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl $(OPENROAD_COMMON)
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha256
 	$(call run_stage,eco,$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
 eco: $(BUILD)/eco.odb
@@ -151,6 +151,12 @@ route-markers-bad:
 .PHONY: eco-split-bad
 eco-split-bad:
 	$(call expect_reject,eco_split,$(OPENROAD_RUN) tests/cases/eco_split/run.tcl)
+
+# The ECO stage's choice among the databases that it judged, and its reader
+# of their figures, which must stop on a file it cannot read
+.PHONY: eco-judge-bad
+eco-judge-bad:
+	$(call expect_reject,eco_judge,$(OPENROAD_RUN) tests/cases/eco_judge/run.tcl)
 
 # Fill, final database, netlist, extraction and reports
 $(STAMPS)/final.sha256: $(BUILD)/eco.odb FORCE

@@ -31,6 +31,11 @@ set block(eco_wire_scale) 1.5
 # 2.6 ps on run V (+1.9 ps on estimates, -0.7 ps on the final extraction)
 # and 2.8 ps on run U.
 set block(eco_setup_margin_ps) 5
+# Setup margin of the rounds after the first, which route the nets that they
+# change through the regions where the first round's routes went the long
+# way. On run AE those routes gave back 13.9 ps in the second round (+7.3 ps
+# estimated, -6.6 ps extracted) and 11.5 ps in the third (+24.1 ps, +12.6 ps).
+set block(eco_late_setup_margin_ps) 15
 
 # Rounds of the ECO. On run W one round left 8 pins over the slew limit at
 # sign-off (worst 1.11 ns): seven nets of its own repair, with one or two
@@ -38,9 +43,11 @@ set block(eco_setup_margin_ps) 5
 # round the congested centre. A further round reads such routes extracted:
 # one more round on run W's ECO result (the flow's extraction, 4 threads)
 # left no slew or capacitance miss, with setup +30.2 ps and hold +7.6 ps
-# against +31.5 ps and +7.0 ps before. A third round is allowed for routes
-# that the second one sends the long way.
-set block(eco_rounds) 3
+# against +31.5 ps and +7.0 ps before. Further rounds are allowed for
+# routes that a later round sends the long way: on run AE the second round's
+# routes gave back 13.9 ps and the third's 11.5 ps. The stage keeps the best
+# of the databases that it judged.
+set block(eco_rounds) 5
 
 # Guides of the changed nets (flow/eco_guides.tcl) are left unset: the
 # ECO's changed nets keep the incremental global route's guides. On run AA
