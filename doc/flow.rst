@@ -24,6 +24,15 @@ Stages
 ``build/BLOCK/logs/``, with each stage's run time appended to ``times.txt``,
 and reports to ``build/BLOCK/reports/``.
 
+Every OpenROAD step but detailed routing runs at ``FLOW_THREADS``, 4,
+whatever ``THREADS`` is, since its result can depend on the thread count:
+the tree stage on one placement gave other hold buffers and macro clock
+buffers at 4 threads than at 10, while global placement and placement gave
+the same database (run record *Run AF*). The detailed router runs at
+``THREADS`` (``ROUTE_THREADS`` in its sessions), in ``droute`` and in the
+routing of the ``route`` and ``eco`` stages; ``THREADS`` also sets the
+sign-off command's and the own checks' parallel jobs.
+
 .. list-table::
    :header-rows: 1
 
@@ -306,7 +315,7 @@ Settings
      - voghera_mshr
    * - ``top``, ``threads``, ``constraints``, ``sdc``
      - every stage
-     - top module, thread count (``THREADS``), SDC folder, flow SDC
+     - top module, thread count (``FLOW_THREADS``), SDC folder, flow SDC
      - ``voghera_mshr``, 4, ``constraints/``, ``flow.sdc``
    * - ``clock_period_ps``, ``input_drive_cell``, ``output_load_ff``
      - synthesis

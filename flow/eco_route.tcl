@@ -259,7 +259,16 @@ proc route_keeping_routes {route_args max_attempts unfinished_db} {
     puts "eco: routing attempt $attempt, [llength $unrouted] nets without wires"
     # tee runs its command in a scope of its own, so the command goes in built
     set route_command [list detailed_route {*}$route_args]
+    # The router alone runs at ROUTE_THREADS (make's THREADS), every other
+    # step at the session's own count, block(threads) (flow/flow.mk)
+    set session_threads [ord::thread_count]
+    set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $session_threads}]
+    if {![string is integer -strict $route_threads] || $route_threads < 1} {
+      fail "ROUTE_THREADS is '$route_threads', not a count of one or more"
+    }
+    set_thread_count $route_threads
     set failed [catch {tee -variable ::drt_output $route_command} message]
+    set_thread_count $session_threads
     if {!$failed} {
       puts [format "eco: routing attempt %d ended, %d violations, %d s" \
         $attempt [detailed_route_num_drvs] [expr {[clock seconds] - $start}]]

@@ -23,7 +23,14 @@ STAMP := $(PYTHON) $(FLOW_DIR)/stamp.py
 export FLOW_DIR BLOCK_DIR DESIGN_JSON
 export KIT_DIR := $(KIT)
 export BUILD_DIR := $(BUILD)
-export FLOW_THREADS := $(THREADS)
+# Thread counts. Every OpenROAD step but detailed routing runs at
+# FLOW_THREADS whatever THREADS is, since results depend on the count: on
+# the same placement the tree stage gave other hold buffers and macro clock
+# buffers at 4 threads than at 10 (run record Run AF). Detailed routing
+# runs at THREADS, given to its sessions as ROUTE_THREADS.
+FLOW_THREADS := 4
+export FLOW_THREADS
+export ROUTE_THREADS := $(THREADS)
 export TMPDIR := /tmp
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -44,7 +51,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: FORCE kit synth floorplan scan global_place place ci-flow check-floorplan cts grt droute route eco final gds views
 FORCE:

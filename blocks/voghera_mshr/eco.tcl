@@ -43,11 +43,11 @@ set block(eco_late_setup_margin_ps) 15
 # round the congested centre. A further round reads such routes extracted:
 # one more round on run W's ECO result (the flow's extraction, 4 threads)
 # left no slew or capacitance miss, with setup +30.2 ps and hold +7.6 ps
-# against +31.5 ps and +7.0 ps before. Further rounds are allowed for
-# routes that a later round sends the long way: on run AE the second round's
-# routes gave back 13.9 ps and the third's 11.5 ps. The stage keeps the best
-# of the databases that it judged.
-set block(eco_rounds) 5
+# against +31.5 ps and +7.0 ps before. On run AE the second round routed
+# 340 nets again and the third 11, and their routes gave back 13.9 and
+# 11.5 ps; a fourth round reads the third's routes, and the stage keeps the
+# best of the databases that it judged.
+set block(eco_rounds) 4
 
 # Guides of the changed nets (flow/eco_guides.tcl) are left unset: the
 # ECO's changed nets keep the incremental global route's guides. On run AA
