@@ -29,7 +29,8 @@ check-floorplan-bad: $(KIT)/kit.json
 	$(call expect_reject,check_floorplan,$(PYTHON) scripts/check_floorplan.py --kit $(KIT)/kit.json --stage final \
 	  --def $(BAD_CASE)/bad.def --settings $(BAD_CASE)/routed_low.json,routed_low_expected.txt)
 
-# The whole sign-off of a rebuild: every stage through the GDS at THREADS,
+# The whole sign-off of a rebuild: every stage through the GDS (detailed
+# routing at THREADS, every other OpenROAD step at FLOW_THREADS, flow/flow.mk),
 # the machine's sign-off command on the final database with THREADS cores
 # (its figures written to runs/signoff.csv), then every own check of the
 # block. Each runs whatever the others gave, its output kept in

@@ -240,7 +240,7 @@ targets:
 | `make ci-flow` | synthesis through global placement, SDC and macro and supply checks, the floorplan check and its bad case |
 | `make model` | the two Murphi models (outside CI) |
 | `make cts`, `grt`, `droute`, `route`, `eco`, `final`, `gds` | clock tree, global routing, detailed routing in bounded passes and the repair of their remaining markers, ECO against the block's own extraction, fill and extraction, GDS; `ROUTE_QUICK=1` bounds the routing passes, `ECO_REPAIR=0` keeps the routed database unrepaired (as run F was built) |
-| `make signoff` | every stage through the GDS at `THREADS`, then `signoff run signoff/voghera_mshr.toml -j THREADS --record` (`RELEASE=1` adds `--release`) and every own check, each whatever the others gave; prints a pass or FAIL line for each and fails when any one failed (logs in `build/checks/signoff/`) |
+| `make signoff` | every stage through the GDS (detailed routing at `THREADS`, every other OpenROAD step at 4 threads whatever `THREADS` is, so that a layout does not depend on it), then `signoff run signoff/voghera_mshr.toml -j THREADS --record` (`RELEASE=1` adds `--release`) and every own check, each whatever the others gave; prints a pass or FAIL line for each and fails when any one failed (logs in `build/checks/signoff/`) |
 | `signoff run signoff/voghera_mshr.toml` | the sign-off command, both modes, on `build/voghera_mshr/final.odb` and `final.gds`; the block is signed off only when it ends in SIGNOFF PASS and `make signoff` passes |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode (`doc/integration.rst`) |
 | `make check-views` | each Liberty model at SS and FF against the block's own timing, within 5 ps |
