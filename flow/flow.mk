@@ -24,10 +24,10 @@ export FLOW_DIR BLOCK_DIR DESIGN_JSON
 export KIT_DIR := $(KIT)
 export BUILD_DIR := $(BUILD)
 # Thread counts. Every OpenROAD step but detailed routing runs at
-# FLOW_THREADS whatever THREADS is, since results depend on the count: on
-# the same placement the tree stage gave other hold buffers and macro clock
-# buffers at 4 threads than at 10 (run record Run AF). Detailed routing
-# runs at THREADS, given to its sessions as ROUTE_THREADS.
+# FLOW_THREADS whatever THREADS is, since results can depend on the count:
+# on one placement the tree stage gave other hold buffers and macro clock
+# buffers at 4 threads than at 10. Detailed routing runs at THREADS, given
+# to its sessions as ROUTE_THREADS.
 FLOW_THREADS := 4
 export FLOW_THREADS
 export ROUTE_THREADS := $(THREADS)
