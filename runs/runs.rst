@@ -81,6 +81,13 @@ Run AE is ``make signoff THREADS=14`` on a clean checkout of 8cb004e,
 from a copy of run AD's build folder with its stages through the scan
 twins kept; its timing figures are sign-off's (``runs/signoff.csv``), the
 rest the flow's (run record *Run AE*).
+Run AF is ``make signoff`` at the default ``THREADS=4`` from an empty
+build folder on a clean checkout of e1e7e0d, stopped in its detailed
+routing; its row gives the flow's estimates at global routing (run record
+*Run AF*). Run AG is ``make signoff THREADS=11`` on a clean checkout of
+7caf891 from a copy of run AF's build folder through global routing,
+stopped in its ECO's third round; its row gives the second round's input
+on the flow's extraction (run record *Run AG*).
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +477,30 @@ rest the flow's (run record *Run AE*).
      - 12,874
      - 0.488
      - Run AE
+   * - AF
+     - 69e4656
+     - global routing (detailed routing stopped)
+     - +65.3
+     -
+     - +3.2
+     - 0
+     -
+     - 235.0 x 146.9
+     - 12,607 at global routing
+     - 0.481 at global routing
+     - Run AF
+   * - AG
+     - 69e4656
+     - ECO round 3 (stopped)
+     - -22.4 after ECO round 2
+     -
+     - +9.4 after ECO round 2
+     - 0
+     - 0 router markers
+     - 235.0 x 146.9
+     -
+     -
+     - Run AG
 
 Run C
 -----

@@ -12,22 +12,39 @@ the make-driven Tcl flow library in `flow/`.
 
 ## Status
 
-Run AE is the rebuild of the present RTL and flow: `make signoff
+Setup at SS is open on a build at the default thread count
+(`signoff/pending`). Run AE's figures below were made with `make signoff
+THREADS=14`, and the clock tree stage gives another database at another
+thread count (run record *Run AF*), so they do not stand for a build at
+the default `THREADS=4`: a sign-off of e1e7e0d built that way read setup
+-12.0 ps in `func` at SS on one endpoint. Two changes followed:
+
+- every OpenROAD step but the detailed router runs at 4 threads whatever
+  `THREADS` is (7caf891), so a build is the same layout at any `THREADS`;
+  the router read the same marker counts at 4 and 11 threads through 80%
+  of its second pass (run record *Run AG*);
+- the ECO stage judges its last round's routes on an extraction and keeps
+  the best database that it judged, with up to four rounds and a setup
+  margin of 15 ps in the rounds after the first (9430dc2, 7caf891).
+
+Run AG, the rebuild with both, routed with no marker, but its ECO has not
+met setup: -304.9 ps on the extraction after its first round and -22.4 ps
+after its second, whose routes gave back 39.5 ps against its estimate. It
+was stopped in the third round, before sign-off (run record *Run AG*).
+Stage times on the machine of runs AF and AG were about three times run
+AE's (tree 1,247 s, global routing 2,080 s, detailed routing 5,450 s, ECO
+round 1 4,323 s).
+
+Run AE is the last rebuild that reached sign-off: `make signoff
 THREADS=14` on a clean checkout of 8cb004e (RTL of 69e4656), on a copy of
-run AD's build folder. Run AD made synthesis, floorplan and scan twins
-from an empty build folder on a clean checkout of 69e4656, and run AE
-kept them because the content of their inputs was unchanged; every stage
-from global placement on ran in run AE (run records *Run AD* and *Run
-AE*). It ended in SIGNOFF OPEN with 27 groups passed,
+run AD's build folder. It ended in SIGNOFF OPEN with 27 groups passed,
 DRC, LVS, routing, slack, clocks, IR drop and the RTL groups among them,
 and electrical open on three slew pins, which stand in `signoff/pending`.
-Setup is +12.6 ps and hold +10.0 ps at sign-off, utilization 48.8%. Of the
-own checks, the clock tree, scan shift, four-state reset, cell lists,
+Setup was +12.6 ps and hold +10.0 ps at sign-off, utilization 48.8%. Of
+the own checks, the clock tree, scan shift, four-state reset, cell lists,
 stage margins, views and the placed floorplan pass, and the routed
 utilization and the capacitance correlation fail (both in
-`signoff/pending`). Stage times: global placement to global routing 21
-minutes, detailed routing 27 minutes, the ECO's three rounds 50 minutes,
-sign-off 36 minutes.
+`signoff/pending`).
 
 Three flow settings decide this layout:
 
@@ -77,7 +94,8 @@ utilization are held to bounds derived from the 52% target (*Voghera-MSHR plan*,
 
 ## Targets and results
 
-Figures come from run AE: `signoff run signoff/voghera_mshr.toml -j 14
+Figures come from run AE, made at 14 threads, unless a row says
+otherwise: `signoff run signoff/voghera_mshr.toml -j 14
 --record` on its final database (`make signoff THREADS=14`,
 `runs/signoff.csv`) and the own checks on that database, run beside it at
 two threads each. The bench figures are those of the sign-off's bench
@@ -85,7 +103,7 @@ group.
 
 | target | specification | measured (run AE) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | sign-off's slack group passes every item in `func` and `shift` (worst +12.6 ps); the flow's extraction reads +12.6 ps at SS. Paths through a macro are estimates, since its view is typical only | met |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run AE at 14 threads: sign-off's slack group passes every item in `func` and `shift` (worst +12.6 ps). A build at the default thread count is another layout: on e1e7e0d its sign-off read -12.0 ps in `func`, and run AG's ECO read -22.4 ps after its second round and was stopped (runs *AF*, *AG*). Paths through a macro are estimates, since its view is typical only | open (`signoff/pending`) |
 | hold at SS, TT and FF, 8 ps uncertainty | >= 0 | sign-off's slack group passes every item (worst +10.0 ps); the flow's extraction reads +10.0 ps | met |
 | slew | 320 ps | 3 pins at SS in both modes, none at TT or FF: `hold26551/A` 351.4 ps, `wire24905/A` 339.2 ps and `place12736/A` 322.8 ps; no capacitance miss. The ECO's third and last round left them on its own estimate | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
@@ -115,7 +133,14 @@ passes through a macro is an estimate, and so are power and IR drop.
 
 ## Open items
 
-Every miss of run AE stands in `signoff/pending` with its figure and cause:
+Every miss stands in `signoff/pending` with its figure and cause:
+
+- setup at SS on a build at the default thread count: -12.0 ps on one
+  endpoint for e1e7e0d; run AG, with the fixed thread count and the
+  judged ECO, read -22.4 ps after its ECO's second round and was stopped
+  before sign-off. The ECO's incremental routes give back more than its
+  margins: 39.5 ps in run AG's second round, 11.5 and 13.9 ps in run AE's
+  late rounds.
 
 - slew: 3 pins at SS, worst 351.4 ps at the input of a hold buffer. The
   ECO's first round left -281.7 ps of setup and 39 slew misses on its
