@@ -60,14 +60,20 @@ marker.
      - -22.4 ps, +9.1 ps, 1
      - +18.3 ps, +10.0 ps
      - 38
-     - was routing when this record was written
+     - 2,519 s
+   * - 4 (margin 15 ps)
+     - -14.7 ps, +9.9 ps, 1
+     - +17.0 ps, +10.0 ps
+     - 30
+     - was routing when the run was stopped
 
 The second round's routes gave back 39.5 ps against its estimate (+17.1 ps
-estimated, -22.4 ps extracted), three times what run AE's late rounds gave
-back (11.5 and 13.9 ps), so the late margin of 15 ps does not cover them.
-The 38 nets of the third round needed 290 s of pin access before their
-route. The stage had not ended, and no sign-off of run AG had been run,
-when this record was written; the run was stopped there.
+estimated, -22.4 ps extracted) and the third's 33.0 ps (+18.3 ps, -14.7
+ps), about three times what run AE's late rounds gave back (11.5 and 13.9
+ps), so the late margin of 15 ps does not cover them. The 38 nets of the
+third round needed 290 s of pin access and most of its 2,519 s in their
+route. The run was stopped in the fourth round's route, before the judge
+and before sign-off.
 
 So far none of the databases judged meets both setup and hold with the
 port margin: the routed database misses hold (-33.8 ps with the port

@@ -86,8 +86,8 @@ build folder on a clean checkout of e1e7e0d, stopped in its detailed
 routing; its row gives the flow's estimates at global routing (run record
 *Run AF*). Run AG is ``make signoff THREADS=11`` on a clean checkout of
 7caf891 from a copy of run AF's build folder through global routing,
-stopped in its ECO's third round; its row gives the second round's input
-on the flow's extraction (run record *Run AG*).
+stopped in its ECO's fourth round; its row gives the fourth round's input
+(the third round's result) on the flow's extraction (run record *Run AG*).
 
 .. list-table::
    :header-rows: 1
@@ -491,10 +491,10 @@ on the flow's extraction (run record *Run AG*).
      - Run AF
    * - AG
      - 69e4656
-     - ECO round 3 (stopped)
-     - -22.4 after ECO round 2
+     - ECO round 4 (stopped)
+     - -14.7 after ECO round 3
      -
-     - +9.4 after ECO round 2
+     - +10.0 after ECO round 3
      - 0
      - 0 router markers
      - 235.0 x 146.9

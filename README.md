@@ -28,9 +28,10 @@ the default `THREADS=4`: a sign-off of e1e7e0d built that way read setup
   margin of 15 ps in the rounds after the first (9430dc2, 7caf891).
 
 Run AG, the rebuild with both, routed with no marker, but its ECO has not
-met setup: -304.9 ps on the extraction after its first round and -22.4 ps
-after its second, whose routes gave back 39.5 ps against its estimate. It
-was stopped in the third round, before sign-off (run record *Run AG*).
+met setup: on the extraction -304.9 ps after its first round, -22.4 ps
+after its second and -14.7 ps after its third, whose routes gave back 39.5
+and 33.0 ps against their estimates. It was stopped in the fourth round,
+before the judge and before sign-off (run record *Run AG*).
 Stage times on the machine of runs AF and AG were about three times run
 AE's (tree 1,247 s, global routing 2,080 s, detailed routing 5,450 s, ECO
 round 1 4,323 s).
@@ -103,7 +104,7 @@ group.
 
 | target | specification | measured (run AE) | status |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run AE at 14 threads: sign-off's slack group passes every item in `func` and `shift` (worst +12.6 ps). A build at the default thread count is another layout: on e1e7e0d its sign-off read -12.0 ps in `func`, and run AG's ECO read -22.4 ps after its second round and was stopped (runs *AF*, *AG*). Paths through a macro are estimates, since its view is typical only | open (`signoff/pending`) |
+| core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | run AE at 14 threads: sign-off's slack group passes every item in `func` and `shift` (worst +12.6 ps). A build at the default thread count is another layout: on e1e7e0d its sign-off read -12.0 ps in `func`, and run AG's ECO read -14.7 ps after its third round and was stopped (runs *AF*, *AG*). Paths through a macro are estimates, since its view is typical only | open (`signoff/pending`) |
 | hold at SS, TT and FF, 8 ps uncertainty | >= 0 | sign-off's slack group passes every item (worst +10.0 ps); the flow's extraction reads +10.0 ps | met |
 | slew | 320 ps | 3 pins at SS in both modes, none at TT or FF: `hold26551/A` 351.4 ps, `wire24905/A` 339.2 ps and `place12736/A` 322.8 ps; no capacitance miss. The ECO's third and last round left them on its own estimate | open |
 | snoop latency | <= 6 cycles | 5 (bench run `latency`) | met |
@@ -137,10 +138,10 @@ Every miss stands in `signoff/pending` with its figure and cause:
 
 - setup at SS on a build at the default thread count: -12.0 ps on one
   endpoint for e1e7e0d; run AG, with the fixed thread count and the
-  judged ECO, read -22.4 ps after its ECO's second round and was stopped
+  judged ECO, read -14.7 ps after its ECO's third round and was stopped
   before sign-off. The ECO's incremental routes give back more than its
-  margins: 39.5 ps in run AG's second round, 11.5 and 13.9 ps in run AE's
-  late rounds.
+  margins: 39.5 and 33.0 ps in run AG's second and third rounds, 11.5 and
+  13.9 ps in run AE's late rounds.
 
 - slew: 3 pins at SS, worst 351.4 ps at the input of a hold buffer. The
   ECO's first round left -281.7 ps of setup and 39 slew misses on its
